@@ -1,0 +1,474 @@
+Berbera-RSW ports and registers
+===============================
+
+The block meets the port front-end on the south edge with eight receiver interfaces, eight sets of
+link controls and eight data-strobe pairs. Time-codes, AXI4-Lite, clocks, resets and test pins
+come in on the west edge. This document gives what is seen at every port and register, with the
+outcome, or a statement that the order is free, wherever two requests meet on one address or
+resource. The behaviour behind the ports is given in doc/specification.rst.
+
+Ports
+-----
+
+In the names below p runs from 1 to 8. Every port is registered at the block boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 7 10 11 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Value in reset
+     - Meaning
+   * - ``clk_sys``
+     - in
+     - 1
+     -
+     -
+     - system clock, 100 MHz
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     -
+     - transmit clock, 100 MHz, asynchronous to ``clk_sys``
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     -
+     - configuration clock, 50 MHz, ``clk_sys`` divided by two, edge-aligned
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - test clock, 25 MHz, shift only
+   * - ``rst_sys_n``, ``rst_tx_n``, ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     -
+     - resets, active low, asserted asynchronously
+   * - ``rx{p}_char``
+     - in
+     - 9
+     - ``clk_sys``
+     -
+     - received character, bit 8 the control flag, 0x100 EOP, 0x101 EEP
+   * - ``rx{p}_valid``
+     - in
+     - 1
+     - ``clk_sys``
+     -
+     - one character this cycle
+   * - ``rx{p}_fct``
+     - in
+     - 1
+     - ``clk_sys``
+     -
+     - one-cycle pulse, an FCT came from the far end of link p
+   * - ``rx{p}_state``
+     - in
+     - 3
+     - ``clk_sys``
+     -
+     - link state: 0 ErrorReset, 1 ErrorWait, 2 Ready, 3 Started, 4 Connecting, 5 Run
+   * - ``link{p}_start``
+     - out
+     - 1
+     - ``clk_sys``
+     - 0
+     - ``PORT_CONTROL(p)`` bit 0
+   * - ``link{p}_autostart``
+     - out
+     - 1
+     - ``clk_sys``
+     - 1
+     - ``PORT_CONTROL(p)`` bit 1
+   * - ``link{p}_disable``
+     - out
+     - 1
+     - ``clk_sys``
+     - 1
+     - ``PORT_CONTROL(p)`` bit 2, or either domain of port p in reset
+   * - ``link{p}_credit_error``
+     - out
+     - 1
+     - ``clk_sys``
+     - 0
+     - one-cycle pulse, an FCT would have taken the transmit credit above 56
+   * - ``ds{p}_d``, ``ds{p}_s``
+     - out
+     - 1
+     - ``clk_tx``
+     - 0
+     - data-strobe pair
+   * - ``tc_in_tick``
+     - in
+     - 1
+     - ``clk_sys``
+     -
+     - one-cycle pulse, a time-code comes in
+   * - ``tc_in_time``
+     - in
+     - 8
+     - ``clk_sys``
+     -
+     - bits 7:6 control flags, bits 5:0 time
+   * - ``tc_out_tick``
+     - out
+     - 1
+     - ``clk_sys``
+     - 0
+     - one-cycle pulse, a valid time-code is forwarded
+   * - ``tc_out_time``
+     - out
+     - 8
+     - ``clk_sys``
+     - 0
+     - value of the last forwarded time-code, held
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     -
+     - ``clk_cfg``
+     - ready and valid 0
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     -
+     - test controls
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - 0
+     - chain outputs
+
+The AXI4-Lite ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. The module header lists the clocks, the resets, then each
+interface in the order of this table. The parameter ``TX_FIFO_DEPTH`` (16 by default) sets the
+transmit FIFO depth. It must be 8, 16 or 32, and any other value stops elaboration.
+
+Receiver interface
+~~~~~~~~~~~~~~~~~~
+
+A character is taken when ``rx{p}_valid`` is high and ``rx{p}_state`` is 5 (Run) in the same
+cycle. At most one character comes per cycle. Characters may come on consecutive cycles but
+average no more than one every four cycles. A character with ``rx{p}_valid`` in any other state is
+dropped and counted in ``PORT_DROPPED(p)``. An ``rx{p}_fct`` pulse adds 8 to the transmit credit
+of port p while ``rx{p}_state`` is 4 or 5, and is otherwise dropped and counted in
+``PORT_DROPPED(p)``. The front-end must send no more N-chars than the credit granted in FCTs
+(``PORT_STATUS`` bits 21:16). A character that still finds the buffer full is dropped and
+counted.
+
+When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
+and the next character received in Run is a header. The front-end is expected to follow the
+SpaceWire link state machine, in which Run is left only to ErrorReset.
+
+Link controls
+~~~~~~~~~~~~~
+
+``link{p}_start`` and ``link{p}_autostart`` follow ``PORT_CONTROL(p)``. ``link{p}_disable`` is
+high while ``PORT_CONTROL(p)`` bit 2 is set or either the ``clk_sys`` or the ``clk_tx`` logic of
+port p is in reset, and for one cycle after the ``clk_sys`` logic leaves reset. The front-end
+drops the link to ErrorReset while it is high. ``link{p}_credit_error`` pulses for one cycle for
+every FCT that would take the transmit credit above 56, at most three cycles after its
+``rx{p}_fct`` pulse.
+
+Data-strobe outputs
+~~~~~~~~~~~~~~~~~~~
+
+Each pair carries the standard SpaceWire encoding (SpaceWire standard overview, sections Data
+Encoding, Data Characters and Control Characters). The transmitter sends, in this order of
+priority, a time-code, an owed FCT, an N-char with credit, and otherwise a NULL, as the link
+state allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ``rx{p}_state``
+     - D and S
+   * - 0, 1, 2
+     - both low
+   * - 3 (Started)
+     - NULLs
+   * - 4 (Connecting)
+     - NULLs and FCTs
+   * - 5 (Run)
+     - time-codes, FCTs, N-chars and NULLs
+
+The first character after leaving ErrorReset, ErrorWait or Ready is a NULL, whose parity bit
+takes the previous character as empty. The bit period is 10 ``clk_tx`` cycles (10 Mbit/s) until
+Run, and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0 acts as 1, above 50 acts as 50). A new
+divider takes effect at the next character boundary. Each FCT request of the slice (granted
+credit up by 8) gives exactly one FCT on the link while the link stays in Connecting or Run. The D and S flops of a port launch within
+100 ps of each other.
+
+Time-codes
+~~~~~~~~~~
+
+A ``tc_in_tick`` pulse with ``tc_in_time`` is a time-code. It is valid when bits 5:0 are one more
+than the time counter, modulo 64. The counter is 0 after reset. For a valid time-code,
+``tc_out_tick`` pulses two cycles after ``tc_in_tick`` (at edge 2 counted from the tick's cycle),
+``tc_out_time`` takes the value with its flags and holds it, and the time-code is sent on every
+link that is in Run at that edge. An invalid time-code changes neither output and is counted in
+``TC_ERRORS``. Every time-code, valid or not, sets the counter to its time, is recorded in
+``TIME`` and loads slot word ``time`` into the permission matrix. Time-codes must come at least
+1,300 ``clk_sys`` cycles apart. With closer time-codes a link may send either of them or neither.
+
+AXI4-Lite
+~~~~~~~~~
+
+* Each channel holds one transaction at a time. The slave accepts a new write address and data
+  only after the previous write's response has been taken, and a new read address only after the
+  previous read data has been taken. Write address and data may come in either order.
+* A write arrives when the later of its address and data handshakes completes, and a read when
+  its address handshake completes. Accesses are carried out in arrival order, and a write and a
+  read that arrive in the same cycle are carried out write first.
+* ``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0), also for an unmapped address, which
+  reads 0 and drops writes.
+* A write with ``s_axi_wstrb`` = 0 writes nothing and clears nothing. Any other strobe writes the
+  whole word.
+* Address bits 1:0 are ignored.
+* A register access is answered within 8 ``clk_cfg`` cycles of its arrival. A routing-table or
+  slot-table access also waits for a ``clk_sys`` cycle in which the datapath leaves its SRAM free.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the ``clk_cfg``
+  or the ``clk_sys`` logic is in reset, and rise within four ``clk_cfg`` cycles after the later of
+  ``rst_cfg_n`` and ``rst_sys_n`` rises.
+
+Registers
+---------
+
+Registers live on ``clk_sys`` and are reached through the AXI slave. Bits not listed read 0 and
+ignore writes. Counters saturate at their largest value. A write to a clearing register clears
+every field, and an event in the same cycle as the clearing write is counted after the clear, so
+the field then reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 14 16 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5253_5701
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - slot enable
+   * - 0x008
+     - ``TIMER_LIMIT``
+     - RW
+     - 0
+     - transaction timer limit
+   * - 0x00C
+     - ``TIME``
+     - RO
+     - 0
+     - last time-code received
+   * - 0x010
+     - ``TC_ERRORS``
+     - RW, any write clears
+     - 0
+     - invalid time-codes
+   * - 0x100 + 0x10(p-1)
+     - ``PORT_CONTROL(p)``
+     - RW
+     - 0x0000_0102
+     - link controls and transmit divider
+   * - 0x104 + 0x10(p-1)
+     - ``PORT_STATUS(p)``
+     - RO
+     - 0
+     - link state and credits
+   * - 0x108 + 0x10(p-1)
+     - ``PORT_ERRORS(p)``
+     - RW, any write clears
+     - 0
+     - error counts
+   * - 0x10C + 0x10(p-1)
+     - ``PORT_DROPPED(p)``
+     - RW, any write clears
+     - 0
+     - characters and FCTs dropped
+   * - 0x400 + 4a, a = 0 to 255
+     - ``ROUTE(a)``
+     - RW
+     - undefined
+     - routing-table word a
+   * - 0x800 + 8s, s = 0 to 63
+     - ``SLOT_LOW(s)``
+     - RW
+     - undefined
+     - low half of slot word s
+   * - 0x804 + 8s
+     - ``SLOT_HIGH(s)``
+     - RW
+     - undefined
+     - high half of slot word s
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Register
+     - Bits
+     - Field
+   * - ``CONTROL``
+     - 0
+     - ``slot_enable``: 0 permits every input-output pair and ignores the slot table, 1 takes
+       permission from the slot word loaded at the last time-code
+   * - ``TIMER_LIMIT``
+     - 23:0
+     - limit in units of 16 ``clk_sys`` cycles, 0 turns the transaction timers off
+   * - ``TIME``
+     - 7:0
+     - last time-code received, valid or not (flags in 7:6, time in 5:0)
+   * -
+     - 8
+     - set by the first time-code after reset
+   * - ``TC_ERRORS``
+     - 7:0
+     - time-codes whose time was not one more than the counter
+   * - ``PORT_CONTROL(p)``
+     - 0
+     - ``start``, drives ``link{p}_start``
+   * -
+     - 1
+     - ``autostart``, drives ``link{p}_autostart``
+   * -
+     - 2
+     - ``disable``, drives ``link{p}_disable``
+   * -
+     - 13:8
+     - transmit divider in Run, bit period in ``clk_tx`` cycles (1 to 50, 0 acts as 1, above 50
+       acts as 50)
+   * - ``PORT_STATUS(p)``
+     - 2:0
+     - link state, ``rx{p}_state`` as registered
+   * -
+     - 13:8
+     - transmit credit, 0 to 56
+   * -
+     - 21:16
+     - granted receive credit, 0 to 56
+   * - ``PORT_ERRORS(p)``
+     - 7:0
+     - packets discarded at input p
+   * -
+     - 15:8
+     - corrected buffer words
+   * -
+     - 23:16
+     - uncorrectable buffer words
+   * -
+     - 31:24
+     - credit errors
+   * - ``PORT_DROPPED(p)``
+     - 15:0
+     - characters received outside Run, FCTs received below Connecting, and characters that found
+       the buffer full
+   * - ``ROUTE(a)``
+     - 7:0
+     - output group, bit j-1 for port j
+   * -
+     - 8
+     - priority, 1 is high
+   * -
+     - 9
+     - parity, set so that bits 9:0 hold an even number of ones
+   * -
+     - 15:10
+     - stored and ignored
+   * - ``SLOT_LOW(s)``
+     - 31:0
+     - write: into the staging register, no SRAM write; read: bits 31:0 of slot word s
+   * - ``SLOT_HIGH(s)``
+     - 31:0
+     - write: bits 63:32 of slot word s, written with the staging register as bits 31:0 in one
+       SRAM write; read: bits 63:32 of slot word s
+
+Slot word bit 8(i-1)+(j-1) set means input i may send to output j. Routing-table words 0 to 31
+are stored but never used by the datapath. Reads of ``ROUTE`` and ``SLOT`` return the SRAM
+contents, which are undefined until written. A packet is discarded and counted at its input when
+its header is invalid, its table word fails parity or has an empty group, no port of its group
+is in Run, it is a path-addressed packet with nothing after its header, or its connection was
+ended early or an uncorrectable word was read (doc/specification.rst, Special cases).
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Routing-table lookup and AXI access to the routing table
+     - The lookup takes the SRAM cycle and the AXI access takes the next cycle that no lookup
+       needs. A lookup reads the whole word before or after a write, never a mix. A header that
+       arrives after the write's ``s_axi_bvalid`` uses the new word. A header already in the slice
+       when the write is made may use the old word or the new one (order free), because it may
+       have been looked up on arrival or may be looked up again at the head. A read returns the
+       word as it is in the SRAM cycle of the read.
+   * - Time-code and AXI access to the slot table
+     - The time-code's read takes the SRAM cycle and the AXI access goes in the next free cycle.
+   * - Time-code and an AXI commit (``SLOT_HIGH``) of the same slot word
+     - A time-code whose ``tc_in_tick`` comes after the commit's ``s_axi_bvalid`` loads the new
+       word. One whose tick comes before the commit arrives loads the old word. In between, it
+       loads either word whole (order free), never a mix of halves.
+   * - The two halves of a slot word
+     - ``SLOT_LOW`` writes only the staging register, and ``SLOT_HIGH`` commits itself with
+       whatever the last ``SLOT_LOW`` write left, whatever slot that write named. The staging
+       register is shared by all slots, so software writes ``SLOT_LOW(s)`` then ``SLOT_HIGH(s)``
+       for one slot at a time. Reads return the SRAM, never the staging register.
+   * - Two inputs on one output
+     - When both pick the output in the same cycle, a high-priority request wins over a low one,
+       and among equals the first input after the one granted last (input 1 after reset) wins.
+       The loser picks again in the next cycle and may take another free port of its group. When
+       they pick in different cycles, the first one holds the output until its end marker has been
+       written, and the packets are never interleaved.
+   * - Time-code during a lookup
+     - The lookup and the slot load use different SRAMs and both complete. Picks are held from the
+       cycle after ``tc_in_tick`` until the new slot word is loaded (edges 2 to 5), and a pick
+       after that uses the new word.
+   * - Slot load and an end marker
+     - A connection that the new word no longer permits ends with an EEP, unless its end marker
+       was written at or before the edge at which the word was loaded, in which case the packet
+       ends normally and no EEP follows.
+   * - Timer expiry and an end marker
+     - An end marker written at or before the expiry ends the packet normally and no EEP follows.
+   * - Write and read of one address in the same cycle
+     - The write goes first, so the read returns the new value.
+   * - Counter clear and a counted event in the same cycle
+     - The clear goes first, and the field reads 1.
+   * - FCT received and an N-char written in the same cycle
+     - The credit becomes the old credit plus 8 less 1. The FCT is checked against the credit
+       at the start of the cycle.
+   * - Character with ``rx{p}_valid`` in the cycle ``rx{p}_state`` leaves Run
+     - The character is dropped and counted, and an EEP closes a partly received packet.

@@ -1,0 +1,849 @@
+Berbera-RSW specification
+=========================
+
+Berbera-RSW is the routing switch of an eight-port SpaceWire-D router, built as one flat block
+(``berbera_rsw``) on IHP SG13G2 at 100 MHz. Characters arrive from the port front-end on
+``clk_sys`` and wait in one receive buffer per port. Each packet is then routed by its path or
+logical address, passes an 8x8 wormhole crossbar when the current time slot permits its
+input-output pair, and leaves through one of eight transmitters on ``clk_tx`` as a data-strobe
+pair. Registers are reached over AXI4-Lite on ``clk_cfg``.
+
+We expect about 31,000 instances, about 4,500 of them flops, and ten SRAM macros. The ports and
+registers are specified in the interface specification, and the block's pins, clocks, power and test
+protocol for chip integration in the integration notes. This document gives the behaviour, the
+pipeline, the memories, clocks and resets, and the floorplan and clocking with their main sizes
+and margins. The character set, FCT credit, routing table, group-adaptive routing and time-codes
+follow the SpaceWire standard overview (sections Character Level, Flow Control, Routing Table,
+Group Adaptive Routing and Time-codes) and the SpaceWire Router ASIC slides (sections Routing
+Table, Priority and Time-Code Port). What is given here is the exact rule for this block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Unit
+     - Module
+     - Count
+     - Job
+   * - Port slice
+     - ``rsw_slice``
+     - 8
+     - input stage and queue, SEC-DED encode, write and read scheduling of its 1024x16 buffer,
+       SEC-DED decode, header detection, route register, FCT requests
+   * - Route unit
+     - ``rsw_route``
+     - 1
+     - path address decode, logical lookup in the 256x16 routing table, one lookup a cycle in
+       round-robin order over the slices
+   * - Slot scheduler
+     - ``rsw_scheduler``
+     - 1
+     - time counter, time-code check and broadcast, slot table read, permission matrix, eight
+       transaction timers
+   * - Crossbar
+     - ``rsw_crossbar``, ``rsw_arbiter``
+     - 1, 8
+     - eight picks a cycle, per-output priority and round-robin arbiter, wormhole connection,
+       owed EEP, 8:1 character select, transmit FIFO write
+   * - Transmitter
+     - ``rsw_tx``, ``rsw_tx_fifo``
+     - 8
+     - credit count, asynchronous FIFO, NULL, FCT and time-code insertion, rate enable,
+       data-strobe encoder
+   * - Registers
+     - ``rsw_regs``, ``rsw_axi_slave``
+     - 1, 1
+     - register file on ``clk_sys``, AXI4-Lite slave on ``clk_cfg``
+   * - Clock controllers
+     - ``rsw_occ``
+     - 2
+     - ``u_occ_sys`` and ``u_occ_tx``, two at-speed pulses per capture window
+
+``rsw_switch`` holds the eight slices, the route unit, the scheduler and the crossbar, and is
+the ``clk_sys`` datapath. Its transmit FIFO write ports (``tx_write``, ``tx_char``) are the
+reference point for the switching latency, the output rate and the reference model.
+
+Characters and packets
+----------------------
+
+A character is nine bits. Bit 8 is the control flag. Data characters carry their byte in bits
+7:0, and the two control characters that travel in packets are EOP (0x100) and EEP (0x101).
+These three kinds are the N-chars. FCTs, NULLs and time-codes are made and consumed by the link
+ends and never enter a buffer.
+
+A packet is a header, its cargo and an end marker (EOP or EEP). The header is the first
+character after an end marker, after reset or after a link restart. Headers are decoded as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header
+     - Meaning
+   * - 0, 9 to 31
+     - invalid, the packet is discarded
+   * - 1 to 8
+     - path address of that port, low priority, the header is stripped
+   * - 32 to 255
+     - logical address, routed by table word ``ROUTE(a)``, the header stays in the packet
+   * - EOP or EEP
+     - an empty packet, the end marker is discarded
+
+Only the first header character is used, so a path-addressed packet keeps its later path
+characters for the next router. A table word holds the output group in bits 7:0 (bit j-1 for
+port j), the priority in bit 8 (1 is high) and parity in bit 9, chosen so that bits 9:0 hold an
+even number of ones. Bits 15:10 are stored and ignored. Table words 0 to 31 can be written and
+read but are never used by the datapath.
+
+Normal operation
+----------------
+
+Receive side
+~~~~~~~~~~~~
+
+Each slice registers ``rx{p}_char``, ``rx{p}_valid``, ``rx{p}_fct`` and ``rx{p}_state`` in its
+input register. A character is stored when ``rx{p}_valid`` is high and ``rx{p}_state`` is Run in
+the same cycle. At most one character comes per cycle and, at 100 Mbit/s, about one every ten
+cycles, but two can come on consecutive cycles, so a four-entry input queue sits ahead of the
+buffer.
+
+Each slice serves its buffer SRAM on a fixed two-cycle schedule of one write slot and one read
+slot. A free-running phase bit is 0 in the first cycle after the ``clk_sys`` reset ends and
+toggles every cycle. Odd ports write at the edges that end a cycle in which the bit is 1, and
+even ports at the edges that end a cycle in which it is 0, so the two buffers of a strip take
+opposite phases. The write slot takes the oldest character of the queue. The read slot reads the
+next buffered word whenever the read pipeline (read-data register and decode register) has room,
+so one word leaves each buffer every two cycles at most.
+
+Buffer words are written as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Contents
+   * - 8:0
+     - the character
+   * - 12:9
+     - Hamming check bits c3..c0
+   * - 13
+     - overall parity, chosen so that bits 13:0 hold an even number of ones
+   * - 15:14
+     - written as zero, not checked
+
+The code is a SEC-DED code on Hamming positions 1 to 13. Data bits d0 to d8 take positions 3, 5,
+6, 7, 9, 10, 11, 12 and 13, and check bit ck is the XOR of the data bits whose position has bit
+k set:
+
+* c0 = d0 ^ d1 ^ d3 ^ d4 ^ d6 ^ d8
+* c1 = d0 ^ d2 ^ d3 ^ d5 ^ d6
+* c2 = d1 ^ d2 ^ d3 ^ d7 ^ d8
+* c3 = d4 ^ d5 ^ d6 ^ d7 ^ d8
+
+On a read, the syndrome is the recomputed check bits XOR the stored ones and the overall check is
+the XOR of bits 13:0. A zero syndrome with an even overall check is a clean word. An odd overall
+check with a syndrome of 0 to 13 is a single-bit error, corrected by inverting the data bit at
+that position and counted in ``PORT_ERRORS`` bits 15:8. A syndrome of 0 then points at the
+overall parity bit and one of 1, 2, 4 or 8 at a check bit, so the character is already right.
+Every other combination is uncorrectable and is handled as described under
+`Uncorrectable words`_.
+
+FCT requests follow the free places of the slice. The granted credit is the number of N-chars
+that the far end may still send. It is cleared while the link is below Connecting, and each
+N-char received with ``rx{p}_valid`` uses one (it does not go below zero). Whenever the free
+places less the granted credit are 8 or more, the granted credit is 48 or less, and the link is
+Connecting or Run, the slice requests one FCT from its transmitter and adds 8 to the granted
+credit. Free places are the 1024 buffer words less every word held in the slice, with the input
+queue and the read pipeline counted as used. The granted credit therefore never exceeds 56, and
+never exceeds the free places, so a far end that keeps to its credit cannot overflow the buffer.
+A character that still finds the buffer full is dropped and counted in ``PORT_DROPPED``.
+
+Header lookup and the route register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every header is looked up as it arrives. The slice marks a character in its input register as a
+header when the last character it stored was an end marker, or when it is the first since reset
+or since the link entered Run. If the slice's route register is free, the header is sent to the
+route unit at once, and the result is stored in the route register with the header's 10-bit
+buffer address as its tag. The route register counts as full from the moment a lookup is sent
+until its result is used or cleared.
+
+The route unit decodes path and invalid headers without the table and reads the table for
+logical headers. The table serves one lookup a cycle, granted in round-robin order over the
+slices. A lookup that meets another one there waits, which counts as contention.
+
+The head of a slice is the word in its decode register. A header at the head uses the route
+register only if the stored tag equals the head's buffer address. Otherwise the header is looked
+up again from the decoded character at the head. That result replaces the contents of the route
+register, and the pick waits for it. If an arrival lookup is still in flight, the head lookup is
+sent once its result has landed. A result that belonged to a later header is lost in this way,
+and that header is looked up again when it reaches the head. When the head passes the
+tagged address without using the result (the word was discarded), the route register is cleared.
+Every packet therefore follows its own header, however many headers the buffer holds.
+
+A header that arrives at an empty slice is at the head from its arrival. A slice is empty when,
+in the cycle in which the header is in its input register, it holds no other word in its queue,
+buffer or read pipeline, has no connection and the last word that left its decode register was
+an end marker (or none has left since reset). Such a header may be picked as soon as its result
+is in the route register, before the header itself has been read back and decoded. This keeps an
+idle slice at seven cycles.
+
+Picks and arbitration
+~~~~~~~~~~~~~~~~~~~~~
+
+The result of the head packet is held in the slice's request register as a group and a
+priority. Every cycle, eight picks run side by side, one per input. Each takes the
+lowest-numbered port of its group that is in Run, permitted for this input in the current slot
+and free. An output is free when it has no connection and no EEP owed.
+
+Each output has its own arbiter. It grants one of the inputs that picked it in the cycle, high
+priority before low, and among requests of equal priority in round-robin order, starting from
+the input after the one it granted last (from input 1 after reset). A request that loses picks
+again in the next cycle and may then take another free port of its group, so a waiting packet
+never holds up another input.
+
+A grant connects the input to the output until the packet's end marker has been written into the
+transmit FIFO. The end marker's write frees the output.
+
+Crossbar and transmit FIFO writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A connected input's decoded characters are selected onto its output's FIFO write port, one every
+two cycles at most. A logical header is written as the first character of its packet, and a
+path header is dropped. A write happens only while the transmitter's credit is above zero and
+its FIFO has a free entry. Both counts come from ``rsw_tx`` registered and may lag the switch's
+own writes by up to two cycles, so the crossbar keeps its own count of writes in flight for each
+output and subtracts it. Every N-char written uses one credit.
+
+Transmitters
+~~~~~~~~~~~~
+
+The transmit credit is counted on the ``clk_sys`` side. Each FCT received (``rx{p}_fct``) adds 8.
+If that would take the credit above 56, the credit is set to 56, ``link{p}_credit_error``
+pulses for one cycle and ``PORT_ERRORS`` bits 31:24 count it. The credit is cleared while the
+link is below Connecting or either domain of the port is in reset. An FCT received while the link
+is below Connecting is dropped and counted in ``PORT_DROPPED``.
+
+The FIFO holds ``TX_FIFO_DEPTH`` entries (16, or 8 or 32). It is written on ``clk_sys`` and read
+on ``clk_tx``, and its pointers cross in Gray code. FCT requests cross as a Gray-coded count and
+time-codes as a toggle with the value held. While the link is below Connecting, or either domain
+of the port is in reset, the FIFO and the FCT count are held empty as in reset.
+
+The read side sends, in this order of priority, a time-code, an FCT that is owed, an N-char from
+the FIFO, and otherwise a NULL. What it may send follows the link state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Link state
+     - Transmitter
+   * - ErrorReset, ErrorWait, Ready
+     - D and S held low, encoder reset
+   * - Started
+     - NULLs only
+   * - Connecting
+     - NULLs and FCTs
+   * - Run
+     - time-codes, FCTs, N-chars and NULLs
+
+Nothing is sent before the first NULL. The bit period is ten ``clk_tx`` cycles (10 Mbit/s) until
+Run and the programmed divider of ``PORT_CONTROL`` in Run, so 1 to 50 cycles (100 to 2 Mbit/s).
+A divider of 0 acts as 1 and one above 50 acts as 50. A new divider takes effect at the next
+character boundary. The encoding on D and S is the standard one: the parity bit, the
+data-control flag, then the data bits LSB first. Parity is odd over the previous character's
+data or control bits and this character's parity and flag bits, and the first parity bit after
+the encoder is reset takes the previous character as empty. A NULL is ESC followed by FCT, and a
+time-code is ESC followed by a data character that holds it.
+
+Time-codes and slots
+~~~~~~~~~~~~~~~~~~~~
+
+A time-code comes in on ``tc_in_tick`` with ``tc_in_time`` (flags in bits 7:6, time in 5:0). It
+is valid when its time is one more than the time counter, modulo 64. A valid time-code is passed
+to ``tc_out_tick`` and ``tc_out_time`` and to every transmitter whose link is in Run, with its
+flags. An invalid one is counted in ``TC_ERRORS`` and goes nowhere. Any time-code sets the time
+counter to its time, is recorded in ``TIME``, and loads the slot word of that time into the
+permission matrix. The counter is 0 after reset, so the first valid time-code has time 1.
+
+A slot word has bit 8(i-1)+(j-1) set when input i may send to output j. With
+``CONTROL.slot_enable`` = 0 every pair is permitted and slot words end no connection. With
+``slot_enable`` = 1 the permission matrix is the word loaded at the last time-code, all zero
+after reset until the first time-code. Slot words are loaded at every time-code whatever
+``slot_enable`` is, so setting ``slot_enable`` uses the word of the current slot. Setting it
+ends no connection by itself. Picks are held from a time-code until its word is loaded.
+
+A transmitter takes at most one time-code at a time. Time-codes must therefore come at least
+1,300 ``clk_sys`` cycles apart, which covers a character in progress and a whole time-code at
+2 Mbit/s (24 bit periods of 50 cycles) and the crossing. With closer time-codes a transmitter may
+send either of them or neither.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the ``clk_sys`` cycle in which ``rx{p}_valid`` is high with the header. Edge n is
+the rising edge that ends cycle n-1, so the input register takes the header at edge 1. The
+latency is the number of the edge at which ``tx_write`` first shows the packet's first forwarded
+character at the FIFO write port of ``rsw_switch``. It is counted with the output idle, the pair
+permitted, credit and FIFO space available, and no other lookup at the routing table in the same
+cycle.
+
+Header lookup, the same at an idle and a busy slice up to the route register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - input register (character, valid, link state), header marked
+   * - 2
+     - routing-table address register
+   * - 3
+     - routing-table read (the SRAM takes the address)
+   * - 4
+     - route register at the table's pins, tagged with the buffer address
+   * - 5
+     - pick, request register (idle slice)
+   * - 6
+     - grant register
+   * - 7
+     - crossbar select, ``tx_write``
+
+Character path at an idle slice, on both write-slot phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Write slots on even edges
+     - Write slots on odd edges
+   * - 1
+     - input register
+     - input register
+   * - 2
+     - SRAM write
+     - input queue
+   * - 3
+     - SRAM read
+     - SRAM write
+   * - 4
+     - read-data register at the SRAM pins
+     - SRAM read
+   * - 5
+     - decode register
+     - read-data register at the SRAM pins
+   * - 6
+     - decode register, waits for the grant
+     - decode register
+   * - 7
+     - ``tx_write``
+     - ``tx_write``
+
+The route path and the character path meet at edge 7 on both phases, so an idle slice takes
+seven cycles.
+
+The worst case without contention is an end marker one cycle ahead of the header, so that the
+end marker holds the write slot that the header would have used. The header then cannot use the
+idle-slice rule and is picked from the decode register. With the end marker in the input register
+at edge 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Write slots on even edges
+     - Write slots on odd edges
+   * - 0
+     - end marker in the input register
+     - end marker in the input register
+   * - 1
+     - header in the input register
+     - end marker written, header in the input register
+   * - 2
+     - end marker written
+     - header waits in the queue
+   * - 3
+     - end marker read
+     - header written
+   * - 4
+     - header written
+     - header read
+   * - 5
+     - header read
+     - header read-data register, end marker's ``tx_write``
+   * - 6
+     - header read-data register, end marker's ``tx_write``
+     - header decode register
+   * - 7
+     - header decode register
+     - request register
+   * - 8
+     - request register
+     - grant register
+   * - 9
+     - grant register
+     - header's ``tx_write``
+   * - 10
+     - header's ``tx_write``
+     -
+
+The result is 10 cycles on even write slots and 9 on odd ones, against the 12 allowed. That leaves
+two cycles for a repeater register that the distance from an upper strip to the south band may
+need. If one is added, every figure here grows by one. Note that characters queued ahead of the
+end marker add two cycles each, because the buffer takes one write every two cycles, so the
+figures hold for a slice that was drained before the end marker.
+
+For a path-addressed packet the header is stripped, and the count starts from the later of the
+header and the first cargo character. At an idle slice this gives 7 cycles, or 8 when the cargo
+character comes in the cycle after the header on odd write slots, because the header then holds
+the write slot.
+
+A header that was not looked up on arrival, or whose tag does not match, is looked up from the
+decode register at edge d. Its table address register is loaded at d+1, the table read at d+2,
+the route register at d+3, the request register at d+4, the grant at d+5 and ``tx_write`` at d+6.
+This is contention and is not part of the latency figure.
+
+The output rate is one character every two ``clk_sys`` cycles on each output, set by the read
+slot. A core-level test measures the latency on both write-slot phases, on an odd and an even
+port, and the rate at ``tx_write``.
+
+A time-code moves through the scheduler as follows, counted from the cycle of ``tc_in_tick``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - time-code input register, picks held from here
+   * - 2
+     - time counter, ``TIME`` and ``TC_ERRORS``, ``tc_out_tick`` and ``tc_out_time``, transmitter
+       send pulses, slot-table address register
+   * - 3
+     - slot-table read
+   * - 4
+     - slot read-data register at the SRAM pins
+   * - 5
+     - permission matrix loaded, connections no longer permitted marked to end, picks resume
+
+No request register is loaded and no grant is given at edges 2 to 5. A pick made in cycle 5 uses
+the new word.
+
+Special cases
+-------------
+
+Discards
+~~~~~~~~
+
+A packet is discarded up to and including its end marker, and counted once in ``PORT_ERRORS``
+bits 7:0 of its input, in these cases:
+
+* its header is invalid (0, 9 to 31) or the table word fails parity or holds an empty group
+* no port of its group is in Run when it is picked (this is checked at every pick, so a packet
+  that waits for a busy port is discarded if that port's link drops)
+* it is path-addressed and the character after the header is an end marker, which would be an
+  empty packet on the next link (if the output was already granted, it is freed with nothing
+  written)
+* its connection was ended early (see below), for the part of the packet not yet forwarded
+* an uncorrectable word was read from the buffer (see below)
+
+An end marker in the header position is an empty packet and is discarded and counted the same
+way. A packet that waits for a port that is in Run but busy or not permitted is not discarded,
+however long it waits.
+
+Connection ends
+~~~~~~~~~~~~~~~
+
+A connection ends before its end marker in three cases, all decided in the output column so that
+an end marker that has already been written is never followed by an EEP:
+
+* the input's transaction timer expires
+* a newly loaded slot word no longer permits the pair (``slot_enable`` = 1)
+* the output's link leaves Run, or either domain of the output port is in reset
+
+In the first two cases the input discards the rest of its packet at once. If anything of the
+packet was written, the output stays allocated with an EEP owed. The EEP is written with the next
+credit ahead of any other character, and only then is the output freed. If nothing was written,
+no EEP is owed and the output is freed at once. In the third case the output is freed with no EEP
+(the link is down) and the input discards the rest of its packet.
+
+The transaction timer of an input starts at zero when it is granted and counts once every 16
+``clk_sys`` cycles of a free-running prescaler shared by all inputs. It expires when the count
+reaches ``TIMER_LIMIT``, so between 16(L-1)+1 and 16L cycles after the grant for a limit L. A
+limit of 0 turns the timers off, and a limit written below a running count expires that timer at
+the next count. The timer stops when the packet's end marker is written.
+
+Links that leave Run
+~~~~~~~~~~~~~~~~~~~~
+
+Characters that come with ``rx{p}_valid`` while the registered link state is not Run are dropped
+and counted in ``PORT_DROPPED``. If the link leaves Run while a packet is partly stored (the
+last stored character was not an end marker), the slice writes an EEP into its buffer to close
+it. The packet is then forwarded with the EEP at its end, like any other. The next character
+after the link returns to Run is a header.
+
+On the output side a link that leaves Run ends its connection as above. While the link is below
+Connecting the transmit credit and granted credit are cleared and the FIFO and FCT count are held
+as in reset, so both ends restart their credit at zero and no character bought with old credit is
+sent after reconnection.
+
+Headers while the route register is full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a packet at the head waits (for credit, say), later headers may arrive in any number. Only
+the first one that finds the route register free is looked up on arrival. The others are looked
+up at the head, and the tag makes sure that no result is used by the wrong header. With output 3
+out of credit and packets P1 to P4 on input 1, P1 holds output 3, P2's result fills the route
+register with P2's tag, and P3 and P4 wait in the buffer without a lookup. When P1 ends, P2 uses the
+route register, and P3 and P4 are each looked up at the head.
+
+Uncorrectable words
+~~~~~~~~~~~~~~~~~~~
+
+A word read with an uncorrectable error is counted in ``PORT_ERRORS`` bits 23:16 and replaced by
+an EEP. If a packet is being forwarded and anything of it was already written, the EEP ends it on
+its output. If nothing was written, nothing is sent and the output is freed. The slice then
+discards every word up to and including the next end marker, and counts one discarded packet in
+``PORT_ERRORS`` bits 7:0. An uncorrectable word is never taken as an end marker. A double error on
+a header therefore discards its packet. A double error on an end marker ends its packet with an
+EEP and discards the following packet as well, and a result tagged for that packet's header is
+cleared as the head passes it, so every later packet still follows its own header.
+
+Time-codes and links
+~~~~~~~~~~~~~~~~~~~~
+
+A time-code is passed to transmitter p only while link p is in Run. While the link is not in Run,
+the transmitter discards a time-code that is waiting to be sent and its time-code crossing is
+held as in reset. A time-code left pending when a link drops is therefore never sent after the
+link restarts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_slice[1..8].u_buffer``
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.8 x 336.46
+     - receive buffer
+   * - ``u_route.u_table``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.78
+     - routing table
+   * - ``u_scheduler.u_slots``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - slot table
+
+Each macro sits behind a wrapper (``rsw_sram_1024x16``, ``rsw_sram_256x16``,
+``rsw_sram_64x64``) with the ports clock, enable, write, address, write data and read data. BIST
+inputs are tied inactive, ``A_DLY`` is tied to 1, every bit-mask input is tied to 1 and the read
+enable is the enable without the write. The macro area is 716,006 um2 (eight buffers of
+79,673.7 um2, the table at 28,127.1 um2 and the slot table at 50,489.1 um2).
+
+At the slow corner (1.08 V, 125 C) a 1024x16 gives its data 7.1 to 7.4 ns after its clock edge,
+depending on the clock slew and the load. The budget for the read path is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ns
+   * - clock period
+     - 10.0
+   * - setup uncertainty
+     - -0.30
+   * - access time with 5% derate (7.42 x 1.05)
+     - -7.79
+   * - setup of the capturing flop
+     - -0.19
+   * - left for wire, skew and the capturing clock
+     - 1.72
+
+About 1.7 ns is too little for logic, so every SRAM output goes straight into a register placed
+at its pins (read-data register, route register, slot read-data register), and nothing else is
+done in that cycle. The address and control hold time is up to 0.87 ns at the slow corner, so
+each SRAM input needs about one delay cell, placed in the pin channel or beside the strip.
+
+The routing table and the slot table are shared between the datapath and AXI. The datapath
+always wins a cycle (a lookup, or a time-code's slot read), and an AXI read or write uses the
+next cycle that the datapath leaves free. A time-code's read and an AXI commit of the same slot
+word therefore never mix, and a time-code loads the whole old word or the whole new one.
+SLOT_LOW writes go to a staging register, and SLOT_HIGH writes both halves in one SRAM write.
+
+The SRAM contents are undefined after power-up and are not cleared by any reset. Software must
+write every routing-table word it uses and every slot word before setting ``slot_enable``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 12 28
+
+   * - Clock
+     - Source
+     - Period
+     - Setup unc.
+     - Sinks
+   * - ``clk_sys``
+     - pad, through ``u_occ_sys``
+     - 10 ns
+     - 0.3 ns
+     - slices, route unit, scheduler, crossbar, FIFO write sides, registers, all ten SRAMs
+   * - ``clk_tx``
+     - separate oscillator pad, asynchronous to ``clk_sys``, through ``u_occ_tx``
+     - 10 ns
+     - 0.3 ns
+     - transmitter read sides, serializers, D and S flops
+   * - ``clk_cfg``
+     - ``clk_sys`` divided by two outside the block, edge-aligned, through ``u_cfg_clock_mux``
+     - 20 ns
+     - 0.6 ns
+     - AXI4-Lite slave
+   * - ``scan_clk``
+     - test pad
+     - 40 ns
+     - 0.3 ns
+     - every scan flop in shift, the AXI slave in shift and capture
+
+Hold uncertainty is 50 ps on every clock. Setup is timed at the slow corner and hold at the slow
+and fast corners. Paths between ``clk_cfg`` and ``clk_sys`` are single-cycle paths of 10 ns.
+Every path between ``clk_sys`` and ``clk_tx`` ends in a two-flop synchronizer or in data that one
+qualifies (Gray pointers, the FCT count, the time-code toggle, the reset level).
+
+Each domain has its own reset pin, asserted asynchronously and released through a two-flop
+synchronizer in its domain. The domain leaves reset at the second rising edge of its clock after
+the pin rises. In ``test_mode`` the synchronizers are bypassed and the pin drives the reset. The
+registers, SRAM contents aside, take the reset values of the register map.
+
+A reset of ``clk_sys`` alone (``rst_sys_n``):
+
+* empties every slice (the buffers' pointers return to zero), clears every route register,
+  request register, connection, owed EEP and timer, restarts the arbiters at input 1, and sets the
+  time counter and permission matrix to zero
+* returns every register and the slot staging register to its reset value, while the routing
+  table and slot table keep their contents
+* holds ``link{p}_disable`` high for every port during the reset and until the first edge after
+  it, so the front-end drops every link to ErrorReset and both ends restart their credit at zero
+* resets every transmit FIFO as a whole: the ``clk_tx`` side sees the reset through a
+  synchronizer and holds its read pointer at zero, and because the link state then reads
+  ErrorReset, D and S are held low
+* ignores receiver characters and FCTs and ``tc_in_tick`` while in reset, and keeps the AXI ready
+  signals low
+
+A reset of ``clk_tx`` alone (``rst_tx_n``):
+
+* sets every D and S output low at once and resets the encoders, rate counters, read pointers and
+  the ``clk_tx`` halves of the FCT and time-code crossings
+* is seen in ``clk_sys`` through a synchronizer, and while it is seen, ``link{p}_disable`` is
+  high for every port, the transmit credit is cleared, the FIFO write pointers are held at zero,
+  every connection ends with no EEP and every pending time-code is discarded
+* leaves the slices, buffers, route unit, scheduler and registers as they are, so buffered
+  packets continue, and those whose group has no port in Run are discarded
+
+A reset of ``clk_cfg`` alone (``rst_cfg_n``) resets the AXI slave only. The request to
+``clk_sys`` uses a four-phase handshake, so an access that had already reached ``clk_sys`` is
+carried out whole and one that had not is dropped, and no access is half done. Its response is
+lost. After the reset the slave starts a new access only once the handshake has returned to idle.
+
+No port accepts a transfer while the logic behind it is in reset. Receiver characters and FCTs,
+time-codes and AXI transfers are refused as above, and the D and S outputs stay low. The AXI
+ready signals stay low while either the ``clk_cfg`` or the ``clk_sys`` logic is in reset, and
+rise within four ``clk_cfg`` cycles after the later of the two pins rises. An access presented in
+the first cycle after a reset ends is served normally once its ready rises. A character presented
+then finds the link state at ErrorReset (the front-end's link was dropped) and is dropped and
+counted.
+
+Modes and clock controllers
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Clocks
+   * - func
+     - 0, 0
+     - functional clocks pass both controllers, ``u_cfg_clock_mux`` passes ``clk_cfg``
+   * - shift
+     - 1, 1
+     - every scan flop is clocked by ``scan_clk`` through the controllers' muxes and
+       ``u_cfg_clock_mux``
+   * - capture
+     - 1, 0
+     - each controller passes exactly two functional pulses, the AXI slave stays on ``scan_clk``,
+       which the tester holds low
+
+Each controller contains a clock gate (``rsw_clock_gate`` around ``sg13g2_slgcp_1``) and a clock
+mux (``rsw_clock_mux`` around ``sg13g2_mux2_2``). In capture it synchronizes the fall of
+``scan_en`` into its free-running functional clock with two flops, then opens the gate for
+exactly two cycles and keeps it closed until ``scan_en`` rises again. Both mux inputs are low
+whenever the select changes, so the switch cannot glitch. The controller's own flops run on the
+free functional clock and are not scanned.
+
+``clk_cfg`` keeps running in test because ``clk_sys`` must run for the controllers, so
+``u_cfg_clock_mux`` selects ``scan_clk`` on ``test_mode`` alone, a static select. The AXI slave
+shifts with the chains and holds its state through the capture window. Paths between it and
+``clk_sys`` cross domains in capture and are not captured, and neither are paths between
+``clk_sys`` and ``clk_tx``. The ``clk_cfg`` clock and the AXI budgets apply in func only.
+
+Every flop except the controllers' and the reset synchronizers' first stages is a scan flop.
+There are 16 chains of at most 400 flops, and no chain mixes clock domains, so no lockup latch is
+needed. With about 4,500 flops, about 120 of them on ``clk_cfg`` and about 700 on ``clk_tx``
+(estimates, since the FIFO storage is written on ``clk_sys``), one chain serves ``clk_cfg``, two
+serve ``clk_tx`` and thirteen serve ``clk_sys`` at about 280 flops each.
+
+Floorplan and clocking
+----------------------
+
+The figures below are derived from the architecture plan's estimates of the cell area and the
+clock trees. Every figure marked as an estimate is replaced by the first synthesis and the first
+clock tree.
+
+Core size
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Item
+     - Figure
+     - Basis
+   * - scan flops, 4,500 x 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - 285,750 um2
+     - estimate
+   * - other cells, 26,500 x about 10 um2
+     - 265,000 um2
+     - estimate
+   * - standard-cell area
+     - about 550,000 um2
+     - estimate
+   * - macro area
+     - 716,006 um2
+     - macro views
+   * - core area at 52% utilization, (550,000 + 716,006) / 0.52
+     - 2,434,600 um2
+     - estimate
+   * - outline at 3:2, sqrt(2,434,600 x 1.5) by two thirds of that
+     - 1910 x 1275 um
+     - estimate
+
+The utilization of 52% counts the macros with the cells. Without the macros and their 10 um halos
+(about 120,000 um2), the cells fill about 34% of the logic area, which leaves the channels room
+for the crossbar's wiring and the SRAM pin registers.
+
+Strips, bands and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south band holds eight port columns of 1910 / 8 = 238.75 um in pin order 1 to 8 from west to
+east. Each column holds its port's input stage, transmitter and crossbar output (arbiter and 8:1
+select), about 330 flops and 1,600 other cells, or about 37,000 um2 at a FIFO depth of 16
+(estimate). At a local density of 47%, which leaves room for the eight character buses running
+east-west along the band, a column needs 37,000 / 0.47 / 238.75 = 330 um, so the band is 330 um
+tall. Each further 8 FIFO entries add about 190 cells and about 50 um.
+
+Four strips of two buffers stand above the port pairs (1, 2), (3, 4), (5, 6) and (7, 8), centred
+on each pair at x = 238.75, 716.25, 1193.75 and 1671.25 um. A strip is 236.8 um wide, so the
+channels between strips are 477.5 - 236.8 = 240.7 um wide and the edge channels 120.35 um. A
+strip is 2 x 336.46 + 50 = 722.9 um tall with both SRAMs facing south. The lower SRAM faces the
+south band and the upper one a 50 um pin channel. With a 10 um halo on each SRAM the pin channel
+keeps 30 um (about eight rows) for the upper SRAM's address, write-data and read-data registers
+and its hold delay cells, about 45 flops and 27 delay cells (about 3,300 um2 of 7,100 um2). Slice
+logic fills the channel beside its strip. With the south band and the strip's halos, the strips
+end at 330 + 10 + 722.9 + 10 = 1072.9 um.
+
+The north band is the remaining 1275 - 1072.9 = 202 um. The routing table and slot table stand
+against the north edge with their pins facing south. Below the routing table (118.78 um tall)
+there are about 73 um of rows and below the slot table (64.36 um tall) about 128 um, which hold
+the route unit and the scheduler. The AXI slave and the registers sit in the north-west corner
+near their pins.
+
+Metal5 runs horizontally, so a signal can cross an SRAM only from east to west. The strips block
+Metal1 to Metal4, so the character buses of the upper slices run down the channels to the south
+band and then along it, and no character path crosses an SRAM.
+
+Clock trees
+~~~~~~~~~~~
+
+``u_occ_sys`` is placed at the centre of the die (955, 637 um), which lies in the middle channel,
+and is fed by one buffered trunk from the ``clk_sys`` pin in the middle of the west edge. Its tree
+reaches the ten SRAMs and every ``clk_sys`` register. ``u_occ_tx`` is placed at the centre of the
+south band (955, 165 um) and drives a spine along the band with taps at each transmitter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Insertion at the slow corner with 5% derate
+     - ``clk_sys``
+     - ``clk_tx``
+   * - trunk from the pin to the controller
+     - 0.5 ns
+     - 0.6 ns
+   * - clock gate and mux
+     - 0.6 ns
+     - 0.6 ns
+   * - tree or spine to the sinks
+     - 1.6 ns
+     - 1.1 ns
+   * - total (estimate)
+     - 2.7 ns
+     - 2.3 ns
+   * - cap
+     - 3.0 ns
+     - 2.7 ns
+   * - margin (estimate)
+     - 0.3 ns
+     - 0.4 ns
+   * - skew cap
+     - 0.6 ns
+     - 0.5 ns
+
+The ``clk_sys`` margin is thin, so its trunk uses the strongest clock buffers on wide Metal4 and
+Metal5, and the first clock tree is measured before anything else is tuned. Registers on port
+paths must lie within 0.5 ns of their clock's mean arrival, because the port budgets count from
+that arrival. The D and S flops of one port are placed side by side on one clock leaf so that
+they launch within 100 ps of each other. The ``clk_cfg`` tree is balanced to the mean arrival of
+``clk_sys`` within 0.3 ns, so the single-cycle paths between them need no large hold repair.
+
+The power grid, pins and port budgets are given in the integration notes.
+
+Verification
+------------
+
+The reference model (model/rsw_model.py) follows this document at character level. It takes the
+characters and link states of each port, the routing table, slot words, time-codes and
+``slot_enable``, and gives the N-chars written into each transmit FIFO, the discard and error
+counts and the forwarded time-codes. It does not model cycle timing, so it settles the order and
+content of each stream for a given order of events. Where a group has more than one port, the
+port a packet takes depends on timing, and the testbench checks that it is a port of the group
+that was free, or arranges traffic so that the choice is fixed. Its tests (tests/model) work
+cases from this document by hand, and the case files in tests/cases hold packets, table words
+and expected streams in JSON.
+
+The top-level testbench checks the block against this document at its pins. Its runs and the
+design review findings they cover are listed in doc/design_review.rst. The sustained workload
+(``+test=workload``) runs all eight links at 100 Mbit/s in both directions and reports the share
+of D/S bit periods that carry N-chars, FCTs or time-codes rather than NULLs while every output has
+traffic queued, which must be at least 95%.

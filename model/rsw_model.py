@@ -1,0 +1,593 @@
+from collections import deque
+from dataclasses import dataclass
+
+EOP = 0x100
+EEP = 0x101
+
+ERROR_RESET = 0
+ERROR_WAIT = 1
+READY = 2
+STARTED = 3
+CONNECTING = 4
+RUN = 5
+
+STATE_NAMES = ("ErrorReset", "ErrorWait", "Ready", "Started", "Connecting", "Run")
+
+PORTS = range(1, 9)
+BUFFER_WORDS = 1024
+CREDIT_LIMIT = 56
+IDENTIFICATION = 0x52535701
+
+
+def is_end_marker(char):
+    return char in (EOP, EEP)
+
+
+# SEC-DED CODE
+
+DATA_POSITIONS = (3, 5, 6, 7, 9, 10, 11, 12, 13)
+
+
+def check_bits(char):
+    checks = 0
+    for bit, position in enumerate(DATA_POSITIONS):
+        if char >> bit & 1:
+            checks ^= position
+    return checks
+
+
+def encode_word(char):
+    word = char | check_bits(char) << 9
+    overall = bin(word).count("1") & 1
+    return word | overall << 13
+
+
+def decode_word(word):
+    char = word & 0x1FF
+    syndrome = check_bits(char) ^ (word >> 9 & 0xF)
+    overall = bin(word & 0x3FFF).count("1") & 1
+    if syndrome == 0 and overall == 0:
+        return char, "clean"
+    if overall == 0 or syndrome > 13:
+        return None, "uncorrectable"
+    if syndrome in DATA_POSITIONS:
+        char ^= 1 << DATA_POSITIONS.index(syndrome)
+    return char, "corrected"
+
+
+# ROUTING TABLE WORDS
+
+def route_word(ports, priority=False):
+    group = 0
+    for port in ports:
+        group |= 1 << (port - 1)
+    word = group | int(priority) << 8
+    parity = bin(word).count("1") & 1
+    return word | parity << 9
+
+
+@dataclass
+class Route:
+    kind: str                   # path, logical, or the reason for a discard
+    group: int = 0
+    priority: bool = False
+
+
+def decode_header(char, table):
+    if is_end_marker(char) or char == 0 or 9 <= char <= 31:
+        return Route("invalid")
+    if char <= 8:
+        return Route("path", 1 << (char - 1))
+    word = table[char]
+    if bin(word & 0x3FF).count("1") & 1:
+        return Route("parity")
+    if word & 0xFF == 0:
+        return Route("empty")
+    return Route("logical", word & 0xFF, bool(word >> 8 & 1))
+
+
+class InputSlice:
+    def __init__(self, port):
+        self.port = port
+        self.words = deque()            # [address, word] pairs not yet taken at the head
+        self.write_address = 0
+        self.header_next = True
+        self.route_register = None      # (tag, Route)
+        self.state = "header"
+        self.request = None
+        self.first_char = None          # logical header not yet forwarded
+        self.stripped = False
+        self.output = None
+        self.sent = False
+        self.granted = 0
+        self.fct_requests = 0
+        self.discarded = 0
+        self.corrected = 0
+        self.uncorrectable = 0
+        self.credit_errors = 0
+        self.dropped = 0
+
+
+class OutputColumn:
+    def __init__(self, port):
+        self.port = port
+        self.stream = []
+        self.credit = 0
+        self.owner = None
+        self.eep_owed = False
+        self.last_grant = 8
+
+
+class RoutingSwitch:
+    def __init__(self):
+        self.inputs = {port: InputSlice(port) for port in PORTS}
+        self.outputs = {port: OutputColumn(port) for port in PORTS}
+        self.link_state = {port: ERROR_RESET for port in PORTS}
+        self.port_control = {port: 0x102 for port in PORTS}
+
+        # SRAM contents are undefined after reset, and the model starts them at zero
+        self.route_table = [0] * 256
+        self.slot_table = [0] * 64
+        self.slot_staging = 0
+
+        self.slot_enable = False
+        self.timer_limit = 0
+        self.permission = 0
+        self.time_counter = 0
+        self.last_time_code = 0
+        self.time_code_seen = False
+        self.time_code_errors = 0
+        self.time_codes_out = []
+        self.time_codes_sent = {port: [] for port in PORTS}
+
+    # LINK EVENTS
+
+    def set_link_state(self, port, state):
+        old = self.link_state[port]
+        self.link_state[port] = state
+        slice_ = self.inputs[port]
+        column = self.outputs[port]
+
+        if old == RUN and state != RUN:
+            if not slice_.header_next:
+                self._store(slice_, EEP)
+            if column.owner is not None:
+                owner = self.inputs[column.owner]
+                if owner.output == port:
+                    self._cut(owner, eep=False)
+                column.owner = None
+                column.eep_owed = False
+
+        if state < CONNECTING:
+            column.credit = 0
+            slice_.granted = 0
+        self._grant_credit()
+
+    def receive(self, port, char):
+        slice_ = self.inputs[port]
+        if self.link_state[port] != RUN or len(slice_.words) >= BUFFER_WORDS:
+            slice_.dropped += 1
+            return
+        slice_.granted = max(slice_.granted - 1, 0)
+        self._store(slice_, char)
+        self._grant_credit()
+
+    def send_packet(self, port, chars):
+        for char in chars:
+            self.receive(port, char)
+
+    def fct(self, port, count=1):
+        for _ in range(count):
+            if self.link_state[port] < CONNECTING:
+                self.inputs[port].dropped += 1
+                continue
+            column = self.outputs[port]
+            if column.credit + 8 > CREDIT_LIMIT:
+                column.credit = CREDIT_LIMIT
+                self.inputs[port].credit_errors += 1
+            else:
+                column.credit += 8
+
+    def inject_error(self, port, address, mask):
+        for entry in self.inputs[port].words:
+            if entry[0] == address:
+                entry[1] ^= mask
+                return
+        raise ValueError(f"word {address} of port {port} is not in the buffer")
+
+    # TIME-CODES AND TIMERS
+
+    def time_code(self, value):
+        time = value & 0x3F
+        valid = time == (self.time_counter + 1) % 64
+        self.time_counter = time
+        self.last_time_code = value & 0xFF
+        self.time_code_seen = True
+
+        if valid:
+            self.time_codes_out.append(value & 0xFF)
+            for port in PORTS:
+                if self.link_state[port] == RUN:
+                    self.time_codes_sent[port].append(value & 0xFF)
+        else:
+            self.time_code_errors += 1
+
+        self.permission = self.slot_table[time]
+        if self.slot_enable:
+            for slice_ in self.inputs.values():
+                if slice_.output is not None and not self._permitted(slice_.port, slice_.output):
+                    self._cut(slice_, eep=True)
+
+    def expire_timer(self, port):
+        slice_ = self.inputs[port]
+        if self.timer_limit and slice_.output is not None:
+            self._cut(slice_, eep=True)
+
+    # REGISTERS
+
+    def read_register(self, address):
+        address &= 0xFFC
+        if address == 0x000:
+            return IDENTIFICATION
+        if address == 0x004:
+            return int(self.slot_enable)
+        if address == 0x008:
+            return self.timer_limit
+        if address == 0x00C:
+            return self.last_time_code | int(self.time_code_seen) << 8
+        if address == 0x010:
+            return min(self.time_code_errors, 255)
+
+        if 0x100 <= address < 0x180:
+            port = (address - 0x100) // 16 + 1
+            slice_ = self.inputs[port]
+            field = address & 0xF
+            if field == 0x0:
+                return self.port_control[port]
+            if field == 0x4:
+                return self.link_state[port] | self.outputs[port].credit << 8 | slice_.granted << 16
+            if field == 0x8:
+                counts = (slice_.discarded, slice_.corrected, slice_.uncorrectable, slice_.credit_errors)
+                return sum(min(count, 255) << 8 * index for index, count in enumerate(counts))
+            return min(slice_.dropped, 0xFFFF)
+
+        if 0x400 <= address < 0x800:
+            return self.route_table[(address - 0x400) // 4]
+        if 0x800 <= address < 0xA00:
+            word = self.slot_table[(address - 0x800) // 8]
+            return word >> 32 if address & 4 else word & 0xFFFFFFFF
+        return 0
+
+    def write_register(self, address, data, strobe=0xF):
+        if strobe == 0:
+            return
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+        if address == 0x004:
+            self.slot_enable = bool(data & 1)
+        elif address == 0x008:
+            self.timer_limit = data & 0xFFFFFF
+        elif address == 0x010:
+            self.time_code_errors = 0
+
+        elif 0x100 <= address < 0x180:
+            port = (address - 0x100) // 16 + 1
+            slice_ = self.inputs[port]
+            field = address & 0xF
+            if field == 0x0:
+                self.port_control[port] = data & 0x3F07
+            elif field == 0x8:
+                slice_.discarded = slice_.corrected = slice_.uncorrectable = slice_.credit_errors = 0
+            elif field == 0xC:
+                slice_.dropped = 0
+
+        elif 0x400 <= address < 0x800:
+            self.route_table[(address - 0x400) // 4] = data & 0xFFFF
+        elif 0x800 <= address < 0xA00:
+            slot = (address - 0x800) // 8
+            if address & 4:
+                self.slot_table[slot] = data << 32 | self.slot_staging
+            else:
+                self.slot_staging = data
+
+    def write_route(self, address, word):
+        self.write_register(0x400 + 4 * address, word)
+
+    def write_slot(self, slot, word):
+        self.write_register(0x800 + 8 * slot, word & 0xFFFFFFFF)
+        self.write_register(0x804 + 8 * slot, word >> 32)
+
+    def set_slot_enable(self, enable):
+        self.write_register(0x004, int(enable))
+
+    # RESULTS
+
+    def stream(self, port):
+        return list(self.outputs[port].stream)
+
+    def discards(self, port):
+        return self.inputs[port].discarded
+
+    # SWITCHING
+
+    def run(self):
+        while True:
+            moved = False
+            for slice_ in self.inputs.values():
+                moved |= self._advance_head(slice_)
+            moved |= self._arbitrate()
+            for slice_ in self.inputs.values():
+                moved |= self._forward(slice_)
+            for column in self.outputs.values():
+                moved |= self._pay_eep(column)
+            self._grant_credit()
+            if not moved:
+                return
+
+    def _store(self, slice_, char):
+        address = slice_.write_address
+        if slice_.header_next and slice_.route_register is None and not is_end_marker(char):
+            slice_.route_register = (address, decode_header(char, self.route_table))
+        slice_.header_next = is_end_marker(char)
+        slice_.words.append([address, encode_word(char)])
+        slice_.write_address = (address + 1) % BUFFER_WORDS
+
+    def _peek(self, slice_):
+        return decode_word(slice_.words[0][1])[0]
+
+    def _take(self, slice_):
+        address, word = slice_.words.popleft()
+        if slice_.route_register and slice_.route_register[0] == address:
+            slice_.route_register = None
+        char, status = decode_word(word)
+        if status == "corrected":
+            slice_.corrected += 1
+        elif status == "uncorrectable":
+            slice_.uncorrectable += 1
+            slice_.discarded += 1
+        return char
+
+    def _advance_head(self, slice_):
+        moved = False
+        while slice_.words and slice_.state in ("header", "discard"):
+            moved = True
+            if slice_.state == "discard":
+                char = self._take(slice_)
+                if char is not None and is_end_marker(char):
+                    slice_.state = "header"
+            else:
+                self._start_packet(slice_)
+        return moved
+
+    def _start_packet(self, slice_):
+        address = slice_.words[0][0]
+        held = slice_.route_register
+        char = self._take(slice_)
+        if char is None:
+            slice_.state = "discard"
+            return
+        if is_end_marker(char):
+            slice_.discarded += 1
+            return
+
+        # A result tagged with another address belongs to a later header and is overwritten
+        if held is not None and held[0] == address:
+            route = held[1]
+        else:
+            route = decode_header(char, self.route_table)
+            slice_.route_register = None
+
+        if route.kind not in ("path", "logical"):
+            slice_.discarded += 1
+            slice_.state = "discard"
+            return
+        slice_.request = route
+        slice_.first_char = char if route.kind == "logical" else None
+        slice_.stripped = route.kind == "path"
+        slice_.state = "request"
+
+    def _run_mask(self):
+        return sum(1 << (port - 1) for port in PORTS if self.link_state[port] == RUN)
+
+    def _permitted(self, input_port, output_port):
+        if not self.slot_enable:
+            return True
+        return bool(self.permission >> (8 * (input_port - 1) + output_port - 1) & 1)
+
+    def _arbitrate(self):
+        moved = False
+        for slice_ in self.inputs.values():
+            if slice_.state == "request" and not slice_.request.group & self._run_mask():
+                slice_.discarded += 1
+                slice_.state = "discard"
+                slice_.request = None
+                slice_.first_char = None
+                moved = True
+
+        # Losers pick again before any winner's packet moves, as they do in the next cycle
+        while True:
+            contenders = {port: [] for port in PORTS}
+            for slice_ in self.inputs.values():
+                if slice_.state == "request":
+                    port = self._pick(slice_)
+                    if port is not None:
+                        contenders[port].append(slice_)
+            if not any(contenders.values()):
+                return moved
+            for port, waiting in contenders.items():
+                if waiting:
+                    self._grant(self.outputs[port], waiting)
+            moved = True
+
+    def _pick(self, slice_):
+        running = slice_.request.group & self._run_mask()
+        for port in PORTS:
+            if running >> (port - 1) & 1 and self.outputs[port].owner is None \
+                    and self._permitted(slice_.port, port):
+                return port
+        return None
+
+    def _grant(self, column, waiting):
+        high = [slice_ for slice_ in waiting if slice_.request.priority]
+        pool = high or waiting
+        winner = min(pool, key=lambda slice_: (slice_.port - column.last_grant - 1) % 8)
+        column.owner = winner.port
+        column.last_grant = winner.port
+        winner.output = column.port
+        winner.sent = False
+        winner.state = "forward"
+
+    def _forward(self, slice_):
+        if slice_.state != "forward":
+            return False
+        column = self.outputs[slice_.output]
+        moved = False
+        while True:
+            if slice_.first_char is not None:
+                if column.credit == 0:
+                    break
+                self._write(column, slice_.first_char)
+                slice_.first_char = None
+                slice_.sent = True
+                moved = True
+                continue
+            if not slice_.words:
+                break
+
+            # Words that write nothing are taken without credit
+            char = self._peek(slice_)
+            silent = not slice_.sent and (char is None or slice_.stripped and is_end_marker(char))
+            if column.credit == 0 and not silent:
+                break
+            moved = True
+            char = self._take(slice_)
+
+            if char is None:
+                if slice_.sent:
+                    self._write(column, EEP)
+                self._release(slice_)
+                slice_.state = "discard"
+                break
+            if silent:
+                slice_.discarded += 1
+                self._release(slice_)
+                slice_.state = "header"
+                break
+            self._write(column, char)
+            slice_.sent = True
+            if is_end_marker(char):
+                self._release(slice_)
+                slice_.state = "header"
+                break
+        return moved
+
+    def _write(self, column, char):
+        column.stream.append(char)
+        column.credit -= 1
+
+    def _release(self, slice_):
+        self.outputs[slice_.output].owner = None
+        slice_.output = None
+        slice_.request = None
+        slice_.stripped = False
+        slice_.sent = False
+
+    def _cut(self, slice_, eep):
+        column = self.outputs[slice_.output]
+        if eep and slice_.sent:
+            column.eep_owed = True
+        else:
+            column.owner = None
+        slice_.output = None
+        slice_.request = None
+        slice_.first_char = None
+        slice_.stripped = False
+        slice_.sent = False
+        slice_.discarded += 1
+        slice_.state = "discard"
+
+    def _pay_eep(self, column):
+        if not column.eep_owed or column.credit == 0:
+            return False
+        self._write(column, EEP)
+        column.eep_owed = False
+        column.owner = None
+        return True
+
+    def _grant_credit(self):
+        for port in PORTS:
+            slice_ = self.inputs[port]
+            if self.link_state[port] < CONNECTING:
+                continue
+            free = BUFFER_WORDS - len(slice_.words)
+            while free - slice_.granted >= 8 and slice_.granted <= 48:
+                slice_.granted += 8
+                slice_.fct_requests += 1
+
+
+# CASE FILES
+
+def parse_char(value):
+    if isinstance(value, str):
+        return {"EOP": EOP, "EEP": EEP}[value]
+    return value
+
+
+def show_char(char):
+    return {EOP: "EOP", EEP: "EEP"}.get(char, char)
+
+
+def parse_state(value):
+    return STATE_NAMES.index(value) if isinstance(value, str) else value
+
+
+def play_case(case):
+    switch = RoutingSwitch()
+    for port in case.get("links", []):
+        switch.set_link_state(port, RUN)
+    for address, entry in case.get("routes", {}).items():
+        word = entry if isinstance(entry, int) else route_word(entry["ports"], entry.get("priority", False))
+        switch.write_route(int(address), word)
+    for slot, word in case.get("slots", {}).items():
+        switch.write_slot(int(slot), int(word, 16))
+    switch.set_slot_enable(case.get("slot_enable", False))
+    switch.write_register(0x008, case.get("timer_limit", 0))
+
+    for event in case["events"]:
+        kind, arguments = event[0], event[1:]
+        if kind == "receive":
+            switch.send_packet(arguments[0], [parse_char(char) for char in arguments[1]])
+        elif kind == "fct":
+            switch.fct(arguments[0], arguments[1])
+        elif kind == "link":
+            switch.set_link_state(arguments[0], parse_state(arguments[1]))
+        elif kind == "time_code":
+            switch.time_code(arguments[0])
+        elif kind == "expire_timer":
+            switch.expire_timer(arguments[0])
+        elif kind == "error":
+            switch.inject_error(*arguments)
+        elif kind == "run":
+            switch.run()
+        else:
+            raise ValueError(f"unknown event {kind}")
+    switch.run()
+    return switch
+
+
+def case_outcome(switch, expect):
+    outcome = {}
+    if "outputs" in expect:
+        outcome["outputs"] = {port: [show_char(char) for char in switch.stream(int(port))]
+                              for port in expect["outputs"]}
+    if "discarded" in expect:
+        outcome["discarded"] = {port: switch.discards(int(port)) for port in expect["discarded"]}
+    if "uncorrectable" in expect:
+        outcome["uncorrectable"] = {port: switch.inputs[int(port)].uncorrectable
+                                    for port in expect["uncorrectable"]}
+    if "time_codes_out" in expect:
+        outcome["time_codes_out"] = list(switch.time_codes_out)
+    if "time_codes_sent" in expect:
+        outcome["time_codes_sent"] = {port: list(switch.time_codes_sent[int(port)])
+                                      for port in expect["time_codes_sent"]}
+    return outcome
