@@ -1,0 +1,326 @@
+// Register file on the system clock, reached from the AXI slave by handshake.
+module rsw_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             request,
+  input  logic             request_write,
+  input  logic             request_write_enable,
+  input  logic [11:2]      request_address,
+  input  logic [31:0]      request_write_data,
+  output logic             acknowledge,
+  output logic [31:0]      response_data,
+  output logic             alive,
+
+  output logic             slot_enable,
+  output logic [23:0]      timer_limit,
+  output logic [7:0]       link_start,
+  output logic [7:0]       link_autostart,
+  output logic [7:0]       disable_request,
+  output logic [7:0][5:0]  rate_divider,
+
+  input  logic [7:0][2:0]  link_state,
+  input  logic [7:0][5:0]  tx_credit,
+  input  logic [7:0][5:0]  granted_credit,
+  input  logic [8:0]       time_status,
+  input  logic             tc_error,
+  input  logic [7:0]       discard_event,
+  input  logic [7:0]       ecc_corrected_event,
+  input  logic [7:0]       ecc_uncorrectable_event,
+  input  logic [7:0]       credit_error_event,
+  input  logic [7:0]       drop_event,
+  input  logic [7:0]       fct_drop_event,
+
+  output logic             route_table_request,
+  output logic             route_table_write,
+  output logic [7:0]       route_table_address,
+  output logic [15:0]      route_table_write_data,
+  input  logic             route_table_done,
+  input  logic [15:0]      route_table_read_data,
+  output logic             slot_table_request,
+  output logic             slot_table_write,
+  output logic [5:0]       slot_table_address,
+  output logic [63:0]      slot_table_write_data,
+  input  logic             slot_table_done,
+  input  logic [63:0]      slot_table_read_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5253_5701;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    TABLE_WAIT,
+    RESPOND
+  } phase_t;
+
+  phase_t      phase;
+  logic        request_synced;
+  logic        access_write;
+  logic        access_write_enable;
+  logic [11:2] access_address;
+  logic [31:0] access_data;
+  logic        select_id;
+  logic        select_control;
+  logic        select_timer_limit;
+  logic        select_time;
+  logic        select_tc_errors;
+  logic        select_port;
+  logic [2:0]  select_port_index;
+  logic [1:0]  select_port_register;
+  logic        select_route;
+  logic        select_slot;
+  logic        select_slot_high;
+  logic        register_write;
+  logic        table_access;
+  logic [31:0] register_read_data;
+  logic [31:0] slot_staging;
+  logic [7:0]  tc_error_count;
+
+  logic [7:0][7:0]  discard_count;
+  logic [7:0][7:0]  ecc_corrected_count;
+  logic [7:0][7:0]  ecc_uncorrectable_count;
+  logic [7:0][7:0]  credit_error_count;
+  logic [7:0][15:0] dropped_count;
+
+  // ALIVE FLAG
+  // Tells the AXI side that this domain is out of reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+    end
+  end
+
+  rsw_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request),
+    .data_out (request_synced)
+  );
+
+  // ADDRESS DECODE
+  assign select_id            = (access_address[11:2] == 10'h000);
+  assign select_control       = (access_address[11:2] == 10'h001);
+  assign select_timer_limit   = (access_address[11:2] == 10'h002);
+  assign select_time          = (access_address[11:2] == 10'h003);
+  assign select_tc_errors     = (access_address[11:2] == 10'h004);
+  assign select_port          = (access_address[11:7] == 5'b00010);
+  assign select_port_index    = access_address[6:4];
+  assign select_port_register = access_address[3:2];
+  assign select_route         = (access_address[11:10] == 2'b01);
+  assign select_slot          = (access_address[11:9] == 3'b100);
+  assign select_slot_high     = access_address[2];
+
+  // Table reads, route writes and slot commits go to the SRAMs. A slot low-half
+  // write only loads the staging register.
+  assign table_access = select_route ? (!access_write || access_write_enable)
+                                     : (select_slot && (!access_write || (access_write_enable && select_slot_high)));
+
+  assign register_write = (phase == ACCESS) && access_write && access_write_enable;
+
+  // HANDSHAKE SEQUENCE
+  // Request fields are sampled only once the synchronized request is seen,
+  // and the AXI side keeps them still until the acknowledge has fallen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase               <= IDLE;
+      acknowledge         <= 1'b0;
+      response_data       <= 32'd0;
+      access_write        <= 1'b0;
+      access_write_enable <= 1'b0;
+      access_address      <= 10'd0;
+      access_data         <= 32'd0;
+      route_table_request <= 1'b0;
+      slot_table_request  <= 1'b0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (request_synced && !acknowledge) begin
+            phase               <= ACCESS;
+            access_write        <= request_write;
+            access_write_enable <= request_write_enable;
+            access_address      <= request_address;
+            access_data         <= request_write_data;
+          end
+        end
+        ACCESS: begin
+          if (table_access) begin
+            phase               <= TABLE_WAIT;
+            route_table_request <= select_route;
+            slot_table_request  <= select_slot;
+          end else begin
+            phase         <= RESPOND;
+            acknowledge   <= 1'b1;
+            response_data <= access_write ? 32'd0 : register_read_data;
+          end
+        end
+        TABLE_WAIT: begin
+          if (route_table_done) begin
+            route_table_request <= 1'b0;
+            phase               <= RESPOND;
+            acknowledge         <= 1'b1;
+            response_data       <= access_write ? 32'd0 : {16'd0, route_table_read_data};
+          end else if (slot_table_done) begin
+            slot_table_request <= 1'b0;
+            phase              <= RESPOND;
+            acknowledge        <= 1'b1;
+            if (access_write) begin
+              response_data <= 32'd0;
+            end else if (select_slot_high) begin
+              response_data <= slot_table_read_data[63:32];
+            end else begin
+              response_data <= slot_table_read_data[31:0];
+            end
+          end
+        end
+        default: begin
+          if (!request_synced) begin
+            phase       <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // TABLE ACCESS FIELDS
+  assign route_table_write      = access_write;
+  assign route_table_address    = access_address[9:2];
+  assign route_table_write_data = access_data[15:0];
+  assign slot_table_write       = access_write;
+  assign slot_table_address     = access_address[8:3];
+  assign slot_table_write_data  = {access_data, slot_staging};
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_enable     <= 1'b0;
+      timer_limit     <= 24'd0;
+      slot_staging    <= 32'd0;
+      link_start      <= 8'h00;
+      link_autostart  <= 8'hff;
+      disable_request <= 8'h00;
+      rate_divider    <= {8{6'd1}};
+    end else if (register_write) begin
+      if (select_control) begin
+        slot_enable <= access_data[0];
+      end
+      if (select_timer_limit) begin
+        timer_limit <= access_data[23:0];
+      end
+      if (select_slot && !select_slot_high) begin
+        slot_staging <= access_data;
+      end
+      if (select_port && select_port_register == 2'd0) begin
+        link_start[select_port_index]      <= access_data[0];
+        link_autostart[select_port_index]  <= access_data[1];
+        disable_request[select_port_index] <= access_data[2];
+        rate_divider[select_port_index]    <= access_data[13:8];
+      end
+    end
+  end
+
+  // EVENT COUNTERS
+  // A clearing write and an event in the same cycle leave a count of the event.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tc_error_count <= 8'd0;
+    end else if (register_write && select_tc_errors) begin
+      tc_error_count <= {7'd0, tc_error};
+    end else if (tc_error && tc_error_count != 8'hff) begin
+      tc_error_count <= tc_error_count + 8'd1;
+    end
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : g_port_counters
+    logic       errors_clear;
+    logic       dropped_clear;
+    logic [1:0] dropped_events;
+    logic [16:0] dropped_sum;
+
+    assign errors_clear   = register_write && select_port && select_port_index == 3'(port) && select_port_register == 2'd2;
+    assign dropped_clear  = register_write && select_port && select_port_index == 3'(port) && select_port_register == 2'd3;
+    assign dropped_events = {1'b0, drop_event[port]} + {1'b0, fct_drop_event[port]};
+    assign dropped_sum    = {1'b0, dropped_count[port]} + {15'd0, dropped_events};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        discard_count[port]           <= 8'd0;
+        ecc_corrected_count[port]     <= 8'd0;
+        ecc_uncorrectable_count[port] <= 8'd0;
+        credit_error_count[port]      <= 8'd0;
+        dropped_count[port]           <= 16'd0;
+      end else begin
+        if (errors_clear) begin
+          discard_count[port]           <= {7'd0, discard_event[port]};
+          ecc_corrected_count[port]     <= {7'd0, ecc_corrected_event[port]};
+          ecc_uncorrectable_count[port] <= {7'd0, ecc_uncorrectable_event[port]};
+          credit_error_count[port]      <= {7'd0, credit_error_event[port]};
+        end else begin
+          if (discard_event[port] && discard_count[port] != 8'hff) begin
+            discard_count[port] <= discard_count[port] + 8'd1;
+          end
+          if (ecc_corrected_event[port] && ecc_corrected_count[port] != 8'hff) begin
+            ecc_corrected_count[port] <= ecc_corrected_count[port] + 8'd1;
+          end
+          if (ecc_uncorrectable_event[port] && ecc_uncorrectable_count[port] != 8'hff) begin
+            ecc_uncorrectable_count[port] <= ecc_uncorrectable_count[port] + 8'd1;
+          end
+          if (credit_error_event[port] && credit_error_count[port] != 8'hff) begin
+            credit_error_count[port] <= credit_error_count[port] + 8'd1;
+          end
+        end
+
+        if (dropped_clear) begin
+          dropped_count[port] <= {14'd0, dropped_events};
+        end else if (dropped_sum[16]) begin
+          dropped_count[port] <= 16'hffff;
+        end else begin
+          dropped_count[port] <= dropped_sum[15:0];
+        end
+      end
+    end
+  end
+
+  // READ MUX
+  always_comb begin
+    register_read_data = 32'd0;
+    if (select_id) begin
+      register_read_data = ID_VALUE;
+    end else if (select_control) begin
+      register_read_data = {31'd0, slot_enable};
+    end else if (select_timer_limit) begin
+      register_read_data = {8'd0, timer_limit};
+    end else if (select_time) begin
+      register_read_data = {23'd0, time_status};
+    end else if (select_tc_errors) begin
+      register_read_data = {24'd0, tc_error_count};
+    end else if (select_port) begin
+      case (select_port_register)
+        2'd0: begin
+          register_read_data = {18'd0, rate_divider[select_port_index], 5'd0,
+                                disable_request[select_port_index],
+                                link_autostart[select_port_index],
+                                link_start[select_port_index]};
+        end
+        2'd1: begin
+          register_read_data = {10'd0, granted_credit[select_port_index], 2'd0,
+                                tx_credit[select_port_index], 5'd0,
+                                link_state[select_port_index]};
+        end
+        2'd2: begin
+          register_read_data = {credit_error_count[select_port_index],
+                                ecc_uncorrectable_count[select_port_index],
+                                ecc_corrected_count[select_port_index],
+                                discard_count[select_port_index]};
+        end
+        default: begin
+          register_read_data = {16'd0, dropped_count[select_port_index]};
+        end
+      endcase
+    end
+  end
+
+endmodule
