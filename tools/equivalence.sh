@@ -1,0 +1,54 @@
+#!/bin/bash
+# usage: tools/equivalence.sh FLOW_DIR NETLIST DEPTH RTL...
+set -euo pipefail
+flow_dir=$1
+netlist=$2
+depth=$3
+shift 3
+
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for sram in RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
+    lib=$platform/lib/${sram}_slow_1p08V_125C.lib
+    [ -f "$lib" ] || lib=$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    libs+=("$lib")
+done
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+work=$(realpath -m "$flow_dir")/eqcheck
+rm -rf "$work"
+mkdir -p "$work/in"
+lib_args=()
+for lib in "${libs[@]}"; do
+    lib_args+=(--lib "$lib")
+done
+gatesyn ref --top berbera_rsw -G TX_FIFO_DEPTH="$depth" "${lib_args[@]}" \
+    -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@" > "$work/reference.log" 2>&1
+cp "$netlist" "$work/in/netlist.v"
+cp -r "$flow_dir/synth/stages" "$work/in/stages"
+
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: 'berbera_rsw'
+verilog_design2_top: 'berbera_rsw'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_sys', 'clk_tx', 'clk_cfg', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: 8
+budget_wall_s: 3600
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
