@@ -1,0 +1,103 @@
+{
+  "top": "berbera_rsw",
+  "files": [
+    "rtl/rsw_sync.sv",
+    "rtl/rsw_reset_sync.sv",
+    "rtl/rsw_clock_gate.sv",
+    "rtl/rsw_clock_mux.sv",
+    "rtl/rsw_occ.sv",
+    "rtl/rsw_gray_count_crossing.sv",
+    "rtl/rsw_hold_crossing.sv",
+    "rtl/rsw_crossing_reset.sv",
+    "rtl/rsw_sram_1024x16.sv",
+    "rtl/rsw_sram_256x16.sv",
+    "rtl/rsw_sram_64x64.sv",
+    "rtl/rsw_secded_encode.sv",
+    "rtl/rsw_secded_decode.sv",
+    "rtl/rsw_slice.sv",
+    "rtl/rsw_route.sv",
+    "rtl/rsw_pick.sv",
+    "rtl/rsw_scheduler.sv",
+    "rtl/rsw_arbiter.sv",
+    "rtl/rsw_crossbar.sv",
+    "rtl/rsw_switch.sv",
+    "rtl/rsw_tx_fifo.sv",
+    "rtl/rsw_ds_encoder.sv",
+    "rtl/rsw_tx.sv",
+    "rtl/rsw_regs.sv",
+    "rtl/rsw_axi_slave.sv",
+    "rtl/berbera_rsw.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_sys",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_sys_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "berbera_rsw_tb",
+    "files": [
+      "tb/berbera_rsw_tb_pkg.sv",
+      "tb/berbera_rsw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rsw_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

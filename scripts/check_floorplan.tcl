@@ -1,0 +1,225 @@
+source flow/settings.tcl
+
+set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/detail.odb"}]
+read_db $layout
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+}
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {abs($core_utilization - 0.52) > 1e-9 || abs($utilization - 52.0) > 3.0} {
+    fault [format "utilization %.1f%% with a setting of %.2f, against 52%%" $utilization $core_utilization]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - 1.5) > 0.05} {
+    fault [format "core aspect %.2f, against 3:2 with the long side south" $aspect]
+}
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 10} {
+    fault "[llength $macros] macros, against 10"
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+        fault "$name is turned [$inst getOrient], so its pins do not face south"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fault "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "$name lies outside the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set near [$other getBBox]
+        if {[$box xMin] - 2 * $halo < [$near xMax] && [$near xMin] < [$box xMax] + 2 * $halo &&
+            [$box yMin] - 2 * $halo < [$near yMax] && [$near yMin] < [$box yMax] + 2 * $halo} {
+            fault "$name and [$other getName] are closer than two halos"
+        }
+    }
+    switch [[$inst getMaster] getName] {
+        RM_IHPSG13_1P_1024x16_c2_bm_bist {
+            regexp {u_slice\\?\[(\d+)\\?\]} $name -> port
+            set column [expr {[$core dx] / 8.0}]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]}]
+            set pair [expr {($port - 1) / 2}]
+            if {abs($centre - $column * (2 * $pair + 1)) > $dbu} {
+                fault "$name is not centred over ports [expr {2 * $pair + 1}] and [expr {2 * $pair + 2}]"
+            }
+            set lower [expr {[$box yMin] < [$core yMin] + ($south_band + 2 * $macro_halo + 5.0) * $dbu}]
+            if {$lower != $port % 2} {
+                fault "$name is in the wrong half of its strip"
+            }
+        }
+        default {
+            if {[$core yMax] - [$box yMax] > $row_height * $dbu} {
+                fault "$name is not against the north edge"
+            }
+        }
+    }
+}
+
+# KEEP-OUTS
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            fault "[$inst getName] lies in the halo of [$macro getName]"
+        }
+    }
+}
+
+# PINS
+proc pin_box {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fault "no port $name"
+        return {}
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set column [expr {[$core dx] / 8.0}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_box $name] x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2.0 / [$die dy]}]
+    if {[regexp {^(rx|link|ds)(\d)_} $name -> kind port]} {
+        set west [expr {[$core xMin] + $column * ($port - 1)}]
+        if {$y0 != [$die yMin] || $x0 < $west || $x1 > $west + $column} {
+            fault "$name is not on the south edge within the column of port $port"
+        }
+    } elseif {[regexp {^(s_axi_|tc_)} $name]} {
+        if {$x0 != [$die xMin] || $middle < 0.5} {
+            fault "$name is not in the upper half of the west edge"
+        }
+    } elseif {[regexp {^(clk_|scan_clk)} $name]} {
+        if {$x0 != [$die xMin] || $middle < 0.4 || $middle > 0.6} {
+            fault "$name is not in the middle of the west edge"
+        }
+    } elseif {[regexp {^(rst_|scan_|test_mode)} $name]} {
+        if {$x0 != [$die xMin] || $middle > 0.5} {
+            fault "$name is not in the lower half of the west edge"
+        }
+    } else {
+        fault "$name belongs to no pin group"
+    }
+}
+
+# LAYERS
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] lowest highest
+if {[[$tech findLayer $lowest] getRoutingLevel] < [[$tech findLayer Metal1] getRoutingLevel] ||
+    [[$tech findLayer $highest] getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {
+    fault "signals route on $signal_layers, outside Metal1 to Metal5"
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+                fault "[$net getName] has a wire on TopMetal2"
+                break
+            }
+        }
+    }
+}
+
+# SCAN
+# Placement buffers scan_en, so each enable is traced back through buffers and inverter pairs.
+proc enable_source {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$inverted || $net eq "NULL"} {
+        return NULL
+    }
+    return $net
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr scan_flops
+        set enable [enable_source [[$inst findITerm SCE] getNet]]
+        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+            fault "[$inst getName] is a scan flop whose enable is not scan_en"
+        }
+    } elseif {[dict exists $scan_twins $master]} {
+        set exempt 0
+        foreach pattern $scan_exempt {
+            if {[string match $pattern [$inst getName]]} {
+                set exempt 1
+            }
+        }
+        if {!$exempt} {
+            lappend plain_flops [$inst getName]
+        }
+    }
+}
+if {[llength $plain_flops]} {
+    fault "[llength $plain_flops] flops are not scan flops, such as [lindex $plain_flops 0]"
+}
+set chain_limit [expr {16 * 400}]
+if {$scan_flops > $chain_limit} {
+    fault "$scan_flops scan flops do not fit 16 chains of 400"
+}
+
+puts [format "utilization %.1f%%, core %.1f x %.1f um, %d macros, %d scan flops in up to 16 chains of %d" \
+    $utilization [microns [$core dx]] [microns [$core dy]] [llength $macros] $scan_flops [expr {($scan_flops + 15) / 16}]]
+if {[llength $faults]} {
+    foreach text $faults {
+        puts "FAIL $text"
+    }
+    error "[llength $faults] floorplan faults"
+}
+puts "floorplan check passed"
