@@ -24,7 +24,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        collision is added.
      - high
      - Every header is looked up on arrival and its result waits in a route register per slice.
-       At the head only pick, grant and select remain, which gives 7 cycles at an idle slice and
+       At the head only pick, grant and select remain, which gives 9 cycles at an idle slice and
        10 behind an end marker. Pin-channel registers are the table's own stages, and a table
        collision counts as contention.
      - core-level latency test at ``tx_write``, both write-slot phases on an odd and an even port
@@ -98,7 +98,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        time-code 12 between them loads both permissions, or neither.
      - medium
      - The low half goes to a staging register and the high half commits all 64 bits in one SRAM
-       write. doc/interface.rst states the order.
+       write. The interface specification states the order.
      - ``+test=r8_torn_slot``, model test ``test_slot_word_commits_whole``
      - planned
    * - R9

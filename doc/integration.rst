@@ -113,8 +113,9 @@ asynchronously. Each is released inside the block through a two-flop synchronize
 clock, so the chip needs no release timing, and the clocks must run for the release to take
 effect. In ``test_mode`` the synchronizers are bypassed and the pins drive the resets directly,
 so the tester holds them high through shift and capture. What each reset does alone is given in
-doc/specification.rst, Clocks and resets. ``link{p}_disable`` is high while either domain of
-port p is in reset, so the front-end's links come down with our reset.
+the Berbera-RSW specification, section Clocks and resets. ``link{p}_disable`` is high while either
+domain of port p is in reset and for a few cycles after it, so the front-end's links come down
+with our reset.
 
 Power
 -----

@@ -5,7 +5,7 @@ The block meets the port front-end on the south edge with eight receiver interfa
 link controls and eight data-strobe pairs. Time-codes, AXI4-Lite, clocks, resets and test pins
 come in on the west edge. This document gives what is seen at every port and register, with the
 outcome, or a statement that the order is free, wherever two requests meet on one address or
-resource. The behaviour behind the ports is given in doc/specification.rst.
+resource. The behaviour behind the ports is given in the Berbera-RSW specification.
 
 Ports
 -----
@@ -168,12 +168,18 @@ Receiver interface
 
 A character is taken when ``rx{p}_valid`` is high and ``rx{p}_state`` is 5 (Run) in the same
 cycle. At most one character comes per cycle. Characters may come on consecutive cycles but
-average no more than one every four cycles. A character with ``rx{p}_valid`` in any other state is
-dropped and counted in ``PORT_DROPPED(p)``. An ``rx{p}_fct`` pulse adds 8 to the transmit credit
-of port p while ``rx{p}_state`` is 4 or 5, and is otherwise dropped and counted in
-``PORT_DROPPED(p)``. The front-end must send no more N-chars than the credit granted in FCTs
-(``PORT_STATUS`` bits 21:16). A character that still finds the buffer full is dropped and
-counted.
+average no more than one every four cycles. A run of up to eight characters on consecutive cycles
+is always taken when the input queue is empty at its start, and a longer run may lose characters.
+A character with ``rx{p}_valid`` in any other state is dropped and counted in
+``PORT_DROPPED(p)``. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one
+granted credit (``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end
+must send no more N-chars than the credit granted in FCTs. A character lost to a longer run or to
+a full buffer is not counted anywhere.
+
+An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
+the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
+below 4, or while the ``clk_tx`` logic of port p is in reset, is dropped and counted in
+``PORT_DROPPED(p)``.
 
 When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
 and the next character received in Run is a header. The front-end is expected to follow the
@@ -183,11 +189,14 @@ Link controls
 ~~~~~~~~~~~~~
 
 ``link{p}_start`` and ``link{p}_autostart`` follow ``PORT_CONTROL(p)``. ``link{p}_disable`` is
-high while ``PORT_CONTROL(p)`` bit 2 is set or either the ``clk_sys`` or the ``clk_tx`` logic of
-port p is in reset, and for one cycle after the ``clk_sys`` logic leaves reset. The front-end
-drops the link to ErrorReset while it is high. ``link{p}_credit_error`` pulses for one cycle for
-every FCT that would take the transmit credit above 56, at most three cycles after its
-``rx{p}_fct`` pulse.
+high while ``PORT_CONTROL(p)`` bit 2 is set (one cycle after the register changes) or either
+the ``clk_sys`` or the ``clk_tx`` logic of port p is in reset. After a ``clk_sys`` reset it stays
+high until the third ``clk_sys`` edge after the domain leaves reset, the fifth after
+``rst_sys_n`` rises. A ``clk_tx`` reset reaches it through a synchronizer, three ``clk_sys``
+edges (four if the synchronizer settles late) after ``rst_tx_n`` falls and after the first
+``clk_tx`` edge that follows the end of the ``clk_tx`` reset. The front-end drops the link to
+ErrorReset while it is high. ``link{p}_credit_error`` pulses for one cycle for every FCT that
+would take the transmit credit above 56, two cycles after its ``rx{p}_fct`` pulse.
 
 Data-strobe outputs
 ~~~~~~~~~~~~~~~~~~~
@@ -215,9 +224,10 @@ state allows:
 The first character after leaving ErrorReset, ErrorWait or Ready is a NULL, whose parity bit
 takes the previous character as empty. The bit period is 10 ``clk_tx`` cycles (10 Mbit/s) until
 Run, and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0 acts as 1, above 50 acts as 50). A new
-divider takes effect at the next character boundary. Each FCT request of the slice (granted
-credit up by 8) gives exactly one FCT on the link while the link stays in Connecting or Run. The D and S flops of a port launch within
-100 ps of each other.
+divider, or the change of rate on entering or leaving Run, takes effect at the next bit, which
+may fall inside a character. Each FCT request of the slice (granted credit up by 8) gives exactly
+one FCT on the link while the link stays in Connecting or Run. The D and S flops of a port launch
+within 100 ps of each other.
 
 Time-codes
 ~~~~~~~~~~
@@ -226,27 +236,36 @@ A ``tc_in_tick`` pulse with ``tc_in_time`` is a time-code. It is valid when bits
 than the time counter, modulo 64. The counter is 0 after reset. For a valid time-code,
 ``tc_out_tick`` pulses two cycles after ``tc_in_tick`` (at edge 2 counted from the tick's cycle),
 ``tc_out_time`` takes the value with its flags and holds it, and the time-code is sent on every
-link that is in Run at that edge. An invalid time-code changes neither output and is counted in
-``TC_ERRORS``. Every time-code, valid or not, sets the counter to its time, is recorded in
-``TIME`` and loads slot word ``time`` into the permission matrix. Time-codes must come at least
-1,300 ``clk_sys`` cycles apart. With closer time-codes a link may send either of them or neither.
+link whose ``rx{p}_state`` is 5 in the ``tc_in_tick`` cycle. An invalid time-code changes neither
+output and is counted in ``TC_ERRORS``. Every time-code, valid or not, sets the counter to its
+time, is recorded in ``TIME`` and loads slot word ``time`` into the permission matrix. Time-codes
+must come at least 1,300 ``clk_sys`` cycles apart. With closer time-codes a link may send either
+of them or neither.
 
 AXI4-Lite
 ~~~~~~~~~
 
 * Each channel holds one transaction at a time. The slave accepts a new write address and data
   only after the previous write's response has been taken, and a new read address only after the
-  previous read data has been taken. Write address and data may come in either order.
-* A write arrives when the later of its address and data handshakes completes, and a read when
-  its address handshake completes. Accesses are carried out in arrival order, and a write and a
-  read that arrive in the same cycle are carried out write first.
+  previous read data has been taken. Write address and data may come in either order. A read
+  address can be taken while a write is in progress, and a write address while a read is.
+* Accesses are carried out one at a time, in the order of their address handshakes. A read whose
+  address is taken after a write's address waits for that write, including its data, and a write
+  and a read whose addresses are taken in the same cycle are carried out write first. A master
+  must therefore not hold back write data until a later read has been answered.
 * ``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0), also for an unmapped address, which
   reads 0 and drops writes.
 * A write with ``s_axi_wstrb`` = 0 writes nothing and clears nothing. Any other strobe writes the
   whole word.
 * Address bits 1:0 are ignored.
-* A register access is answered within 8 ``clk_cfg`` cycles of its arrival. A routing-table or
-  slot-table access also waits for a ``clk_sys`` cycle in which the datapath leaves its SRAM free.
+* A write arrives with the later of its address and data handshakes and a read with its address
+  handshake. An access starts at the ``clk_cfg`` edge after it arrives, or at the edge after the
+  slave is idle again if that is later. Its response (``s_axi_bvalid`` or ``s_axi_rvalid``) rises
+  5 edges after it starts for a register, including ``SLOT_LOW`` writes, and 7 edges after it
+  starts for ``ROUTE`` reads and writes, ``SLOT_LOW`` and ``SLOT_HIGH`` reads and ``SLOT_HIGH``
+  writes. Each ``clk_sys`` cycle that the datapath takes for itself (a lookup served, or a
+  time-code's slot read) delays a table access by one ``clk_sys`` cycle. The slave is idle again
+  4 edges after the response rises.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the ``clk_cfg``
   or the ``clk_sys`` logic is in reset, and rise within four ``clk_cfg`` cycles after the later of
   ``rst_cfg_n`` and ``rst_sys_n`` rises.
@@ -257,7 +276,8 @@ Registers
 Registers live on ``clk_sys`` and are reached through the AXI slave. Bits not listed read 0 and
 ignore writes. Counters saturate at their largest value. A write to a clearing register clears
 every field, and an event in the same cycle as the clearing write is counted after the clear, so
-the field then reads 1.
+the field then reads 1 (2 in ``PORT_DROPPED`` when a character and an FCT are dropped in that
+cycle).
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +411,8 @@ Fields
      - credit errors
    * - ``PORT_DROPPED(p)``
      - 15:0
-     - characters received outside Run, FCTs received below Connecting, and characters that found
-       the buffer full
+     - characters received outside Run, FCTs received below Connecting or while the ``clk_tx``
+       logic of the port is in reset
    * - ``ROUTE(a)``
      - 7:0
      - output group, bit j-1 for port j
@@ -417,8 +437,10 @@ Slot word bit 8(i-1)+(j-1) set means input i may send to output j. Routing-table
 are stored but never used by the datapath. Reads of ``ROUTE`` and ``SLOT`` return the SRAM
 contents, which are undefined until written. A packet is discarded and counted at its input when
 its header is invalid, its table word fails parity or has an empty group, no port of its group
-is in Run, it is a path-addressed packet with nothing after its header, or its connection was
-ended early or an uncorrectable word was read (doc/specification.rst, Special cases).
+is in Run, it is a path-addressed packet with nothing after its header, or its header or the
+first character behind a stripped header is uncorrectable (Berbera-RSW specification, Discards).
+The rest of a packet whose connection was cut, and a packet discarded because an uncorrectable
+end marker hid its start, are not counted as discards.
 
 Where requests meet
 -------------------
@@ -436,6 +458,12 @@ Where requests meet
        when the write is made may use the old word or the new one (order free), because it may
        have been looked up on arrival or may be looked up again at the head. A read returns the
        word as it is in the SRAM cycle of the read.
+   * - Headers of several inputs in one cycle
+     - The routing table serves one lookup a cycle, head lookups first and then in round-robin
+       order over the slices. A header whose arrival lookup is not served is looked up when it
+       reaches the head of its slice. Its first character reaches the transmit FIFO five or six
+       cycles later than it would have, and one cycle more for each head lookup served ahead of
+       it.
    * - Time-code and AXI access to the slot table
      - The time-code's read takes the SRAM cycle and the AXI access goes in the next free cycle.
    * - Time-code and an AXI commit (``SLOT_HIGH``) of the same slot word
@@ -450,25 +478,34 @@ Where requests meet
    * - Two inputs on one output
      - When both pick the output in the same cycle, a high-priority request wins over a low one,
        and among equals the first input after the one granted last (input 1 after reset) wins.
-       The loser picks again in the next cycle and may take another free port of its group. When
-       they pick in different cycles, the first one holds the output until its end marker has been
-       written, and the packets are never interleaved.
+       The loser picks again in the cycle after the arbitration and may take another free port of
+       its group. When they pick in different cycles, the first one holds the output until its end
+       marker has been written, and the packets are never interleaved.
    * - Time-code during a lookup
-     - The lookup and the slot load use different SRAMs and both complete. Picks are held from the
-       cycle after ``tc_in_tick`` until the new slot word is loaded (edges 2 to 5), and a pick
-       after that uses the new word.
+     - The lookup and the slot load use different SRAMs and both complete. While ``slot_enable``
+       is 1, no pick register is loaded and no grant is given at edges 2 to 5 counted from the
+       ``tc_in_tick`` cycle, the new word is loaded at edge 5, and a pick after that uses it.
    * - Slot load and an end marker
-     - A connection that the new word no longer permits ends with an EEP, unless its end marker
-       was written at or before the edge at which the word was loaded, in which case the packet
-       ends normally and no EEP follows.
+     - A connection that the new word no longer permits ends at edge 6, with an EEP if anything
+       of the packet was written, unless its end marker is written at edge 6 or earlier, in which
+       case the packet ends normally and no EEP follows.
+   * - Setting ``slot_enable`` and an open connection
+     - The word of the current slot applies from the cycle after the write. A connection that it
+       does not permit ends as after a slot load, and one that it permits goes on.
    * - Timer expiry and an end marker
-     - An end marker written at or before the expiry ends the packet normally and no EEP follows.
+     - With the grant register loaded at edge G and a limit L, an end marker written at edge
+       G+16L+2 or earlier ends the packet normally and no EEP follows. Otherwise the connection
+       ends at that edge.
    * - Write and read of one address in the same cycle
      - The write goes first, so the read returns the new value.
    * - Counter clear and a counted event in the same cycle
-     - The clear goes first, and the field reads 1.
-   * - FCT received and an N-char written in the same cycle
+     - The clear goes first, and the field reads the events of that cycle.
+   * - FCT received (``rx{p}_fct`` in cycle n) and an N-char written into the transmit FIFO of
+       port p in cycle n+1
      - The credit becomes the old credit plus 8 less 1. The FCT is checked against the credit
-       at the start of the cycle.
+       at the start of cycle n+1, so with an old credit above 48 it is a credit error and the
+       credit becomes 55.
    * - Character with ``rx{p}_valid`` in the cycle ``rx{p}_state`` leaves Run
      - The character is dropped and counted, and an EEP closes a partly received packet.
+   * - Read address taken after a write address, write data later
+     - The write is carried out first, once its data has come, and then the read.

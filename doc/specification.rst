@@ -32,12 +32,12 @@ Units
      - ``rsw_slice``
      - 8
      - input stage and queue, SEC-DED encode, write and read scheduling of its 1024x16 buffer,
-       SEC-DED decode, header detection, route register, FCT requests
+       SEC-DED decode, three-word head queue, header detection, FCT requests
    * - Route unit
      - ``rsw_route``
      - 1
-     - path address decode, logical lookup in the 256x16 routing table, one lookup a cycle in
-       round-robin order over the slices
+     - path address decode, logical lookup in the 256x16 routing table (one lookup a cycle),
+       route and request registers, eight picks a cycle
    * - Slot scheduler
      - ``rsw_scheduler``
      - 1
@@ -46,8 +46,8 @@ Units
    * - Crossbar
      - ``rsw_crossbar``, ``rsw_arbiter``
      - 1, 8
-     - eight picks a cycle, per-output priority and round-robin arbiter, wormhole connection,
-       owed EEP, 8:1 character select, transmit FIFO write
+     - per-output priority and round-robin arbiter, wormhole connection, connection cuts, owed
+       EEP, 8:1 character select, transmit FIFO write
    * - Transmitter
      - ``rsw_tx``, ``rsw_tx_fifo``
      - 8
@@ -105,19 +105,22 @@ Normal operation
 Receive side
 ~~~~~~~~~~~~
 
-Each slice registers ``rx{p}_char``, ``rx{p}_valid``, ``rx{p}_fct`` and ``rx{p}_state`` in its
-input register. A character is stored when ``rx{p}_valid`` is high and ``rx{p}_state`` is Run in
-the same cycle. At most one character comes per cycle and, at 100 Mbit/s, about one every ten
-cycles, but two can come on consecutive cycles, so a four-entry input queue sits ahead of the
-buffer.
+Each slice registers ``rx{p}_char``, ``rx{p}_valid`` and ``rx{p}_state`` in its input register,
+and the transmitter of the port registers ``rx{p}_fct``. A character is stored when
+``rx{p}_valid`` is high and ``rx{p}_state`` is Run in the same cycle. At most one character comes
+per cycle and, at 100 Mbit/s, about one every ten cycles, but two can come on consecutive cycles,
+so a four-entry input queue sits ahead of the buffer.
 
 Each slice serves its buffer SRAM on a fixed two-cycle schedule of one write slot and one read
 slot. A free-running phase bit is 0 in the first cycle after the ``clk_sys`` reset ends and
 toggles every cycle. Odd ports write at the edges that end a cycle in which the bit is 1, and
 even ports at the edges that end a cycle in which it is 0, so the two buffers of a strip take
-opposite phases. The write slot takes the oldest character of the queue. The read slot reads the
-next buffered word whenever the read pipeline (read-data register and decode register) has room,
-so one word leaves each buffer every two cycles at most.
+opposite phases. In a write cycle the oldest queued character is written, or, with the queue
+empty, the character in the input register is written straight away. In the other cycle the next
+buffered word is read, provided that fewer than three words have been read and not yet left the
+head. The read word goes into the read-data register at the SRAM pins, and in the next cycle
+it is decoded into the head queue, which holds three words. Entry 0 of the head queue is the head
+of the slice. One word leaves each buffer every two cycles at most.
 
 Buffer words are written as follows:
 
@@ -154,71 +157,87 @@ Every other combination is uncorrectable and is handled as described under
 `Uncorrectable words`_.
 
 FCT requests follow the free places of the slice. The granted credit is the number of N-chars
-that the far end may still send. It is cleared while the link is below Connecting, and each
-N-char received with ``rx{p}_valid`` uses one (it does not go below zero). Whenever the free
-places less the granted credit are 8 or more, the granted credit is 48 or less, and the link is
-Connecting or Run, the slice requests one FCT from its transmitter and adds 8 to the granted
-credit. Free places are the 1024 buffer words less every word held in the slice, with the input
-queue and the read pipeline counted as used. The granted credit therefore never exceeds 56, and
-never exceeds the free places, so a far end that keeps to its credit cannot overflow the buffer.
-A character that still finds the buffer full is dropped and counted in ``PORT_DROPPED``.
+that the far end may still send. It is cleared while the link is below Connecting. Each
+character that comes with ``rx{p}_valid`` while the link is Connecting or Run uses one, whether
+it is stored or dropped, and the count does not go below zero. In every cycle in which the free
+places less the granted credit are 8 or more, the granted credit is 48 or less and the link is
+Connecting or Run, the slice requests one FCT from its transmitter (``fct_request``) and adds 8
+to the granted credit. Free places are the 1024 buffer words less every word held in the slice,
+counting the input queue, the read pipeline and the head queue. A header that waits at the head
+for an output therefore keeps its place. The granted credit never exceeds 56 or the free places,
+so a far end that keeps to its credit cannot overflow the buffer. A link entering Connecting
+gets its 56 credits as seven requests in seven consecutive cycles.
+
+A character that comes in a cycle without a write slot while four are queued is lost, and so is
+one that finds the slice holding 1024 words. Neither happens while the front-end keeps to its
+rates (interface specification, Receiver interface) and to the granted credit, and such a
+character is not counted. Losing one can merge two packets or turn a cargo character into a
+header.
 
 Header lookup and the route register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every header is looked up as it arrives. The slice marks a character in its input register as a
-header when the last character it stored was an end marker, or when it is the first since reset
-or since the link entered Run. If the slice's route register is free, the header is sent to the
-route unit at once, and the result is stored in the route register with the header's 10-bit
-buffer address as its tag. The route register counts as full from the moment a lookup is sent
-until its result is used or cleared.
+The slice marks a character in its input register as a header when the last character it stored
+was an end marker (an EEP written to close a packet included), or when it is the first since
+reset. An end marker in this position is an empty packet and is marked as well. A marked
+character that is stored goes into the slice's arrival register with its 10-bit buffer address.
+In the next cycle it asks the route unit for a lookup, provided that the slice's route register
+is free and no earlier arrival lookup of the slice is still in flight.
 
-The route unit decodes path and invalid headers without the table and reads the table for
-logical headers. The table serves one lookup a cycle, granted in round-robin order over the
-slices. A lookup that meets another one there waits, which counts as contention.
+The route unit serves one lookup a cycle. Lookups from the head (see below) go before arrival
+lookups. Among requests of one kind the slices are served in round-robin order, starting from
+the slice after the one served last, with one pointer for both kinds. An arrival lookup that is
+not served in its cycle is dropped, and its header is looked up when it reaches the head. Path
+and invalid headers and end markers are decoded without the table, and logical headers read it,
+but every lookup passes the same pipeline. The result of an arrival lookup is stored in the
+slice's route register with the header's buffer address as its tag. The register counts as full
+from the cycle in which the lookup is served until it is cleared.
 
-The head of a slice is the word in its decode register. A header at the head uses the route
-register only if the stored tag equals the head's buffer address. Otherwise the header is looked
-up again from the decoded character at the head. That result replaces the contents of the route
-register, and the pick waits for it. If an arrival lookup is still in flight, the head lookup is
-sent once its result has landed. A result that belonged to a later header is lost in this way,
-and that header is looked up again when it reaches the head. When the head passes the
-tagged address without using the result (the word was discarded), the route register is cleared.
-Every packet therefore follows its own header, however many headers the buffer holds.
-
-A header that arrives at an empty slice is at the head from its arrival. A slice is empty when,
-in the cycle in which the header is in its input register, it holds no other word in its queue,
-buffer or read pipeline, has no connection and the last word that left its decode register was
-an end marker (or none has left since reset). Such a header may be picked as soon as its result
-is in the route register, before the header itself has been read back and decoded. This keeps an
-idle slice at seven cycles.
+The head of a slice is entry 0 of its head queue. A header at the head uses the route register
+when the tag equals the head's buffer address. When the tag differs and an arrival lookup of the
+slice is in flight, the header waits for that result. Otherwise the header is looked up again
+from the decoded character at the head, and the pick waits for the result. A head lookup loads
+the slice's request register directly and never touches the route register, so a result held
+there for a later header stays for that header. The route register is cleared in the cycle after
+the head shows its tagged address, whether that word is used as a header or passed over while a
+packet is discarded. A result that lands after its header has already left the head must not be
+stored. Every packet therefore follows its own header, however many headers the buffer holds.
 
 Picks and arbitration
 ~~~~~~~~~~~~~~~~~~~~~
 
-The result of the head packet is held in the slice's request register as a group and a
-priority. Every cycle, eight picks run side by side, one per input. Each takes the
-lowest-numbered port of its group that is in Run, permitted for this input in the current slot
-and free. An output is free when it has no connection and no EEP owed.
+The request register of each input holds the group and priority of its head packet. A path
+address gives the group of its one port and low priority. Every cycle, eight picks run side by
+side, one for each input whose head packet has a route and no connection and whose pick
+register is empty. A header that uses the route register picks from it in the same cycle. A
+pick takes the lowest-numbered port of its group that is in Run, permitted for this input in the
+current slot and free, and loads the pick register. An output is free when it has no connection
+and no EEP owed, and its link is not held (below Connecting, or a domain of its port in reset).
 
-Each output has its own arbiter. It grants one of the inputs that picked it in the cycle, high
-priority before low, and among requests of equal priority in round-robin order, starting from
-the input after the one it granted last (from input 1 after reset). A request that loses picks
-again in the next cycle and may then take another free port of its group, so a waiting packet
-never holds up another input.
+Each output has its own arbiter, which reads the pick registers in the next cycle. When the
+output is free it grants one of the inputs that picked it, high priority before low, and among
+requests of equal priority in round-robin order, starting from the input after the one it
+granted last (from input 1 after reset). One pointer serves both priorities and moves with every
+grant. The grant register holds the connection. An input that
+lost picks again in the cycle after the arbitration, so its pick register is loaded every second
+cycle while it waits, and it may then take another free port of its group. A waiting packet
+therefore never holds up another input.
 
 A grant connects the input to the output until the packet's end marker has been written into the
-transmit FIFO. The end marker's write frees the output.
+transmit FIFO. The output is free again in the cycle in which ``tx_write`` shows the end marker.
 
 Crossbar and transmit FIFO writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A connected input's decoded characters are selected onto its output's FIFO write port, one every
-two cycles at most. A logical header is written as the first character of its packet, and a
-path header is dropped. A write happens only while the transmitter's credit is above zero and
-its FIFO has a free entry. Both counts come from ``rsw_tx`` registered and may lag the switch's
-own writes by up to two cycles, so the crossbar keeps its own count of writes in flight for each
-output and subtracts it. Every N-char written uses one credit.
+The head of a connected input is selected onto its output's FIFO write port (``tx_write``,
+``tx_char``, both registered), one character every two cycles at most. A logical header is
+written as the first character of its packet, and a path header has left the head before the
+pick. A character is written only while the transmitter's credit (``tx_credit``) and its free
+FIFO entries (``tx_fifo_free``) both exceed the number of writes that the output made in the
+current cycle and the two cycles before. Both counts come from ``rsw_tx`` registered and lag the
+switch's own writes by up to two cycles, so they are never overrun. The last credit or free
+entry is used up to two cycles later than it could be, which slows an output only while its
+credit or free entries are down to one. Every N-char written uses one credit.
 
 Transmitters
 ~~~~~~~~~~~~
@@ -232,7 +251,10 @@ is below Connecting is dropped and counted in ``PORT_DROPPED``.
 The FIFO holds ``TX_FIFO_DEPTH`` entries (16, or 8 or 32). It is written on ``clk_sys`` and read
 on ``clk_tx``, and its pointers cross in Gray code. FCT requests cross as a Gray-coded count and
 time-codes as a toggle with the value held. While the link is below Connecting, or either domain
-of the port is in reset, the FIFO and the FCT count are held empty as in reset.
+of the port is in reset, the FIFO and the FCT count are held empty as in reset. Both sides are
+cleared in a fixed order by a request and acknowledge handshake, and the port is released only
+after the link state has risen again and the handshake has returned, so for a few cycles after
+the link reaches Connecting the FIFO still reports no free entry.
 
 The read side sends, in this order of priority, a time-code, an FCT that is owed, an N-char from
 the FIFO, and otherwise a NULL. What it may send follows the link state:
@@ -252,11 +274,14 @@ the FIFO, and otherwise a NULL. What it may send follows the link state:
    * - Run
      - time-codes, FCTs, N-chars and NULLs
 
-Nothing is sent before the first NULL. The bit period is ten ``clk_tx`` cycles (10 Mbit/s) until
-Run and the programmed divider of ``PORT_CONTROL`` in Run, so 1 to 50 cycles (100 to 2 Mbit/s).
-A divider of 0 acts as 1 and one above 50 acts as 50. A new divider takes effect at the next
-character boundary. The encoding on D and S is the standard one: the parity bit, the
-data-control flag, then the data bits LSB first. Parity is odd over the previous character's
+The link state reaches ``clk_tx`` as three level bits (Started or above, Connecting or above,
+Run), read so that a change caught half way never allows more than the lower state. Nothing is
+sent before the first NULL. The bit period is ten ``clk_tx`` cycles (10 Mbit/s) until Run and
+the programmed divider of ``PORT_CONTROL`` in Run, so 1 to 50 cycles (100 to 2 Mbit/s). A divider
+of 0 acts as 1 and one above 50 acts as 50. The divider crosses to ``clk_tx`` by a handshake that
+repeats without end, and a new value or a change to or from Run takes effect at the next bit,
+which may fall inside a character. The encoding on D and S is the standard one: the parity bit,
+the data-control flag, then the data bits LSB first. Parity is odd over the previous character's
 data or control bits and this character's parity and flag bits, and the first parity bit after
 the encoder is reset takes the previous character as empty. A NULL is ESC followed by FCT, and a
 time-code is ESC followed by a data character that holds it.
@@ -266,17 +291,21 @@ Time-codes and slots
 
 A time-code comes in on ``tc_in_tick`` with ``tc_in_time`` (flags in bits 7:6, time in 5:0). It
 is valid when its time is one more than the time counter, modulo 64. A valid time-code is passed
-to ``tc_out_tick`` and ``tc_out_time`` and to every transmitter whose link is in Run, with its
-flags. An invalid one is counted in ``TC_ERRORS`` and goes nowhere. Any time-code sets the time
-counter to its time, is recorded in ``TIME``, and loads the slot word of that time into the
-permission matrix. The counter is 0 after reset, so the first valid time-code has time 1.
+to ``tc_out_tick`` and ``tc_out_time``, and with its flags to every transmitter whose
+``rx{p}_state`` was Run in the ``tc_in_tick`` cycle. An invalid one is counted in ``TC_ERRORS``
+and goes nowhere. Any time-code sets the time counter to its time, is recorded in ``TIME``, and
+loads the slot word of that time into the permission matrix. The counter is 0 after reset, so
+the first valid time-code has time 1.
 
 A slot word has bit 8(i-1)+(j-1) set when input i may send to output j. With
 ``CONTROL.slot_enable`` = 0 every pair is permitted and slot words end no connection. With
 ``slot_enable`` = 1 the permission matrix is the word loaded at the last time-code, all zero
 after reset until the first time-code. Slot words are loaded at every time-code whatever
-``slot_enable`` is, so setting ``slot_enable`` uses the word of the current slot. Setting it
-ends no connection by itself. Picks are held from a time-code until its word is loaded.
+``slot_enable`` is. The matrix in use is checked in every cycle, by the picks and by every open
+connection. Setting ``slot_enable`` therefore applies the word of the current slot at once, and a
+connection that this word does not permit ends as under `Connection ends`_. While
+``slot_enable`` is 1, picks are held from a time-code until its word is loaded, and no grant is
+given in that time.
 
 A transmitter takes at most one time-code at a time. Time-codes must therefore come at least
 1,300 ``clk_sys`` cycles apart, which covers a character in progress and a whole time-code at
@@ -290,87 +319,84 @@ Cycle 0 is the ``clk_sys`` cycle in which ``rx{p}_valid`` is high with the heade
 the rising edge that ends cycle n-1, so the input register takes the header at edge 1. The
 latency is the number of the edge at which ``tx_write`` first shows the packet's first forwarded
 character at the FIFO write port of ``rsw_switch``. It is counted with the output idle, the pair
-permitted, credit and FIFO space available, and no other lookup at the routing table in the same
-cycle.
+permitted, credit and FIFO space available, a drained slice, and no contention. Contention here
+includes a lookup of another slice served at the routing table in the header's cycle 2, which
+drops the header's arrival lookup.
 
-Header lookup, the same at an idle and a busy slice up to the route register:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Edge
-     - Stage
-   * - 1
-     - input register (character, valid, link state), header marked
-   * - 2
-     - routing-table address register
-   * - 3
-     - routing-table read (the SRAM takes the address)
-   * - 4
-     - route register at the table's pins, tagged with the buffer address
-   * - 5
-     - pick, request register (idle slice)
-   * - 6
-     - grant register
-   * - 7
-     - crossbar select, ``tx_write``
-
-Character path at an idle slice, on both write-slot phases:
+A header has two paths through the slice, which meet at the pick. The route path is the same on
+both write-slot phases. The character path depends on whether the header's cycle 1 is a write
+cycle of its port, in which case the header is written at edge 2 straight from the input
+register, or not, in which case it waits one cycle in the queue and is written at edge 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 32 30 30
 
    * - Edge
-     - Write slots on even edges
-     - Write slots on odd edges
+     - Route path
+     - Character path, written at edge 2
+     - Character path, written at edge 3
    * - 1
+     - input register, header marked
      - input register
      - input register
    * - 2
+     - arrival register with the buffer address
      - SRAM write
      - input queue
    * - 3
+     - routing-table address register (lookup served in cycle 2)
      - SRAM read
      - SRAM write
    * - 4
+     - routing-table read
      - read-data register at the SRAM pins
      - SRAM read
    * - 5
-     - decode register
+     - table data register at the SRAM pins
+     - head queue entry 0 (decoded)
      - read-data register at the SRAM pins
    * - 6
-     - decode register, waits for the grant
-     - decode register
+     - route register, tagged
+     -
+     - head queue entry 0 (decoded)
    * - 7
-     - ``tx_write``
-     - ``tx_write``
+     - pick register (route register used in cycle 6)
+     -
+     -
+   * - 8
+     - grant register
+     -
+     -
+   * - 9
+     - ``tx_write`` with the header
+     -
+     -
 
-The route path and the character path meet at edge 7 on both phases, so an idle slice takes
-seven cycles.
+The route register at edge 6 is the later of the two paths on both phases, so an idle slice
+takes nine cycles on odd and even ports alike. The pick of cycle 6 also loads the request
+register and sends the forward command to the slice, which is not on the path.
 
-The worst case without contention is an end marker one cycle ahead of the header, so that the
-end marker holds the write slot that the header would have used. The header then cannot use the
-idle-slice rule and is picked from the decode register. With the end marker in the input register
-at edge 0:
+The worst case without contention is an end marker one cycle ahead of the header, because the
+end marker then takes the write slot that the header would have used. With the end marker's
+``rx{p}_valid`` in cycle -1, counting the phases by the edges on which the port writes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 46 46
 
    * - Edge
-     - Write slots on even edges
-     - Write slots on odd edges
+     - Writes on even edges
+     - Writes on odd edges
    * - 0
      - end marker in the input register
      - end marker in the input register
    * - 1
-     - header in the input register
-     - end marker written, header in the input register
+     - header in the input register, end marker queued
+     - header in the input register, end marker written
    * - 2
-     - end marker written
-     - header waits in the queue
+     - end marker written, header queued, arrival register
+     - header queued, arrival register
    * - 3
      - end marker read
      - header written
@@ -379,38 +405,88 @@ at edge 0:
      - header read
    * - 5
      - header read
-     - header read-data register, end marker's ``tx_write``
+     - header read-data register
    * - 6
-     - header read-data register, end marker's ``tx_write``
-     - header decode register
+     - header read-data register, route register
+     - header in head queue entry 0, route register
    * - 7
-     - header decode register
-     - request register
+     - header in head queue entry 0
+     - pick register
    * - 8
-     - request register
+     - pick register
      - grant register
    * - 9
      - grant register
-     - header's ``tx_write``
+     - ``tx_write``
    * - 10
-     - header's ``tx_write``
+     - ``tx_write``
      -
 
-The result is 10 cycles on even write slots and 9 on odd ones, against the 12 allowed. That leaves
-two cycles for a repeater register that the distance from an upper strip to the south band may
-need. If one is added, every figure here grows by one. Note that characters queued ahead of the
-end marker add two cycles each, because the buffer takes one write every two cycles, so the
-figures hold for a slice that was drained before the end marker.
+The result is 10 cycles on even write edges and 9 on odd ones, against the 12 allowed. The end
+marker leaves the head before the header arrives there, whether it ends a forwarded packet or a
+discarded one. Characters queued ahead of the end marker add two cycles each, because the buffer
+takes one write every two cycles, so the figures hold for a slice that was drained before the end
+marker. Two cycles are left for a repeater register that the distance from an upper strip to the
+south band may need. If one is added, every figure here grows by one.
 
 For a path-addressed packet the header is stripped, and the count starts from the later of the
-header and the first cargo character. At an idle slice this gives 7 cycles, or 8 when the cargo
-character comes in the cycle after the header on odd write slots, because the header then holds
-the write slot.
+header and the first cargo character. The header's route register at edge 6 sends the strip
+command at edge 7, the header leaves the head at edge 8 and the cargo character picks from the
+request register in cycle 8:
 
-A header that was not looked up on arrival, or whose tag does not match, is looked up from the
-decode register at edge d. Its table address register is loaded at d+1, the table read at d+2,
-the route register at d+3, the request register at d+4, the grant at d+5 and ``tx_write`` at d+6.
-This is contention and is not part of the latency figure.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - First cargo character
+     - From the header
+     - From the cargo
+   * - in cycle 1
+     - 11
+     - 10
+   * - in cycle 2
+     - 11
+     - 9
+   * - in cycle 3 or later
+     -
+     - 8 or 9
+
+A cargo character that comes three or more cycles after the header reaches the head on its own
+character path (edge 5 or 6 after its ``rx{p}_valid``) and picks in that cycle, so it takes 8
+cycles when it is written straight from the input register and 9 when it waits in the queue.
+
+A header that finds no result for itself in the route register is looked up from the head.
+With the header in head queue entry 0 at edge h, the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - h+1
+     - head lookup request register
+   * - h+2
+     - routing-table address register (head lookups are served first)
+   * - h+3
+     - routing-table read
+   * - h+4
+     - table data register
+   * - h+5
+     - request register, forward command
+   * - h+6
+     - slice in the forward state
+   * - h+7
+     - pick register
+   * - h+8
+     - grant register
+   * - h+9
+     - ``tx_write``
+
+This happens to a header that arrived while the route register held an earlier header's result,
+or whose arrival lookup was dropped because another slice was served at the table in the same
+cycle, and it is contention. An idle slice that loses the table takes 14 or 15 cycles in this
+way, and each further head lookup served ahead of it adds one.
 
 The output rate is one character every two ``clk_sys`` cycles on each output, set by the read
 slot. A core-level test measures the latency on both write-slot phases, on an odd and an even
@@ -425,19 +501,20 @@ A time-code moves through the scheduler as follows, counted from the cycle of ``
    * - Edge
      - Stage
    * - 1
-     - time-code input register, picks held from here
+     - time-code input register, picks held from cycle 1 while ``slot_enable`` is 1
    * - 2
-     - time counter, ``TIME`` and ``TC_ERRORS``, ``tc_out_tick`` and ``tc_out_time``, transmitter
-       send pulses, slot-table address register
+     - time counter and ``TIME``, ``tc_out_tick`` and ``tc_out_time``, transmitter send pulses
+       (``tc_send``), invalid-code pulse, slot-table address register
    * - 3
-     - slot-table read
+     - slot-table read, ``TC_ERRORS`` count
    * - 4
      - slot read-data register at the SRAM pins
    * - 5
-     - permission matrix loaded, connections no longer permitted marked to end, picks resume
+     - permission matrix loaded
 
-No request register is loaded and no grant is given at edges 2 to 5. A pick made in cycle 5 uses
-the new word.
+No pick register is loaded at edges 2 to 5, and no grant is given at edges 2 to 5. A pick made
+in cycle 5 uses the new word, and a connection that the new word does not permit is cut in
+cycle 5, so it ends at edge 6.
 
 Special cases
 -------------
@@ -445,21 +522,24 @@ Special cases
 Discards
 ~~~~~~~~
 
-A packet is discarded up to and including its end marker, and counted once in ``PORT_ERRORS``
-bits 7:0 of its input, in these cases:
+A packet is discarded at the head of its input, up to and including its end marker, and counted
+once in ``PORT_ERRORS`` bits 7:0 of its input, in these cases:
 
 * its header is invalid (0, 9 to 31) or the table word fails parity or holds an empty group
-* no port of its group is in Run when it is picked (this is checked at every pick, so a packet
-  that waits for a busy port is discarded if that port's link drops)
+* no port of its group is in Run (this is checked in every cycle in which the packet picks, so a
+  packet that waits for a busy port is discarded if that port's link drops)
 * it is path-addressed and the character after the header is an end marker, which would be an
-  empty packet on the next link (if the output was already granted, it is freed with nothing
-  written)
-* its connection was ended early (see below), for the part of the packet not yet forwarded
-* an uncorrectable word was read from the buffer (see below)
+  empty packet on the next link (this is decided at the head before any pick)
+* its header, or the first character behind a stripped header, was read with an uncorrectable
+  error
 
 An end marker in the header position is an empty packet and is discarded and counted the same
 way. A packet that waits for a port that is in Run but busy or not permitted is not discarded,
 however long it waits.
+
+Words are also dropped at the head in two cases that do not count in bits 7:0. These are the rest
+of a packet whose connection was cut (see below), and the words that follow an uncorrectable word
+in mid-packet up to the next end marker, which the count of uncorrectable words records instead.
 
 Connection ends
 ~~~~~~~~~~~~~~~
@@ -468,20 +548,26 @@ A connection ends before its end marker in three cases, all decided in the outpu
 an end marker that has already been written is never followed by an EEP:
 
 * the input's transaction timer expires
-* a newly loaded slot word no longer permits the pair (``slot_enable`` = 1)
-* the output's link leaves Run, or either domain of the output port is in reset
+* the permission matrix in use does not permit the pair (``slot_enable`` = 1), after a time-code
+  has loaded a new word or when ``slot_enable`` is set
+* the output port is held, because its link is below Connecting or either domain of the port is
+  in reset
 
-In the first two cases the input discards the rest of its packet at once. If anything of the
-packet was written, the output stays allocated with an EEP owed. The EEP is written with the next
-credit ahead of any other character, and only then is the output freed. If nothing was written,
-no EEP is owed and the output is freed at once. In the third case the output is freed with no EEP
-(the link is down) and the input discards the rest of its packet.
+The column checks the first two cases in every cycle of the connection. In a cycle in which the
+head shows the end marker and it can be written, the packet ends normally and no EEP follows.
+Otherwise the connection is cut at the next edge and the input discards the rest of its packet.
+If anything of the packet was written, the output stays allocated with an EEP owed. The EEP is
+written with the next credit ahead of any other character, and only then is the output freed. If
+nothing was written, no EEP is owed and the output is free at once. In the third case the output
+is freed with no EEP (the link is down), an EEP still owed is dropped, and the input discards the
+rest of its packet. A cut connection is not counted as a discarded packet.
 
-The transaction timer of an input starts at zero when it is granted and counts once every 16
-``clk_sys`` cycles of a free-running prescaler shared by all inputs. It expires when the count
-reaches ``TIMER_LIMIT``, so between 16(L-1)+1 and 16L cycles after the grant for a limit L. A
-limit of 0 turns the timers off, and a limit written below a running count expires that timer at
-the next count. The timer stops when the packet's end marker is written.
+The transaction timer of an input takes the value of ``TIMER_LIMIT`` at the grant, and a later
+write changes only later connections. A limit of 0 turns that connection's timer off. The timer
+has its own prescaler, which starts with the connection and counts the limit down once every 16
+``clk_sys`` cycles. With a limit L and the grant register loaded at edge G, the expiry is seen in
+cycle G+16L+1 and the connection is cut at edge G+16L+2. An end marker written at that edge or
+earlier ends the packet normally. The timer stops when the connection ends.
 
 Links that leave Run
 ~~~~~~~~~~~~~~~~~~~~
@@ -489,35 +575,39 @@ Links that leave Run
 Characters that come with ``rx{p}_valid`` while the registered link state is not Run are dropped
 and counted in ``PORT_DROPPED``. If the link leaves Run while a packet is partly stored (the
 last stored character was not an end marker), the slice writes an EEP into its buffer to close
-it. The packet is then forwarded with the EEP at its end, like any other. The next character
-after the link returns to Run is a header.
+it, ahead of any character that comes after the link returns to Run. The packet is then forwarded
+with the EEP at its end, like any other. The next character after the link returns to Run is a
+header.
 
-On the output side a link that leaves Run ends its connection as above. While the link is below
-Connecting the transmit credit and granted credit are cleared and the FIFO and FCT count are held
-as in reset, so both ends restart their credit at zero and no character bought with old credit is
-sent after reconnection.
+On the output side a link that falls below Connecting ends its connection as above. While the
+link is below Connecting the transmit credit and granted credit are cleared and the FIFO and FCT
+count are held as in reset, so both ends restart their credit at zero and no character bought
+with old credit is sent after reconnection. A link that left Run for Connecting would keep its
+connection, but the SpaceWire state machine leaves Run only to ErrorReset.
 
 Headers while the route register is full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While a packet at the head waits (for credit, say), later headers may arrive in any number. Only
-the first one that finds the route register free is looked up on arrival. The others are looked
-up at the head, and the tag makes sure that no result is used by the wrong header. With output 3
+a header that finds the route register free is looked up on arrival. The others are looked up at
+the head, and the tag makes sure that no result is used by the wrong header. With outputs 3 and 4
 out of credit and packets P1 to P4 on input 1, P1 holds output 3, P2's result fills the route
-register with P2's tag, and P3 and P4 wait in the buffer without a lookup. When P1 ends, P2 uses the
-route register, and P3 and P4 are each looked up at the head.
+register with P2's tag, and P3 waits in the buffer without a lookup. When P1 ends, P2 uses the
+route register and waits for output 4, and P4, arriving now, finds the register free and is
+looked up on arrival. When P2 ends, P3 is looked up at the head, and P4's result stays in the
+route register until P4 reaches the head and uses it.
 
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-A word read with an uncorrectable error is counted in ``PORT_ERRORS`` bits 23:16 and replaced by
-an EEP. If a packet is being forwarded and anything of it was already written, the EEP ends it on
-its output. If nothing was written, nothing is sent and the output is freed. The slice then
-discards every word up to and including the next end marker, and counts one discarded packet in
-``PORT_ERRORS`` bits 7:0. An uncorrectable word is never taken as an end marker. A double error on
-a header therefore discards its packet. A double error on an end marker ends its packet with an
-EEP and discards the following packet as well, and a result tagged for that packet's header is
-cleared as the head passes it, so every later packet still follows its own header.
+A word read with an uncorrectable error is counted in ``PORT_ERRORS`` bits 23:16 and stands in
+the head queue as an EEP. If a packet is being forwarded, the EEP ends it on its output. The
+slice then discards every word up to and including the next end marker that is not itself
+uncorrectable. An uncorrectable word is never taken as an end marker. A double error on a header,
+or on the first character behind a stripped header, therefore discards its packet, which is
+counted in bits 7:0. A double error on an end marker ends its packet with an EEP and discards the
+following packet as well, without a count in bits 7:0, and a result tagged for that packet's
+header is cleared as the head passes it, so every later packet still follows its own header.
 
 Time-codes and links
 ~~~~~~~~~~~~~~~~~~~~
@@ -578,8 +668,8 @@ depending on the clock slew and the load. The budget for the read path is:
      - 1.72
 
 About 1.7 ns is too little for logic, so every SRAM output goes straight into a register placed
-at its pins (read-data register, route register, slot read-data register), and nothing else is
-done in that cycle. The address and control hold time is up to 0.87 ns at the slow corner, so
+at its pins (read-data register, table data register, slot read-data register), and nothing else
+is done in that cycle. The address and control hold time is up to 0.87 ns at the slow corner, so
 each SRAM input needs about one delay cell, placed in the pin channel or beside the strip.
 
 The routing table and the slot table are shared between the datapath and AXI. The datapath
@@ -625,9 +715,50 @@ Clocks and resets
      - every scan flop in shift, the AXI slave in shift and capture
 
 Hold uncertainty is 50 ps on every clock. Setup is timed at the slow corner and hold at the slow
-and fast corners. Paths between ``clk_cfg`` and ``clk_sys`` are single-cycle paths of 10 ns.
-Every path between ``clk_sys`` and ``clk_tx`` ends in a two-flop synchronizer or in data that one
-qualifies (Gray pointers, the FCT count, the time-code toggle, the reset level).
+and fast corners. Paths between ``clk_cfg`` and ``clk_sys`` are single-cycle paths of 10 ns, but
+the logic treats the two as unrelated and crosses between them by handshake. Every crossing ends
+in a two-flop synchronizer or in data that a synchronized signal qualifies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Direction
+     - Signal
+     - Crossing
+   * - ``clk_sys`` to ``clk_tx``
+     - transmit FIFO write pointer
+     - Gray count, synchronizer
+   * - ``clk_sys`` to ``clk_tx``
+     - transmit FIFO entries
+     - held still from their write until the read side has seen the write pointer
+   * - ``clk_tx`` to ``clk_sys``
+     - transmit FIFO read pointer
+     - Gray count, synchronizer
+   * - ``clk_sys`` to ``clk_tx``
+     - FCT requests
+     - 4-bit Gray count, synchronizer
+   * - ``clk_sys`` to ``clk_tx``
+     - time-code
+     - toggle through a synchronizer, value held
+   * - ``clk_sys`` to ``clk_tx``
+     - link state
+     - three level bits through a synchronizer, read as a thermometer
+   * - ``clk_sys`` to ``clk_tx``
+     - transmit divider
+     - value held, toggle handshake repeated without end
+   * - both ways
+     - hold of the FIFO and FCT count, hold of the time-code crossing
+     - request and acknowledge, each through a synchronizer
+   * - ``clk_tx`` to ``clk_sys``
+     - ``clk_tx`` reset
+     - level through a synchronizer that resets to 1
+   * - ``clk_cfg`` to ``clk_sys``
+     - AXI access
+     - four-phase request through a synchronizer, fields held
+   * - ``clk_sys`` to ``clk_cfg``
+     - acknowledge and response, ``clk_sys`` out of reset
+     - levels through synchronizers, response data held
 
 Each domain has its own reset pin, asserted asynchronously and released through a two-flop
 synchronizer in its domain. The domain leaves reset at the second rising edge of its clock after
@@ -637,40 +768,49 @@ registers, SRAM contents aside, take the reset values of the register map.
 A reset of ``clk_sys`` alone (``rst_sys_n``):
 
 * empties every slice (the buffers' pointers return to zero), clears every route register,
-  request register, connection, owed EEP and timer, restarts the arbiters at input 1, and sets the
-  time counter and permission matrix to zero
+  request register, pick register, connection, owed EEP and timer, restarts the arbiters at
+  input 1, and sets the time counter and permission matrix to zero
 * returns every register and the slot staging register to its reset value, while the routing
   table and slot table keep their contents
-* holds ``link{p}_disable`` high for every port during the reset and until the first edge after
-  it, so the front-end drops every link to ErrorReset and both ends restart their credit at zero
+* holds ``link{p}_disable`` high for every port during the reset and for a few cycles after it
+  (interface specification, Link controls), so the front-end drops every link to ErrorReset and
+  both ends restart their credit at zero
 * resets every transmit FIFO as a whole: the ``clk_tx`` side sees the reset through a
   synchronizer and holds its read pointer at zero, and because the link state then reads
   ErrorReset, D and S are held low
 * ignores receiver characters and FCTs and ``tc_in_tick`` while in reset, and keeps the AXI ready
   signals low
+* leaves an AXI access that the slave has already passed to ``clk_sys`` waiting. It is carried
+  out after the reset ends, against the reset values, and answered then. A ``SLOT_HIGH`` write
+  carried out in this way commits the reset staging register (zero) as its low half, so software
+  writes every slot word again after a ``clk_sys`` reset, before it sets ``slot_enable``
 
 A reset of ``clk_tx`` alone (``rst_tx_n``):
 
 * sets every D and S output low at once and resets the encoders, rate counters, read pointers and
   the ``clk_tx`` halves of the FCT and time-code crossings
-* is seen in ``clk_sys`` through a synchronizer, and while it is seen, ``link{p}_disable`` is
-  high for every port, the transmit credit is cleared, the FIFO write pointers are held at zero,
-  every connection ends with no EEP and every pending time-code is discarded
+* is seen in ``clk_sys`` through a synchronizer. A flag is set as the pin falls and cleared at
+  the first ``clk_tx`` edge after the domain leaves reset, and ``link{p}_disable`` follows it
+  for every port (interface specification, Link controls)
+* while it is seen, clears the transmit credit, holds the FIFO write pointers at zero, ends every
+  connection with no EEP and discards every pending time-code. FCTs received then are dropped and
+  counted in ``PORT_DROPPED``
 * leaves the slices, buffers, route unit, scheduler and registers as they are, so buffered
   packets continue, and those whose group has no port in Run are discarded
 
 A reset of ``clk_cfg`` alone (``rst_cfg_n``) resets the AXI slave only. The request to
 ``clk_sys`` uses a four-phase handshake, so an access that had already reached ``clk_sys`` is
 carried out whole and one that had not is dropped, and no access is half done. Its response is
-lost. After the reset the slave starts a new access only once the handshake has returned to idle.
+lost. After the reset the slave starts a new access only once the ``clk_sys`` side has finished
+the old one (a routing-table access may still be waiting for its SRAM cycle) and the handshake
+has returned to idle.
 
 No port accepts a transfer while the logic behind it is in reset. Receiver characters and FCTs,
 time-codes and AXI transfers are refused as above, and the D and S outputs stay low. The AXI
-ready signals stay low while either the ``clk_cfg`` or the ``clk_sys`` logic is in reset, and
-rise within four ``clk_cfg`` cycles after the later of the two pins rises. An access presented in
-the first cycle after a reset ends is served normally once its ready rises. A character presented
-then finds the link state at ErrorReset (the front-end's link was dropped) and is dropped and
-counted.
+ready signals are low while either the ``clk_cfg`` or the ``clk_sys`` logic is in reset
+(interface specification, AXI4-Lite). An access presented in the first cycle after a reset ends
+is served normally once its ready rises. A character presented then finds the link state at
+ErrorReset (the front-end's link was dropped) and is dropped and counted.
 
 Modes and clock controllers
 ---------------------------
@@ -842,8 +982,18 @@ that was free, or arranges traffic so that the choice is fixed. Its tests (tests
 cases from this document by hand, and the case files in tests/cases hold packets, table words
 and expected streams in JSON.
 
+The model leaves out what only timing decides:
+
+* Every header that finds the route register free is taken as looked up on arrival. The block
+  instead looks up at the head a header whose arrival lookup lost the table. The streams differ
+  only when the routing table is written while that header is in the slice, where the interface
+  leaves the order free.
+* A transaction timer expires when the test calls for it, with the limit taken at the grant.
+* Characters lost to a run beyond the input queue are not modelled, and characters beyond the
+  1024 words held are.
+
 The top-level testbench checks the block against this document at its pins. Its runs and the
-design review findings they cover are listed in doc/design_review.rst. The sustained workload
+design review findings they cover are listed in the design review. The sustained workload
 (``+test=workload``) runs all eight links at 100 Mbit/s in both directions and reports the share
 of D/S bit periods that carry N-chars, FCTs or time-codes rather than NULLs while every output has
 traffic queued, which must be at least 95%.

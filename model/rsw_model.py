@@ -99,6 +99,7 @@ class InputSlice:
         self.stripped = False
         self.output = None
         self.sent = False
+        self.timer_on = False           # limit was not zero at the grant
         self.granted = 0
         self.fct_requests = 0
         self.discarded = 0
@@ -148,28 +149,31 @@ class RoutingSwitch:
         slice_ = self.inputs[port]
         column = self.outputs[port]
 
-        if old == RUN and state != RUN:
-            if not slice_.header_next:
-                self._store(slice_, EEP)
+        if old == RUN and state != RUN and not slice_.header_next:
+            self._store(slice_, EEP)
+
+        if state < CONNECTING:
             if column.owner is not None:
                 owner = self.inputs[column.owner]
                 if owner.output == port:
                     self._cut(owner, eep=False)
                 column.owner = None
                 column.eep_owed = False
-
-        if state < CONNECTING:
             column.credit = 0
             slice_.granted = 0
         self._grant_credit()
 
     def receive(self, port, char):
         slice_ = self.inputs[port]
-        if self.link_state[port] != RUN or len(slice_.words) >= BUFFER_WORDS:
+        state = self.link_state[port]
+        if state >= CONNECTING:
+            slice_.granted = max(slice_.granted - 1, 0)
+
+        # Outside Run a character is counted, beyond 1024 words held it is lost without a count
+        if state != RUN:
             slice_.dropped += 1
-            return
-        slice_.granted = max(slice_.granted - 1, 0)
-        self._store(slice_, char)
+        elif self._held(slice_) < BUFFER_WORDS:
+            self._store(slice_, char)
         self._grant_credit()
 
     def send_packet(self, port, chars):
@@ -213,15 +217,19 @@ class RoutingSwitch:
             self.time_code_errors += 1
 
         self.permission = self.slot_table[time]
-        if self.slot_enable:
-            for slice_ in self.inputs.values():
-                if slice_.output is not None and not self._permitted(slice_.port, slice_.output):
-                    self._cut(slice_, eep=True)
+        self._end_unpermitted()
 
     def expire_timer(self, port):
         slice_ = self.inputs[port]
-        if self.timer_limit and slice_.output is not None:
+        if slice_.timer_on and slice_.output is not None:
             self._cut(slice_, eep=True)
+
+    def _end_unpermitted(self):
+        if not self.slot_enable:
+            return
+        for slice_ in self.inputs.values():
+            if slice_.output is not None and not self._permitted(slice_.port, slice_.output):
+                self._cut(slice_, eep=True)
 
     # REGISTERS
 
@@ -265,6 +273,7 @@ class RoutingSwitch:
         data &= 0xFFFFFFFF
         if address == 0x004:
             self.slot_enable = bool(data & 1)
+            self._end_unpermitted()
         elif address == 0x008:
             self.timer_limit = data & 0xFFFFFF
         elif address == 0x010:
@@ -324,9 +333,12 @@ class RoutingSwitch:
             if not moved:
                 return
 
+    def _held(self, slice_):
+        return len(slice_.words) + (slice_.first_char is not None)
+
     def _store(self, slice_, char):
         address = slice_.write_address
-        if slice_.header_next and slice_.route_register is None and not is_end_marker(char):
+        if slice_.header_next and slice_.route_register is None:
             slice_.route_register = (address, decode_header(char, self.route_table))
         slice_.header_next = is_end_marker(char)
         slice_.words.append([address, encode_word(char)])
@@ -344,7 +356,6 @@ class RoutingSwitch:
             slice_.corrected += 1
         elif status == "uncorrectable":
             slice_.uncorrectable += 1
-            slice_.discarded += 1
         return char
 
     def _advance_head(self, slice_):
@@ -364,18 +375,18 @@ class RoutingSwitch:
         held = slice_.route_register
         char = self._take(slice_)
         if char is None:
+            slice_.discarded += 1
             slice_.state = "discard"
             return
         if is_end_marker(char):
             slice_.discarded += 1
             return
 
-        # A result tagged with another address belongs to a later header and is overwritten
+        # A head lookup leaves the route register to the later header it belongs to
         if held is not None and held[0] == address:
             route = held[1]
         else:
             route = decode_header(char, self.route_table)
-            slice_.route_register = None
 
         if route.kind not in ("path", "logical"):
             slice_.discarded += 1
@@ -435,6 +446,7 @@ class RoutingSwitch:
         column.last_grant = winner.port
         winner.output = column.port
         winner.sent = False
+        winner.timer_on = self.timer_limit != 0
         winner.state = "forward"
 
     def _forward(self, slice_):
@@ -465,6 +477,8 @@ class RoutingSwitch:
             if char is None:
                 if slice_.sent:
                     self._write(column, EEP)
+                else:
+                    slice_.discarded += 1
                 self._release(slice_)
                 slice_.state = "discard"
                 break
@@ -503,7 +517,6 @@ class RoutingSwitch:
         slice_.first_char = None
         slice_.stripped = False
         slice_.sent = False
-        slice_.discarded += 1
         slice_.state = "discard"
 
     def _pay_eep(self, column):
@@ -519,7 +532,7 @@ class RoutingSwitch:
             slice_ = self.inputs[port]
             if self.link_state[port] < CONNECTING:
                 continue
-            free = BUFFER_WORDS - len(slice_.words)
+            free = BUFFER_WORDS - self._held(slice_)
             while free - slice_.granted >= 8 and slice_.granted <= 48:
                 slice_.granted += 8
                 slice_.fct_requests += 1

@@ -221,7 +221,7 @@ def test_new_slot_ends_connection_with_eep():
     switch.send_packet(1, [3, 0x13, EOP])
     switch.run()
     assert switch.stream(3) == [0x10, 0x11, EEP, 0x20, EOP]
-    assert switch.discards(1) == 1
+    assert switch.discards(1) == 0
 
 
 def test_slot_enable_zero_permits_every_pair():
@@ -236,18 +236,23 @@ def test_slot_enable_zero_permits_every_pair():
     assert switch.discards(1) == 0
 
 
-def test_setting_slot_enable_ends_no_connection():
-    """Setting slot_enable uses the current slot word for new picks and ends no connection by itself."""
+def test_setting_slot_enable_ends_unpermitted_connection():
+    """Setting slot_enable applies the current slot word at once, to new picks and to open connections."""
     switch = running_switch()
+    switch.write_slot(1, pair(5, 6))
     switch.time_code(1)
     switch.send_packet(1, [3, 0x10])
+    switch.send_packet(5, [6, 0x30])
     switch.run()
     switch.set_slot_enable(True)
     switch.send_packet(1, [0x11, EOP])
+    switch.send_packet(5, [0x31, EOP])
     switch.send_packet(2, [4, 0x20, EOP])
     switch.run()
-    assert switch.stream(3) == [0x10, 0x11, EOP]
+    assert switch.stream(3) == [0x10, EEP]
+    assert switch.stream(6) == [0x30, 0x31, EOP]
     assert switch.stream(4) == []
+    assert switch.discards(1) == 0
 
 
 def test_timer_eep_waits_for_credit():
@@ -267,7 +272,7 @@ def test_timer_eep_waits_for_credit():
     switch.fct(3, 1)
     switch.run()
     assert switch.stream(3) == list(range(8)) + [EEP, 0x20, EOP]
-    assert switch.discards(1) == 1
+    assert switch.discards(1) == 0
 
 
 def test_timer_owes_no_eep_when_nothing_was_sent():
@@ -282,7 +287,25 @@ def test_timer_owes_no_eep_when_nothing_was_sent():
     switch.fct(4, 1)
     switch.run()
     assert switch.stream(4) == [0x20, EOP]
-    assert switch.discards(1) == 1
+    assert switch.discards(1) == 0
+
+
+def test_timer_limit_is_taken_at_the_grant():
+    """A connection keeps the limit that TIMER_LIMIT held at its grant."""
+    switch = running_switch()
+    switch.send_packet(1, [4, 0x10])
+    switch.run()
+    switch.write_register(0x008, 100)
+    switch.expire_timer(1)
+    switch.send_packet(2, [5, 0x20])
+    switch.run()
+    switch.write_register(0x008, 0)
+    switch.expire_timer(2)
+    switch.send_packet(1, [0x11, EOP])
+    switch.send_packet(2, [0x21, EOP])
+    switch.run()
+    assert switch.stream(4) == [0x10, 0x11, EOP]
+    assert switch.stream(5) == [0x20, EEP]
 
 
 def test_timer_limit_zero_turns_timers_off():
@@ -358,7 +381,7 @@ def test_output_link_drop_ends_connection_without_eep():
     switch.run()
     assert switch.stream(5) == [0x10, 0x11]
     assert switch.stream(6) == [0x13, EOP]
-    assert switch.discards(1) == 1
+    assert switch.discards(1) == 0
     assert switch.outputs[5].credit == 0
 
 
@@ -374,6 +397,32 @@ def test_characters_and_fcts_outside_run_are_dropped():
     assert switch.read_register(0x114) >> 8 & 0x3F == 8
     switch.write_register(0x11C, 0)
     assert switch.read_register(0x11C) == 0
+
+
+def test_characters_in_connecting_use_granted_credit():
+    """A character received in Connecting is dropped and counted, and still uses one granted credit."""
+    switch = RoutingSwitch()
+    switch.set_link_state(3, CONNECTING)
+    switch.receive(3, 0x10)
+    assert switch.inputs[3].granted == 55
+    assert switch.read_register(0x12C) == 1
+    switch.set_link_state(3, RUN)
+    switch.receive(3, 4)
+    assert switch.inputs[3].granted == 54
+
+
+def test_waiting_header_keeps_its_buffer_place():
+    """A logical header that waits at the head for an output still counts as a word held in the slice."""
+    switch = RoutingSwitch()
+    for port in (1, 3):
+        switch.set_link_state(port, RUN)
+    switch.write_route(40, route_word([3]))
+    switch.send_packet(1, [40] + [7] * 1023)
+    switch.run()
+    assert switch.inputs[1].first_char == 40
+    switch.receive(1, 8)
+    assert len(switch.inputs[1].words) == 1023
+    assert switch.inputs[1].granted == 0
 
 
 def test_credit_error_holds_credit_at_56():
@@ -402,7 +451,8 @@ def test_fct_requests_follow_free_places():
     switch.send_packet(1, [7] * 24)
     assert switch.inputs[1].granted == 0
     switch.receive(1, 7)
-    assert switch.read_register(0x10C) == 1
+    assert len(switch.inputs[1].words) == 1024
+    assert switch.read_register(0x10C) == 0
     switch.set_link_state(1, READY)
     assert switch.read_register(0x104) == READY
 
@@ -476,6 +526,41 @@ def test_c1_result_of_a_later_header_waits_for_it():
     assert switch.stream(6) == [43, 0x04, EOP]
 
 
+def test_head_lookup_leaves_later_result_in_route_register():
+    """C1: a lookup at the head goes to the waiting packet alone, and the route register keeps a later header's result."""
+    switch = running_switch()
+    switch.outputs[3].credit = 0
+    switch.outputs[4].credit = 0
+    for address, port in ((40, 3), (41, 4), (42, 5), (43, 6)):
+        switch.write_route(address, route_word([port]))
+    switch.send_packet(1, [40, 0x01, EOP])
+    switch.run()
+    switch.send_packet(1, [41, 0x02, EOP])
+    switch.send_packet(1, [42, 0x03, EOP])
+    switch.fct(3, 1)
+    switch.run()
+    switch.send_packet(1, [43, 0x04, EOP])
+    switch.write_route(43, route_word([7]))
+    switch.fct(4, 1)
+    switch.run()
+    assert switch.stream(5) == [42, 0x03, EOP]
+    assert switch.stream(6) == [43, 0x04, EOP]
+    assert switch.stream(7) == []
+    assert switch.inputs[1].route_register is None
+
+
+def test_c2_uncorrectable_first_cargo_discards_counted():
+    """C2: a double error on the first character behind a stripped header discards the packet and counts it."""
+    switch = running_switch()
+    switch.send_packet(1, [6, 0x10, 0x11, EOP])
+    switch.send_packet(1, [7, 0x12, EOP])
+    switch.inject_error(1, 1, 1 << 3 | 1 << 9)
+    switch.run()
+    assert switch.stream(6) == []
+    assert switch.stream(7) == [0x12, EOP]
+    assert port_errors(switch, 1)[:3] == [1, 0, 1]
+
+
 def test_c2_uncorrectable_end_marker_shifts_no_route():
     """C2: an uncorrectable end marker becomes an EEP and the next packet is discarded, and no route shifts."""
     switch = running_switch()
@@ -492,7 +577,7 @@ def test_c2_uncorrectable_end_marker_shifts_no_route():
     assert switch.stream(3) == [40, 0x01, EEP]
     assert switch.stream(4) == []
     assert switch.stream(5) == [42, 0x03, EOP]
-    assert port_errors(switch, 1)[:3] == [1, 0, 1]
+    assert port_errors(switch, 1)[:3] == [0, 0, 1]
 
 
 def test_c2_uncorrectable_word_in_mid_packet():
@@ -503,7 +588,7 @@ def test_c2_uncorrectable_word_in_mid_packet():
     switch.inject_error(1, 2, 1 << 2 | 1 << 12)
     switch.run()
     assert switch.stream(6) == [0x10, EEP, 0x13, EOP]
-    assert port_errors(switch, 1)[:3] == [1, 0, 1]
+    assert port_errors(switch, 1)[:3] == [0, 0, 1]
 
 
 def test_c2_uncorrectable_header_discards_packet():
