@@ -122,6 +122,7 @@ module berbera_rsw #(
   logic sys_rst_n;
   logic tx_rst_n;
   logic cfg_rst_n;
+  logic sys_cfg_rst_n;                     // rst_sys_n released on clk_cfg
 
   logic [7:0][8:0] rx_char;
   logic [7:0]      rx_valid;
@@ -176,6 +177,7 @@ module berbera_rsw #(
   logic            register_acknowledge;
   logic [31:0]     register_response_data;
   logic            sys_alive;
+  logic            sys_busy;
 
   // CLOCK CONTROL
   rsw_occ u_occ_sys (
@@ -225,6 +227,14 @@ module berbera_rsw #(
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_n)
+  );
+
+  // Holds the AXI ready signals low from the fall of rst_sys_n.
+  rsw_reset_sync u_sys_cfg_reset_sync (
+    .clk       (clk_cfg_tree),
+    .rst_in_n  (rst_sys_n),
+    .test_mode (test_mode),
+    .rst_out_n (sys_cfg_rst_n)
   );
 
   // RECEIVER INPUTS
@@ -409,6 +419,7 @@ module berbera_rsw #(
     .acknowledge             (register_acknowledge),
     .response_data           (register_response_data),
     .alive                   (sys_alive),
+    .busy                    (sys_busy),
     .slot_enable             (slot_enable),
     .timer_limit             (timer_limit),
     .link_start              (link_start),
@@ -444,6 +455,7 @@ module berbera_rsw #(
   rsw_axi_slave u_axi (
     .clk                  (clk_cfg_tree),
     .rst_n                (cfg_rst_n),
+    .sys_rst_n            (sys_cfg_rst_n),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),
@@ -468,7 +480,8 @@ module berbera_rsw #(
     .request_write_data   (register_request_write_data),
     .acknowledge          (register_acknowledge),
     .response_data        (register_response_data),
-    .sys_alive            (sys_alive)
+    .sys_alive            (sys_alive),
+    .sys_busy             (sys_busy)
   );
 
   // SCAN

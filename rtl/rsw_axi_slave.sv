@@ -2,6 +2,7 @@
 module rsw_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sys_rst_n,            // rst_sys_n after a synchronizer on this clock
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -26,7 +27,8 @@ module rsw_axi_slave (
   output logic [31:0] request_write_data,
   input  logic        acknowledge,
   input  logic [31:0] response_data,
-  input  logic        sys_alive
+  input  logic        sys_alive,
+  input  logic        sys_busy              // clk_sys side holds an access
 );
 
   typedef enum logic [1:0] {
@@ -39,6 +41,7 @@ module rsw_axi_slave (
   logic        engine_read;
   logic        alive_synced;
   logic        acknowledge_synced;
+  logic        busy_synced;
   logic        write_address_held;
   logic        write_data_held;
   logic        read_address_held;
@@ -63,7 +66,7 @@ module rsw_axi_slave (
     .data_out (alive_synced)
   );
 
-  // Taken as busy after reset until the system side is seen idle.
+  // Both taken as busy after reset until the system side is seen idle.
   rsw_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -74,15 +77,27 @@ module rsw_axi_slave (
     .data_out (acknowledge_synced)
   );
 
+  rsw_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (sys_busy),
+    .data_out (busy_synced)
+  );
+
   // CHANNEL ACCEPT
   // One transaction per channel: a channel takes no new address until the
   // response of the last one has been accepted.
   assign write_busy = (phase != IDLE) && !engine_read;
   assign read_busy  = (phase != IDLE) && engine_read;
 
-  assign s_axi_awready = alive_synced && !write_address_held && !write_busy && !s_axi_bvalid;
-  assign s_axi_wready  = alive_synced && !write_data_held && !write_busy && !s_axi_bvalid;
-  assign s_axi_arready = alive_synced && !read_address_held && !read_busy && !s_axi_rvalid;
+  // The alive flag reaches this side two edges late, so the synchronized
+  // rst_sys_n takes the ready signals down as soon as the pin falls.
+  assign s_axi_awready = sys_rst_n && alive_synced && !write_address_held && !write_busy && !s_axi_bvalid;
+  assign s_axi_wready  = sys_rst_n && alive_synced && !write_data_held && !write_busy && !s_axi_bvalid;
+  assign s_axi_arready = sys_rst_n && alive_synced && !read_address_held && !read_busy && !s_axi_rvalid;
 
   assign write_accept = s_axi_awvalid && s_axi_awready;
   assign data_accept  = s_axi_wvalid && s_axi_wready;
@@ -90,10 +105,12 @@ module rsw_axi_slave (
 
   // ORDER
   // A read goes first only if its address came before the write address. A
-  // write address in the same cycle counts as earlier.
-  assign start_read  = (phase == IDLE) && !acknowledge_synced && read_address_held &&
+  // write address in the same cycle counts as earlier. After a reset of this
+  // side alone the system side may still be finishing the old access, so a new
+  // one waits until it is seen idle.
+  assign start_read  = (phase == IDLE) && !acknowledge_synced && !busy_synced && read_address_held &&
                        (read_older || !write_address_held);
-  assign start_write = (phase == IDLE) && !acknowledge_synced && !start_read &&
+  assign start_write = (phase == IDLE) && !acknowledge_synced && !busy_synced && !start_read &&
                        write_address_held && write_data_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,34 +150,22 @@ module rsw_axi_slave (
   end
 
   // FOUR-PHASE REQUEST
-  // The request fields stay unchanged from the rise of the request until the
-  // acknowledge has fallen again, so the system side can take them at any time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase                <= IDLE;
-      engine_read          <= 1'b0;
-      request              <= 1'b0;
-      request_write        <= 1'b0;
-      request_write_enable <= 1'b0;
-      request_address      <= 10'd0;
-      request_write_data   <= 32'd0;
+      phase       <= IDLE;
+      engine_read <= 1'b0;
+      request     <= 1'b0;
     end else begin
       case (phase)
         IDLE: begin
           if (start_read) begin
-            phase           <= WAIT_ACKNOWLEDGE;
-            engine_read     <= 1'b1;
-            request         <= 1'b1;
-            request_write   <= 1'b0;
-            request_address <= read_address;
+            phase       <= WAIT_ACKNOWLEDGE;
+            engine_read <= 1'b1;
+            request     <= 1'b1;
           end else if (start_write) begin
-            phase                <= WAIT_ACKNOWLEDGE;
-            engine_read          <= 1'b0;
-            request              <= 1'b1;
-            request_write        <= 1'b1;
-            request_write_enable <= write_strobe_any;
-            request_address      <= write_address;
-            request_write_data   <= write_data;
+            phase       <= WAIT_ACKNOWLEDGE;
+            engine_read <= 1'b0;
+            request     <= 1'b1;
           end
         end
         WAIT_ACKNOWLEDGE: begin
@@ -175,6 +180,22 @@ module rsw_axi_slave (
           end
         end
       endcase
+    end
+  end
+
+  // REQUEST FIELDS
+  // These flops have no reset on purpose. The fields stay unchanged from the
+  // rise of the request until the next access starts, also through a reset of
+  // this side, so the system side never takes a mix of old and cleared bits.
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      request_write   <= 1'b0;
+      request_address <= read_address;
+    end else if (start_write) begin
+      request_write        <= 1'b1;
+      request_write_enable <= write_strobe_any;
+      request_address      <= write_address;
+      request_write_data   <= write_data;
     end
   end
 

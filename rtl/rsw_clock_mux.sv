@@ -1,4 +1,4 @@
-// Two-input clock multiplexer from the standard-cell library.
+// Two-input multiplexer cell for clocks and reset bypasses.
 module rsw_clock_mux (
   input  logic clk0,
   input  logic clk1,

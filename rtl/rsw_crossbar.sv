@@ -6,6 +6,7 @@ module rsw_crossbar (
   input  logic [7:0]      pick_valid,
   input  logic [7:0][7:0] pick_output,       // one-hot
   input  logic [7:0]      pick_priority,
+  input  logic            pick_hold,         // time-code word still loading
 
   input  logic [7:0]      head_valid,
   input  logic [7:0][8:0] head_char,
@@ -66,12 +67,14 @@ module rsw_crossbar (
       end
     end
 
+    // A pick made in the cycle of a time-code still saw the old word, so no
+    // grant is made until the new word is in.
     rsw_arbiter u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (request),
       .high    (high),
-      .enable  (output_free[j]),
+      .enable  (output_free[j] & !pick_hold),
       .grant   (grant)
     );
 

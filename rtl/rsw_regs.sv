@@ -11,6 +11,7 @@ module rsw_regs (
   output logic             acknowledge,
   output logic [31:0]      response_data,
   output logic             alive,
+  output logic             busy,                  // an access is held here
 
   output logic             slot_enable,
   output logic [23:0]      timer_limit,
@@ -121,11 +122,13 @@ module rsw_regs (
   assign register_write = (phase == ACCESS) && access_write && access_write_enable;
 
   // HANDSHAKE SEQUENCE
-  // Request fields are sampled only once the synchronized request is seen,
-  // and the AXI side keeps them still until the acknowledge has fallen.
+  // Request fields are sampled only once the synchronized request is seen. The
+  // AXI side keeps them still until its next access, through its own reset too,
+  // and starts that access only after busy has fallen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase               <= IDLE;
+      busy                <= 1'b0;
       acknowledge         <= 1'b0;
       response_data       <= 32'd0;
       access_write        <= 1'b0;
@@ -139,6 +142,7 @@ module rsw_regs (
         IDLE: begin
           if (request_synced && !acknowledge) begin
             phase               <= ACCESS;
+            busy                <= 1'b1;
             access_write        <= request_write;
             access_write_enable <= request_write_enable;
             access_address      <= request_address;
@@ -178,6 +182,7 @@ module rsw_regs (
         default: begin
           if (!request_synced) begin
             phase       <= IDLE;
+            busy        <= 1'b0;
             acknowledge <= 1'b0;
           end
         end

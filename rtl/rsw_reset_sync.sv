@@ -20,6 +20,12 @@ module rsw_reset_sync (
   end
 
   // The pin drives the reset in test so that the tester controls it directly.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // A kit mux cell makes the choice, because a mux built of gates may glitch.
+  rsw_clock_mux u_bypass_mux (
+    .clk0    (stage2),
+    .clk1    (rst_in_n),
+    .select  (test_mode),
+    .clk_out (rst_out_n)
+  );
 
 endmodule

@@ -13,6 +13,7 @@ module rsw_route (
   input  logic [7:0]      head_header,
   input  logic [7:0]      head_cargo,
   input  logic [7:0]      head_forward,
+  input  logic [7:0]      head_pop,          // head word leaves this cycle
   output logic [7:0]      command_forward,
   output logic [7:0]      command_strip,
   output logic [7:0]      command_discard,
@@ -240,6 +241,7 @@ module rsw_route (
 
   logic [7:0]      result_here;
   logic [7:0]      arrival_here;
+  logic [7:0]      arrival_passed;
   logic [7:0]      waiting;
   logic [7:0]      candidate;
   logic [7:0][7:0] candidate_group;
@@ -254,6 +256,7 @@ module rsw_route (
     for (int i = 0; i < 8; i++) begin
       result_here[i] = c_valid && c_head && c_slice == i[2:0];
       arrival_here[i] = c_valid && !c_head && c_slice == i[2:0];
+      arrival_passed[i] = head_pop[i] && head_address[i] == c_tag;
       waiting[i] = request_valid[i] & (head_cargo[i] | head_forward[i]) & !input_connected[i] & !pending[i] & !pick_valid[i];
       candidate[i] = (fast[i] & !route_strip[i] & !route_discard[i]) | waiting[i];
       candidate_group[i] = fast[i] ? route_group[i] : request_group[i];
@@ -298,7 +301,10 @@ module rsw_route (
       for (int i = 0; i < 8; i++) begin
 
         // Route register
-        if (arrival_here[i]) begin
+        // A header written straight to the buffer can reach the head and be dropped
+        // there in the cycle its lookup lands. Its result is not kept, because the
+        // tag would match a later word once the buffer wraps.
+        if (arrival_here[i] & !arrival_passed[i]) begin
           route_valid[i] <= 1'b1;
           route_tag[i] <= c_tag;
           route_strip[i] <= result_strip;

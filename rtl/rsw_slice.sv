@@ -21,6 +21,7 @@ module rsw_slice (
   output logic       head_header,     // header waiting for its route
   output logic       head_cargo,      // first character behind a stripped header
   output logic       head_forward,    // routed, waiting for or holding an output
+  output logic       head_pop,
   input  logic       command_forward,
   input  logic       command_strip,
   input  logic       command_discard,
@@ -68,6 +69,8 @@ module rsw_slice (
   logic        link_up;
   logic        room;
   logic        accept;
+  logic        close_due;       // open packet needs its EEP before anything else
+  logic        close_owed;      // link left Run while the buffer was full
   logic        close_packet;
   logic        push;
   logic [8:0]  push_char;
@@ -87,10 +90,21 @@ module rsw_slice (
   // the write slot, which frees the oldest entry in the same cycle.
   assign room = (queue_count != 3'd4 || write_turn) && !stored[10];
 
-  assign accept = input_valid & link_run & room;
-  assign close_packet = !link_run & packet_open & room;
+  // The EEP that closes a packet cut by a link drop may wait for room. The
+  // link can be back in Run by then, so characters are refused until it is in.
+  assign close_due = close_owed | (!link_run & packet_open);
+  assign accept = input_valid & link_run & !close_due & room;
+  assign close_packet = close_due & room;
   assign push = accept | close_packet;
-  assign push_char = link_run ? input_char : CHAR_EEP;
+  assign push_char = close_due ? CHAR_EEP : input_char;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_owed <= 1'b0;
+    end else begin
+      close_owed <= close_due & !room;
+    end
+  end
 
   // The lookup request crosses to the route unit from a register.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +145,7 @@ module rsw_slice (
     if (!rst_n) begin
       drop_event <= 1'b0;
     end else begin
-      drop_event <= input_valid & !link_run;
+      drop_event <= input_valid & (!link_run | close_owed);
     end
   end
 
@@ -399,6 +413,8 @@ module rsw_slice (
       endcase
     end
   end
+
+  assign head_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

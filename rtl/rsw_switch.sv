@@ -52,6 +52,7 @@ module rsw_switch (
   logic [7:0]      head_header;
   logic [7:0]      head_cargo;
   logic [7:0]      head_forward;
+  logic [7:0]      head_pop;
   logic [7:0]      command_forward;
   logic [7:0]      command_strip;
   logic [7:0]      command_discard;
@@ -89,6 +90,7 @@ module rsw_switch (
     .head_header             (head_header),
     .head_cargo              (head_cargo),
     .head_forward            (head_forward),
+    .head_pop                (head_pop),
     .command_forward         (command_forward),
     .command_strip           (command_strip),
     .command_discard         (command_discard),
@@ -120,6 +122,7 @@ module rsw_switch (
     .head_header            (head_header),
     .head_cargo             (head_cargo),
     .head_forward           (head_forward),
+    .head_pop               (head_pop),
     .command_forward        (command_forward),
     .command_strip          (command_strip),
     .command_discard        (command_discard),
@@ -175,6 +178,7 @@ module rsw_switch (
     .pick_valid      (pick_valid),
     .pick_output     (pick_output),
     .pick_priority   (pick_priority),
+    .pick_hold       (pick_hold),
     .head_valid      (head_valid),
     .head_char       (head_char),
     .take            (take),

@@ -154,7 +154,7 @@ module rsw_tx #(
         credit <= credit_after_fct;
       end
       credit_error <= fct_received_reg && !credit_clear && credit_overflow;
-      fct_drop     <= fct_received_reg && !connecting_sys;
+      fct_drop     <= fct_received_reg && credit_clear;
     end
   end
 
