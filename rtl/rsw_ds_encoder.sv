@@ -22,8 +22,7 @@ module rsw_ds_encoder (
     SEND_NULL,
     SEND_TIME_CODE,
     SEND_FCT,
-    SEND_DATA,
-    SEND_END
+    SEND_CHARACTER
   } kind_t;
 
   logic [13:0] shift_bits;
@@ -39,7 +38,9 @@ module rsw_ds_encoder (
   logic        time_code_parity;
 
   // NEXT CHARACTER
-  // Nothing but a NULL goes out until the first NULL has been loaded.
+  // Nothing but a NULL goes out until the first NULL has been loaded. An N-char
+  // is picked without looking at its bits, which arrive through the FIFO read
+  // mux from clk_sys, so that crossing path stays clear of the read pointer.
   always_comb begin
     if (!null_sent) begin
       kind = SEND_NULL;
@@ -47,10 +48,8 @@ module rsw_ds_encoder (
       kind = SEND_TIME_CODE;
     end else if (allow_fct && fct_pending) begin
       kind = SEND_FCT;
-    end else if (allow_all && character_valid && !character_data[8]) begin
-      kind = SEND_DATA;
     end else if (allow_all && character_valid) begin
-      kind = SEND_END;
+      kind = SEND_CHARACTER;
     end else begin
       kind = SEND_NULL;
     end
@@ -76,15 +75,16 @@ module rsw_ds_encoder (
         next_length = 4'd4;
         next_parity = 1'b0;
       end
-      SEND_DATA: begin
-        next_bits   = {4'd0, character_data[7:0], 1'b0, ~previous_parity};
-        next_length = 4'd10;
-        next_parity = data_parity;
-      end
-      SEND_END: begin
-        next_bits   = {10'd0, ~character_data[0], character_data[0], 1'b1, previous_parity};
-        next_length = 4'd4;
-        next_parity = 1'b1;
+      SEND_CHARACTER: begin
+        if (character_data[8]) begin
+          next_bits   = {10'd0, ~character_data[0], character_data[0], 1'b1, previous_parity};
+          next_length = 4'd4;
+          next_parity = 1'b1;
+        end else begin
+          next_bits   = {4'd0, character_data[7:0], 1'b0, ~previous_parity};
+          next_length = 4'd10;
+          next_parity = data_parity;
+        end
       end
       default: begin
         next_bits   = {6'd0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, previous_parity};
@@ -98,7 +98,7 @@ module rsw_ds_encoder (
 
   assign time_code_taken = load && (kind == SEND_TIME_CODE);
   assign fct_taken       = load && (kind == SEND_FCT);
-  assign character_taken = load && ((kind == SEND_DATA) || (kind == SEND_END));
+  assign character_taken = load && (kind == SEND_CHARACTER);
 
   // SERIALIZER
   // The first load after enable sends no bit, so D and S stay low until the

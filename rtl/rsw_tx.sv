@@ -68,7 +68,6 @@ module rsw_tx #(
   logic       fifo_read;
   logic [8:0] fifo_read_data;
   logic       character_valid;
-  logic [8:0] character_data;
   logic       character_taken;
   logic [3:0] fct_count_tx;
   logic [3:0] fct_sent;
@@ -77,7 +76,6 @@ module rsw_tx #(
   logic       time_code_toggle_synced;
   logic       time_code_seen;
   logic       time_code_pending;
-  logic [7:0] time_code_value_tx;
   logic       time_code_taken;
 
   // SYSTEM CLOCK SIDE
@@ -269,23 +267,10 @@ module rsw_tx #(
   assign run_tx        = levels_tx[2] && levels_tx[1] && levels_tx[0];
 
   // Next N-char
-  // One character waits beside the encoder, so a new one is ready at every
-  // character boundary even at one clock per bit.
-  assign fifo_read = !link_destination_hold && !fifo_empty && (!character_valid || character_taken);
-
-  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
-      character_valid <= 1'b0;
-      character_data  <= 9'd0;
-    end else if (link_destination_hold) begin
-      character_valid <= 1'b0;
-    end else if (fifo_read) begin
-      character_valid <= 1'b1;
-      character_data  <= fifo_read_data;
-    end else if (character_taken) begin
-      character_valid <= 1'b0;
-    end
-  end
+  // The encoder loads the FIFO head straight from the storage at the character
+  // boundary. The entry holds still until the read pointer moves past it.
+  assign character_valid = !link_destination_hold && !fifo_empty;
+  assign fifo_read       = character_taken;
 
   // FCTs owed
   assign fct_pending = !link_destination_hold && (fct_count_tx != fct_sent);
@@ -310,18 +295,16 @@ module rsw_tx #(
 
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
-      time_code_seen     <= 1'b0;
-      time_code_pending  <= 1'b0;
-      time_code_value_tx <= 8'd0;
+      time_code_seen    <= 1'b0;
+      time_code_pending <= 1'b0;
     end else if (time_code_destination_hold) begin
-      time_code_seen     <= 1'b0;
-      time_code_pending  <= 1'b0;
+      time_code_seen    <= 1'b0;
+      time_code_pending <= 1'b0;
     end else if (time_code_toggle_synced != time_code_seen) begin
-      time_code_seen     <= time_code_toggle_synced;
-      time_code_pending  <= 1'b1;
-      time_code_value_tx <= time_code_held;
+      time_code_seen    <= time_code_toggle_synced;
+      time_code_pending <= 1'b1;
     end else if (time_code_taken) begin
-      time_code_pending  <= 1'b0;
+      time_code_pending <= 1'b0;
     end
   end
 
@@ -342,6 +325,11 @@ module rsw_tx #(
   end
 
   // Encoder
+  // The time-code value is read from time_code_held without a copy here. A
+  // pending time-code is loaded at the next character boundary, at most about
+  // 710 clk_tx cycles after its toggle (14 bits at divider 50), and time-codes
+  // come at least 1,300 clk_sys cycles apart, so the value never changes under
+  // that load.
   rsw_ds_encoder u_encoder (
     .clk               (clk_tx),
     .rst_n             (rst_tx_n),
@@ -350,12 +338,12 @@ module rsw_tx #(
     .allow_all         (run_tx),
     .bit_enable        (bit_enable),
     .time_code_pending (time_code_pending),
-    .time_code_value   (time_code_value_tx),
+    .time_code_value   (time_code_held),
     .time_code_taken   (time_code_taken),
     .fct_pending       (fct_pending),
     .fct_taken         (fct_taken),
     .character_valid   (character_valid),
-    .character_data    (character_data),
+    .character_data    (fifo_read_data),
     .character_taken   (character_taken),
     .ds_d              (ds_d),
     .ds_s              (ds_s)
