@@ -76,9 +76,23 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r2_blocking",
+      "+test=r3_link_drop",
+      "+test=r4_resets",
+      "+test=r6_timer",
+      "+test=r7_slot_end",
+      "+test=r8_torn_slot",
+      "+test=c1_headers",
+      "+test=c3_stale_timecode",
+      "+test=routing",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,30 @@
+#!/bin/bash
+set -u
+
+: "${VERILATOR:?VERILATOR must name the simulator, see tools/tools.mk}"
+: "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
+BUILD=${BUILD:-build/tb/core}
+mkdir -p "$BUILD"
+
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+$VERILATOR --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module rsw_switch_latency_tb --Mdir "$BUILD/obj" -o core_sim \
+  tests/core/rsw_switch_latency_tb.sv rtl/*.sv \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$BUILD/build.log"
+  echo "CORE FAIL (build, see $BUILD/build.log)"
+  exit 1
+fi
+
+"$BUILD/obj/core_sim" "$@" > "$BUILD/core.log" 2>&1
+rc=$?
+grep -v "^- " "$BUILD/core.log"
+if [ $rc -ne 0 ] || ! grep -q "^CORE PASS" "$BUILD/core.log"; then
+  exit 1
+fi
+exit 0
