@@ -123,6 +123,7 @@ module berbera_rsw #(
   logic tx_rst_n;
   logic cfg_rst_n;
   logic sys_cfg_rst_n;                     // rst_sys_n released on clk_cfg
+  logic axi_sys_rst_n;
 
   logic [7:0][8:0] rx_char;
   logic [7:0]      rx_valid;
@@ -236,6 +237,10 @@ module berbera_rsw #(
     .test_mode (test_mode),
     .rst_out_n (sys_cfg_rst_n)
   );
+
+  // In test mode the tester drives the reset pins and the slave shifts with the chains, so the
+  // ready terms ignore rst_sys_n there. This leaves no path from a reset pin to an AXI output.
+  assign axi_sys_rst_n = sys_cfg_rst_n | test_mode;
 
   // RECEIVER INPUTS
   assign rx_char[0]  = rx1_char;
@@ -455,7 +460,7 @@ module berbera_rsw #(
   rsw_axi_slave u_axi (
     .clk                  (clk_cfg_tree),
     .rst_n                (cfg_rst_n),
-    .sys_rst_n            (sys_cfg_rst_n),
+    .sys_rst_n            (axi_sys_rst_n),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),
