@@ -1,0 +1,30 @@
+#!/bin/bash
+set -u
+
+: "${VERILATOR:?VERILATOR must name the simulator, see tools/tools.mk}"
+: "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
+BUILD=${BUILD:-build/tb/core_ecc}
+mkdir -p "$BUILD"
+
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+$VERILATOR --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module rsw_switch_ecc_tb --Mdir "$BUILD/obj" -o ecc_sim \
+  tests/core/rsw_switch_ecc_tb.sv rtl/*.sv \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$BUILD/build.log"
+  echo "CORE FAIL (build, see $BUILD/build.log)"
+  exit 1
+fi
+
+"$BUILD/obj/ecc_sim" "$@" > "$BUILD/ecc.log" 2>&1
+rc=$?
+grep -v "^- " "$BUILD/ecc.log"
+if [ $rc -ne 0 ] || ! grep -q "^CORE PASS" "$BUILD/ecc.log"; then
+  exit 1
+fi
+exit 0
