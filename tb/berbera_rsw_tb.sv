@@ -267,6 +267,7 @@ module berbera_rsw_tb;
   int    nchars_from_switch [9];
   int    nchars_to_switch [9];
   int    queued [9];
+  int    flood_cycles [9];             // cycles left with a character and an FCT on the pins
 
   // characters on their way into the switch
   DeliveryQueue send_queue [9];
@@ -549,6 +550,13 @@ module berbera_rsw_tb;
     Delivery item = null;
     rx_valid[p] = 1'b0;
     rx_fct[p] = 1'b0;
+    if (flood_cycles[p] > 0) begin
+      flood_cycles[p]--;
+      rx_valid[p] = 1'b1;
+      rx_char[p] = 9'h0aa;
+      rx_fct[p] = 1'b1;
+      return;
+    end
     if (deliver_queue[p].size() > 0 && deliver_queue[p].front().due <= sys_cycle)
       item = deliver_queue[p].pop();
     else if (inject_queue[p].size() > 0 && inject_queue[p].front().due <= sys_cycle)
@@ -726,13 +734,19 @@ module berbera_rsw_tb;
   bit        previous_bvalid_stall;
   bit        previous_rvalid_stall;
   bit [31:0] previous_rdata;
+  bit [1:0]  write_address_open;       // taken, response not yet taken
+  bit [1:0]  write_data_open;
+  bit [1:0]  read_address_open;
 
+  // Ready is judged from the second clk_cfg edge after a reset pin falls. Verilator builds of
+  // the Yosys netlist may leave a reset that passes through a gate unevaluated until the next
+  // clock edge, so the first edge can still show the old ready.
   always @(posedge clk_cfg) begin
     if (!checks_on) begin
       cfg_reset_seen = 1;
       sys_reset_seen = 1;
     end
-    else if (!rst_cfg_n || !rst_sys_n || cfg_reset_seen || sys_reset_seen) begin
+    else if (cfg_reset_seen || sys_reset_seen) begin
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)
         fail($sformatf("AXI ready high in reset (cfg %b, sys %b)", rst_cfg_n, rst_sys_n));
     end
@@ -746,6 +760,33 @@ module berbera_rsw_tb;
       fail("AXI bvalid dropped before bready");
     if (checks_on && rst_cfg_n && previous_rvalid_stall && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== previous_rdata))
       fail("AXI read data changed before rready");
+
+    // one transaction per channel
+    // In Verilator the slave registers a handshake one clk_cfg edge after the bench sees it,
+    // so each channel is judged from the second edge after its handshake (bit 1).
+    if (!rst_cfg_n) begin
+      write_address_open = '0;
+      write_data_open = '0;
+      read_address_open = '0;
+    end
+    else if (checks_on) begin
+      if (write_address_open[1] && s_axi_awready === 1'b1)
+        fail("AXI write address ready before the previous write response was taken");
+      if (write_data_open[1] && s_axi_wready === 1'b1)
+        fail("AXI write data ready before the previous write response was taken");
+      if (read_address_open[1] && s_axi_arready === 1'b1)
+        fail("AXI read address ready before the previous read data was taken");
+      write_address_open = {|write_address_open, s_axi_awvalid && s_axi_awready === 1'b1};
+      write_data_open = {|write_data_open, s_axi_wvalid && s_axi_wready === 1'b1};
+      read_address_open = {|read_address_open, s_axi_arvalid && s_axi_arready === 1'b1};
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        write_address_open = '0;
+        write_data_open = '0;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready)
+        read_address_open = '0;
+    end
+
     previous_bvalid_stall = rst_cfg_n && s_axi_bvalid && !s_axi_bready;
     previous_rvalid_stall = rst_cfg_n && s_axi_rvalid && !s_axi_rready;
     previous_rdata = s_axi_rdata;
@@ -817,6 +858,15 @@ module berbera_rsw_tb;
     if ((flags & MAY_DISCARD) != 0)
       packet.may_discard = 1;
     return packet;
+  endfunction
+
+  // an end marker in the header position is an empty packet
+  function automatic void send_end_marker(int source, int marker);
+    Packet packet = scoreboard.add(source, '{marker}, 0, 0);
+    packet.must_discard = 1;
+    discard_min[source]++;
+    discard_max[source]++;
+    queue_chars(packet, 0, 1);
   endfunction
 
   function automatic int single_output(Packet packet);
@@ -1154,6 +1204,72 @@ module berbera_rsw_tb;
       axi_release();
     endtask
 
+    // A write address presented once a read has started must be taken before the read
+    // is answered. The read goes first because its address came first.
+    task automatic axi_write_during_read(input int read_address, input int data, input int write_address,
+                                         output int read_data);
+      bit address_taken = 0;
+      bit data_taken = 0;
+      bit response_taken = 0;
+      bit read_answered = 0;
+      bit late = 0;
+      int cycles = 0;
+
+      axi_acquire();
+      @(negedge clk_sys);
+      axi_read_pending = 1;
+      s_axi_araddr = 12'(read_address);
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+      do
+        @(posedge clk_cfg);
+      while (s_axi_arready !== 1'b1);
+      @(negedge clk_sys);
+      s_axi_arvalid = 0;
+      repeat (2)
+        @(posedge clk_cfg);
+
+      @(negedge clk_sys);
+      axi_write_pending = 1;
+      s_axi_awaddr = 12'(write_address);
+      s_axi_awvalid = 1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hf;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+      while (!(response_taken && read_answered)) begin
+        @(posedge clk_cfg);
+        if (s_axi_awvalid && s_axi_awready)
+          address_taken = 1;
+        if (s_axi_wvalid && s_axi_wready)
+          data_taken = 1;
+        if (s_axi_bvalid && s_axi_bready)
+          response_taken = 1;
+        if (s_axi_rvalid && s_axi_rready) begin
+          read_data = s_axi_rdata;
+          read_answered = 1;
+          late = !address_taken;
+        end
+        @(negedge clk_sys);
+        if (address_taken)
+          s_axi_awvalid = 0;
+        if (data_taken)
+          s_axi_wvalid = 0;
+        if (response_taken)
+          s_axi_bready = 0;
+        if (read_answered)
+          s_axi_rready = 0;
+        if (++cycles > 8000) begin
+          fail("AXI write behind a read did not complete");
+          break;
+        end
+      end
+      if (late)
+        fail("AXI write address not taken while a read was in progress");
+      axi_abort();
+      axi_release();
+    endtask
+
     // REGISTER ACCESS
     task automatic reg_write(int address, int data, int strobe = 'hf);
       bit ok;
@@ -1270,6 +1386,19 @@ module berbera_rsw_tb;
         waited += 4;
         if (waited > limit) begin
           fail($sformatf("output %0d: %0d N-characters seen, waited for %0d", p, nchars_from_switch[p], count));
+          break;
+        end
+      end
+    endtask
+
+    // the front-end of p has handed the switch every character queued so far
+    task automatic wait_until_drained(int p, Packet packet, int limit = 40000);
+      int waited = 0;
+      while (!packet.entered || send_queue[p].size() > 0 || deliver_queue[p].size() > 0 || wire_item[p] != null) begin
+        wait_cycles(4);
+        waited += 4;
+        if (waited > limit) begin
+          fail($sformatf("%s not sent into the switch", packet.describe()));
           break;
         end
       end
@@ -1431,6 +1560,38 @@ module berbera_rsw_tb;
           break;
         end
       end
+    endtask
+
+    // Output target is held without credit by a packet of filler_source, which becomes the
+    // last input granted. The sources then queue one packet each per round and the order
+    // in which the output serves them is compared with the expected one.
+    task automatic check_arbitration(int target, int address, int filler_source, int sources[$],
+                                     int rounds, int expected[$]);
+      Packet filler;
+      int base;
+      int order[$];
+      bit same;
+
+      withhold_fct[target] = 1;
+      base = nchars_from_switch[target];
+      filler = send_packet(filler_source, '{address}, 100);
+      wait_until_received(target, base + 40);
+      base = arrivals[target].size();
+      repeat (rounds)
+        foreach (sources[k])
+          void'(send_packet(sources[k], '{address}, 3));
+      wait_cycles(300);
+      withhold_fct[target] = 0;
+      wait_delivered();
+      for (int k = base + 1; k < arrivals[target].size(); k++)
+        order.push_back(arrivals[target].at(k).source);
+      same = order.size() == expected.size();
+      foreach (expected[k])
+        if (same && order[k] != expected[k])
+          same = 0;
+      if (!same)
+        fail($sformatf("output %0d after input %0d served inputs %p, expected %p", target, filler_source,
+                       order, expected));
     endtask
 
     // WORKLOAD
@@ -1601,6 +1762,24 @@ module berbera_rsw_tb;
       after.push_back(send_packet(8, '{7}, 30));
       after.push_back(send_packet(5, '{7}, 30));
       wait_for_packets(after, 6000, "output 7 after the disable bit cleared");
+
+      // restarts that drop a few cycles into Connecting or Run
+      for (int k = 0; k < 10; k++) begin
+        down_request[6] = 1;
+        wait_cycles(40);
+        down_request[6] = 0;
+        while (link_state[6] != ((k < 5) ? CONNECTING : RUN))
+          wait_cycles(1);
+        wait_cycles(k % 5 + 1);
+      end
+      down_request[6] = 1;
+      wait_cycles(40);
+      down_request[6] = 0;
+      wait_links_up('h20);
+      after.delete();
+      after.push_back(send_packet(6, '{2}, 30));
+      after.push_back(send_packet(4, '{6}, 30));
+      wait_for_packets(after, 6000, "port 6 after short restarts");
       wait_delivered();
       wait_cycles(300);
       check_port_status();
@@ -1790,7 +1969,7 @@ module berbera_rsw_tb;
       Packet filler;
       Packet starved;
       Packet kept;
-      Packet slow;
+      Packet slow_packets [9];
       Packet list[$];
       int credit;
       int base;
@@ -1836,16 +2015,62 @@ module berbera_rsw_tb;
       kept = send_packet(6, '{7}, 10);
       wait_for_packets('{kept}, 3000, "output 7 after credit returned");
 
-      // expiry behind a slow source
-      slow = make_packet(8, '{2}, 8, -1, MAY_TRUNCATE);
-      queue_chars(slow, 0, 4);
+      // expiry behind a slow source, on every input
+      for (int p = 1; p <= 8; p++) begin
+        slow_packets[p] = make_packet(p, '{p % 8 + 1}, 8, -1, MAY_TRUNCATE);
+        queue_chars(slow_packets[p], 0, 4);
+      end
       wait_cycles(1500);
-      queue_chars(slow, 4, slow.sent.size() - 4);
-      list.push_back(send_packet(8, '{2}, 6));
-      wait_for_packets(list, 3000, "input 8 after a slow packet");
-      if (!slow.truncated || slow.delivered_length != 3)
-        fail($sformatf("slow packet: %0d characters then %s, expected 3 then EEP",
-                       slow.delivered_length, slow.truncated ? "EEP" : "EOP"));
+      for (int p = 1; p <= 8; p++) begin
+        queue_chars(slow_packets[p], 4, slow_packets[p].sent.size() - 4);
+        list.push_back(send_packet(p, '{p % 8 + 1}, 6));
+      end
+      wait_for_packets(list, 3000, "inputs after a slow packet");
+      for (int p = 1; p <= 8; p++)
+        if (!slow_packets[p].truncated || slow_packets[p].delivered_length != 3)
+          fail($sformatf("slow packet of input %0d: %0d characters then %s, expected 3 then EEP", p,
+                         slow_packets[p].delivered_length, slow_packets[p].truncated ? "EEP" : "EOP"));
+
+      // an output that owes an EEP is passed over by a group pick
+      for (int j = 1; j <= 7; j++)
+        set_route(80 + j, (1 << (j - 1)) | (1 << j));
+      for (int batch = 0; batch < 2; batch++) begin
+        int owing [$];
+        int credits [$];
+        int bases [$];
+        Packet cut_packets [$];
+        Packet group_packets [$];
+
+        if (batch == 0)
+          owing = '{1, 3, 5, 7};
+        else
+          owing = '{2, 4, 6};
+        credits.delete();
+        bases.delete();
+        cut_packets.delete();
+        group_packets.delete();
+        foreach (owing[k])
+          withhold_fct[owing[k]] = 1;
+        wait_cycles(60);
+        foreach (owing[k]) begin
+          credits.push_back(granted_to_switch[owing[k]]);
+          bases.push_back(nchars_from_switch[owing[k]]);
+          cut_packets.push_back(send_packet(owing[k] % 8 + 1, '{owing[k]}, credits[k] + 20, -1, MAY_TRUNCATE));
+        end
+        foreach (owing[k])
+          wait_until_received(owing[k], bases[k] + credits[k]);
+        wait_cycles(1200);
+        foreach (owing[k])
+          group_packets.push_back(send_packet((owing[k] + 1) % 8 + 1, '{80 + owing[k]}, 4, 1 << owing[k]));
+        wait_for_packets(group_packets, 2000, "group picks beside outputs that owe an EEP");
+        foreach (owing[k])
+          withhold_fct[owing[k]] = 0;
+        wait_for_packets(cut_packets, 3000, "packets cut on outputs without credit");
+        foreach (cut_packets[k])
+          if (!cut_packets[k].truncated || cut_packets[k].delivered_length != credits[k])
+            fail($sformatf("output %0d: cut packet gave %0d characters then %s, expected %0d then EEP", owing[k],
+                           cut_packets[k].delivered_length, cut_packets[k].truncated ? "EEP" : "EOP", credits[k]));
+      end
 
       // header-only path packets
       list.delete();
@@ -2048,6 +2273,23 @@ module berbera_rsw_tb;
       set_route(39, 'h04, 0, 1);
       set_route(40, 'h00);
 
+      // headers across the buffer wrap
+      // Each packet takes four buffer words from address 0, so the headers of the second lap
+      // land on the addresses of the first. The laps go to different outputs, and a result kept
+      // under a wrong tag sends a second-lap packet to a first-lap output.
+      for (int k = 0; k < 300; k++)
+        for (int p = 1; p <= 8; p++)
+          list.push_back(send_packet(p, '{(p - 1 + ((k < 256) ? 1 + k % 3 : 4 + k % 2)) % 8 + 1}, 2));
+      wait_for_packets(list, 80000, "headers across the buffer wrap");
+
+      // end markers in the header position
+      list.delete();
+      for (int k = 0; k < 4; k++) begin
+        send_end_marker(1 + k, (k % 2 == 0) ? EOP : EEP);
+        list.push_back(send_packet(1 + k, '{5 + k % 3}, 2));
+      end
+      wait_for_packets(list, 3000, "packets behind empty packets");
+
       // head packet without credit
       for (int round = 0; round < 2; round++) begin
         withhold_fct[3] = 1;
@@ -2248,6 +2490,7 @@ module berbera_rsw_tb;
     // ROUTING, PRIORITY, DISCARDS AND REGISTERS
     task automatic test_routing();
       Packet filler;
+      Packet late;
       Packet list[$];
       Packet first_low;
       Packet high;
@@ -2258,25 +2501,29 @@ module berbera_rsw_tb;
       start_bench();
       check_reset_registers();
 
-      // credit errors
-      if (granted_to_switch[2] != 56)
-        fail($sformatf("port 2 holds %0d credits before the credit error case", granted_to_switch[2]));
+      // credit errors on every port
       base = sys_cycle + 2;
-      inject(2, 1, 0, base);
-      inject(2, 1, 0, base + 4);
-      credit_error_expected[2] = 2;
+      for (int p = 1; p <= 8; p++) begin
+        if (granted_to_switch[p] != 56)
+          fail($sformatf("port %0d holds %0d credits before the credit error case", p, granted_to_switch[p]));
+        inject(p, 1, 0, base);
+        inject(p, 1, 0, base + 4);
+        credit_error_expected[p] = 2;
+      end
       wait_cycles(40);
-      // the FCT driven before edge base + 1 shows as a pulse two cycles later
-      if (first_credit_error_cycle[2] != base + 3)
-        fail($sformatf("link2_credit_error %0d cycles after its FCT, expected 2",
-                       first_credit_error_cycle[2] - base - 1));
-      reg_check(port_status(2), 56 << 8, 'h3f00, " (credit after the credit errors)");
-      reg_check(port_errors(2), 2 << 24, 'hff00_0000, " (credit errors)");
-      if (credit_error_seen[2] != 2)
-        fail($sformatf("port 2: %0d link_credit_error pulses for two excess FCTs", credit_error_seen[2]));
-      reg_write(port_errors(2), 0);
-      credit_error_expected[2] = 0;
-      credit_error_seen[2] = 0;
+      for (int p = 1; p <= 8; p++) begin
+        // the FCT driven before edge base + 1 shows as a pulse two cycles later
+        if (first_credit_error_cycle[p] != base + 3)
+          fail($sformatf("link%0d_credit_error %0d cycles after its FCT, expected 2",
+                         p, first_credit_error_cycle[p] - base - 1));
+        reg_check(port_status(p), 56 << 8, 'h3f00, $sformatf(" (credit of port %0d after the credit errors)", p));
+        reg_check(port_errors(p), 2 << 24, 'hff00_0000, $sformatf(" (credit errors of port %0d)", p));
+        if (credit_error_seen[p] != 2)
+          fail($sformatf("port %0d: %0d link_credit_error pulses for two excess FCTs", p, credit_error_seen[p]));
+        reg_write(port_errors(p), 0);
+        credit_error_expected[p] = 0;
+        credit_error_seen[p] = 0;
+      end
       reg_check(port_errors(2), 0, -1, " (PORT_ERRORS after a write)");
 
       // register access rules
@@ -2301,6 +2548,10 @@ module berbera_rsw_tb;
       axi_write_and_read(TIMER_LIMIT, 'h777, TIMER_LIMIT, data);
       if ((data & 'hff_ffff) != 'h777)
         fail($sformatf("read in the same cycle as a write returned %08h, expected the new value 777", data));
+      axi_write_during_read(TIMER_LIMIT, 'h999, TIMER_LIMIT, data);
+      if ((data & 'hff_ffff) != 'h777)
+        fail($sformatf("read taken ahead of a write returned %08h, expected the old value 777", data));
+      reg_check(TIMER_LIMIT, 'h999, 'hff_ffff, " (written behind a read)");
       reg_write(TIMER_LIMIT, 0);
       reg_write(ID_REGISTER, 0);
       reg_check(ID_REGISTER, ID_VALUE);
@@ -2380,6 +2631,21 @@ module berbera_rsw_tb;
       wait_cycles(100);
       down_request[3] = 0;
       wait_links_up('h04);
+
+      // a stripped header whose port leaves Run before the cargo comes
+      late = make_packet(6, '{3}, 4, -1, DISCARD_COUNTED);
+      queue_chars(late, 0, 1);
+      wait_until_drained(6, late);
+      wait_cycles(200);
+      down_request[3] = 1;
+      wait_cycles(50);
+      queue_chars(late, 1, late.sent.size() - 1);
+      list.delete();
+      list.push_back(send_packet(6, '{1}, 4));
+      wait_for_packets(list, 3000, "input 6 after a stripped header lost its port");
+      wait_cycles(100);
+      down_request[3] = 0;
+      wait_links_up('h04);
       check_port_counters();
       reg_write(port_errors(5), 'h1);
       discard_min[5] = 0;
@@ -2397,6 +2663,8 @@ module berbera_rsw_tb;
       wait_until_sent(first_low);
       wait_cycles(100);
       high = send_packet(3, '{70}, 4);
+      // a later low-priority header of input 3 takes the route register while high waits
+      void'(send_packet(3, '{6}, 4));
       wait_until_sent(high);
       wait_cycles(100);
       withhold_fct[4] = 0;
@@ -2422,6 +2690,14 @@ module berbera_rsw_tb;
       if (sources.size() != 6 || sources[0] != 5 || sources[1] != 6 || sources[2] != 7
           || sources[3] != 5 || sources[4] != 6 || sources[5] != 7)
         fail($sformatf("round robin after input 8 served inputs %p, expected 5 6 7 5 6 7", sources));
+
+      // round robin on other outputs, among high and among low requests
+      set_route(72, 'h10, 1);
+      set_route(73, 'h02, 0);
+      set_route(74, 'h40, 0);
+      check_arbitration(5, 72, 2, '{1, 3, 4}, 1, '{3, 4, 1});
+      check_arbitration(2, 73, 8, '{5, 6, 7}, 2, '{5, 6, 7, 5, 6, 7});
+      check_arbitration(7, 74, 3, '{1, 2, 4, 5}, 1, '{4, 5, 1, 2});
 
       // valid and invalid time-codes
       send_timecode(1);
@@ -2450,6 +2726,13 @@ module berbera_rsw_tb;
       reg_check(port_dropped(8), 5, 'hffff, " (PORT_DROPPED 8)");
       reg_write(port_dropped(8), 0);
       reg_check(port_dropped(8), 0, 'hffff, " (PORT_DROPPED 8 after a write)");
+
+      // a character and an FCT every cycle take the count to its limit
+      flood_cycles[8] = 32800;
+      wait_cycles(32820);
+      reg_check(port_dropped(8), 'hffff, 'hffff, " (PORT_DROPPED 8 saturated)");
+      reg_write(port_dropped(8), 0);
+      reg_check(port_dropped(8), 0, 'hffff, " (PORT_DROPPED 8 cleared after saturation)");
       down_request[8] = 0;
       wait_links_up('h80);
 
