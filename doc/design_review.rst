@@ -2,14 +2,15 @@ Berbera-RSW design review
 =========================
 
 The architecture plan was reviewed against the requirements by working concrete cases through it.
-Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing
-and time-code rules. Every finding has been fixed in the plan and the specification. The table
-keeps the failing case, its severity, the fix and the test or run that covers it. Testbench runs
-are named by their ``+test=`` argument, and model tests by their name in tests/model.
+Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing and
+time-code rules. Every finding has been fixed in the plan, the specification and the RTL. The table
+keeps the failing case, its severity, the fix, the test or run that covers it and its status on the
+RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by their
+name in tests/model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 20 8
+   :widths: 5 27 7 27 18 16
 
    * - ID
      - Failing case
@@ -28,7 +29,8 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        10 behind an end marker. Pin-channel registers are the table's own stages, and a table
        collision counts as contention.
      - core-level latency test at ``tx_write``, both write-slot phases on an odd and an even port
-     - planned
+       (ports 2 and 3)
+     - passes (tests/core latency test, 9 cycles idle, 10 behind an end marker, limit 12)
    * - R2
      - Input 3's packet waits for slot 10 in the single pick stage, and input 1's header for an
        idle, permitted port waits behind it for up to an epoch. Retrying through the table instead
@@ -37,7 +39,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - One request register per input, and eight picks evaluated every cycle against Run,
        permission and free. The table serves new headers only.
      - ``+test=r2_blocking``, model test ``test_waiting_pick_does_not_block_other_inputs``
-     - planned
+     - passes (testbench run r2_blocking)
    * - R3
      - An idle link in Run has 56 credits granted and the far end resets. In Connecting the slice
        still counts 56 outstanding, sends no FCT, and the link times out again and again.
@@ -47,7 +49,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        are cleared, the output connection ends, and the input closes a partial packet with an
        EEP in its buffer.
      - ``+test=r3_link_drop``, input and output side in mid-packet, then reconnection
-     - planned
+     - passes (testbench run r3_link_drop)
    * - R4
      - ``rst_sys_n`` pulses for 200 ns while port 3 is in Run. The link stays up, characters and
        FCTs are lost, the slice then over-grants credit and our credit restarts at 0 while the far
@@ -58,7 +60,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        The FCT-count and time-code crossings reset as a whole.
      - ``+test=r4_resets``, each reset alone in mid-traffic, then an access in the first cycle
        after it ends
-     - planned
+     - passes (testbench run r4_resets)
    * - R5
      - The cfg clock mux switches on ``scan_en``, which falls asynchronously to the free-running
        ``clk_cfg``. A high ``clk_cfg`` gives a runt edge, and the cfg flops then capture every
@@ -67,9 +69,9 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - The mux selects ``scan_clk`` on ``test_mode`` alone, and the tester holds ``scan_clk`` low
        in capture. Paths between the cfg and sys domains are not captured, with a written reason,
        and the ``clk_cfg`` limits apply in func only.
-     - capture-mode netlist simulation (two pulses per controller, no cfg edge in the window),
-       sign-off in capture
-     - planned
+     - netlist simulation of the clock controllers (two pulses per window, no cfg clock edge in
+       capture), sign-off in capture
+     - simulation passes (tests/occ), sign-off in capture has open items
    * - R6
      - Output 3's far end stops returning FCTs, the credit reaches 0 and input 1's timer expires.
        Writing the EEP anyway is a credit error, and freeing the output first lets the next
@@ -83,7 +85,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - ``+test=r6_timer`` (FCTs withheld until expiry, and a header-only packet), model tests
        ``test_timer_eep_waits_for_credit`` and
        ``test_stripped_header_before_end_marker_is_discarded``
-     - planned
+     - passes (testbench run r6_timer)
    * - R7
      - Input 2 is granted output 3 10 us before time-code 10, and slot 10 belongs to input 1.
        Permission is tested only at the pick, so input 2 keeps output 3 for most of slot 10. A
@@ -92,7 +94,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - A new slot word ends every connection it no longer permits, as a timer expiry does, and
        picks are held from the time-code until the word is loaded.
      - ``+test=r7_slot_end``, model test ``test_new_slot_ends_connection_with_eep``
-     - planned
+     - passes (testbench run r7_slot_end)
    * - R8
      - Software moves output 3 in slot 12 from input 2 to input 6 with two 32-bit writes. A
        time-code 12 between them loads both permissions, or neither.
@@ -100,23 +102,24 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - The low half goes to a staging register and the high half commits all 64 bits in one SRAM
        write. The interface specification states the order.
      - ``+test=r8_torn_slot``, model test ``test_slot_word_commits_whole``
-     - planned
+     - passes (testbench run r8_torn_slot)
    * - R9
-     - 4,500 scan flops at 63.5 um2 take 286,000 um2, which leaves 6 um2 for each of 26,500
-       other cells, less than a two-input NAND. About 550,000 um2 is realistic, so the 52%
-       outline is about 1910 x 1275 um, not 1840 x 1230.
+     - The plan's estimate of 4,500 scan flops at 63.5 um2 takes 286,000 um2, which leaves 6 um2
+       for each of its 26,500 other cells, less than a two-input NAND. The 52% outline of
+       1840 x 1230 um is too small.
      - medium
-     - The outline is derived from both figures, and the south band is sized from its columns'
-       contents at the chosen FIFO depth.
-     - first synthesis area report, floorplan run
-     - planned
+     - The outline was derived from a cell area of about 550,000 um2 (1910 x 1275 um), and the
+       floorplan stage now sizes the core from the synthesized netlist. The south band is sized
+       from its columns' contents at the chosen FIFO depth.
+     - first synthesis (depth sweep), floorplan run
+     - done (first synthesis, depth sweep, and floorplan run at 52%)
    * - R10
      - With a FIFO depth of 24, the Gray pointer wraps from code 47 to 0 and changes three bits,
        so a synchronizer can read a pointer 16 or 48 away.
      - medium
      - Depths are 8, 16 or 32, and the RTL rejects any other at elaboration.
-     - elaboration check, seen to fail once at depth 24
-     - planned
+     - elaboration check at depths 8, 16, 32 and 24
+     - passes (tests/elab, depth 24 rejected)
    * - C1
      - Output 3 has no credit, and input 1 receives short packets P1 to P4 with different
        logical addresses. P1 holds output 3, P2's result fills the route register, and P3 and P4
@@ -129,19 +132,20 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
      - model tests ``test_c1_every_packet_follows_its_own_header`` and
        ``test_c1_result_of_a_later_header_waits_for_it``, case ``c1_route_register``,
        ``+test=c1_headers``
-     - planned
+     - passes (testbench run c1_headers)
    * - C2
      - A double-bit error in an end marker hides the end of the packet from the read side, while
        the input side has already looked up the next header. With results matched to headers
        only by their order, every later packet on that input leaves on another packet's route.
      - high
      - An uncorrectable word is replaced by an EEP, and the slice discards through the next end
-       marker. Results are tagged as in C1, so a result whose header was discarded is cleared.
+       marker. Results are tagged as in C1, so a result whose header was discarded is cleared, and
+       a result whose header has already left the head is never stored.
      - model tests ``test_c2_uncorrectable_end_marker_shifts_no_route``,
        ``test_c2_uncorrectable_word_in_mid_packet`` and
        ``test_c2_uncorrectable_header_discards_packet``, case ``c2_uncorrectable_end_marker``,
-       ``+test=c2_ecc``
-     - planned
+       core-level SEC-DED test
+     - passes (tests/core, rsw_switch_ecc_tb.sv)
    * - C3
      - A time-code is pending in transmitter 4 when link 4 drops, and it is sent after the link
        restarts. The far end sets its counter from the stale time-code, loads the wrong slot, and
@@ -151,7 +155,7 @@ are named by their ``+test=`` argument, and model tests by their name in tests/m
        crossing is held as in reset. Time-codes are passed to a transmitter only while its link
        is in Run.
      - model test ``test_time_codes_go_only_to_ports_in_run``, ``+test=c3_stale_timecode``
-     - planned
+     - passes (testbench run c3_stale_timecode)
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,

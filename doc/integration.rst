@@ -2,10 +2,11 @@ Berbera-RSW integration notes
 =============================
 
 Berbera-RSW is delivered as one flat hard block, ``berbera_rsw``, with a core of about
-1910 x 1275 um (an estimate until the first synthesis), ten SRAM macros inside, 325 signal pins
-on its south and west edges, and its supply pins on TopMetal1. Its long side faces south, toward
-the port front-end. The block uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its
-power grid, and leaves TopMetal2 to the chip.
+1910 x 1275 um as derived from the plan's area estimate and slightly larger as built (Berbera-RSW
+specification, section Core size), ten SRAM macros inside, 325 signal pins on its south and west
+edges, and its supply pins on TopMetal1. Its long side faces south, toward the port front-end. The
+block uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its power grid, and leaves
+TopMetal2 to the chip.
 
 Pins
 ----
@@ -109,13 +110,14 @@ Resets
 ------
 
 ``rst_sys_n``, ``rst_tx_n`` and ``rst_cfg_n`` are active low and may be asserted at any time,
-asynchronously. Each is released inside the block through a two-flop synchronizer on its own
-clock, so the chip needs no release timing, and the clocks must run for the release to take
-effect. In ``test_mode`` the synchronizers are bypassed and the pins drive the resets directly,
-so the tester holds them high through shift and capture. What each reset does alone is given in
-the Berbera-RSW specification, section Clocks and resets. ``link{p}_disable`` is high while either
-domain of port p is in reset and for a few cycles after it, so the front-end's links come down
-with our reset.
+asynchronously. Each is released inside the block through a two-flop synchronizer on its own clock,
+and ``rst_sys_n`` also through one on ``clk_cfg`` for the AXI ready signals, so the chip needs no
+release timing, and the clocks must run for the release to take effect. In ``test_mode`` the
+synchronizers are bypassed and the pins drive the resets directly, so the tester holds them high
+through shift and capture. The AXI ready signals ignore ``rst_sys_n`` in ``test_mode``, since the
+slave shifts with the chains there. What each reset does alone is given in the Berbera-RSW
+specification, section Clocks and resets. ``link{p}_disable`` is high while either domain of port p
+is in reset and for a few cycles after it, so the front-end's links come down with our reset.
 
 Power
 -----
@@ -251,13 +253,26 @@ Test protocol
        held low
 
 ``test_mode`` is static for a whole test. A pattern is loaded with ``scan_en`` high, then
-``scan_en`` falls with ``scan_clk`` low and stays low for at least 10 ``clk_sys`` cycles. Each
-controller synchronizes the fall of ``scan_en`` into its own free-running clock with two flops,
-issues exactly two pulses at the functional rate and stays closed until ``scan_en`` rises again,
-which starts the unload. No pulse is issued while shifting. The AXI slave runs on ``scan_clk`` in
-both test modes, so it shifts with its chain and holds its state through the capture window.
-Paths between clock domains are not captured.
+``scan_en`` falls and the capture window begins. Each controller synchronizes the fall of
+``scan_en`` into its own free-running clock with two flops, issues exactly two pulses at the
+functional rate and stays closed until ``scan_en`` rises again, which starts the unload. No pulse
+is issued while shifting. The AXI slave runs on ``scan_clk`` in both test modes, so it shifts
+with its chain and holds its state through the capture window. Paths between clock domains are
+not captured.
 
-There are 16 chains of at most 400 flops, entered at ``scan_in[k]`` and left at ``scan_out[k]``.
-No chain mixes clock domains, and no chain ends on a synchronizer's first stage. A load of 400
-flops takes 16 us at 25 MHz. The resets are held high through shift and capture.
+The tester must keep to two rules, because the controllers' mux select follows ``scan_en``
+directly:
+
+* The capture window (``scan_en`` low) lasts at least 100 ns, ten functional cycles. In
+  simulation a shorter window cut the second pulse.
+* ``scan_clk`` is low at both edges of ``scan_en``, and the tester holds it low through the
+  capture window.
+
+There are 16 chains of at most 400 flops, entered at ``scan_in[k]`` and left at ``scan_out[k]``. No
+chain mixes clock domains, and no chain ends on a synchronizer's first stage. The flops of each
+domain and the chains that serve them are given in the Berbera-RSW specification, section Modes and
+clock controllers. A load of 400 flops takes 16 us at 25 MHz. The resets are held high through
+shift and capture.
+
+During shift a four-state simulation can see X on ``scan_out`` of a chain that ends on an SRAM
+read-data register. The unknown comes from the SRAM model and is harmless in silicon.

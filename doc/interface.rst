@@ -158,23 +158,25 @@ In the names below p runs from 1 to 8. Every port is registered at the block bou
 The AXI4-Lite ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
 ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``,
-``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
-``s_axi_rvalid`` and ``s_axi_rready``. The module header lists the clocks, the resets, then each
-interface in the order of this table. The parameter ``TX_FIFO_DEPTH`` (16 by default) sets the
-transmit FIFO depth. It must be 8, 16 or 32, and any other value stops elaboration.
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``
+and ``s_axi_rready``. The module header lists the clocks, the resets, then each interface in the
+order of this table. Each transmit FIFO holds exactly ``TX_FIFO_DEPTH`` characters (16 by default),
+and its encoder loads the head entry straight from the FIFO. The depth must be 8, 16 or 32, and any
+other value stops elaboration.
 
 Receiver interface
 ~~~~~~~~~~~~~~~~~~
 
-A character is taken when ``rx{p}_valid`` is high and ``rx{p}_state`` is 5 (Run) in the same
-cycle. At most one character comes per cycle. Characters may come on consecutive cycles but
-average no more than one every four cycles. A run of up to eight characters on consecutive cycles
-is always taken when the input queue is empty at its start, and a longer run may lose characters.
-A character with ``rx{p}_valid`` in any other state is dropped and counted in
-``PORT_DROPPED(p)``. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one
-granted credit (``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end
-must send no more N-chars than the credit granted in FCTs. A character lost to a longer run or to
-a full buffer is not counted anywhere.
+A character is taken when ``rx{p}_valid`` is high and ``rx{p}_state`` is 5 (Run) in the same cycle.
+At most one character comes per cycle. Characters may come on consecutive cycles but average no
+more than one every four cycles. A run of up to eight characters on consecutive cycles is always
+taken when the input queue is empty at its start, and a longer run may lose characters. A character
+with ``rx{p}_valid`` in any other state is dropped and counted in ``PORT_DROPPED(p)``, and so is a
+character that arrives in Run while the EEP closing a dropped link's packet still waits for buffer
+room. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one granted credit
+(``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end must send no
+more N-chars than the credit granted in FCTs. A character lost to a longer run or to a full buffer
+is not counted anywhere.
 
 An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
@@ -182,7 +184,7 @@ below 4, or while the ``clk_tx`` logic of port p is in reset, is dropped and cou
 ``PORT_DROPPED(p)``.
 
 When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
-and the next character received in Run is a header. The front-end is expected to follow the
+and the next character stored in Run is a header. The front-end is expected to follow the
 SpaceWire link state machine, in which Run is left only to ErrorReset.
 
 Link controls
@@ -238,9 +240,10 @@ than the time counter, modulo 64. The counter is 0 after reset. For a valid time
 ``tc_out_time`` takes the value with its flags and holds it, and the time-code is sent on every
 link whose ``rx{p}_state`` is 5 in the ``tc_in_tick`` cycle. An invalid time-code changes neither
 output and is counted in ``TC_ERRORS``. Every time-code, valid or not, sets the counter to its
-time, is recorded in ``TIME`` and loads slot word ``time`` into the permission matrix. Time-codes
-must come at least 1,300 ``clk_sys`` cycles apart. With closer time-codes a link may send either
-of them or neither.
+time, is recorded in ``TIME`` and loads slot word ``time`` into the permission matrix. A
+transmitter reads the value from its held ``clk_sys`` register (``time_code_held``) when it starts
+to send the time-code, so time-codes must come at least 1,300 ``clk_sys`` cycles apart. With closer
+time-codes a link may send either of them, neither, or a value that mixes the two.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -268,7 +271,9 @@ AXI4-Lite
   4 edges after the response rises.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the ``clk_cfg``
   or the ``clk_sys`` logic is in reset, and rise within four ``clk_cfg`` cycles after the later of
-  ``rst_cfg_n`` and ``rst_sys_n`` rises.
+  ``rst_cfg_n`` and ``rst_sys_n`` rises. ``rst_sys_n`` reaches them through its own synchronizer
+  on ``clk_cfg``, so they fall as soon as the pin does. In ``test_mode`` they ignore
+  ``rst_sys_n``, because the tester drives the reset pins and the slave shifts with the chains.
 
 Registers
 ---------
@@ -411,8 +416,8 @@ Fields
      - credit errors
    * - ``PORT_DROPPED(p)``
      - 15:0
-     - characters received outside Run, FCTs received below Connecting or while the ``clk_tx``
-       logic of the port is in reset
+     - characters received outside Run or while a closing EEP waits for buffer room, FCTs received
+       below Connecting or while the ``clk_tx`` logic of the port is in reset
    * - ``ROUTE(a)``
      - 7:0
      - output group, bit j-1 for port j

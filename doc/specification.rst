@@ -8,14 +8,14 @@ logical address, passes an 8x8 wormhole crossbar when the current time slot perm
 input-output pair, and leaves through one of eight transmitters on ``clk_tx`` as a data-strobe
 pair. Registers are reached over AXI4-Lite on ``clk_cfg``.
 
-We expect about 31,000 instances, about 4,500 of them flops, and ten SRAM macros. The ports and
-registers are specified in the interface specification, and the block's pins, clocks, power and test
-protocol for chip integration in the integration notes. This document gives the behaviour, the
-pipeline, the memories, clocks and resets, and the floorplan and clocking with their main sizes
-and margins. The character set, FCT credit, routing table, group-adaptive routing and time-codes
-follow the SpaceWire standard overview (sections Character Level, Flow Control, Routing Table,
-Group Adaptive Routing and Time-codes) and the SpaceWire Router ASIC slides (sections Routing
-Table, Priority and Time-Code Port). What is given here is the exact rule for this block.
+The synthesized netlist has about 28,100 cells and ten SRAM macros (sign-off run 5, section Size).
+The ports and registers are specified in the interface specification, and the block's pins, clocks,
+power and test protocol for chip integration in the integration notes. This document gives the
+behaviour, the pipeline, the memories, clocks and resets, and the floorplan and clocking with their
+main sizes and margins. The character set, FCT credit, routing table, group-adaptive routing and
+time-codes follow the SpaceWire standard overview (sections Character Level, Flow Control, Routing
+Table, Group Adaptive Routing and Time-codes) and the SpaceWire Router ASIC slides (sections
+Routing Table, Priority and Time-Code Port). What is given here is the exact rule for this block.
 
 Units
 -----
@@ -248,12 +248,15 @@ pulses for one cycle and ``PORT_ERRORS`` bits 31:24 count it. The credit is clea
 link is below Connecting or either domain of the port is in reset. An FCT received while the link
 is below Connecting is dropped and counted in ``PORT_DROPPED``.
 
-The FIFO holds ``TX_FIFO_DEPTH`` entries (16, or 8 or 32). It is written on ``clk_sys`` and read
-on ``clk_tx``, and its pointers cross in Gray code. FCT requests cross as a Gray-coded count and
-time-codes as a toggle with the value held. While the link is below Connecting, or either domain
-of the port is in reset, the FIFO and the FCT count are held empty as in reset. Both sides are
-cleared in a fixed order by a request and acknowledge handshake, and the port is released only
-after the link state has risen again and the handshake has returned, so for a few cycles after
+The FIFO holds exactly ``TX_FIFO_DEPTH`` characters (16, or 8 or 32). It is written on ``clk_sys``
+and read on ``clk_tx``, and its pointers cross in Gray code. An entry holds still from its write
+until the read pointer has passed it, and the encoder loads the head entry straight from the FIFO
+when a character starts, with no register between them. FCT requests cross as a Gray-coded count. A
+time-code crosses as a toggle, and the transmitter reads its value from the held ``clk_sys``
+register (``time_code_held``) when it starts to send it. While the link is below Connecting, or
+either domain of the port is in reset, the FIFO and the FCT count are held empty as in reset. Both
+sides are cleared in a fixed order by a request and acknowledge handshake, and the port is released
+only after the link state has risen again and the handshake has returned, so for a few cycles after
 the link reaches Connecting the FIFO still reports no free entry.
 
 The read side sends, in this order of priority, a time-code, an FCT that is owed, an N-char from
@@ -307,10 +310,11 @@ connection that this word does not permit ends as under `Connection ends`_. Whil
 ``slot_enable`` is 1, picks are held from a time-code until its word is loaded, and no grant is
 given in that time.
 
-A transmitter takes at most one time-code at a time. Time-codes must therefore come at least
-1,300 ``clk_sys`` cycles apart, which covers a character in progress and a whole time-code at
-2 Mbit/s (24 bit periods of 50 cycles) and the crossing. With closer time-codes a transmitter may
-send either of them or neither.
+A transmitter holds at most one time-code and reads its value from ``time_code_held`` only as it
+starts to send it. Time-codes must therefore come at least 1,300 ``clk_sys`` cycles apart, which
+covers a character in progress and a whole time-code at 2 Mbit/s (24 bit periods of 50 cycles)
+and the crossing. With closer time-codes a transmitter may send either of them, neither, or a
+value that mixes the two.
 
 Pipeline and latency
 --------------------
@@ -573,11 +577,12 @@ Links that leave Run
 ~~~~~~~~~~~~~~~~~~~~
 
 Characters that come with ``rx{p}_valid`` while the registered link state is not Run are dropped
-and counted in ``PORT_DROPPED``. If the link leaves Run while a packet is partly stored (the
-last stored character was not an end marker), the slice writes an EEP into its buffer to close
-it, ahead of any character that comes after the link returns to Run. The packet is then forwarded
-with the EEP at its end, like any other. The next character after the link returns to Run is a
-header.
+and counted in ``PORT_DROPPED``. If the link leaves Run while a packet is partly stored (the last
+stored character was not an end marker), the slice writes an EEP into its buffer to close it. The
+packet is then forwarded with the EEP at its end, like any other, and the next character stored
+after the link returns to Run is a header. When the slice has no room, the EEP waits until it has.
+A character that arrives in Run while the EEP still waits is dropped and counted in
+``PORT_DROPPED`` as well.
 
 On the output side a link that falls below Connecting ends its connection as above. While the
 link is below Connecting the transmit credit and granted credit are cleared and the FIFO and FCT
@@ -731,7 +736,8 @@ in a two-flop synchronizer or in data that a synchronized signal qualifies:
      - Gray count, synchronizer
    * - ``clk_sys`` to ``clk_tx``
      - transmit FIFO entries
-     - held still from their write until the read side has seen the write pointer
+     - held still from their write until the read pointer has passed them, loaded straight into
+       the encoder
    * - ``clk_tx`` to ``clk_sys``
      - transmit FIFO read pointer
      - Gray count, synchronizer
@@ -740,7 +746,8 @@ in a two-flop synchronizer or in data that a synchronized signal qualifies:
      - 4-bit Gray count, synchronizer
    * - ``clk_sys`` to ``clk_tx``
      - time-code
-     - toggle through a synchronizer, value held
+     - toggle through a synchronizer, value held in ``time_code_held`` and read by the encoder
+       as the time-code starts
    * - ``clk_sys`` to ``clk_tx``
      - link state
      - three level bits through a synchronizer, read as a thermometer
@@ -757,12 +764,19 @@ in a two-flop synchronizer or in data that a synchronized signal qualifies:
      - AXI access
      - four-phase request through a synchronizer, fields held
    * - ``clk_sys`` to ``clk_cfg``
-     - acknowledge and response, ``clk_sys`` out of reset
+     - acknowledge and response, ``clk_sys`` out of reset, ``busy`` of the register file
+       (``u_regs.busy`` into ``u_axi.u_busy_sync``)
      - levels through synchronizers, response data held
+   * - ``rst_sys_n`` to ``clk_cfg``
+     - ``clk_sys`` reset, for the AXI ready signals
+     - asserted asynchronously, released through a second two-flop synchronizer on ``clk_cfg``
+       (``u_sys_cfg_reset_sync``)
 
 Each domain has its own reset pin, asserted asynchronously and released through a two-flop
 synchronizer in its domain. The domain leaves reset at the second rising edge of its clock after
-the pin rises. In ``test_mode`` the synchronizers are bypassed and the pin drives the reset. The
+the pin rises. ``rst_sys_n`` is also released through a second synchronizer on ``clk_cfg``
+(``u_sys_cfg_reset_sync``), which holds the AXI ready signals low while the ``clk_sys`` logic is in
+reset. In ``test_mode`` the synchronizers are bypassed and the pin drives the reset. The
 registers, SRAM contents aside, take the reset values of the register map.
 
 A reset of ``clk_sys`` alone (``rst_sys_n``):
@@ -806,11 +820,13 @@ the old one (a routing-table access may still be waiting for its SRAM cycle) and
 has returned to idle.
 
 No port accepts a transfer while the logic behind it is in reset. Receiver characters and FCTs,
-time-codes and AXI transfers are refused as above, and the D and S outputs stay low. The AXI
-ready signals are low while either the ``clk_cfg`` or the ``clk_sys`` logic is in reset
-(interface specification, AXI4-Lite). An access presented in the first cycle after a reset ends
-is served normally once its ready rises. A character presented then finds the link state at
-ErrorReset (the front-end's link was dropped) and is dropped and counted.
+time-codes and AXI transfers are refused as above, and the D and S outputs stay low. The AXI ready
+signals are low while either the ``clk_cfg`` or the ``clk_sys`` logic is in reset (interface
+specification, AXI4-Lite). In ``test_mode`` the ready signals ignore ``rst_sys_n``
+(``axi_sys_rst_n`` in ``berbera_rsw``), because the tester drives the reset pins and the slave
+shifts with the chains. An access presented in the first cycle after a reset ends is served
+normally once its ready rises. A character presented then finds the link state at ErrorReset (the
+front-end's link was dropped) and is dropped and counted.
 
 Modes and clock controllers
 ---------------------------
@@ -836,10 +852,12 @@ Modes and clock controllers
 
 Each controller contains a clock gate (``rsw_clock_gate`` around ``sg13g2_slgcp_1``) and a clock
 mux (``rsw_clock_mux`` around ``sg13g2_mux2_2``). In capture it synchronizes the fall of
-``scan_en`` into its free-running functional clock with two flops, then opens the gate for
-exactly two cycles and keeps it closed until ``scan_en`` rises again. Both mux inputs are low
-whenever the select changes, so the switch cannot glitch. The controller's own flops run on the
-free functional clock and are not scanned.
+``scan_en`` into its free-running functional clock with two flops, then opens the gate for exactly
+two cycles and keeps it closed until ``scan_en`` rises again. The mux select follows ``scan_en``
+directly, so the switch is free of glitches only while both mux inputs are low when ``scan_en``
+changes. The capture window and ``scan_clk`` are therefore bound by the test protocol (integration
+notes, section Test protocol). The controller's own flops run on the free functional clock and are
+not scanned.
 
 ``clk_cfg`` keeps running in test because ``clk_sys`` must run for the controllers, so
 ``u_cfg_clock_mux`` selects ``scan_clk`` on ``test_mode`` alone, a static select. The AXI slave
@@ -849,16 +867,76 @@ shifts with the chains and holds its state through the capture window. Paths bet
 
 Every flop except the controllers' and the reset synchronizers' first stages is a scan flop.
 There are 16 chains of at most 400 flops, and no chain mixes clock domains, so no lockup latch is
-needed. With about 4,500 flops, about 120 of them on ``clk_cfg`` and about 700 on ``clk_tx``
-(estimates, since the FIFO storage is written on ``clk_sys``), one chain serves ``clk_cfg``, two
-serve ``clk_tx`` and thirteen serve ``clk_sys`` at about 280 flops each.
+needed. The flops of the synthesis of commit f124c03 divide as follows (the transmit FIFO
+storage is written on ``clk_sys`` and counts there):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Domain
+     - Flops
+     - Chains
+     - Flops per chain
+   * - ``clk_cfg``
+     - 149
+     - 1
+     - 149
+   * - ``clk_sys``
+     - 5,115
+     - 13
+     - about 394
+   * - ``clk_tx``
+     - 695
+     - 2
+     - about 348
+   * - all
+     - 5,959
+     - 16
+     -
+
+These counts include the few flops that stay off the chains. The plan's estimate of about 4,500
+flops was exceeded, mainly by the register file's counters, the tagged route registers and the
+crossing handshakes. The transmitter's redundant registers (a prefetch register beside the
+encoder and a ``clk_tx`` copy of the time-code value) were removed so that ``clk_tx`` fits two
+chains and 16 chains suffice.
 
 Floorplan and clocking
 ----------------------
 
-The figures below are derived from the architecture plan's estimates of the cell area and the
-clock trees. Every figure marked as an estimate is replaced by the first synthesis and the first
-clock tree.
+The outline, the south band and the clock-tree figures below were derived from the architecture
+plan's estimates, and each such figure is marked as an estimate. The size of the logic is
+measured.
+
+Size
+~~~~
+
+The first synthesis swept the transmit FIFO depth over its three legal values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - ``TX_FIFO_DEPTH``
+     - Instances
+     - Standard-cell area (um2)
+     - Flops
+   * - 8
+     - 25,821
+     - 451,892
+     - 5,450
+   * - 16
+     - 28,542
+     - 501,572
+     - 6,090
+   * - 32
+     - 34,251
+     - 598,607
+     - 7,306
+
+Depth 16 comes nearest the plan's estimate of 31,000 instances and is the chosen depth, the
+default of ``TX_FIFO_DEPTH``. After the later RTL fixes and the removal of the transmitter's
+redundant registers, the synthesized netlist has 28,086 cells (sign-off run 5).
 
 Core size
 ~~~~~~~~~
@@ -870,15 +948,9 @@ Core size
    * - Item
      - Figure
      - Basis
-   * - scan flops, 4,500 x 63.5 um2 (``sg13g2_sdfrbpq_1``)
-     - 285,750 um2
-     - estimate
-   * - other cells, 26,500 x about 10 um2
-     - 265,000 um2
-     - estimate
-   * - standard-cell area
+   * - standard-cell area with scan flops
      - about 550,000 um2
-     - estimate
+     - plan estimate
    * - macro area
      - 716,006 um2
      - macro views
@@ -889,9 +961,14 @@ Core size
      - 1910 x 1275 um
      - estimate
 
-The utilization of 52% counts the macros with the cells. Without the macros and their 10 um halos
-(about 120,000 um2), the cells fill about 34% of the logic area, which leaves the channels room
-for the crossbar's wiring and the SRAM pin registers.
+The outline above was derived before synthesis. The synthesized netlist has plain flops, which are
+swapped to their scan twins after the floorplan (63.5 um2 instead of 49.0 um2). At depth 16 the
+first synthesis gives 501,572 um2, and the swap adds 6,090 x 14.5 = 88,300 um2, so the cells take
+about 590,000 um2, some 7% above the estimate. The floorplan stage sizes the core from the
+synthesized netlist in this way at the same 52%, so the core as built is slightly larger than the
+outline above. The utilization of 52% counts the macros with the cells. Without the macros and
+their 10 um halos (about 120,000 um2), the cells at their measured area fill about 35% of the logic
+area, which leaves the channels room for the crossbar's wiring and the SRAM pin registers.
 
 Strips, bands and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,7 +978,8 @@ east. Each column holds its port's input stage, transmitter and crossbar output 
 select), about 330 flops and 1,600 other cells, or about 37,000 um2 at a FIFO depth of 16
 (estimate). At a local density of 47%, which leaves room for the eight character buses running
 east-west along the band, a column needs 37,000 / 0.47 / 238.75 = 330 um, so the band is 330 um
-tall. Each further 8 FIFO entries add about 190 cells and about 50 um.
+tall. In the depth sweep each further 8 FIFO entries add about 350 instances and 6,100 um2 per
+port, which at 47% is about 55 um of band height.
 
 Four strips of two buffers stand above the port pairs (1, 2), (3, 4), (5, 6) and (7, 8), centred
 on each pair at x = 238.75, 716.25, 1193.75 and 1671.25 um. A strip is 236.8 um wide, so the
