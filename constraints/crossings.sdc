@@ -27,3 +27,13 @@ if {$mode eq "capture"} {
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks scan_clk]
     set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks scan_clk]
 }
+
+# SCAN PORTS IN CAPTURE
+if {$mode eq "capture"} {
+    # In capture the chain ends join scan_clk to the functional clocks. scan_en is low, so no
+    # flop loads scan_in, and the tester strobes scan_out only once shifting resumes. Both keep
+    # a bound of one scan_clk period.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # See above: the last flop of each chain reaches scan_out within one scan_clk period.
+    set_max_delay 40.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}

@@ -4,6 +4,11 @@ source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# SRAM OUTPUTS
+# The SRAMs' Liberty gives their outputs a capacitance limit of 6.4e-14 in a library whose unit
+# is the picofarad, which no load meets. The figure is read as 64 fF.
+set_max_capacitance 0.064 [get_pins {*.u_macro/A_DOUT[*]}]
+
 proc port_budget {direction edge budget ports} {
     set_${direction}_delay {*}$edge -max $budget $ports
     set_${direction}_delay {*}$edge -min 0.0 $ports
@@ -56,4 +61,10 @@ port_budget output $axi_edge $axi_budget [get_ports {s_axi_awready s_axi_wready 
 if {$mode ne "func"} {
     port_budget input $scan_edge 10.0 [get_ports {scan_in[*] scan_en test_mode}]
     port_budget output $scan_edge 10.0 [get_ports {scan_out[*]}]
+} else {
+    # The functional mode has no scan_clk. scan_en is held low, so no flop loads scan_in, and
+    # nothing outside samples scan_out. Both are bounded to one clk_sys period.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # See above: the last flop of each chain reaches scan_out within one clk_sys period.
+    set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }

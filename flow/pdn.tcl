@@ -38,6 +38,58 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# OVERLAPPING CUTS
+# Where a logic strap and an SRAM strap meet under one TopMetal1 strap, pdngen can put two via
+# arrays on top of each other, and the router reports their cuts as shorts. The later array of
+# each such pair is removed, since the earlier one already joins the same two straps.
+proc via_cuts {sbox} {
+    set cuts {}
+    foreach box [$sbox getViaBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend cuts [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $cuts
+}
+
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    array unset seen
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set cuts [via_cuts $sbox]
+            set overlaps 0
+            foreach cut $cuts {
+                lassign $cut layer x0 y0 x1 y1
+                foreach key [array names seen $layer,[expr {$x0 / 2000}],[expr {$y0 / 2000}]] {
+                    foreach other $seen($key) {
+                        lassign $other ox0 oy0 ox1 oy1
+                        if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                            set overlaps 1
+                        }
+                    }
+                }
+            }
+            if {$overlaps} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+                continue
+            }
+            foreach cut $cuts {
+                lassign $cut layer x0 y0 x1 y1
+                for {set i -1} {$i <= 1} {incr i} {
+                    for {set j -1} {$j <= 1} {incr j} {
+                        lappend seen($layer,[expr {$x0 / 2000 + $i}],[expr {$y0 / 2000 + $j}]) [list $x0 $y0 $x1 $y1]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "via arrays removed for overlapping cuts: $removed"
+
 # SUPPLY CHECK
 set open {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -16,10 +16,13 @@ proc kit_view {kind name} {
 set tech_lef $platform/lef/sg13g2_tech.lef
 set lefs [list $tech_lef $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach sram $sram_masters {
     lappend lefs [kit_view lef $sram.lef]
     lappend slow_libs [kit_view lib ${sram}_slow_1p08V_125C.lib]
+    lappend fast_libs [kit_view lib ${sram}_fast_1p32V_m55C.lib]
 }
+set rcx_rules $platform/IHP_rcx_patterns.rules
 set wire_rc $platform/setRC.tcl
 set flow_dir $::env(FLOW_DIR)
 
@@ -38,6 +41,49 @@ proc read_libraries {} {
 proc read_timing {} {
     read_sdc constraints/func.sdc
     source $::wire_rc
+}
+
+# From the clock tree on, every mode is timed at the slow and the fast corner.
+set modes {func shift capture}
+set corners {slow fast}
+
+proc read_scenes {} {
+    foreach lib [concat $::slow_libs $::fast_libs] {
+        read_liberty $lib
+    }
+    foreach mode $::modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    foreach mode $::modes {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    source $::wire_rc
+}
+
+# Port budgets count from the mean arrival of the built trees, so each mode's constraints are
+# read again on top once the tree stands.
+proc reread_constraints {} {
+    set ::clock_tree_built 1
+    foreach mode $::modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+}
+
+# Worst setup and hold slack and setup TNS of every scene, to a file and the log
+proc report_slack_summary {file} {
+    set lines [list [format "%-14s %9s %9s %9s" scene setup tns hold]]
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            lappend lines [format "%-14s %9.3f %9.3f %9.3f" $scene [worst_slack -max -scene $scene] \
+                [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+        }
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
 }
 
 # FLOORPLAN
@@ -67,10 +113,34 @@ set scan_twins {
 # The clock controllers run on the free clocks, and a chain must not end on the first stage of
 # a reset synchronizer.
 set scan_exempt {u_occ_sys.* u_occ_tx.* u_*_reset_sync.stage1*}
+set sync_first_stage {*.stage1*}
+set scan_chain_count 16
+set scan_chain_limit 400
+set scan_port_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREES
+set port_buffer sg13g2_buf_4
+set unbuffered_ports {clk_sys clk_tx clk_cfg scan_clk test_mode scan_en}
+set clock_fanout 8                     ;# the kit's fanout limit binds clock nets too
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set spine_buffer sg13g2_buf_16
+set clock_delay_buffer sg13g2_buf_2
+set clock_skew_target 0.25             ;# the tree builder's own aim, under both caps
+set hold_margin 0.1                    ;# the SRAMs' address and data hold needs it
+set skew_limits {clk_sys 0.6 clk_tx 0.5}
+set insertion_limits {clk_sys 3.0 clk_tx 2.7}
+set cfg_balance 0.3
+set ds_offset_limit 0.1                ;# D and S flops of one port, launch apart
 
 # ROUTING
 set signal_layers Metal2-Metal5
 set supply_layers {Metal1 Metal5 TopMetal1}
-
-# PLACEMENT
-set place_density 0.60
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}   ;# decap breaks M1.b

@@ -1,0 +1,226 @@
+source flow/settings.tcl
+
+read_db $flow_dir/scan_stitch.odb
+read_scenes
+set_routing_layers -signal $signal_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc output_net {name} {
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "$name drives no net"
+}
+
+proc add_buffer {name master x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+set sys_root [output_net u_occ_sys.u_clock_mux.u_cell]
+set tx_root [output_net u_occ_tx.u_clock_mux.u_cell]
+set cfg_root [output_net u_cfg_clock_mux.u_cell]
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, not logic. The clock inputs get their
+# trunks below, scan_en got its tree at stitching, and test_mode is constant in every mode.
+buffer_ports
+
+# buffer_ports leaves an input that already drives a buffer, even if it drives logic beside
+# it (rst_sys_n into a bypass mux), so such an input gets one buffer in front of all its loads.
+set index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $unbuffered_ports} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+            -buffer_name port_buffer_[incr index] -net_name port_buffered_$index
+    }
+}
+
+# Timing repair would hang a late path's logic straight on its port again (rst_sys_n), so the
+# port nets are kept as they now stand.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getName] ni $unbuffered_ports && [$bterm getSigType] eq "SIGNAL"} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+detailed_placement
+
+# CLK_TX SPINE
+# u_occ_tx drives a balanced spine along the south band: two branches at the centres of ports
+# 1 to 4 and 5 to 8, four at the pairs, and one tap at the centre of each port's column.
+set column [expr {[$core dx] / 8.0}]
+set spine_y [expr {[$core yMin] + $south_band * $dbu / 2}]
+set level [list [list $tx_root 4.0 4.0]]
+set depth 0
+while {[llength $level] < 8} {
+    set next {}
+    foreach entry $level {
+        lassign $entry net centre span
+        foreach side {-1 1} {
+            set at [expr {$centre + $side * $span / 2}]
+            set name clk_tx_spine_${depth}_[llength $next]
+            set buffer [add_buffer $name $spine_buffer [expr {[$core xMin] + $at * $column}] $spine_y]
+            [$buffer findITerm A] connect $net
+            lappend next [list [[$buffer findITerm X] getNet] $at [expr {$span / 2}]]
+        }
+    }
+    set level $next
+    incr depth
+}
+set taps [lmap entry $level { lindex $entry 0 }]
+
+# Each clk_tx sink moves to the tap of its column
+foreach iterm [$tx_root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clk_tx_spine_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set port [expr {int(([$box xMin] - [$core xMin]) / $column)}]
+    set port [expr {min(7, max(0, $port))}]
+    $iterm disconnect
+    $iterm connect [lindex $taps $port]
+}
+
+# A column without clk_tx flops keeps no tap
+foreach tap $taps {
+    if {[llength [$tap getITerms]] == 1} {
+        set buffer [[$tap getFirstOutput] getInst]
+        odb::dbNet_destroy $tap
+        odb::dbInst_destroy $buffer
+        set taps [lsearch -all -inline -not -exact $taps $tap]
+    }
+}
+
+detailed_placement
+
+# TREES
+# The clk_sys tree hangs from u_occ_sys, fixed at the die centre, and the clk_tx subtrees from
+# the taps. The pad nets up to the controllers and muxes are listed too, so that their long
+# wires are buffered as trunks.
+set tree_nets [concat [list $sys_root $cfg_root] $taps]
+foreach port {clk_sys clk_tx clk_cfg scan_clk} {
+    lappend tree_nets [[$block findBTerm $port] getNet]
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_fanout -max_skew $clock_skew_target -apply_ndr none
+estimate_parasitics -placement
+
+source scripts/clock_figures.tcl
+
+# SPINE TAP BALANCE
+# The subtrees under the taps differ in depth with the number of clk_tx flops in each column,
+# so each tap that arrives early is delayed at its root until it meets the latest tap.
+proc tap_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match clk_tx_spine_2_* [$inst getName]]} {
+            return [$inst getName]
+        }
+        if {[$inst findITerm A] eq "NULL"} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set tap_pins {}
+foreach pin [dict get [lindex [tree_members] 0] clk_tx] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [plain [string range $name 0 [expr {[string last / $name] - 1}]]]]]
+    if {$inst ne "NULL"} {
+        dict lappend tap_pins [tap_of [$inst findITerm CLK]] $pin
+    }
+}
+
+proc latest {pins scene} {
+    tcl::mathfunc::max {*}[lmap pin $pins { lindex [late_arrival $pin $scene] 1 }]
+}
+
+set target [tcl::mathfunc::max {*}[lmap tap [dict keys $tap_pins] { latest [dict get $tap_pins $tap] func_slow }]]
+dict for {tap pins} $tap_pins {
+    set added 0
+    while {$target - [latest $pins func_slow] > 0.05 && $added < 20} {
+        set box [[$block findInst $tap] getBBox]
+        insert_buffer -net ${tap}_out -buffer_cell $clock_delay_buffer -buffer_name ${tap}_delay -net_name ${tap}_delayed \
+            -location [list [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMin] / double($dbu)}]]
+        incr added
+    }
+    puts [format "%s delayed by %d buffers to %.3f ns, latest tap %.3f ns" $tap $added [latest $pins func_slow] $target]
+}
+
+# CFG TREE BALANCE
+# clk_cfg is edge-aligned with clk_sys outside the block, so its short tree is delayed at its
+# root until its mean arrival meets clk_sys's at the slow corner. Buffers rather than delay
+# cells keep the two trees scaling alike at the fast corner.
+proc mean_late {tree scene} {
+    set times {}
+    foreach pin [dict get [lindex [tree_members] 0] $tree] {
+        set found [late_arrival $pin $scene]
+        if {[llength $found]} {
+            lappend times [lindex $found 1]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set target [mean_late clk_sys func_slow]
+set mux_box [[$block findInst u_cfg_clock_mux.u_cell] getBBox]
+set added 0
+while {[set gap [expr {[mean_late clk_cfg func_slow] - $target}]] < -0.05} {
+    insert_buffer -net [$cfg_root getName] -buffer_cell $clock_delay_buffer \
+        -buffer_name clk_cfg_delay -net_name clk_cfg_delayed \
+        -location [list [expr {[$mux_box xMax] / double($dbu) + 2.0}] [expr {[$mux_box yMin] / double($dbu)}]]
+    incr added
+    if {$added > 40} {
+        error [format "clk_cfg still arrives %.3f ns before clk_sys after 40 buffers" [expr {-$gap}]]
+    }
+}
+puts [format "clk_cfg root delayed by %d buffers, mean arrival %+.3f ns from clk_sys at the slow corner" $added $gap]
+detailed_placement
+
+# REPAIR AFTER THE TREE
+reread_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# CLOCK AND SLACK REPORTS
+estimate_parasitics -placement
+set reports $flow_dir/reports
+file mkdir $reports
+with_output_to_variable figures { report_clock_figures }
+set file [open $reports/cts_clocks.rpt w]
+puts $file $figures
+close $file
+puts $figures
+report_slack_summary $reports/cts_summary.rpt
+
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def

@@ -1,0 +1,90 @@
+Runs
+====
+
+Berbera-RSW is laid out flat on IHP SG13G2 by the make flow (synthesis, floorplan, scan swap,
+power grid, placement, detailed placement, scan stitching, clock trees, global and detailed
+routing, fill, final views and GDS). Each run below went as far as its stage column says. The
+records of the runs that decided something are listed after the table.
+
+Table of runs
+-------------
+
+Setup and hold slacks are the worst over the three modes at the slow and fast corners, in ns,
+from the flow's own timing (placement estimates up to the clock tree, global-route estimates at
+global route, extracted parasitics after detailed routing). TNS is the sum over the worst
+scene. Area is the final stage's design area, SRAMs included.
+
+===  ==================  =========  =======  ======  ===========================  ====  ==============
+Run  Stage reached       WNS        TNS      Hold    Overflow                     DRC   Area (um2)
+===  ==================  =========  =======  ======  ===========================  ====  ==============
+1    scan stitching      1.29 [1]   0        n/a     n/a                          n/a   1,314,524 [2]
+2    global route        -1.027     -2.922   -0.023  9% of the die over capacity  n/a   not recorded
+3    global route        -1.022     -3.004   0.019   2 edges, free tracks left    n/a   not recorded
+4    detailed route      n/a        n/a      n/a     2 edges, free tracks left    5     not recorded
+5    sign-off            -0.907     -2.671   0.038   3 edges, free tracks left    0     1,355,018
+6    sign-off            -0.983     -2.890   0.049   3 edges, free tracks left    0     1,358,710
+7    sign-off            1.868      0        0.024   8 edges, free tracks left    0     1,351,899
+8    sign-off            1.868      0        0.110   as run 7                     0     1,356,722
+===  ==================  =========  =======  ======  ===========================  ====  ==============
+
+[1] func at the slow corner with ideal clocks, before the other modes were timed.
+[2] detailed placement, before scan stitching and the clock trees.
+
+The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
+``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
+``first_signoff.rst``). The RTL of run 7 holds that reset term high in test mode, and the path
+is gone. The functional mode has 1.77 ns or more of setup slack in every run from the clock
+tree on. Overflow counts the gcell edges over the adjusted capacity at global route, all of
+which still had free tracks. DRC counts the router's markers, and sign-off's DRC found no
+marker in runs 5 and 6. The RTL changed between runs 1 and 5 (fewer ``clk_tx`` flops, a reset
+synchronizer for the AXI ready signals) and again before run 7.
+
+Sign-off runs
+-------------
+
+Each was ``signoff run signoff/berbera_rsw.toml -j 8 --out build/signoff/full``, runs 6 to 8
+with ``--record``.
+
+===  ==============  =============================================================
+Run  Verdict         Checks that failed
+===  ==============  =============================================================
+5    SIGNOFF FAIL    structure, crossings, electrical, slack, coverage, mutants, record
+6    SIGNOFF FAIL    structure, crossings, electrical (rst_sys_n only), slack, coverage, mutants
+7    SIGNOFF FAIL    slack (hold -19 ps at the slot table), rows of the pending list that
+                     nothing failed under any more; open: structure, crossings
+8    SIGNOFF OPEN    none; open: structure, crossings (``signoff/pending``)
+===  ==============  =============================================================
+
+Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
+insertion figures are the mean arrivals that sign-off records; ``excerpts/clock_figures_run8.txt``
+has the latest arrivals and the skew of each tree).
+
+==========================================  ==========
+Figure, run 8                               Value
+==========================================  ==========
+Setup slack, slow corner (func, capture)    1.852 ns
+Setup slack, slow corner (shift)            4.819 ns
+Hold slack, fast corner, every mode         0.110 ns
+clk_sys / clk_cfg / clk_tx mean, func slow  1.958 / 1.992 / 2.207 ns
+Port skew                                   0.394 ns
+Power (workload)                            35.1 mW
+IR drop                                     0.07%
+Router and DRC markers                      0 and 0
+Utilization                                 54.5%
+==========================================  ==========
+
+Records
+-------
+
+* ``size.rst``: the transmit FIFO depth and the synthesized size
+* ``scan_chain_domains.rst``: flops per domain and the chains (runs 1 and 5)
+* ``transmitter_columns.rst``: placement regions for the transmitters and the congestion they
+  caused (runs 2 and 3)
+* ``grid_cut_short.rst``: overlapping supply vias left by the grid (runs 4 and 5)
+* ``clock_trees.rst``: the ``clk_tx`` tap balance and the port buffers (runs 5 to 7)
+* ``first_signoff.rst``: the whole sign-off of run 5
+* ``routed_hold_eco.rst``: hold into the slot table after routing, and the ECO stage (runs 7
+  and 8)
+
+``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
+layout of the latest run.

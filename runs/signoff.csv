@@ -1,0 +1,15 @@
+name,figure,value
+berbera_rsw,bench_output_load_pct,100
+berbera_rsw,cell_area_um2,640715
+berbera_rsw,core_area_um2,2.49155e+06
+berbera_rsw,die_area_um2,2.56183e+06
+berbera_rsw,excepted_endpoints,25532
+berbera_rsw,exceptions,20
+berbera_rsw,hold_slack_ns,0.109656
+berbera_rsw,max_delays_ns,55
+berbera_rsw,period_ns,10
+berbera_rsw,power_mw,35.0823
+berbera_rsw,setup_slack_ns,1.85202
+berbera_rsw,synth_cells,28056
+berbera_rsw,timed_endpoints,54702
+berbera_rsw,wire_length_um,2.0777e+06

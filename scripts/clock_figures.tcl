@@ -1,0 +1,169 @@
+# Run alone, the script times one mode at one corner in a session of its own, as sign-off
+# does, and fails when a limit is missed.
+if {[info exists ::env(FIGURES_DEF)]} {
+    source flow/settings.tcl
+    read_lefs
+    read_def $::env(FIGURES_DEF)
+    foreach lib [set $::env(FIGURES_CORNER)_libs] {
+        read_liberty $lib
+    }
+    read_sdc constraints/$::env(FIGURES_MODE).sdc
+    set_propagated_clock [all_clocks]
+    source $wire_rc
+    if {[info exists ::env(FIGURES_ROUTED)] && $::env(FIGURES_ROUTED)} {
+        # The timer sees extracted parasitics only once they are read back
+        set spef $flow_dir/clock_figures_$::env(FIGURES_MODE)_$::env(FIGURES_CORNER).spef
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $spef
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# TREES
+# A register belongs to the tree whose controller output its clock pin traces back to.
+set tree_roots {
+    u_occ_sys.u_clock_mux.u_cell clk_sys
+    u_occ_tx.u_clock_mux.u_cell clk_tx
+    u_cfg_clock_mux.u_cell clk_cfg
+}
+
+proc tree_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[dict exists $::tree_roots [$inst getName]]} {
+            return [dict get $::tree_roots [$inst getName]]
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The latest arrival of the rising clock edge at a pin, from the pad, in ns.
+proc late_arrival {pin scene} {
+    set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    with_output_to_variable text [list report_arrival {*}$scene_option -digits 4 $pin]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [list $clock $late]
+    }
+    return {}
+}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+# {tree {clock pins}} and {port {d pin s pin}} of the D/S flops
+proc tree_members {} {
+    set block [ord::get_db_block]
+    set trees {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        set tree [tree_of $clock_pin]
+        if {$tree ne ""} {
+            dict set trees [plain [$inst getName]] $tree
+        }
+    }
+    set members {}
+    set ports {}
+    foreach pin [all_registers -clock_pins] {
+        set name [plain [get_full_name $pin]]
+        set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {![dict exists $trees $inst]} continue
+        dict lappend members [dict get $trees $inst] $pin
+        if {[regexp {g_port\[(\d)\]\.u_tx\.u_encoder\.ds_([ds])\$} $inst -> index wire]} {
+            dict set ports [expr {$index + 1}] $wire $pin
+        }
+    }
+    list $members $ports
+}
+
+# Each scene is {mode corner name}; an empty name times the session's only scene.
+proc report_clock_figures {{scenes {}}} {
+    lassign [tree_members] members ports
+    if {![llength $scenes]} {
+        foreach mode $::modes {
+            foreach corner $::corners {
+                lappend scenes [list $mode $corner ${mode}_$corner]
+            }
+        }
+    }
+    set misses {}
+    puts [format "%-8s %-5s %-8s %-9s %6s %10s %6s %6s" mode corner tree clock flops insertion skew limit]
+    foreach entry $scenes {
+        lassign $entry mode corner scene
+        set means {}
+        foreach tree {clk_sys clk_tx clk_cfg} {
+            set late {}
+            set clock ""
+            foreach pin [dict get $members $tree] {
+                set found [late_arrival $pin $scene]
+                if {[llength $found]} {
+                    lassign $found clock time
+                    lappend late $time
+                }
+            }
+            if {![llength $late]} {
+                lappend misses "$mode $corner $tree: no clock reaches the tree"
+                continue
+            }
+            set top [tcl::mathfunc::max {*}$late]
+            set skew [expr {$top - [tcl::mathfunc::min {*}$late]}]
+            dict set means $tree [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+            set limit ""
+            if {[dict exists $::insertion_limits $tree]} {
+                set limit [format "%.1f/%.1f" [dict get $::insertion_limits $tree] [dict get $::skew_limits $tree]]
+                if {$top > [dict get $::insertion_limits $tree]} {
+                    lappend misses [format "%s %s %s insertion %.3f ns" $mode $corner $tree $top]
+                }
+                if {$skew > [dict get $::skew_limits $tree]} {
+                    lappend misses [format "%s %s %s skew %.3f ns" $mode $corner $tree $skew]
+                }
+            }
+            puts [format "%-8s %-5s %-8s %-9s %6d %10.3f %6.3f %6s" $mode $corner $tree $clock [llength $late] $top $skew $limit]
+        }
+        if {$mode eq "func" && [dict exists $means clk_cfg] && [dict exists $means clk_sys]} {
+            set gap [expr {[dict get $means clk_cfg] - [dict get $means clk_sys]}]
+            puts [format "%-8s %-5s clk_cfg mean arrival %+.3f ns from clk_sys's (limit %.1f)" $mode $corner $gap $::cfg_balance]
+            if {abs($gap) > $::cfg_balance} {
+                lappend misses [format "%s %s clk_cfg mean %+.3f ns from clk_sys" $mode $corner $gap]
+            }
+        }
+        set offsets {}
+        for {set port 1} {$port <= 8} {incr port} {
+            if {![dict exists $ports $port d] || ![dict exists $ports $port s]} {
+                lappend misses "$mode $corner: no D and S flops found for ds$port"
+                continue
+            }
+            set times {}
+            foreach wire {d s} {
+                lappend times [lindex [late_arrival [dict get $ports $port $wire] $scene] 1]
+            }
+            set offset [expr {abs([lindex $times 0] - [lindex $times 1])}]
+            lappend offsets [format "%d:%.0f" $port [expr {$offset * 1000}]]
+            if {$offset > $::ds_offset_limit} {
+                lappend misses [format "%s %s ds%d launch offset %.0f ps" $mode $corner $port [expr {$offset * 1000}]]
+            }
+        }
+        puts [format "%s %s D/S launch offset (ps, limit %.0f) by port: %s" $mode $corner [expr {$::ds_offset_limit * 1000}] [join $offsets { }]]
+    }
+    foreach miss $misses {
+        puts "MISS $miss"
+    }
+    return [llength $misses]
+}
+
+if {[info exists ::env(FIGURES_DEF)]} {
+    set count [report_clock_figures [list [list $::env(FIGURES_MODE) $::env(FIGURES_CORNER) ""]]]
+    if {$count} {
+        puts "clock figures: $count limits missed"
+        exit 1
+    }
+    puts "clock figures: every limit met"
+}
