@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tests/tests.mk
+include tests/netlist_sims.mk
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -10,11 +12,14 @@ TX_FIFO_DEPTH ?= 16
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEWER := openroad -exit -no_init -no_splash -threads 4
+TIMER := openroad -exit -no_init -no_splash -threads $(THREADS)
+MERGE_GDS := python3
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid pdn place detail picture early equivalence check-floorplan ci FORCE
-all: detail picture
+.PHONY: all synth floorplan scan grid pdn place detail stitch cts groute droute eco fill final gds picture layout-picture \
+	clock-figures early equivalence check-floorplan signoff ci FORCE
+all: gds layout-picture
 
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs changes, because a fresh checkout gives
@@ -37,6 +42,22 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/grid.odb FORCE
 	$(call stamp,$< flow/settings.tcl flow/place.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/detail.stamp: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$< flow/settings.tcl flow/detail.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/detail.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/scan_stitch.tcl)
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/cts.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/route_global.stamp: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/route_global.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/route_detail.stamp: $(FLOW_DIR)/route_global.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/route_detail.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route_detail.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/eco.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/fill.tcl)
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fill.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/final.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,$< flow/settings.tcl scripts/merge_gds.py)
 
 # STAGES
 synth: $(FLOW_DIR)/synth.v
@@ -65,6 +86,44 @@ detail: $(FLOW_DIR)/detail.odb
 $(FLOW_DIR)/detail.odb: $(FLOW_DIR)/detail.stamp
 	FLOW_SCRIPT=flow/detail.tcl $(PNR) -log $(FLOW_DIR)/detail.log $(PNR_STAGE)
 
+stitch: $(FLOW_DIR)/scan_stitch.odb
+$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.stamp
+	FLOW_SCRIPT=flow/scan_stitch.tcl $(PNR) -log $(FLOW_DIR)/scan_stitch.log $(PNR_STAGE)
+
+cts: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	FLOW_SCRIPT=flow/cts.tcl $(PNR) -log $(FLOW_DIR)/cts.log $(PNR_STAGE)
+
+groute: $(FLOW_DIR)/route_global.odb
+$(FLOW_DIR)/route_global.odb: $(FLOW_DIR)/route_global.stamp
+	FLOW_SCRIPT=flow/route_global.tcl $(PNR) -log $(FLOW_DIR)/route_global.log $(PNR_STAGE)
+
+droute: $(FLOW_DIR)/route_detail.odb
+$(FLOW_DIR)/route_detail.odb: $(FLOW_DIR)/route_detail.stamp
+	FLOW_SCRIPT=flow/route_detail.tcl $(PNR) -log $(FLOW_DIR)/route_detail.log $(PNR_STAGE)
+
+eco: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	FLOW_SCRIPT=flow/eco.tcl $(PNR) -log $(FLOW_DIR)/eco.log $(PNR_STAGE)
+
+fill: $(FLOW_DIR)/fill.odb
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/fill.stamp
+	FLOW_SCRIPT=flow/fill.tcl $(PNR) -log $(FLOW_DIR)/fill.log $(PNR_STAGE)
+
+final: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
+	FLOW_SCRIPT=flow/final.tcl $(PNR) -log $(FLOW_DIR)/final.log $(PNR_STAGE)
+
+# The SRAMs' own GDS from the PDK replaces their abstracts in the merge.
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
+	$(MERGE_GDS) scripts/merge_gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+layout-picture: runs/layout.png
+runs/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_SCALE=4.0 $(VIEWER) -log $(FLOW_DIR)/layout_picture.log flow/picture.tcl
+
 picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
 	$(VIEWER) -log $(FLOW_DIR)/picture.log flow/picture.tcl
@@ -72,6 +131,20 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
 # CHECKS
 early: $(FLOW_DIR)/detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail.def --out build/signoff/early
+
+# Routed clock figures, one session for each mode and corner; FIGURES_DEF names another layout.
+FIGURES_DEF ?= $(FLOW_DIR)/final.def
+clock-figures: $(FIGURES_DEF)
+	@printf '%-8s %-5s %-8s %-9s %6s %10s %6s %6s\n' mode corner tree clock flops insertion skew limit; \
+	failed=0; for mode in func shift capture; do for corner in slow fast; do \
+		FIGURES_DEF=$(FIGURES_DEF) FIGURES_MODE=$$mode FIGURES_CORNER=$$corner \
+		FIGURES_ROUTED=$(if $(findstring final,$(FIGURES_DEF)),1,0) \
+		$(TIMER) -log $(FLOW_DIR)/clock_figures_$${mode}_$$corner.log scripts/clock_figures.tcl > /dev/null || failed=1; \
+		grep -v '^\[' $(FLOW_DIR)/clock_figures_$${mode}_$$corner.log | grep -v '^mode' ; done; done; \
+	if [ $$failed = 1 ]; then echo "clock figures: a limit is missed"; exit 1; fi
+
+signoff: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 equivalence: $(FLOW_DIR)/detail.odb
 	$(EQUIV_CHECK) $(FLOW_DIR) $(FLOW_DIR)/detail.v $(TX_FIFO_DEPTH) $(RTL)
@@ -82,11 +155,14 @@ check-floorplan: $(FLOW_DIR)/detail.odb
 # Every step runs, so one failure does not hide the others.
 ci:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function || failed="$$failed function"; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function || failed="$$failed function"; \
+	$(MAKE) tests || failed="$$failed tests"; \
 	$(MAKE) detail || failed="$$failed flow"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) stitch || failed="$$failed stitch"; \
+	$(MAKE) netlist-sims SIM_NETLIST=$(FLOW_DIR)/scan_stitch.v SCAN_NETLIST=$(FLOW_DIR)/scan_stitch.v || failed="$$failed netlist-sims"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 
-: "${VERILATOR:?VERILATOR must name the simulator, see tools/tools.mk}"
+: "${VERILATOR:?VERILATOR must name the simulator, see tests/tests.mk}"
 : "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
 BUILD=${BUILD:-build/tb/elab}
 mkdir -p "$BUILD"

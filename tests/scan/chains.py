@@ -3,6 +3,7 @@ import sys
 from collections import defaultdict
 
 SCAN_PORTS = 16
+CHAIN_LIMIT = 400
 SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\(")
 
 netlist, chain_file, output = sys.argv[1:4]
@@ -44,6 +45,8 @@ if sorted(chains) != list(range(SCAN_PORTS)):
 
 on_chains = set()
 for chain, positions in chains.items():
+    if len(positions) > CHAIN_LIMIT:
+        faults.append(f"chain {chain} holds {len(positions)} flops, more than {CHAIN_LIMIT}")
     if sorted(positions) != list(range(len(positions))):
         faults.append(f"chain {chain} has gaps in its positions")
     for name in positions.values():
