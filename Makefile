@@ -129,8 +129,9 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
 	$(VIEWER) -log $(FLOW_DIR)/picture.log flow/picture.tcl
 
 # CHECKS
-early: $(FLOW_DIR)/detail.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail.def --out build/signoff/early
+# The scan ports' bounds match paths only once the chains are stitched.
+early: $(FLOW_DIR)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out build/signoff/early
 
 # Routed clock figures, one session for each mode and corner; FIGURES_DEF names another layout.
 FIGURES_DEF ?= $(FLOW_DIR)/final.def
@@ -159,9 +160,9 @@ ci:
 	$(MAKE) tests || failed="$$failed tests"; \
 	$(MAKE) detail || failed="$$failed flow"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
-	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) stitch || failed="$$failed stitch"; \
+	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) netlist-sims SIM_NETLIST=$(FLOW_DIR)/scan_stitch.v SCAN_NETLIST=$(FLOW_DIR)/scan_stitch.v || failed="$$failed netlist-sims"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
