@@ -1,19 +1,22 @@
 Berbera-RSW integration notes
 =============================
 
-Berbera-RSW is delivered as one flat hard block, ``berbera_rsw``, with a core of about
-1910 x 1275 um as derived from the plan's area estimate and slightly larger as built (Berbera-RSW
-specification, section Core size), ten SRAM macros inside, 325 signal pins on its south and west
-edges, and its supply pins on TopMetal1. Its long side faces south, toward the port front-end. The
-block uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its power grid, and leaves
-TopMetal2 to the chip.
+Berbera-RSW is delivered as one flat hard block, ``berbera_rsw``, with a die of
+1953.12 x 1311.66 um around a core of 1932.96 x 1288.98 um (run 8, floorplan), ten SRAM macros
+inside, 325 signal pins on its south and west edges, and its supply pins on TopMetal1. The sizes
+are derived in the Berbera-RSW specification, section Core size. Its long side faces south,
+toward the port front-end. The block routes its signals on Metal2 to Metal5, uses Metal1, Metal5
+and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. Coordinates below are in um
+from the south-west corner of the die.
 
 Pins
 ----
 
-The south edge carries the eight port interfaces, one column of 238.75 um per port, ports 1 to 8
-from west to east. Each port's 20 pins lie within its own column, in this order from west to
-east:
+Pin positions are those of run 8, set at the floorplan and unchanged through sign-off. The south
+edge carries the eight port interfaces on Metal2, one column of 241.62 um per port (the core width
+over eight), ports 1 to 8 from west to east. Each port's 20 pins are spread evenly over the middle
+80% of its column, about 10.2 um apart (port 1 from x = 34.08 to 227.52), in this order from west
+to east:
 
 .. list-table::
    :header-rows: 1
@@ -26,37 +29,42 @@ east:
      - ``rx{p}_char[0]`` to ``rx{p}_char[8]``
      - 9
    * - 2
-     - ``rx{p}_valid``, ``rx{p}_fct``
-     - 2
+     - ``rx{p}_fct``
+     - 1
    * - 3
      - ``rx{p}_state[0]`` to ``rx{p}_state[2]``
      - 3
    * - 4
-     - ``link{p}_start``, ``link{p}_autostart``, ``link{p}_disable``, ``link{p}_credit_error``
-     - 4
+     - ``rx{p}_valid``
+     - 1
    * - 5
+     - ``link{p}_autostart``, ``link{p}_credit_error``, ``link{p}_disable``, ``link{p}_start``
+     - 4
+   * - 6
      - ``ds{p}_d``, ``ds{p}_s``
      - 2
 
-The west edge carries the rest, 165 pins, from north to south:
+The west edge carries the rest, 165 pins on Metal3, evenly spread within each part and in this
+order from north to south:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 60 10
 
-   * - Part of the edge
+   * - y
      - Pins
      - Count
-   * - upper half
-     - AXI4-Lite write address, write data, write response, read address and read data, then
-       ``tc_in_tick``, ``tc_in_time[7:0]``, ``tc_out_tick``, ``tc_out_time[7:0]``
+   * - 1246.14 to 760.62
+     - the AXI4-Lite pins in alphabetical order of name (``s_axi_araddr`` first, ``s_axi_wvalid``
+       last), then ``tc_in_tick``, ``tc_in_time``, ``tc_out_tick``, ``tc_out_time``, each bus
+       from bit 0
      - 124
-   * - middle
+   * - 708.12 to 603.54
      - ``clk_cfg``, ``clk_sys``, ``clk_tx``, ``scan_clk``
      - 4
-   * - lower half
-     - ``rst_sys_n``, ``rst_tx_n``, ``rst_cfg_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
+   * - 551.04 to 65.52
+     - ``rst_cfg_n``, ``rst_sys_n``, ``rst_tx_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
      - 37
 
 No pins are placed on the north and east edges.
@@ -104,7 +112,9 @@ controllers included, and match the front-end's own trees, so the port budgets b
 the mean clock arrival at our registers. ``clk_cfg`` is a divided clock, so the AXI port is timed
 to ``clk_cfg`` itself as it arrives at our pin. Our constraints take ``clk_cfg`` and ``clk_sys``
 as edge-aligned at the pins, and any offset that the chip's tree leaves between them adds to the
-uncertainty of the paths between the two domains.
+uncertainty of the paths between the two domains. The trees as built and their measured insertion
+and skew are given in the Berbera-RSW specification, section Clock trees. In run 8 every tree
+meets its caps in every mode at both corners.
 
 Resets
 ------
@@ -122,19 +132,36 @@ is in reset and for a few cycles after it, so the front-end's links come down wi
 Power
 -----
 
-The block has one supply, VDD with VSS, at 1.2 V nominal. Its grid has:
+The block has one supply, VDD with VSS, at 1.2 V nominal. Its grid as built has:
 
-* Metal1 rails along every standard-cell row
-* Metal5 horizontal straps across each SRAM's Metal4 supply pins and over the logic
-* TopMetal1 vertical straps over the whole core, which are the block's supply pins
+* Metal1 rails, 0.44 um wide, along every standard-cell row, joined to TopMetal1 by via stacks
+* Metal5 horizontal straps over the logic, 1.8 um wide every 37.8 um (ten rows), joined to
+  TopMetal1 only
+* Metal5 horizontal straps across each SRAM and its halo, 1.0 um wide every 8 um, joined to the
+  SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and to TopMetal1
+* TopMetal1 vertical straps, 5 um wide, which are the block's supply pins. Over the whole core
+  height VDD has 20 straps from x = 35.08 to 1935.08 um and VSS has 19 from x = 85.08 to
+  1885.08 um, each 100 um apart. One short strap of each rail stands between the two tables
+  (VDD at x = 699.32 um, VSS at x = 706.16 um) from about y = 1217 um to the top of the core
+  (run 8, routed).
 
-We assume that the chip runs TopMetal2 straps for each rail across the block at a 100 um pitch
-and connects them to our TopMetal1 straps at every crossing. Those crossings are the sources for
-the static IR-drop analysis. The block is flat and forms one level, so the whole budget of 3% of
-the supply per rail (36 mV at 1.2 V) belongs to it, measured from the crossings to the cell pins.
-The chip's own drop up to the crossings is outside this budget and must be covered by the chip.
+The SRAM straps are closer than the logic straps because ``VDDARRAY!`` covers only the upper
+19 um of the slot table. In run 4 the grid held two TopVia1 arrays of VDD on top of each other,
+where a logic strap and a slot-table strap end under the short TopMetal1 strap between the two
+tables, and the router reported their cuts as shorts. The power grid stage now removes the later
+array of any such pair, and from run 5 on the detailed route ends with no marker.
 
-The drop is estimated as follows, to be replaced by the sign-off analysis:
+We assume that the chip runs TopMetal2 straps for each rail from east to west across the block,
+100 um apart, VDD at y = 25 um and VSS at y = 75 um and every 100 um north of them, and connects
+them to our TopMetal1 straps at every crossing with a strap of the same rail. Those crossings,
+261 for VDD and 248 for VSS, are the sources for the static IR-drop analysis (run 8, sign-off).
+The block is flat and forms one level, so the whole budget of 3% of the supply per rail (36 mV at
+1.2 V) belongs to it, measured from the crossings to the cell pins. The chip's own drop up to the
+crossings is outside this budget and must be covered by the chip.
+
+The drop was first estimated as below, and the table now holds the power and the worst drop that
+sign-off measured in run 8. The power takes its activity from the workload simulation without
+cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +169,27 @@ The drop is estimated as follows, to be replaced by the sign-off analysis:
 
    * - Item
      - Figure
-   * - power (estimate)
-     - 25 to 35 mW
-   * - current at 35 mW and 1.2 V
+   * - power (run 8, sign-off)
+     - 35.1 mW
+   * - current at 35.1 mW and 1.2 V
      - 29 mA
-   * - mean current density over the logic area (29 mA over 1.6 mm2), doubled for hot spots
-     - 36 nA/um2
+   * - mean current density over the logic area (29 mA over 1.66 mm2), doubled for hot spots
+     - 35 nA/um2
    * - drop along a Metal1 rail (0.44 um wide, 0.135 ohm/sq, one 3.78 um row each) between
        TopMetal1 straps 100 um apart, J x 3.78 x 0.135 x 100^2 / (8 x 0.44)
      - 0.05 mV
    * - drop in a via stack from Metal1 to TopMetal1 with single cuts (4 x 20 + 4 ohm) feeding
-       100 um of rail (14 uA)
+       100 um of rail (13 uA)
      - 1.1 mV
    * - drop along a TopMetal1 strap (5 um wide, 0.021 ohm/sq) between TopMetal2 crossings
-       100 um apart, carrying a 100 um wide strip (0.36 mA)
+       100 um apart, carrying a 100 um wide strip (0.35 mA)
      - 0.02 mV
    * - estimated worst drop per rail
      - under 2 mV
+   * - measured worst drop (run 8, sign-off)
+     - 0.07%, 0.8 mV
 
-The estimate lies far inside the budget, so the grid is set by the connection of the SRAM supply
+The drop lies far inside the budget, so the grid is set by the connection of the SRAM supply
 pins and by current density in the straps and via stacks rather than by static drop.
 
 Drivers and loads
@@ -174,8 +203,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at our registers, and our registers on port paths lie
-within 0.5 ns of that arrival. Minimum delays are 0 ns, so no hold credit is taken from the
-chip.
+within 0.5 ns of that arrival (port skew 0.394 ns in run 8, sign-off). Minimum delays are 0 ns,
+so no hold credit is taken from the chip.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +300,8 @@ directly:
 There are 16 chains of at most 400 flops, entered at ``scan_in[k]`` and left at ``scan_out[k]``. No
 chain mixes clock domains, and no chain ends on a synchronizer's first stage. The flops of each
 domain and the chains that serve them are given in the Berbera-RSW specification, section Modes and
-clock controllers. A load of 400 flops takes 16 us at 25 MHz. The resets are held high through
-shift and capture.
+clock controllers. The longest chain holds 393 flops, so a load takes 15.7 us at 25 MHz. The
+resets are held high through shift and capture.
 
 During shift a four-state simulation can see X on ``scan_out`` of a chain that ends on an SRAM
 read-data register. The unknown comes from the SRAM model and is harmless in silicon.

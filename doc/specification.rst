@@ -8,7 +8,7 @@ logical address, passes an 8x8 wormhole crossbar when the current time slot perm
 input-output pair, and leaves through one of eight transmitters on ``clk_tx`` as a data-strobe
 pair. Registers are reached over AXI4-Lite on ``clk_cfg``.
 
-The synthesized netlist has about 28,100 cells and ten SRAM macros (sign-off run 5, section Size).
+The synthesized netlist has about 28,100 cells and ten SRAM macros (section Size).
 The ports and registers are specified in the interface specification, and the block's pins, clocks,
 power and test protocol for chip integration in the integration notes. This document gives the
 behaviour, the pipeline, the memories, clocks and resets, and the floorplan and clocking with their
@@ -674,8 +674,12 @@ depending on the clock slew and the load. The budget for the read path is:
 
 About 1.7 ns is too little for logic, so every SRAM output goes straight into a register placed
 at its pins (read-data register, table data register, slot read-data register), and nothing else
-is done in that cycle. The address and control hold time is up to 0.87 ns at the slow corner, so
-each SRAM input needs about one delay cell, placed in the pin channel or beside the strip.
+is done in that cycle. The read margin was not measured on its own, but no path in func or
+capture has less than 1.852 ns of setup slack at the slow corner (run 8, sign-off), so every read
+path keeps at least that. The address and control hold time is up to 0.87 ns at the slow corner,
+so each SRAM input needs about one delay cell, placed in the pin channel or beside the strip.
+Hold is therefore repaired with a 0.1 ns margin after the clock trees and again on the routed
+wires, where run 8 added 514 hold buffers.
 
 The routing table and the slot table are shared between the datapath and AXI. The datapath
 always wins a cycle (a lookup, or a time-code's slot read), and an AXI read or write uses the
@@ -867,46 +871,53 @@ shifts with the chains and holds its state through the capture window. Paths bet
 
 Every flop except the controllers' and the reset synchronizers' first stages is a scan flop.
 There are 16 chains of at most 400 flops, and no chain mixes clock domains, so no lockup latch is
-needed. The flops of the synthesis of commit f124c03 divide as follows (the transmit FIFO
-storage is written on ``clk_sys`` and counts there):
+needed. The first stage of every other synchronizer is stitched straight into its own second
+stage, so no chain ends on one. Within a domain the flops are taken in a serpentine across the
+die and cut into chains of equal length. The transmit FIFO storage is written on ``clk_sys`` and
+counts there. The chains were stitched as follows in run 5, and the clock figures of run 8 count
+the same flops on each tree, with the unscanned first stages of the reset synchronizers added
+(one on ``clk_sys``, one on ``clk_tx`` and two on ``clk_cfg``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 20 30
+   :widths: 15 20 20 45
 
-   * - Domain
+   * - Chain
+     - Domain
      - Flops
-     - Chains
-     - Flops per chain
-   * - ``clk_cfg``
-     - 149
-     - 1
-     - 149
-   * - ``clk_sys``
-     - 5,115
-     - 13
-     - about 394
-   * - ``clk_tx``
-     - 695
-     - 2
-     - about 348
-   * - all
-     - 5,959
-     - 16
-     -
+     - Ports
+   * - 0
+     - ``clk_cfg``
+     - 147
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 13
+     - ``clk_sys``
+     - 393 each
+     - ``scan_in[1]`` to ``scan_in[13]``, ``scan_out[1]`` to ``scan_out[13]``
+   * - 14
+     - ``clk_tx``
+     - 346
+     - ``scan_in[14]``, ``scan_out[14]``
+   * - 15
+     - ``clk_tx``
+     - 343
+     - ``scan_in[15]``, ``scan_out[15]``
 
-These counts include the few flops that stay off the chains. The plan's estimate of about 4,500
-flops was exceeded, mainly by the register file's counters, the tagged route registers and the
-crossing handshakes. The transmitter's redundant registers (a prefetch register beside the
-encoder and a ``clk_tx`` copy of the time-code value) were removed so that ``clk_tx`` fits two
+``scan_en`` reaches the scan flops through a tree of eight-way ``sg13g2_buf_4`` branches, five
+levels deep, in chain order. The margin is small. ``clk_sys`` has room for 91 more flops in its
+13 chains and ``clk_tx`` for 111 in its two, so 92 more ``clk_sys`` flops would need a
+seventeenth chain. The plan's estimate of about 4,500 flops was exceeded, mainly by the register
+file's counters, the tagged route registers and the crossing handshakes. The transmitter's
+redundant registers (a prefetch register beside the encoder and a ``clk_tx`` copy of the
+time-code value) were removed so that ``clk_tx``, which had 833 scan flops before, fits two
 chains and 16 chains suffice.
 
 Floorplan and clocking
 ----------------------
 
-The outline, the south band and the clock-tree figures below were derived from the architecture
-plan's estimates, and each such figure is marked as an estimate. The size of the logic is
-measured.
+The figures below describe the layout of run 8, and each measured figure names the run and the
+step that produced it. Figures that still rest on the architecture plan's estimates are marked
+as estimates. Coordinates are in um from the south-west corner of the die.
 
 Size
 ~~~~
@@ -936,10 +947,14 @@ The first synthesis swept the transmit FIFO depth over its three legal values:
 
 Depth 16 comes nearest the plan's estimate of 31,000 instances and is the chosen depth, the
 default of ``TX_FIFO_DEPTH``. After the later RTL fixes and the removal of the transmitter's
-redundant registers, the synthesized netlist has 28,086 cells (sign-off run 5).
+redundant registers, the synthesized netlist has 28,056 cells (run 8, sign-off).
 
 Core size
 ~~~~~~~~~
+
+The floorplan stage sizes the core from the synthesized netlist. Each flop counts at the area of
+its scan twin (63.5 um2 instead of 49.0 um2), because the swap to scan flops follows the
+floorplan. The cells then take 578,946 um2, 5% above the plan's estimate of 550,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -949,53 +964,100 @@ Core size
      - Figure
      - Basis
    * - standard-cell area with scan flops
-     - about 550,000 um2
-     - plan estimate
+     - 578,946 um2
+     - run 8, floorplan
    * - macro area
      - 716,006 um2
      - macro views
-   * - core area at 52% utilization, (550,000 + 716,006) / 0.52
-     - 2,434,600 um2
-     - estimate
-   * - outline at 3:2, sqrt(2,434,600 x 1.5) by two thirds of that
-     - 1910 x 1275 um
-     - estimate
+   * - core area at 52% utilization, (578,946 + 716,006) / 0.52
+     - 2,490,292 um2
+     - run 8, floorplan
+   * - core width at 3:2, sqrt(2,490,292 x 1.5) in whole sites of 0.48 um (4027 sites)
+     - 1932.96 um
+     - run 8, floorplan
+   * - core height, two thirds of the width in whole rows of 3.78 um (341 rows)
+     - 1288.98 um
+     - run 8, floorplan
+   * - core area as built
+     - 2,491,547 um2
+     - run 8, floorplan
+   * - die, with 10.08 um (21 sites) east and west and 11.34 um (three rows) north and south
+     - 1953.12 x 1311.66 um
+     - run 8, floorplan
+   * - utilization at the floorplan, cells with scan flops and macros over the core
+     - 51.97%
+     - run 8, floorplan
+   * - utilization, routed
+     - 54.5%
+     - run 8, sign-off
 
-The outline above was derived before synthesis. The synthesized netlist has plain flops, which are
-swapped to their scan twins after the floorplan (63.5 um2 instead of 49.0 um2). At depth 16 the
-first synthesis gives 501,572 um2, and the swap adds 6,090 x 14.5 = 88,300 um2, so the cells take
-about 590,000 um2, some 7% above the estimate. The floorplan stage sizes the core from the
-synthesized netlist in this way at the same 52%, so the core as built is slightly larger than the
-outline above. The utilization of 52% counts the macros with the cells. Without the macros and
-their 10 um halos (about 120,000 um2), the cells at their measured area fill about 35% of the logic
-area, which leaves the channels room for the crossbar's wiring and the SRAM pin registers.
+The floorplan report gives an effective utilization of 48.5%, because it counts the flops before
+the swap. The routed figure includes the clock trees, the port buffers and the hold buffers, and
+the cells then take 640,715 um2 (run 8, sign-off). Without the macros and their 10 um halos (about
+112,700 um2 inside the core), 1.66 mm2 of logic area remains. The cells fill 34.8% of it at the
+floorplan and 38.5% routed (run 8), which leaves the channels room for the crossbar's wiring and
+the SRAM pin registers.
 
 Strips, bands and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south band holds eight port columns of 1910 / 8 = 238.75 um in pin order 1 to 8 from west to
-east. Each column holds its port's input stage, transmitter and crossbar output (arbiter and 8:1
-select), about 330 flops and 1,600 other cells, or about 37,000 um2 at a FIFO depth of 16
-(estimate). At a local density of 47%, which leaves room for the eight character buses running
-east-west along the band, a column needs 37,000 / 0.47 / 238.75 = 330 um, so the band is 330 um
-tall. In the depth sweep each further 8 FIFO entries add about 350 instances and 6,100 um2 per
-port, which at 47% is about 55 um of band height.
+The south band holds eight port columns of 1932.96 / 8 = 241.62 um (run 8, floorplan) in pin order
+1 to 8 from west to east. A column was sized for its port's input stage, transmitter and crossbar
+output (arbiter and 8:1 select), about 330 flops and 1,600 other cells, or about 37,000 um2 at a
+FIFO depth of 16 (estimate). At a local density of 47%, which leaves room for the eight character
+buses running east-west along the band, a column of the planned 238.75 um needs
+37,000 / 0.47 / 238.75 = 330 um, so the band was set to 330 um. In the depth sweep each further
+8 FIFO entries add about 350 instances and 6,100 um2 per port, which at 47% is about 55 um of band
+height. The lower SRAMs stand 89 rows (336.42 um) above the core's south edge, which is 330 um
+plus their halo rounded down to whole rows. The band therefore keeps 326.42 um of rows below the
+halos, more than the 325.8 um that a column of 241.62 um needs at 47%.
 
-Four strips of two buffers stand above the port pairs (1, 2), (3, 4), (5, 6) and (7, 8), centred
-on each pair at x = 238.75, 716.25, 1193.75 and 1671.25 um. A strip is 236.8 um wide, so the
-channels between strips are 477.5 - 236.8 = 240.7 um wide and the edge channels 120.35 um. A
-strip is 2 x 336.46 + 50 = 722.9 um tall with both SRAMs facing south. The lower SRAM faces the
-south band and the upper one a 50 um pin channel. With a 10 um halo on each SRAM the pin channel
-keeps 30 um (about eight rows) for the upper SRAM's address, write-data and read-data registers
-and its hold delay cells, about 45 flops and 27 delay cells (about 3,300 um2 of 7,100 um2). Slice
-logic fills the channel beside its strip. With the south band and the strip's halos, the strips
-end at 330 + 10 + 722.9 + 10 = 1072.9 um.
+The transmitters are not held in their columns. In run 2 each transmitter was given a placement
+region of its own column, which packed the band to its top edge. The FIFO writes, transmit
+credits and clock leaves then crossed that edge under the lower SRAMs' halos, and global routing
+found 9% of the die over capacity. The regions were removed in run 3. A transmitter now lies
+where the placer puts it, which can be outside its column and above the band, so the column
+area above remains an estimate. Holding the transmitters under their pins would first need more
+room along the top of the band.
 
-The north band is the remaining 1275 - 1072.9 = 202 um. The routing table and slot table stand
-against the north edge with their pins facing south. Below the routing table (118.78 um tall)
-there are about 73 um of rows and below the slot table (64.36 um tall) about 128 um, which hold
-the route unit and the scheduler. The AXI slave and the registers sit in the north-west corner
-near their pins.
+Four strips of two buffers stand above the port pairs (1, 2), (3, 4), (5, 6) and (7, 8), each
+centred on its pair to the nearest site below. All ten SRAMs are placed unrotated (R0), so their
+pins face south. Their lower-left corners are (run 8, floorplan):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - SRAM
+     - x of the west edge
+     - y of the south edge
+   * - buffers of ports 1, 3, 5 and 7
+     - 132.96, 616.32, 1099.68, 1582.56
+     - 347.76
+   * - buffers of ports 2, 4, 6 and 8
+     - 132.96, 616.32, 1099.68, 1582.56
+     - 740.88
+   * - routing table
+     - 445.92
+     - 1179.36
+   * - slot table
+     - 722.88
+     - 1232.28
+
+A strip is 236.8 um wide, so the channels between strips are 246.56 um wide (246.08 um between the
+third and fourth strips) and the edge channels 122.88 um (west) and 123.68 um (east). The lower
+SRAM of a strip faces the south band and the upper one the pin channel, which is 56.66 um tall (the
+planned 50 um rounded up to whole rows). Within the two 10 um halos the pin channel keeps 36.66 um,
+nine whole rows, for the upper SRAM's address, write-data and read-data registers and its hold
+buffers, about 45 flops and 27 delay cells (about 3,300 um2 in 8,056 um2 of rows, estimate). Slice
+logic fills the channel beside its strip. The strips end at y = 1077.34 um and their halos at
+1087.34 um (run 8, floorplan).
+
+The north band runs from the strips' halos to the top of the core at y = 1300.32 um, which is
+212.98 um. The routing table and the slot table stand 40.16 um apart, centred as a pair, against
+the north edge (rounded down to whole rows). Below the routing table's halo there are 82.02 um of
+rows and below the slot table's 134.94 um, for the route unit and the scheduler. These units, the
+AXI slave and the registers have no placement region.
 
 Metal5 runs horizontally, so a signal can cross an SRAM only from east to west. The strips block
 Metal1 to Metal4, so the character buses of the upper slices run down the channels to the south
@@ -1004,46 +1066,93 @@ band and then along it, and no character path crosses an SRAM.
 Clock trees
 ~~~~~~~~~~~
 
-``u_occ_sys`` is placed at the centre of the die (955, 637 um), which lies in the middle channel,
-and is fed by one buffered trunk from the ``clk_sys`` pin in the middle of the west edge. Its tree
-reaches the ten SRAMs and every ``clk_sys`` register. ``u_occ_tx`` is placed at the centre of the
-south band (955, 165 um) and drives a spine along the band with taps at each transmitter.
+The clock gate and mux of ``u_occ_sys`` are fixed before placement at the die centre
+(976.56, 655.83), which lies in the middle channel. Snapped down to the rows and sites, the gate's
+lower-left corner is at (976.32, 653.94), and the mux follows one site east of the gate (run 8,
+placement). The ``clk_sys`` pin is at y = 673.26 on the west edge (run 8, floorplan), and the
+tree builder buffers the net from the pin to the controller as a trunk. The ``clk_sys`` tree
+hangs from the controller's mux and reaches the ten SRAMs and every ``clk_sys`` register. The tree
+builder uses ``sg13g2_buf_2`` to ``sg13g2_buf_16`` with ``sg13g2_buf_16`` at the roots, clusters
+of at most eight sinks and no non-default wire rule.
+
+``u_occ_tx`` is fixed at the centre of the south band (976.56, 176.34), and its gate's lower-left
+corner is at (976.32, 173.88) (run 8, placement). Its mux drives a spine of ``sg13g2_buf_16`` along
+the middle of the band: two branches at the centres of ports 1 to 4 and 5 to 8, four at the port
+pairs and one tap at the centre of each column. Each ``clk_tx`` flop hangs from the tap of the
+column it lies in, and the tree builder makes a subtree under each tap. Because the transmitters
+are not held in their columns, a tap serves whichever ``clk_tx`` flops lie in its column rather
+than one port's transmitter. These spread unevenly (19 to 242 a tap in run 5), and the columns of
+ports 1 and 8 held none. A tap that serves no flop is therefore removed, and each tap that arrives
+early is delayed at its root with ``sg13g2_buf_2`` until it is within 50 ps of the latest tap at
+the slow corner. This keeps the ``clk_tx`` skew down at the cost of insertion, so ``clk_tx`` has
+the least margin below its cap.
+
+``clk_cfg`` is edge-aligned with ``clk_sys`` outside the block, so the short ``clk_cfg`` tree is
+delayed at its root, behind ``u_cfg_clock_mux``, with ``sg13g2_buf_2`` until its mean arrival is
+within 50 ps of the mean arrival of ``clk_sys`` at the slow corner. Buffers are used rather than
+delay cells so that the two trees scale alike at the fast corner.
+
+Every switching port except the clock pins, ``test_mode`` and ``scan_en`` meets a
+``sg13g2_buf_4`` of its own, placed before the trees are built, and timing repair leaves the
+port nets alone. ``scan_en`` has its own tree and ``test_mode`` is constant in every mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 50 15 15 20
 
    * - Insertion at the slow corner with 5% derate
      - ``clk_sys``
      - ``clk_tx``
+     - Basis
    * - trunk from the pin to the controller
      - 0.5 ns
      - 0.6 ns
+     - estimate
    * - clock gate and mux
      - 0.6 ns
      - 0.6 ns
+     - estimate
    * - tree or spine to the sinks
      - 1.6 ns
      - 1.1 ns
-   * - total (estimate)
+     - estimate
+   * - total
      - 2.7 ns
      - 2.3 ns
+     - estimate
+   * - latest arrival, routed
+     - 2.025 ns
+     - 2.386 ns
+     - run 8, clock figures
    * - cap
      - 3.0 ns
      - 2.7 ns
-   * - margin (estimate)
-     - 0.3 ns
-     - 0.4 ns
+     -
+   * - margin
+     - 0.975 ns
+     - 0.314 ns
+     - run 8, clock figures
+   * - skew, routed
+     - 0.106 ns
+     - 0.247 ns
+     - run 8, clock figures
    * - skew cap
      - 0.6 ns
      - 0.5 ns
+     -
 
-The ``clk_sys`` margin is thin, so its trunk uses the strongest clock buffers on wide Metal4 and
-Metal5, and the first clock tree is measured before anything else is tuned. Registers on port
-paths must lie within 0.5 ns of their clock's mean arrival, because the port budgets count from
-that arrival. The D and S flops of one port are placed side by side on one clock leaf so that
-they launch within 100 ps of each other. The ``clk_cfg`` tree is balanced to the mean arrival of
-``clk_sys`` within 0.3 ns, so the single-cycle paths between them need no large hold repair.
+``clk_sys`` arrives 0.68 ns earlier than estimated and ``clk_tx`` 0.09 ns later. At the fast
+corner the trees arrive at 0.917 ns (``clk_sys``) and 1.065 ns (``clk_tx``), with skews of
+0.047 ns and 0.102 ns. Every limit is met in shift and capture as well (run 8, clock
+figures).
+
+Registers on port paths must lie within 0.5 ns of their clock's mean arrival, because the port
+budgets count from that arrival. The port skew is 0.394 ns (run 8, sign-off). The D and S flops
+of one port must launch within 100 ps of each other, and they launch at most 1 ps apart in every
+mode at both corners (run 8, clock figures). The ``clk_cfg`` tree must meet the mean arrival of
+``clk_sys`` within 0.3 ns, so that the single-cycle paths between them need no large hold
+repair. Its mean arrival is 0.092 ns after that of ``clk_sys`` at the slow corner and 0.013 ns
+after it at the fast corner (run 8, clock figures).
 
 The power grid, pins and port budgets are given in the integration notes.
 
