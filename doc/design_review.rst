@@ -71,7 +71,7 @@ name in tests/model.
        and the ``clk_cfg`` limits apply in func only.
      - netlist simulation of the clock controllers (two pulses per window, no cfg clock edge in
        capture), sign-off in capture
-     - simulation passes (tests/occ), sign-off in capture has open items
+     - simulation passes (tests/occ), sign-off passes in capture at both corners (run 9)
    * - R6
      - Output 3's far end stops returning FCTs, the credit reaches 0 and input 1's timer expires.
        Writing the EEP anyway is a credit error, and freeing the output first lets the next

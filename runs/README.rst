@@ -25,10 +25,12 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 6    sign-off            -0.983     -2.890   0.049   3 edges, free tracks left    0     1,358,710
 7    sign-off            1.868      0        0.024   8 edges, free tracks left    0     1,351,899
 8    sign-off            1.868      0        0.110   as run 7                     0     1,356,722
+9    sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
 [2] detailed placement, before scan stitching and the clock trees.
+[3] sign-off's own timing of run 8's layout; the other rows give the flow's.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -83,6 +85,9 @@ Records
 * ``grid_cut_short.rst``: overlapping supply vias left by the grid (runs 4 and 5)
 * ``clock_trees.rst``: the ``clk_tx`` tap balance and the port buffers (runs 5 to 7)
 * ``first_signoff.rst``: the whole sign-off of run 5
+* ``signoff_final.rst``: the whole sign-off of run 8's layout with the final configuration
+  (run 9, SIGNOFF PASS)
+* ``size.rst``: the transmit FIFO depth sweep and the choice of 16
 * ``routed_hold_eco.rst``: hold into the slot table after routing, and the ECO stage (runs 7
   and 8)
 
