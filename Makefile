@@ -17,7 +17,7 @@ MERGE_GDS := python3
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid pdn place detail stitch cts groute droute eco fill final gds picture layout-picture \
+.PHONY: all synth floorplan scan grid pdn place detail stitch cts groute droute eco fill final gds picture layout-picture place-picture \
 	clock-figures early equivalence check-floorplan signoff ci FORCE
 all: gds layout-picture
 
@@ -123,6 +123,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 layout-picture: runs/layout.png
 runs/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_SCALE=4.0 $(VIEWER) -log $(FLOW_DIR)/layout_picture.log flow/picture.tcl
+
+# A smaller copy of the placement picture is kept under runs/.
+place-picture: runs/place.png
+runs/place.png: $(FLOW_DIR)/place.png
+	convert $< -resize 60% -colors 64 $@
 
 picture: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail.odb flow/picture.tcl

@@ -17,6 +17,7 @@ scene. Area is the final stage's design area, SRAMs included.
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 Run  Stage reached       WNS        TNS      Hold    Overflow                     DRC   Area (um2)
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
+0    detailed placement  1.762 [1]  0        -0.643  n/a                          n/a   1,217,578 [4]
 1    scan stitching      1.29 [1]   0        n/a     n/a                          n/a   1,314,524 [2]
 2    global route        -1.027     -2.922   -0.023  9% of the die over capacity  n/a   not recorded
 3    global route        -1.022     -3.004   0.019   2 edges, free tracks left    n/a   not recorded
@@ -31,6 +32,7 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
 [2] detailed placement, before scan stitching and the clock trees.
 [3] sign-off's own timing of run 8's layout; the other rows give the flow's.
+[4] synthesis, SRAMs included, before the scan flop swap.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -78,6 +80,7 @@ Utilization                                 54.5%
 Records
 -------
 
+* ``placement.rst``: the trial placement of the whole RTL (run 0)
 * ``size.rst``: the transmit FIFO depth and the synthesized size
 * ``scan_chain_domains.rst``: flops per domain and the chains (runs 1 and 5)
 * ``transmitter_columns.rst``: placement regions for the transmitters and the congestion they
