@@ -42,6 +42,19 @@ f0710f4: since then an RTL change needs a reason from a report, a review or a fa
 | DRC, LVS, antennas, router markers | none | none (DRC density rules not run) | sign-off, run 9 |
 | Power | | 35.1 mW in the workload | sign-off, run 9 |
 
+Clock figures per mode (insertion including the controller / skew, in ns; run 8, routed, from
+`make clock-figures`, `runs/excerpts/clock_figures_run8.txt`). In shift every tree is driven by
+`scan_clk`. The D/S launch offset is at most 1 ps on every port in every mode.
+
+| Mode | Corner | `clk_sys` (cap 3.0 / 0.6) | `clk_tx` (cap 2.7 / 0.5) | `clk_cfg` tree, and its mean against `clk_sys` |
+|---|---|---|---|---|
+| func | slow | 2.025 / 0.106 | 2.386 / 0.247 | 2.085 / 0.011, +0.092 |
+| func | fast | 0.917 / 0.047 | 1.065 / 0.102 | 0.909 / 0.009, +0.013 |
+| shift | slow | 1.970 / 0.106 | 2.217 / 0.247 | 2.411 / 0.011 |
+| shift | fast | 0.895 / 0.047 | 0.975 / 0.103 | 1.060 / 0.009 |
+| capture | slow | 2.025 / 0.106 | 2.386 / 0.247 | 2.411 / 0.011 (on `scan_clk`) |
+| capture | fast | 0.917 / 0.047 | 1.065 / 0.102 | 1.060 / 0.009 (on `scan_clk`) |
+
 The whole sign-off run on that layout at commit 6db2e54 ends **SIGNOFF PASS** (29 checks
 passed; frozen, rebuilt, levels, faults and record have nothing to judge),
 `runs/signoff_final.rst`. The pending list holds one row of the project's own, on the locked
