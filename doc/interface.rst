@@ -447,6 +447,42 @@ first character behind a stripped header is uncorrectable (Berbera-RSW specifica
 The rest of a packet whose connection was cut, and a packet discarded because an uncorrectable
 end marker hid its start, are not counted as discards.
 
+Core boundary
+-------------
+
+The ``clk_sys`` datapath ``rsw_switch`` (slices, route unit, scheduler and crossbar) is tested
+on its own at the ports below, because the switching latency, the output rate and the SRAM-upset
+cases are defined there. Index 0 of each vector is port 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``tx_write[7:0]``, ``tx_char[7:0][8:0]``
+     - out
+     - one N-char written into the transmit FIFO of that output in this cycle; the latency
+       reference point
+   * - ``tx_credit[7:0][5:0]``, ``tx_fifo_free[7:0][5:0]``
+     - in
+     - transmit credit and free FIFO entries of each output as the transmitter registers them;
+       both may lag the switch's own writes by up to two cycles
+   * - ``tx_link_hold[7:0]``
+     - in
+     - the output's link is below Connecting or its port is in reset
+   * - ``discard_event[7:0]``
+     - out
+     - one-cycle pulse per discarded packet of that input (``PORT_ERRORS`` bits 7:0)
+   * - ``ecc_corrected_event[7:0]``, ``ecc_uncorrectable_event[7:0]``
+     - out
+     - one-cycle pulse per corrected or uncorrectable buffer word of that input
+       (``PORT_ERRORS`` bits 15:8 and 23:16)
+   * - ``drop_event[7:0]``
+     - out
+     - one-cycle pulse per character dropped at that input (``PORT_DROPPED``)
+
 Where requests meet
 -------------------
 
