@@ -19,7 +19,8 @@ constraints in `constraints/`, the layout flow in `flow/` and the records of the
 ## Status
 
 All figures come from the routed layout of run 8 (`runs/README.rst`) and its whole sign-off
-(run 9, at commit 6db2e54), unless the row says otherwise. The RTL is frozen from commit
+(run 9, at commit 6db2e54), unless the row says otherwise. Run 8 was built by the flow as
+committed in 4a5d09a, and `make gds` at the latest commit finds every stage up to date. The RTL is frozen from commit
 f0710f4: since then an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
