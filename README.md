@@ -73,9 +73,13 @@ planned size (below).
 - The tester's capture window must last at least 100 ns, with `scan_clk` low at both edges of
   `scan_en` (integration notes, test protocol), because the clock controllers' mux select
   follows `scan_en` directly.
-- Four mutants survive the testbench (28 of 30 and 16 of 20 are caught): two show only in test
-  mode, one only as one cycle of latency, one only after an SRAM upset. The core-level SEC-DED
-  test reaches the slice's side of the SRAM-upset paths, not the register file's counters.
+- Six mutants survive the testbench (28 of 30 and 16 of 20 are caught): two show only in test
+  mode, one only as one cycle of latency, one only after an SRAM upset, one changes no output
+  (a load enable of an idle data register), and one is a reset of the AXI reset synchronizer
+  that the simulator's mutant build models only at the next clock edge, so the bench judges
+  AXI ready low from the second `clk_cfg` edge after a reset pin falls, not the first. The
+  core-level SEC-DED test reaches the slice's side of the SRAM-upset paths, not the register
+  file's counters.
 - The locked limits set the planned size to 62,000 cells, twice the requirements' 31,000
   instances; the design has 28,056 synthesized cells, within both (`signoff/pending` lists it
   under a key of its own).
