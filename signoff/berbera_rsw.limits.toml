@@ -58,3 +58,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_output_load_pct"   # share of D/S bit periods not spent on NULLs in the workload
 min = 95
+
+[[goal]]
+figure = "die_area_um2"            # outline at 52% starting utilization of the frozen netlist, 10 um ring
+min = 2540000
+max = 2580000
