@@ -2,7 +2,7 @@
 export VERILATOR ?= verilator
 PYTEST ?= python3 -m pytest -p no:cacheprovider -q
 
-.PHONY: tests model-test core-test ecc-test elab-test
+.PHONY: tests model-test core-test ecc-test elab-test reset-test
 
 model-test:
 	$(PYTEST) tests/model
@@ -16,6 +16,11 @@ ecc-test:
 elab-test:
 	tests/elab/run.sh
 
+# A netlist can be named instead, as in make reset-test RESET_DESIGN=build/flow/final.v.
+RESET_DESIGN ?= rtl
+reset-test:
+	tests/reset/run.sh $(RESET_DESIGN)
+
 # Every test runs, so one failure does not hide the others.
 tests:
 	@failed=""; \
@@ -23,5 +28,6 @@ tests:
 	tests/core/run.sh || failed="$$failed core"; \
 	tests/core/run_ecc.sh || failed="$$failed ecc"; \
 	tests/elab/run.sh || failed="$$failed elab"; \
+	tests/reset/run.sh rtl || failed="$$failed reset"; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi; \
 	echo "tests passed"
