@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan grid pdn place detail stitch cts groute droute eco fill final gds picture layout-picture place-picture \
 	clock-figures early equivalence check-floorplan signoff ci FORCE
-all: gds layout-picture
+all: gds layout-picture unit-picture views
 
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs changes, because a fresh checkout gives
@@ -173,3 +173,6 @@ ci:
 	echo "CI passed"
 
 FORCE:
+
+include flow/picture.mk
+include flow/views.mk
