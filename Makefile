@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan grid pdn place detail stitch cts groute droute eco fill final gds picture layout-picture place-picture \
-	clock-figures early equivalence check-floorplan signoff ci FORCE
+	clock-figures early equivalence check-floorplan check-layout signoff project-checks ci FORCE
 all: gds layout-picture unit-picture views
 
 # CONTENT STAMPS
@@ -149,14 +149,28 @@ clock-figures: $(FIGURES_DEF)
 		grep -v '^\[' $(FLOW_DIR)/clock_figures_$${mode}_$$corner.log | grep -v '^mode' ; done; done; \
 	if [ $$failed = 1 ]; then echo "clock figures: a limit is missed"; exit 1; fi
 
+# The whole sign-off: the command's checks, then the project's own on the final layout and
+# netlist. Both always run.
+PROJECT_CHECKS := clock_figures layout_check scan_flush clock_controllers four_state reset_ports core_latency
 signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed sign-off"; \
+	scripts/project_checks.sh $(PROJECT_CHECKS) || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+project-checks: $(FLOW_DIR)/final.gds
+	scripts/project_checks.sh $(PROJECT_CHECKS)
 
 equivalence: $(FLOW_DIR)/detail.odb
 	$(EQUIV_CHECK) $(FLOW_DIR) $(FLOW_DIR)/detail.v $(TX_FIFO_DEPTH) $(RTL)
 
 check-floorplan: $(FLOW_DIR)/detail.odb
 	FLOW_SCRIPT=scripts/check_floorplan.tcl $(PNR) -log $(FLOW_DIR)/check_floorplan.log $(PNR_STAGE)
+
+# The same check on the final layout, with the chains traced as routed
+check-layout: $(FLOW_DIR)/final.def
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_UTILIZATION=0 CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+		FLOW_SCRIPT=scripts/check_floorplan.tcl $(PNR) -log $(FLOW_DIR)/check_layout.log $(PNR_STAGE)
 
 # Every step runs, so one failure does not hide the others.
 ci:

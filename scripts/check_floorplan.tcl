@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {abs($core_utilization - 0.52) > 1e-9 || abs($utilization - 52.0) > 3.0} {
+
+# Utilization is judged where the core was sized, before scan, trees, repair and fill.
+set judge_utilization [expr {![info exists ::env(CHECK_UTILIZATION)] || $::env(CHECK_UTILIZATION)}]
+if {$judge_utilization && (abs($core_utilization - 0.52) > 1e-9 || abs($utilization - 52.0) > 3.0)} {
     fault [format "utilization %.1f%% with a setting of %.2f, against 52%%" $utilization $core_utilization]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -214,8 +217,124 @@ if {$scan_flops > $chain_limit} {
     fault "$scan_flops scan flops do not fit 16 chains of 400"
 }
 
-puts [format "utilization %.1f%%, core %.1f x %.1f um, %d macros, %d scan flops in up to 16 chains of %d" \
-    $utilization [microns [$core dx]] [microns [$core dy]] [llength $macros] $scan_flops [expr {($scan_flops + 15) / 16}]]
+# CHAINS
+# On a stitched layout each chain is traced from its scan_in port to its scan_out port, through
+# the buffers and inverter pairs that repair may have added, and must list the same flops in the
+# same order as the chain file.
+proc chain_loads {net} {
+    set found {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                lappend found [string map {\\ {}} [$inst getName]] $inverted
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+                set parity [expr {$kind eq "inv" ? !$inverted : $inverted}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet] $parity
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found port:[$bterm getName] $inverted
+            }
+        }
+    }
+    return $found
+}
+
+if {[info exists ::env(CHECK_CHAINS)]} {
+    set expected {}
+    set file [open $::env(CHECK_CHAINS)]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] != 4 || [string match #* $line] || [lindex $line 0] eq "-"} continue
+        lassign $line chain position domain name
+        dict lappend expected $chain [list $position [string map {\\ {}} $name]]
+    }
+    close $file
+    dict for {chain flops} $expected {
+        dict set expected $chain [lmap flop [lsort -integer -index 0 $flops] { lindex $flop 1 }]
+    }
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fault "scan_in\[$chain\] is not connected"
+            continue
+        }
+        set traced {}
+        set loads [chain_loads [$bterm getNet]]
+        while {1} {
+            set flops {}
+            set last 0
+            foreach {name inverted} $loads {
+                if {$name eq "port:scan_out\[$chain\]"} {
+                    set last 1
+                } elseif {[string match port:* $name]} {
+                    continue
+                } else {
+                    lappend flops $name
+                }
+                if {$inverted} {
+                    fault "chain $chain is inverted on its way to $name"
+                }
+            }
+            if {$last || [llength $flops] != 1} {
+                if {!$last || [llength $flops]} {
+                    fault "chain $chain forks or breaks after [llength $traced] flops (next: $loads)"
+                }
+                break
+            }
+            set flop [lindex $flops 0]
+            if {$flop in $traced} {
+                fault "chain $chain loops at $flop"
+                break
+            }
+            lappend traced $flop
+            set loads [chain_loads [[[$block findInst [string map {[ \\[ ] \\]} $flop]] findITerm Q] getNet]]
+        }
+        if {[llength $traced] > $scan_chain_limit} {
+            fault "chain $chain holds [llength $traced] flops, more than $scan_chain_limit"
+        }
+        if {![dict exists $expected $chain] || [dict get $expected $chain] ne $traced} {
+            fault "chain $chain as routed differs from the chain file"
+        }
+        lappend lengths [llength $traced]
+    }
+    puts "chains as routed: [join $lengths { }] flops"
+}
+
+# ROUTED LAYERS
+set routed_shapes {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $shape_iterator begin [$net getWire]
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        dict incr routed_shapes [[$shape getTechLayer] getName]
+        if {$level < [[$tech findLayer $lowest] getRoutingLevel] || $level > [[$tech findLayer $highest] getRoutingLevel]} {
+            fault "[$net getName] has a wire on [[$shape getTechLayer] getName], outside $signal_layers"
+            break
+        }
+    }
+}
+if {[dict size $routed_shapes]} {
+    puts "signal wire shapes: $routed_shapes"
+}
+
+puts [format "utilization %.1f%%%s, core %.1f x %.1f um, %d macros, %d scan flops in up to 16 chains of %d" \
+    $utilization [expr {$judge_utilization ? "" : " (judged at the floorplan, not here)"}] [microns [$core dx]] [microns [$core dy]] [llength $macros] $scan_flops [expr {($scan_flops + 15) / 16}]]
 if {[llength $faults]} {
     foreach text $faults {
         puts "FAIL $text"

@@ -1,0 +1,57 @@
+#!/bin/bash
+# usage: scripts/project_checks.sh KEY...
+# Runs the project's own checks on the final layout and netlist. A failed check whose key is a
+# row of signoff/pending is a listed miss; a listed key whose check passes is a stale row.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+flow=${FLOW_DIR:-build/flow}
+out=build/signoff/project
+pending=signoff/pending
+mkdir -p "$out"
+
+# CHECKS
+run_check() {
+    case $1 in
+        clock_figures)     make --no-print-directory clock-figures ;;
+        layout_check)      make --no-print-directory check-floorplan check-layout ;;
+        scan_flush)        make --no-print-directory scan-sim SCAN_NETLIST="$flow/final.v" ;;
+        clock_controllers) make --no-print-directory occ-sim SIM_NETLIST="$flow/final.v" ;;
+        four_state)        make --no-print-directory xprop-sim SIM_NETLIST="$flow/final.v" ;;
+        reset_ports)       make --no-print-directory reset-test RESET_DESIGN="$flow/final.v" ;;
+        core_latency)      make --no-print-directory core-test ;;
+        *)                 echo "no check named $1"; return 2 ;;
+    esac
+}
+
+[ $# -gt 0 ] || { echo "project checks: none named"; exit 2; }
+[ -f "$flow/final.v" ] && [ -f "$flow/final.odb" ] || { echo "project checks: no final layout in $flow"; exit 2; }
+
+# RESULTS
+faults=0
+summary=$out/summary.txt
+: > "$summary"
+for key in "$@"; do
+    run_check "$key" > "$out/$key.log" 2>&1
+    status=$?
+    listed=0
+    grep -qE "^$key[[:space:]]" "$pending" 2>/dev/null && listed=1
+    if [ $status -eq 0 ] && [ $listed -eq 0 ]; then
+        verdict=PASS
+    elif [ $status -eq 0 ]; then
+        verdict="FAIL (stale row in $pending)"
+        faults=$((faults + 1))
+    elif [ $listed -eq 1 ]; then
+        verdict="MISS (listed in $pending)"
+    else
+        verdict=FAIL
+        faults=$((faults + 1))
+    fi
+    printf '%-18s %s\n' "$key" "$verdict" | tee -a "$summary"
+    [ $status -eq 0 ] || tail -5 "$out/$key.log" | sed 's/^/    /' | tee -a "$summary"
+done
+
+if [ $faults -gt 0 ]; then
+    echo "PROJECT CHECKS FAIL ($faults)" | tee -a "$summary"
+    exit 1
+fi
+echo "PROJECT CHECKS PASS" | tee -a "$summary"
