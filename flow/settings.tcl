@@ -143,4 +143,8 @@ set supply_layers {Metal1 Metal5 TopMetal1}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}   ;# decap breaks M1.b
+
+# FILL
+# Decap cells go into every gap that takes one, and single fill cells close the rest.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1}
+set decap_capacitance {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}   ;# pF at 1.2 V, typical
