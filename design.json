@@ -92,7 +92,8 @@
       "+test=c1_headers",
       "+test=c3_stale_timecode",
       "+test=routing",
-      "+test=random"
+      "+test=random",
+      "+test=upsets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,7 @@ reason = "every register is a whole 32-bit word, so the byte address bits are ig
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tb/rsw_buffer_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -148,21 +149,6 @@ reason = "in test mode the synchronizers are bypassed and the tester drives each
 module = "rsw_crossing_reset"
 text = ["default: begin"]
 reason = "the state register takes only the five coded states, so no input leads to the default item"
-
-[[coverage.exclude]]
-module = "rsw_regs"
-text = ["ecc_corrected_event[port] && ecc_corrected_count", "ecc_uncorrectable_event[port] && ecc_uncorrectable_count"]
-reason = "corrected and uncorrectable buffer words come only from an upset inside a receive-buffer SRAM, which no port can cause"
-
-[[coverage.exclude]]
-module = "rsw_secded_decode"
-text = ["assign data = parity_error", "assign uncorrectable = parity_error"]
-reason = "the slice writes every buffer word with its check bits, so an odd overall parity needs an upset inside the SRAM"
-
-[[coverage.exclude]]
-module = "rsw_slice"
-text = ["assign entry_char_in = uncorrectable", "end else if (header_dropped)"]
-reason = "an uncorrectable word at the head, and so a dropped header, needs an upset inside the buffer SRAM"
 
 # POWER
 # The chip feeds each rail from TopMetal2 straps 100 um apart (VDD from 25 um, VSS from 75 um

@@ -11,6 +11,18 @@ module berbera_rsw_tb;
   localparam int MAY_TRUNCATE    = 4;
   localparam int MAY_DISCARD     = 8;
 
+  // BUFFER WORD FLIPS
+  // Data bits sit in word bits 8:0, check bits in 12:9 and the overall parity in bit 13.
+  localparam logic [15:0] FLIP_DATA    = 16'h0008;   // Hamming position 7
+  localparam logic [15:0] FLIP_CHECK   = 16'h0400;
+  localparam logic [15:0] FLIP_PARITY  = 16'h2000;
+  localparam logic [15:0] FLIP_SPARE   = 16'h4000;   // never checked
+  localparam logic [15:0] FLIP_DOUBLE  = 16'h0030;
+  localparam logic [15:0] FLIP_TRIPLE  = 16'h2101;   // odd parity, syndrome 14
+
+  // SWITCHING LATENCY
+  localparam int IDLE_LATENCY = 9;      // cycles from a header to its FIFO write, idle slice
+
   // REGISTER MAP
   localparam int ID_REGISTER   = 'h000;
   localparam int CONTROL       = 'h004;
@@ -54,11 +66,14 @@ module berbera_rsw_tb;
   logic clk_tx = 0;
   logic clk_cfg = 0;
   logic scan_clk = 0;
+  bit   scan_clk_held = 0;             // the tester holds scan_clk low around a capture window
   logic rst_sys_n = 1;
   logic rst_tx_n = 1;
   logic rst_cfg_n = 1;
   logic test_mode = 0;
   logic scan_en = 0;
+  bit   test_mode_next = 0;
+  bit   scan_en_next = 0;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
@@ -79,8 +94,15 @@ module berbera_rsw_tb;
         #(period_ns * 0.2371);
         forever #(tx_period_ns / 2) clk_tx = ~clk_tx;
       end
-      forever #(period_ns * 2) scan_clk = ~scan_clk;
+      forever #(period_ns * 2) scan_clk = scan_clk_held ? 1'b0 : ~scan_clk;
     join_none
+  end
+
+  // The test pins select clocks and resets through muxes in the design. The simulator did not
+  // re-evaluate those muxes when the sequence class wrote the pins, so a process here drives them.
+  always @(negedge clk_sys) begin
+    test_mode = test_mode_next;
+    scan_en = scan_en_next;
   end
 
   // DUT
@@ -285,6 +307,7 @@ module berbera_rsw_tb;
   bit [8:1] sampled_autostart;
   int       credit_error_seen [9];
   int       first_credit_error_cycle [9];
+  int       last_credit_error_cycle [9] = '{default: 0};
   int       credit_error_expected [9];
 
   // register expectations
@@ -292,6 +315,8 @@ module berbera_rsw_tb;
   int discard_max [9];
   int dropped_min [9];
   int dropped_max [9];
+  int corrected_expected [9] = '{default: 0};
+  int uncorrectable_expected [9] = '{default: 0};
   int route_model [256];
 
   // time-codes
@@ -345,9 +370,10 @@ module berbera_rsw_tb;
       if (checks_on && link_credit_error[p] === 1'b1) begin
         if (credit_error_seen[p] == 0)
           first_credit_error_cycle[p] = sys_cycle;
+        last_credit_error_cycle[p] = sys_cycle;
         credit_error_seen[p]++;
       end
-    if (checks_on && tc_out_tick === 1'b1) begin
+    if (checks_on && !test_mode && tc_out_tick === 1'b1) begin
       if (tc_out_expected.size() == 0)
         fail($sformatf("tc_out_tick with %02h and no valid time-code pending", tc_out_time));
       else begin
@@ -738,9 +764,11 @@ module berbera_rsw_tb;
   bit [1:0]  write_data_open;
   bit [1:0]  read_address_open;
 
-  // Ready is judged from the second clk_cfg edge after a reset pin falls. Verilator builds of
-  // the Yosys netlist may leave a reset that passes through a gate unevaluated until the next
-  // clock edge, so the first edge can still show the old ready.
+  // Ready is judged from the second clk_cfg edge after a reset pin falls. The mutant build
+  // simulates a netlist in which rst_sys_n reaches its clk_cfg synchronizer through a gate, and
+  // that gate does not see a pin written from the sequence class until the next clock edge, so
+  // the first edge can still show the old ready without any mutant. The fall of rst_sys_n in
+  // r4_resets comes from a module process instead and is judged at once.
   always @(posedge clk_cfg) begin
     if (!checks_on) begin
       cfg_reset_seen = 1;
@@ -793,6 +821,23 @@ module berbera_rsw_tb;
     // the first edge after a reset pin is released still finds the logic in reset
     cfg_reset_seen = !rst_cfg_n;
     sys_reset_seen = !rst_sys_n;
+  end
+
+  // SYS RESET PULLED FROM THIS MODULE
+  // A fall of rst_sys_n made here is seen at once by every build, so the ready signals are judged
+  // 1 ns after it, before the next clk_cfg edge, as the synchronizer must take them down at once.
+  bit sys_reset_requested = 0;
+
+  always @(posedge clk_sys) begin
+    if (sys_reset_requested) begin
+      sys_reset_requested = 0;
+      #2;
+      rst_sys_n = 0;
+      #1;
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail($sformatf("AXI ready %b%b%b (aw, w, ar) 1 ns after rst_sys_n fell", s_axi_awready,
+                       s_axi_wready, s_axi_arready));
+    end
   end
 
   // REGISTER FIELDS
@@ -894,6 +939,27 @@ module berbera_rsw_tb;
     return packet;
   endfunction
 
+  // BUFFER UPSETS
+  // Each buffer writes its addresses in turn from 0 after the sys reset, one for every character
+  // taken in Run, so the bench knows where a character will be stored. The buffer model then
+  // stores that word with the flips planted for its address.
+  function automatic int buffer_address(int p, int index);
+    int count = nchars_to_switch[p] + send_queue[p].size() + index;
+    for (int k = 0; k < deliver_queue[p].size(); k++)
+      if (deliver_queue[p].at(k).kind == 2)
+        count++;
+    if (wire_item[p] != null && wire_item[p].kind == 2)
+      count++;
+    return count % 1024;
+  endfunction
+
+  function automatic Packet send_upset_packet(int source, int header[$], int length, int indices[$],
+                                              logic [15:0] flips[$], int flags = 0);
+    foreach (indices[k])
+      rsw_buffer_upset_pkg::plant(source, buffer_address(source, indices[k]), flips[k]);
+    return send_packet(source, header, length, -1, flags);
+  endfunction
+
   // a character or FCT driven straight onto the receiver pins, whatever the link state
   function automatic void inject(int p, int kind, int character, int due);
     Delivery item = new(kind, character, null, 0);
@@ -937,6 +1003,8 @@ module berbera_rsw_tb;
       discard_max[p] = 0;
       dropped_min[p] = 0;
       dropped_max[p] = 0;
+      corrected_expected[p] = 0;
+      uncorrectable_expected[p] = 0;
       credit_error_expected[p] = 0;
       credit_error_seen[p] = 0;
       divider[p] = 1;
@@ -1465,11 +1533,14 @@ module berbera_rsw_tb;
         int low = (discard_min[p] > 255) ? 255 : discard_min[p];
         int high = (discard_max[p] > 255) ? 255 : discard_max[p];
         int credit_errors = (credit_error_expected[p] > 255) ? 255 : credit_error_expected[p];
+        int corrected = (corrected_expected[p] > 255) ? 255 : corrected_expected[p];
+        int uncorrectable = (uncorrectable_expected[p] > 255) ? 255 : uncorrectable_expected[p];
         reg_read(port_errors(p), data);
         if ((data & 'hff) < low || (data & 'hff) > high)
           fail($sformatf("port %0d: %0d packets discarded, expected %0d to %0d", p, data & 'hff, low, high));
-        if (((data >> 8) & 'hffff) != 0)
-          fail($sformatf("port %0d: ECC counts %04h with no error injected", p, (data >> 8) & 'hffff));
+        if (((data >> 8) & 'hff) != corrected || ((data >> 16) & 'hff) != uncorrectable)
+          fail($sformatf("port %0d: %0d corrected and %0d uncorrectable buffer words counted, expected %0d and %0d",
+                         p, (data >> 8) & 'hff, (data >> 16) & 'hff, corrected, uncorrectable));
         if (((data >> 24) & 'hff) != credit_errors)
           fail($sformatf("port %0d: %0d credit errors counted, expected %0d", p, (data >> 24) & 'hff, credit_errors));
         if (credit_error_seen[p] != credit_error_expected[p])
@@ -1795,10 +1866,74 @@ module berbera_rsw_tb;
       end
     endtask
 
+    // TEST MODE
+    // With test_mode set the reset pins act directly and each clock controller passes exactly two
+    // pulses of its clock in a capture window. The pattern is the reset state, so no flop shifts
+    // once the resets are released. A valid time-code held through the first window reaches
+    // tc_out at the second clk_sys pulse. The clk_tx logic leaves reset at its first pulse, which
+    // link_disable shows through a synchronizer and a register, three clk_sys pulses later.
+    task automatic capture_window();
+      scan_en_next = 0;
+      wait_cycles(20);
+      scan_en_next = 1;
+      wait_cycles(10);
+    endtask
+
+    task automatic test_mode_capture();
+      test_mode_next = 1;
+      scan_en_next = 1;
+      for (int p = 1; p <= 8; p++)
+        down_request[p] = 1;
+      #1;
+      rst_sys_n = 0;
+      rst_tx_n = 0;
+      rst_cfg_n = 0;
+      wait_cycles(12);
+      checks_on = 1;
+      scan_clk_held = 1;
+      wait_cycles(8);
+      rst_sys_n = 1;
+      rst_tx_n = 1;
+      rst_cfg_n = 1;
+      wait_cycles(8);
+
+      tc_in_time = 8'h41;
+      tc_in_tick = 1'b1;
+      capture_window();
+      tc_in_tick = 1'b0;
+      if (tc_out_tick !== 1'b1 || tc_out_time !== 8'h41)
+        fail($sformatf("test mode: tc_out_tick %b, tc_out_time %02h after the first capture window, expected 1 and 41",
+                       tc_out_tick, tc_out_time));
+      if (link_disable !== 8'hff)
+        fail($sformatf("test mode: link_disable %b after two clk_sys pulses", link_disable));
+      capture_window();
+      if (tc_out_tick !== 1'b0 || tc_out_time !== 8'h41)
+        fail($sformatf("test mode: tc_out_tick %b, tc_out_time %02h after the second capture window, expected 0 and 41",
+                       tc_out_tick, tc_out_time));
+      capture_window();
+      if (link_disable !== 8'h00)
+        fail($sformatf("test mode: link_disable %b after six clk_sys pulses", link_disable));
+      if (ds_d !== 8'h00 || ds_s !== 8'h00)
+        fail($sformatf("test mode: D/S %b %b with every link down", ds_d, ds_s));
+
+      rst_sys_n = 0;
+      rst_tx_n = 0;
+      rst_cfg_n = 0;
+      wait_cycles(4);
+      test_mode_next = 0;
+      scan_en_next = 0;
+      scan_clk_held = 0;
+      for (int p = 1; p <= 8; p++)
+        down_request[p] = 0;
+      if (error_count == 0)
+        $display("%t test mode capture passed", $realtime);
+    endtask
+
     task automatic test_r4_resets();
       int data;
       bit ok;
 
+      test_mode_capture();
       start_bench();
       generator_on = 1;
       fork
@@ -1853,7 +1988,8 @@ module berbera_rsw_tb;
         inject(p, 2, 'h3c, sys_cycle + 2);
         inject(p, 1, 0, sys_cycle + 4);
       end
-      rst_sys_n = 0;
+      sys_reset_requested = 1;
+      wait (rst_sys_n === 1'b0);
       sys_reset_bookkeeping();
       hold_links_down(1);
       fork
@@ -2487,6 +2623,168 @@ module berbera_rsw_tb;
       end_of_test();
     endtask
 
+    // UPSETS IN THE RECEIVE BUFFERS
+    task automatic check_cut(Packet packet, int length, string what);
+      if (!packet.delivered || !packet.truncated || packet.delivered_length != length)
+        fail($sformatf("%s: %s gave %0d characters then %s, expected %0d then EEP", what, packet.describe(),
+                       packet.delivered_length, packet.truncated ? "EEP" : "EOP", length));
+    endtask
+
+    task automatic test_upsets();
+      Packet list[$];
+      Packet cuts[$];
+      Packet end_cut;
+      Packet triple_cut;
+
+      start_bench();
+      for (int p = 1; p <= 8; p++)
+        set_route(32 + p, 1 << (p - 1));
+
+      // single flips are corrected and counted, a spare bit is not
+      for (int p = 1; p <= 8; p++) begin
+        list.push_back(send_upset_packet(p, '{33 + p % 8}, 8, '{0, 3, 5, 7, 9},
+                                         '{FLIP_DATA, FLIP_CHECK, FLIP_PARITY, FLIP_SPARE, FLIP_DATA}));
+        corrected_expected[p] += 4;
+      end
+      wait_for_packets(list, 4000, "packets with single flips");
+
+      // a double flip in mid-packet ends the packet with EEP, and its rest is dropped uncounted
+      list.delete();
+      for (int p = 1; p <= 8; p++) begin
+        cuts.push_back(send_upset_packet(p, '{33 + p % 8}, 10, '{4}, '{FLIP_DOUBLE}, MAY_TRUNCATE));
+        list.push_back(send_packet(p, '{33 + p % 8}, 6));
+        uncorrectable_expected[p]++;
+      end
+      wait_for_packets(list, 4000, "packets behind a double flip");
+      foreach (cuts[k])
+        check_cut(cuts[k], 4, "double flip in the fifth word");
+
+      // headers, the first character behind a stripped header, and end markers
+      list.delete();
+      void'(send_upset_packet(1, '{34}, 4, '{0}, '{FLIP_DOUBLE}, DISCARD_COUNTED));
+      list.push_back(send_packet(1, '{34}, 4));
+      uncorrectable_expected[1]++;
+      void'(send_upset_packet(2, '{5}, 4, '{1}, '{FLIP_DOUBLE}, DISCARD_COUNTED));
+      list.push_back(send_packet(2, '{5}, 4));
+      uncorrectable_expected[2]++;
+      void'(send_upset_packet(6, '{2}, 4, '{0}, '{FLIP_DOUBLE}, DISCARD_COUNTED));
+      list.push_back(send_packet(6, '{2}, 4));
+      uncorrectable_expected[6]++;
+      triple_cut = send_upset_packet(4, '{37}, 6, '{2}, '{FLIP_TRIPLE}, MAY_TRUNCATE);
+      list.push_back(send_packet(4, '{37}, 3));
+      uncorrectable_expected[4]++;
+      end_cut = send_upset_packet(3, '{36}, 5, '{6}, '{FLIP_DOUBLE}, MAY_TRUNCATE);
+      void'(send_packet(3, '{36}, 5, -1, DISCARD_UNCOUNTED));
+      list.push_back(send_packet(3, '{36}, 5));
+      uncorrectable_expected[3]++;
+      void'(send_upset_packet(5, '{38}, 3, '{4}, '{FLIP_DATA}));
+      list.push_back(send_packet(5, '{38}, 3));
+      corrected_expected[5]++;
+      wait_for_packets(list, 4000, "packets behind flipped headers and end markers");
+      check_cut(triple_cut, 2, "triple flip in the third word");
+      check_cut(end_cut, 6, "double flip in the end marker");
+      check_port_counters();
+
+      // both counts of every port through bit 6 and on to their limit
+      for (int round = 0; round < 2; round++) begin
+        cuts.delete();
+        for (int k = 0; k < ((round == 0) ? 70 : 190); k++)
+          for (int p = 1; p <= 8; p++) begin
+            cuts.push_back(send_upset_packet(p, '{33 + p % 8}, 3, '{1, 3}, '{FLIP_DATA, FLIP_DOUBLE}, MAY_TRUNCATE));
+            corrected_expected[p]++;
+            uncorrectable_expected[p]++;
+          end
+        wait_delivered();
+        wait_cycles(100);
+        foreach (cuts[k])
+          check_cut(cuts[k], 3, "double flip in the fourth word");
+        check_port_counters();
+      end
+      reg_write(port_errors(7), 0);
+      corrected_expected[7] = 0;
+      uncorrectable_expected[7] = 0;
+      reg_check(port_errors(7), 0, -1, " (PORT_ERRORS 7 after a write)");
+
+      if (rsw_buffer_upset_pkg::outstanding() != 0 || rsw_buffer_upset_pkg::applied != rsw_buffer_upset_pkg::planted)
+        fail($sformatf("%0d of %0d planted flips reached a buffer word", rsw_buffer_upset_pkg::applied,
+                       rsw_buffer_upset_pkg::planted));
+      $display("%t upsets: %0d words stored with flips", $realtime, rsw_buffer_upset_pkg::applied);
+      end_of_test();
+    endtask
+
+    // EXACT LATENCY
+    // An FCT on port j in cycle n is checked against the credit of cycle n + 1, which a write
+    // into the transmit FIFO of j in cycle n has already lowered. With 49 credits on j, the FCT
+    // is therefore a credit error exactly when the packet's first write comes after cycle n.
+    // Probes with the FCT in cycles 8 and 9 pin the header's write to cycle 9.
+    task automatic probe_latency(int source, int target, int fct_cycle);
+      bit overflow = fct_cycle < IDLE_LATENCY;    // the FCT still finds 49 credits
+      Packet filler;
+      Packet probe;
+      Delivery item;
+      int start;
+      int errors;
+
+      withhold_fct[target] = 1;
+      wait_cycles(60);
+      filler = send_packet(source, '{target}, granted_to_switch[target] - 50);
+      wait_for_packets('{filler}, 3000, "filler ahead of a latency probe");
+      wait_cycles(60);
+      if (granted_to_switch[target] != 49)
+        fail($sformatf("port %0d holds %0d credits before a latency probe, expected 49", target,
+                       granted_to_switch[target]));
+
+      // header in cycle 0, end marker in cycle 4, FCT in cycle fct_cycle
+      probe = make_packet(source, '{32 + target}, 0);
+      errors = credit_error_seen[target];
+      start = sys_cycle + 2;
+      for (int k = 0; k < 2; k++) begin
+        item = new(2, probe.sent[k], probe, 0);
+        item.due = start + 4 * k;
+        item.forced = 1;
+        inject_queue[source].push(item);
+      end
+      item = new(1, 0, null, 0);
+      item.due = start + fct_cycle;
+      inject_queue[target].push(item);
+      granted_to_switch[target] += overflow ? 7 : 8;
+      credit_error_expected[target] += int'(overflow);
+      wait_for_packets('{probe}, 3000, "latency probe");
+      wait_cycles(20);
+
+      if (overflow && (credit_error_seen[target] != errors + 1
+                       || last_credit_error_cycle[target] != start + fct_cycle + 3))
+        fail($sformatf("input %0d: no credit error for an FCT in cycle %0d, so the header reached FIFO %0d before cycle %0d",
+                       source, fct_cycle, target, IDLE_LATENCY));
+      if (!overflow && credit_error_seen[target] != errors)
+        fail($sformatf("input %0d: credit error for an FCT in cycle %0d, so the header reached FIFO %0d after cycle %0d",
+                       source, fct_cycle, target, IDLE_LATENCY));
+      check_port_status(1 << (target - 1));
+      withhold_fct[target] = 0;
+    endtask
+
+    task automatic check_latency();
+      for (int p = 1; p <= 8; p++)
+        set_route(32 + p, 1 << (p - 1));
+      for (int source = 1; source <= 8; source++) begin
+        int target = source % 8 + 1;
+        Packet refill;
+        probe_latency(source, target, IDLE_LATENCY - 1);
+        probe_latency(source, target, IDLE_LATENCY);
+        // FCTs come in eights, so take the credit down to 48 and let the far end refill it to 56
+        refill = send_packet(source, '{target}, granted_to_switch[target] - 49);
+        wait_for_packets('{refill}, 3000, "credit refill after the latency probes");
+        wait_cycles(100);
+      end
+      wait_cycles(100);
+      check_port_counters();
+      for (int p = 1; p <= 8; p++) begin
+        reg_write(port_errors(p), 0);
+        credit_error_expected[p] = 0;
+        credit_error_seen[p] = 0;
+      end
+    endtask
+
     // ROUTING, PRIORITY, DISCARDS AND REGISTERS
     task automatic test_routing();
       Packet filler;
@@ -2500,6 +2798,7 @@ module berbera_rsw_tb;
 
       start_bench();
       check_reset_registers();
+      check_latency();
 
       // credit errors on every port
       base = sys_cycle + 2;
@@ -2790,6 +3089,7 @@ module berbera_rsw_tb;
       "c3_stale_timecode": sequences.test_c3_stale_timecode();
       "routing": sequences.test_routing();
       "random": sequences.test_random();
+      "upsets": sequences.test_upsets();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         sequences.finish_bench();
