@@ -12,7 +12,8 @@ set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_sys]
 # RESETS
 # The reset pins assert asynchronously and are released through a two-flop synchronizer in
 # their own domain, or straight from the pin in test mode. Their wires are bounded to one
-# clk_sys period, and removal from the pin is not checked.
+# clk_sys period, and removal from the pin is not checked. In test mode the tester holds the
+# pins high through shift and capture, so no reset edge falls near a capture pulse.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_sys_n rst_tx_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_sys_n rst_tx_n rst_cfg_n}]
 

@@ -300,8 +300,27 @@ directly:
 There are 16 chains of at most 400 flops, entered at ``scan_in[k]`` and left at ``scan_out[k]``. No
 chain mixes clock domains, and no chain ends on a synchronizer's first stage. The flops of each
 domain and the chains that serve them are given in the Berbera-RSW specification, section Modes and
-clock controllers. The longest chain holds 393 flops, so a load takes 15.7 us at 25 MHz. The
-resets are held high through shift and capture.
+clock controllers. The longest chain holds 393 flops, so a load takes 15.7 us at 25 MHz.
+
+In ``test_mode`` the three reset pins drive the flops' asynchronous resets directly, with no
+synchronizer. The tester must handle them as follows:
+
+* ``rst_sys_n``, ``rst_tx_n`` and ``rst_cfg_n`` are high before ``test_mode`` rises and stay high
+  through every shift and capture of the test. A reset pin that falls while shifting clears the
+  chains of its domain, and one that falls in a capture window clears its flops between the two
+  pulses, which no pattern expects.
+* No reset pulse is needed to start a test. The chains load every flop but the clock
+  controllers and the first stages of the reset synchronizers. Each controller settles to its
+  closed state by itself after ``scan_en`` has been high for three cycles of its functional
+  clock, and the synchronizer stages are bypassed in ``test_mode``.
+* If the tester does pulse a reset pin in ``test_mode``, it does so with ``scan_en`` high and
+  ``scan_clk`` low, before the next load. The controllers then stay closed whenever the pin
+  rises, because their state does not change while ``scan_en`` is high.
+
+The constraints of the shift and capture modes match these rules. They time the reset pins as
+asynchronous inputs, bounded to 10 ns from the pin to every flop with no removal check, as in the
+functional mode. Since the pins do not move during shift or capture, that bound never limits a
+test, and no removal check is needed because no reset edge falls near a capture pulse.
 
 During shift a four-state simulation can see X on ``scan_out`` of a chain that ends on an SRAM
 read-data register. The unknown comes from the SRAM model and is harmless in silicon.
