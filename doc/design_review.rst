@@ -3,9 +3,10 @@ Berbera-RSW design review
 
 The architecture plan was reviewed against the requirements by working concrete cases through it.
 Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing and
-time-code rules. Every finding has been fixed in the plan, the specification and the RTL. The table
-keeps the failing case, its severity, the fix, the test or run that covers it and its status on the
-RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by their
+time-code rules. Every one of them has been fixed in the plan, the specification and the RTL.
+Findings D1 to D5 came from a reading of the routed design and its tests, and W1 and W2 from the
+top-level reset test. The table keeps the failing case, its severity, the fix, the test or run
+that covers it and its status on the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by their
 name in tests/model.
 
 .. list-table::
@@ -156,6 +157,75 @@ name in tests/model.
        is in Run.
      - model test ``test_time_codes_go_only_to_ports_in_run``, ``+test=c3_stale_timecode``
      - passes (testbench run c3_stale_timecode)
+
+   * - D1
+     - The testbench checked AXI ready low only from the second ``clk_cfg`` edge after a reset pin
+       fell, because the simulator's mutant build models the fall of that reset at the next clock
+       edge. A ready signal that stays high for one edge in reset would pass.
+     - medium
+     - A top-level reset test pulls each reset pin low alone in mid-traffic and checks every port
+       behind it 0.5 ns after the fall and at every ``clk_cfg``, ``clk_sys`` and ``clk_tx`` edge
+       until the logic leaves reset, on the RTL and on the final netlist. The testbench keeps the
+       weaker check in its AXI monitor, says why, and checks ready 1 ns after a ``rst_sys_n`` fall
+       driven from a module process.
+     - tests/reset (``make tests``, and ``make signoff`` on the final netlist), ``+test=r4_resets``
+     - passes (tests/reset on the RTL and the final netlist)
+   * - D2
+     - Six mutants survived the testbench: two that show only in test mode, one that shows only
+       as a cycle of latency, one that shows only after an SRAM upset, one that changes no output
+       and the reset of the AXI reset synchronizer.
+     - medium
+     - The idle latency is pinned to 9 cycles by an FCT timed against each input. A capture
+       prologue in test mode runs three capture windows. A new run plants single, double and
+       triple upsets in the buffer SRAMs through an own model of the 1024x16 macro, and the three
+       coverage exclusions that needed an upset are gone. The mutant of ``rsw_regs.sv`` line 143
+       loads ``access_data`` in every idle cycle, which changes no output, because the value is
+       used only by register writes and table writes that load it again in the cycle that leaves
+       idle. It is named as equivalent.
+     - ``+test=routing``, ``+test=r4_resets``, ``+test=upsets``, sign-off mutants and gatesim
+     - passes (30 of 30 and 19 of 20 caught, the survivor equivalent)
+   * - D3
+     - The fill stage placed no decap, after a note that decap cells break Metal1 spacing
+       (rule M1.b).
+     - medium
+     - The note was never reproduced in this flow, whose router leaves Metal1 to the cells' pins
+       and Via1 landings. The fill stage now puts decap cells into every gap that takes one
+       (2,700 pF), and single fill cells close the rest.
+     - the kit's Metal1 rules on a trial layout, sign-off DRC and LVS
+     - passes (runs/decap.rst)
+   * - D4
+     - The picture in the README showed mostly routing, so the floorplan could not be read.
+     - low
+     - A picture of the die with the standard cells coloured by unit and routing hidden.
+     - ``make unit-picture``
+     - done (runs/floorplan.png)
+   * - D5
+     - The integration notes gave no rule for the reset pins in shift and capture.
+     - medium
+     - The tester holds the three reset pins high through every shift and capture. The test-mode
+       constraints bound them as asynchronous inputs with no removal check, which matches.
+     - integration notes, section Test protocol
+     - done
+   * - W1
+     - An FCT that comes at one of the first ``clk_sys`` edges after ``rst_tx_n`` falls is taken
+       into the credit and then cleared with it, not dropped and counted. The interface
+       specification says that an FCT is dropped and counted while the ``clk_tx`` logic is in
+       reset, and the specification says so only once the reset is seen through the synchronizer.
+     - low
+     - Not changed. The two documents still differ by the synchronizer's three or four edges, and
+       the reset test judges FCTs only from the fifth edge.
+     - tests/reset, from the fifth ``clk_sys`` edge
+     - open
+   * - W2
+     - A front-end that keeps a link in Run, with characters flowing, for more than 64 cycles
+       after ``link{p}_disable`` rises in a ``clk_tx`` reset can be granted more than 56 credits
+       after reconnection (60 seen with a delay of 128 cycles). The FCT count crossing is cleared
+       once when it is held, while FCT requests go on counting until the link leaves Run.
+     - medium
+     - Not changed. The front-end is expected to drop the link to ErrorReset while
+       ``link{p}_disable`` is high. Delays of up to 64 cycles leaked no credit in the test.
+     - none (the reset test keeps held links silent)
+     - open
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,
