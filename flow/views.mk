@@ -16,7 +16,7 @@ VIEW_LAYOUT := $(FLOW_DIR)/final.def flow/settings.tcl
 
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef $(VIEW)_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc) $(VIEW)_scan_chains.txt
 VIEW_READBACKS := $(VIEW_CHECKS)/gds.txt $(VIEW_CHECKS)/lef.txt $(VIEW_CHECKS)/netlist.txt $(VIEW_CHECKS)/pg_netlist.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).txt $(VIEW_CHECKS)/spef_$(corner).txt \
 		$(VIEW_CHECKS)/arcs_flat_$(corner).tsv $(VIEW_CHECKS)/arcs_$(corner).txt) \
@@ -42,6 +42,11 @@ endef
 # VIEWS
 # The merged GDS is the one that sign-off checks.
 $(VIEW).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The tester's order file: chain, position from scan_in, domain and flop
+$(VIEW)_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
