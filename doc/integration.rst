@@ -112,9 +112,62 @@ controllers included, and match the front-end's own trees, so the port budgets b
 the mean clock arrival at our registers. ``clk_cfg`` is a divided clock, so the AXI port is timed
 to ``clk_cfg`` itself as it arrives at our pin. Our constraints take ``clk_cfg`` and ``clk_sys``
 as edge-aligned at the pins, and any offset that the chip's tree leaves between them adds to the
-uncertainty of the paths between the two domains. The trees as built and their measured insertion
-and skew are given in the Berbera-RSW specification, section Clock trees. In run 8 every tree
-meets its caps in every mode at both corners.
+uncertainty of the paths between the two domains.
+
+Each clock pin feeds a trunk to its root inside the block. ``clk_sys`` and ``clk_tx`` are rooted
+at the mux of their clock controller (``u_occ_sys`` at the die centre, ``u_occ_tx`` at the centre
+of the south band), which passes the pin's clock in func, ``scan_clk`` in shift and its own two
+pulses in capture. ``clk_cfg`` is rooted at ``u_cfg_clock_mux``, which passes ``scan_clk`` in
+both test modes. The trees are described in the Berbera-RSW specification, section Clock trees.
+The table gives the latest arrival at the registers from the pin, controller included, and the
+skew, in ns, measured on the routed layout of run 12 by ``make clock-figures``. Every tree meets
+its caps in every mode at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 24 24 30
+
+   * - Mode
+     - Corner
+     - ``clk_sys`` (cap 3.0 / 0.6)
+     - ``clk_tx`` (cap 2.7 / 0.5)
+     - ``clk_cfg``, and its mean against ``clk_sys``
+   * - func
+     - slow
+     - 2.025 / 0.106
+     - 2.386 / 0.247
+     - 2.085 / 0.011, +0.092
+   * - func
+     - fast
+     - 0.917 / 0.047
+     - 1.065 / 0.102
+     - 0.909 / 0.009, +0.013
+   * - shift
+     - slow
+     - 1.970 / 0.106
+     - 2.217 / 0.247
+     - 2.411 / 0.011
+   * - shift
+     - fast
+     - 0.895 / 0.047
+     - 0.975 / 0.103
+     - 1.060 / 0.009
+   * - capture
+     - slow
+     - 2.025 / 0.106
+     - 2.386 / 0.247
+     - 2.411 / 0.011
+   * - capture
+     - fast
+     - 0.917 / 0.047
+     - 1.065 / 0.102
+     - 1.060 / 0.009
+
+In shift every tree is driven by ``scan_clk``, and in capture the ``clk_cfg`` tree is. The block
+relies on the rising edges of ``clk_cfg`` and ``clk_sys`` being aligned at its pins. An offset
+there adds to the 0.092 ns between the two trees inside the block and is taken from the slack of
+the paths between the two domains. The D and S outputs of one port
+launch within 1 ps of each other in every mode (limit 100 ps).
 
 Resets
 ------
@@ -324,3 +377,65 @@ test, and no removal check is needed because no reset edge falls near a capture 
 
 During shift a four-state simulation can see X on ``scan_out`` of a chain that ends on an SRAM
 read-data register. The unknown comes from the SRAM model and is harmless in silicon.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set under ``build/views/`` from the final routed layout, and
+reads every view back once, each in a session of its own. A failed read fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - What it holds
+   * - ``berbera_rsw.gds``
+     - the merged layout with the SRAMs' own layouts, as sign-off checks it
+   * - ``berbera_rsw.lef``
+     - the abstract: the outline, every signal pin with its layer and shape, ``VDD`` and ``VSS``
+       as pins on the TopMetal1 straps, and obstructions on Metal1 to Metal5 and on TopMetal1
+       outside the straps, each pin keeping its layer's minimum spacing. The chip routes over the
+       block on TopMetal2 only.
+   * - ``berbera_rsw.v``
+     - the final netlist for timing and simulation, without fill and decap cells
+   * - ``berbera_rsw.pg.v``
+     - the same with ``VDD`` and ``VSS`` ports and every supply pin, decap cells included, for the
+       chip's LVS
+   * - ``berbera_rsw_slow.spef``, ``berbera_rsw_fast.spef``
+     - parasitics at max RC for the slow corner and min RC for the fast one
+   * - ``berbera_rsw_slow.lib``, ``berbera_rsw_fast.lib``
+     - timing models of the functional mode (``test_mode`` and ``scan_en`` low), with setup,
+       hold and clock-to-output arcs against ``clk_sys``, ``clk_tx`` and ``clk_cfg`` and the
+       clock pins' latencies
+   * - ``berbera_rsw_func.sdc``, ``berbera_rsw_shift.sdc``, ``berbera_rsw_capture.sdc``
+     - each mode's constraints for the block's netlist. They name only ports and leaf pins and
+       need none of the project's scripts.
+   * - ``berbera_rsw_scan_chains.txt``
+     - the tester's order file: chain, position from ``scan_in``, domain and flop of every scan
+       flop
+
+The timing models describe the functional mode only. Their setup and hold arcs include the
+block's 5% derates, and their clock-to-output arcs and clock latencies do not, so the chip
+applies its own derates to those. The test modes have no model: shift and capture are timed flat,
+with ``berbera_rsw.v`` read under the chip's netlist (or alone), the corner's SPEF and the mode's
+SDC, one session per corner. The parasitics come from the layout tool's extraction, which on this
+layout gives about 3% more capacitance than sign-off's. The worst slacks timed from the views
+are within 64 ps of sign-off's, and the model's port arcs within 14 ps of flat routed timing
+(``runs/views.rst``).
+
+Not checked by sign-off
+-----------------------
+
+* Metal density. The block has no metal fill, and Metal2 to Metal5 and TopMetal1 hold about
+  half of their minimum density (``runs/density.rst``). The chip fills the whole die, and the
+  fill's capacitance is not in the block's timing.
+* The insides of the SRAMs, which DRC and LVS take as black boxes from the kit.
+* The kit's antenna deck on the GDS. Sign-off checks antennas on the routed wires in the
+  database, where no violation is found.
+* Crosstalk. Timing uses coupled parasitics as grounded capacitance, with no noise or
+  delta-delay analysis.
+* Glitch power. The power figure takes its activity from the workload simulation without cell
+  delays.
+* The LEF has not been read by a chip router, and the power-aware netlist has not been through
+  the chip's LVS.

@@ -8,7 +8,7 @@ berbera_rsw,exceptions,20
 berbera_rsw,hold_slack_ns,0.109656
 berbera_rsw,max_delays_ns,55
 berbera_rsw,period_ns,10
-berbera_rsw,power_mw,35.0823
+berbera_rsw,power_mw,35.1494
 berbera_rsw,setup_slack_ns,1.85202
 berbera_rsw,synth_cells,28056
 berbera_rsw,timed_endpoints,54702
