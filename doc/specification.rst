@@ -874,8 +874,8 @@ There are 16 chains of at most 400 flops, and no chain mixes clock domains, so n
 needed. The first stage of every other synchronizer is stitched straight into its own second
 stage, so no chain ends on one. Within a domain the flops are taken in a serpentine across the
 die and cut into chains of equal length. The transmit FIFO storage is written on ``clk_sys`` and
-counts there. The chains were stitched as follows in run 5, and the clock figures of run 8 count
-the same flops on each tree, with the unscanned first stages of the reset synchronizers added
+counts there. The chains were stitched as follows in run 12, as in every run since run 8, and the
+clock figures count the same flops on each tree, with the unscanned first stages of the reset synchronizers added
 (one on ``clk_sys``, one on ``clk_tx`` and two on ``clk_cfg``):
 
 .. list-table::
@@ -896,11 +896,11 @@ the same flops on each tree, with the unscanned first stages of the reset synchr
      - ``scan_in[1]`` to ``scan_in[13]``, ``scan_out[1]`` to ``scan_out[13]``
    * - 14
      - ``clk_tx``
-     - 346
+     - 345
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``clk_tx``
-     - 343
+     - 344
      - ``scan_in[15]``, ``scan_out[15]``
 
 ``scan_en`` reaches the scan flops through a tree of eight-way ``sg13g2_buf_4`` branches, five
@@ -916,7 +916,8 @@ Floorplan and clocking
 ----------------------
 
 The figures below describe the layout of run 8, and each measured figure names the run and the
-step that produced it. Figures that still rest on the architecture plan's estimates are marked
+step that produced it. Run 12, the sign-off of record, rebuilt that layout from a clean checkout
+with decap cells added in the fill stage, and every figure of this section is the same there. Figures that still rest on the architecture plan's estimates are marked
 as estimates. Coordinates are in um from the south-west corner of the die.
 
 Size

@@ -27,11 +27,20 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 7    sign-off            1.868      0        0.024   8 edges, free tracks left    0     1,351,899
 8    sign-off            1.868      0        0.110   as run 7                     0     1,356,722
 9    sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+10   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+11   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+12   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
 [2] detailed placement, before scan stitching and the clock trees.
-[3] sign-off's own timing of run 8's layout; the other rows give the flow's.
+[3] sign-off's own timing of the run's layout; the other rows give the flow's.
+
+Runs 10 to 12 were whole ``make signoff`` runs from the committed files. Run 10 rebuilt commit
+8accbeb in a fresh clone and repeated run 8's layout and run 9's figures exactly. Run 11 added
+decap cells in the fill stage (``decap.rst``) and recorded the figures with ``--record``. Run 12
+is the sign-off of record, a fresh clone of commit 8a7fb9a (``signoff_record.rst``). The area
+column counts no decap or fill cells.
 [4] synthesis, SRAMs included, before the scan flop swap.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
@@ -47,7 +56,7 @@ Sign-off runs
 -------------
 
 Each was ``signoff run signoff/berbera_rsw.toml -j 8 --out build/signoff/full``, runs 6 to 8
-with ``--record``.
+and 11 with ``--record``. Runs 10 and 12 ran it through ``make signoff``.
 
 ===  ==============  =============================================================
 Run  Verdict         Checks that failed
@@ -57,6 +66,10 @@ Run  Verdict         Checks that failed
 7    SIGNOFF FAIL    slack (hold -19 ps at the slot table), rows of the pending list that
                      nothing failed under any more; open: structure, crossings
 8    SIGNOFF OPEN    none; open: structure, crossings (``signoff/pending``)
+9    SIGNOFF PASS    none
+10   SIGNOFF PASS    none (fresh clone of 8accbeb)
+11   SIGNOFF PASS    none (decap layout, ``--record``)
+12   SIGNOFF PASS    none; the project's own checks all pass (fresh clone of 8a7fb9a)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -93,6 +106,10 @@ Records
 * ``size.rst``: the transmit FIFO depth sweep and the choice of 16
 * ``routed_hold_eco.rst``: hold into the slot table after routing, and the ECO stage (runs 7
   and 8)
+* ``decap.rst``: decap cells in the fill stage, the trials and their DRC (runs 10 and 11)
+* ``density.rst``: the kit's density rules on the decap layout, not judged by sign-off
+* ``views.rst``: the hand-off views, their read-back and the model's arcs against flat timing
+* ``signoff_record.rst``: the sign-off of record, run 12, against runs 8 to 11
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
 layout of the latest run.

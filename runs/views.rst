@@ -163,3 +163,27 @@ Not checked
 * The parasitics are not sign-off's own, as shown above.
 * The test modes have no timing model. They are timed flat with the netlist, the SPEF and
   their own SDC.
+
+Run 12
+------
+
+``make views`` ran again on the routed layout of run 12 (commit 8a7fb9a, with decap), in the
+same clone after ``make signoff``, and every read-back passed. The power-aware netlist now
+holds 114,175 instances, the decap cells among them, and the timing netlist 34,697. The model's
+arcs against flat timing at the slow corner, derated as the constraints say, in ns
+(``build/views/check/arcs_slow.txt``):
+
+==================  =======  ==========  =======  =======
+Port                Clock    Arc         Flat     Model
+==================  =======  ==========  =======  =======
+``rx1_char[0]``     clk_sys  setup       -0.794   -0.794
+``rx1_char[0]``     clk_sys  hold        1.136    1.122
+``s_axi_wdata[0]``  clk_cfg  setup       2.633    2.633
+``link1_start``     clk_sys  late        3.417    3.406
+``ds1_d``           clk_tx   late        3.378    3.378
+``tc_out_tick``     clk_sys  late        2.738    2.725
+``s_axi_rdata[0]``  clk_cfg  late        2.714    2.713
+==================  =======  ==========  =======  =======
+
+The largest difference is 14 ps, as on the layout of commit 8accbeb.
+
