@@ -207,13 +207,15 @@ array of any such pair, and from run 5 on the detailed route ends with no marker
 We assume that the chip runs TopMetal2 straps for each rail from east to west across the block,
 100 um apart, VDD at y = 25 um and VSS at y = 75 um and every 100 um north of them, and connects
 them to our TopMetal1 straps at every crossing with a strap of the same rail. Those crossings,
-261 for VDD and 248 for VSS, are the sources for the static IR-drop analysis (run 8, sign-off).
-The block is flat and forms one level, so the whole budget of 3% of the supply per rail (36 mV at
-1.2 V) belongs to it, measured from the crossings to the cell pins. The chip's own drop up to the
-crossings is outside this budget and must be covered by the chip.
+261 for VDD and 248 for VSS, are the sources for the static IR-drop analysis (run 12, sign-off).
+The block is flat and forms one level, and sign-off holds its drop from the crossings to the
+cell pins to the whole limit of 3% of the supply per rail (36 mV at 1.2 V). The block's drop and
+the chip's drop up to the crossings add. In run 12 the block takes 0.17% (2.07 mV) on VDD, so
+the chip's grid may use the other 2.83% of a 3% budget, and we ask it to leave the block at
+least 0.5% (6 mV).
 
-The drop was first estimated as below, and the table now holds the power and the worst drop that
-sign-off measured in run 8. The power takes its activity from the workload simulation without
+The drop was first estimated as below, and the table now holds the power, current and worst drop
+that sign-off measured in run 12. The power takes its activity from the workload simulation without
 cell delays, so glitch power is left out.
 
 .. list-table::
@@ -222,9 +224,9 @@ cell delays, so glitch power is left out.
 
    * - Item
      - Figure
-   * - power (run 8, sign-off)
+   * - power in the workload (run 12, sign-off)
      - 35.1 mW
-   * - current at 35.1 mW and 1.2 V
+   * - current per rail, VDD in and VSS out, at 35.1 mW and 1.2 V
      - 29 mA
    * - mean current density over the logic area (29 mA over 1.66 mm2), doubled for hot spots
      - 35 nA/um2
@@ -239,8 +241,10 @@ cell delays, so glitch power is left out.
      - 0.02 mV
    * - estimated worst drop per rail
      - under 2 mV
-   * - measured worst drop (run 8, sign-off)
-     - 0.07%, 0.8 mV
+   * - measured worst drop on VDD (run 12, sign-off)
+     - 0.17%, 2.07 mV
+   * - measured worst rise on VSS (run 12, sign-off)
+     - 0.06%, 0.76 mV
 
 The drop lies far inside the budget, so the grid is set by the connection of the SRAM supply
 pins and by current density in the straps and via stacks rather than by static drop.
@@ -256,7 +260,7 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at our registers, and our registers on port paths lie
-within 0.5 ns of that arrival (port skew 0.394 ns in run 8, sign-off). Minimum delays are 0 ns,
+within 0.5 ns of that arrival (port skew 0.394 ns in run 12, sign-off). Minimum delays are 0 ns,
 so no hold credit is taken from the chip.
 
 .. list-table::
