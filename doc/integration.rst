@@ -357,7 +357,11 @@ directly:
 There are 16 chains of at most 400 flops, entered at ``scan_in[k]`` and left at ``scan_out[k]``. No
 chain mixes clock domains, and no chain ends on a synchronizer's first stage. The flops of each
 domain and the chains that serve them are given in the Berbera-RSW specification, section Modes and
-clock controllers. The longest chain holds 393 flops, so a load takes 15.7 us at 25 MHz.
+clock controllers. In run 12 chain 0 holds 147 ``clk_cfg`` flops, chains 1 to 13 hold 393
+``clk_sys`` flops each and chains 14 and 15 hold 345 and 344 ``clk_tx`` flops. The longest
+chain holds 393 flops, so a load takes 15.7 us at 25 MHz. The order file of the hand-off set
+(``berbera_rsw_scan_chains.txt``) lists each chain's flops from ``scan_in[k]`` on, and the
+layout check traces the routed chains against it.
 
 In ``test_mode`` the three reset pins drive the flops' asynchronous resets directly, with no
 synchronizer. The tester must handle them as follows:
