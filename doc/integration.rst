@@ -247,7 +247,9 @@ cell delays, so glitch power is left out.
      - 0.06%, 0.76 mV
 
 The drop lies far inside the budget, so the grid is set by the connection of the SRAM supply
-pins and by current density in the straps and via stacks rather than by static drop.
+pins and by current density in the straps and via stacks rather than by static drop. Decap
+cells fill every gap of four sites or more in the rows, 79,478 cells holding 2,700 pF at the
+typical corner (run 12, ``runs/decap.rst``).
 
 Drivers and loads
 -----------------

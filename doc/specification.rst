@@ -917,8 +917,9 @@ Floorplan and clocking
 
 The figures below describe the layout of run 8, and each measured figure names the run and the
 step that produced it. Run 12, the sign-off of record, rebuilt that layout from a clean checkout
-with decap cells added in the fill stage, and every figure of this section is the same there. Figures that still rest on the architecture plan's estimates are marked
-as estimates. Coordinates are in um from the south-west corner of the die.
+with decap cells added in the fill stage (2,700 pF in every gap of four sites or more), and every
+figure of this section is the same there. Figures that still rest on the architecture plan's
+estimates are marked as estimates. Coordinates are in um from the south-west corner of the die.
 
 Size
 ~~~~
