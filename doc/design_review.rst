@@ -5,7 +5,7 @@ The architecture plan was reviewed against the requirements by working concrete 
 Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing and
 time-code rules. Every one of them has been fixed in the plan, the specification and the RTL.
 Findings D1 to D5 came from a reading of the routed design and its tests, and W1 and W2 from the
-top-level reset test. The table keeps the failing case, its severity, the fix, the test or run
+top-level reset test. W2 is open. The table keeps the failing case, its severity, the fix, the test or run
 that covers it and its status on the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by their
 name in tests/model.
 
@@ -207,15 +207,16 @@ name in tests/model.
      - integration notes, section Test protocol
      - done
    * - W1
-     - An FCT that comes at one of the first ``clk_sys`` edges after ``rst_tx_n`` falls is taken
-       into the credit and then cleared with it, not dropped and counted. The interface
-       specification says that an FCT is dropped and counted while the ``clk_tx`` logic is in
-       reset, and the specification says so only once the reset is seen through the synchronizer.
+     - An FCT that comes at the first ``clk_sys`` edge after ``rst_tx_n`` falls is taken into the
+       credit and then cleared with it, not dropped and counted. The interface specification said
+       that an FCT is dropped and counted while the ``clk_tx`` logic is in reset, and the
+       specification says so only once the reset is seen through the synchronizer.
      - low
-     - Not changed. The two documents still differ by the synchronizer's three or four edges, and
-       the reset test judges FCTs only from the fifth edge.
-     - tests/reset, from the fifth ``clk_sys`` edge
-     - open
+     - The interface specification now gives the edges: an FCT is dropped and counted from the
+       second ``clk_sys`` edge after the fall, and one at the first edge is added to the credit,
+       which the reset then clears. The RTL is unchanged.
+     - tests/reset, FCTs from the second ``clk_sys`` edge (fails when judged from the first)
+     - passes (tests/reset on the RTL and the final netlist)
    * - W2
      - A front-end that keeps a link in Run, with characters flowing, for more than 64 cycles
        after ``link{p}_disable`` rises in a ``clk_tx`` reset can be granted more than 56 credits

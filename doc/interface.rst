@@ -180,8 +180,11 @@ is not counted anywhere.
 
 An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
-below 4, or while the ``clk_tx`` logic of port p is in reset, is dropped and counted in
-``PORT_DROPPED(p)``.
+below 4 is dropped and counted in ``PORT_DROPPED(p)``. So is an FCT during a ``clk_tx`` reset,
+which ``clk_sys`` sees through a synchronizer: from the second ``clk_sys`` edge after
+``rst_tx_n`` falls up to the first ``clk_sys`` edge after the first ``clk_tx`` edge that follows
+the end of the reset, each one edge later if the synchronizer settles late. An FCT at the first
+edge after the fall is still added to the credit, which the reset clears one edge later.
 
 When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
 and the next character stored in Run is a header. The front-end is expected to follow the

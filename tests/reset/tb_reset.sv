@@ -91,7 +91,7 @@ module tb;
   // rst_sys_n reaches the AXI ready signals through u_sys_cfg_reset_sync on clk_cfg. The clk_tx
   // side sees rst_sys_n through the level synchronizer and then clears its D/S register. The
   // clk_sys side sees rst_tx_n through a synchronizer, which link{p}_disable shows three or four
-  // clk_sys edges after the fall.
+  // clk_sys edges after the fall. An FCT is refused from the second edge.
   localparam int RULE_COUNT = 11;
   hold_rule_t rules [RULE_COUNT] = '{
     '{PIN_CFG, AXI_REQUEST,  CLOCK_CFG, 0, CLOCK_CFG, 1'b0},
@@ -102,7 +102,7 @@ module tb;
     '{PIN_SYS, TIME_CODE_IN, CLOCK_SYS, 0, CLOCK_SYS, 1'b0},
     '{PIN_SYS, LINK_CONTROL, CLOCK_SYS, 0, CLOCK_SYS, 1'b0},
     '{PIN_SYS, DATA_STROBE,  CLOCK_TX,  3, CLOCK_SYS, 1'b0},
-    '{PIN_TX,  RX_FCT,       CLOCK_SYS, 4, CLOCK_TX,  1'b1},
+    '{PIN_TX,  RX_FCT,       CLOCK_SYS, 1, CLOCK_TX,  1'b1},
     '{PIN_TX,  LINK_CONTROL, CLOCK_SYS, 4, CLOCK_TX,  1'b0},
     '{PIN_TX,  DATA_STROBE,  CLOCK_TX,  0, CLOCK_TX,  1'b0}
   };
