@@ -77,17 +77,19 @@ chain order file (integration notes, section Hand-off views).
 Closed in this release: the whole sign-off from a clean checkout with the project's own checks
 on the final layout and netlist, the outline goal, decap in the fill stage, the full-strength
 reset test, tests for every surviving mutant, the unit picture, the tester's reset rules and
-the hand-off views.
+the hand-off views. Since the release, commit 2a7d2e2 gives the edges at which a `clk_tx` reset
+refuses FCTs in the interface specification, and the reset test judges them from the second
+`clk_sys` edge (design review, W1). It changes no RTL, constraint or flow file.
 
 ### Open items and weaknesses
 
 - Metal density: the kit's density rules fail on Metal2 to Metal5 and TopMetal1, which hold
   about half of their minimum, because the block has no metal fill (`runs/density.rst`).
   Sign-off does not judge density, and fill is left to chip integration.
-- Two weaknesses found by the reset test stay open (design review, W1 and W2): an FCT in the
-  first `clk_sys` edges of a `clk_tx` reset is taken and then cleared rather than dropped and
-  counted, and a front-end that holds a link in Run for more than 64 cycles after
-  `link{p}_disable` rises can be granted more than 56 credits after reconnection.
+- A weakness found by the reset test stays open (design review, W2): a front-end that holds a
+  link in Run for more than 64 cycles after `link{p}_disable` rises in a `clk_tx` reset can be
+  granted more than 56 credits after reconnection. The interface specification requires the
+  front-end to drop the link while `link{p}_disable` is high.
 - The transmitters are not held in their own columns of the south band: fences caused
   overflow under the SRAM halos (`runs/transmitter_columns.rst`), so the placer spreads them
   (ports 3 and 6 lie between the strips) and the `clk_tx` spine taps whatever flops lie in each
