@@ -77,7 +77,7 @@ chain order file (integration notes, section Hand-off views).
 Closed in this release: the whole sign-off from a clean checkout with the project's own checks
 on the final layout and netlist, the outline goal, decap in the fill stage, the full-strength
 reset test, tests for every surviving mutant, the unit picture, the tester's reset rules and
-the hand-off views. Since the release, commit 2a7d2e2 gives the edges at which a `clk_tx` reset
+the hand-off views. Since the release, commit 61acad9 gives the edges at which a `clk_tx` reset
 refuses FCTs in the interface specification, and the reset test judges them from the second
 `clk_sys` edge (design review, W1). It changes no RTL, constraint or flow file.
 
