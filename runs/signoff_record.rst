@@ -63,6 +63,11 @@ Project checks
      - 9 cycles from an idle slice, 10 behind an end marker or for a path header, one character
        every 2 cycles
 
+The runner fails on a bad input too: with a row for ``core_latency`` added to
+``signoff/pending`` it reported ``FAIL (stale row in signoff/pending)``, and with an unknown key
+``FAIL``, each with exit status 1. The layout check was seen failing on a chain file with two
+flops swapped and on a signal layer range narrowed to Metal2 to Metal4.
+
 Against runs 8 to 11
 --------------------
 
