@@ -28,8 +28,8 @@ constraints in `constraints/`, the layout flow in `flow/` and the records of the
 Every figure comes from run 12, the sign-off of record: `make signoff` on a fresh clone of
 commit 8a7fb9a, eight threads, which rebuilt every stage to GDS and ended **SIGNOFF PASS**
 (30 checks passed) with all seven of the project's own checks passing
-(`runs/signoff_record.rst`). Rows marked otherwise come from the test named. The RTL is frozen
-from commit f0710f4.
+(`runs/signoff_record.rst`). The source column names the check or stage of run 12 that gave the
+figure. The RTL is frozen from commit f0710f4.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +44,7 @@ from commit f0710f4.
 | Output load in the sustained workload | >= 95% | 100% | sign-off (workload run) |
 | Static IR drop per rail | 3% | 0.17% | sign-off |
 | Outline (die area) | 2,540,000 to 2,580,000 um2 | 2,561,829 um2 (1953.12 x 1311.66 um) | sign-off |
-| Starting utilization | 52% | 51.97% at the floorplan, 54.5% routed | floorplan check; sign-off |
+| Starting utilization | 52% | 51.97% at the floorplan, 54.5% routed | floorplan stage; sign-off |
 | Scan chains | 16, <= 400 flops, one domain each | 16 (1 clk_cfg, 13 clk_sys, 2 clk_tx), at most 393, traced as routed | layout check, scan flush |
 | Clock controllers in capture | exactly two pulses, none in shift | two pulses, none in shift, no `clk_cfg` edge | controller simulation |
 | Ports in reset | none accepts a transfer | held from 0.5 ns after each pin falls | reset test, final netlist |
