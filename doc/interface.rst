@@ -203,6 +203,54 @@ edges (four if the synchronizer settles late) after ``rst_tx_n`` falls and after
 ErrorReset while it is high. ``link{p}_credit_error`` pulses for one cycle for every FCT that
 would take the transmit credit above 56, two cycles after its ``rx{p}_fct`` pulse.
 
+Receive credit across a transmit reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice of port p grants receive credit while ``rx{p}_state`` is 4 or 5. Each grant raises
+``PORT_STATUS(p)`` bits 21:16 by 8 and is an FCT request, which the transmitter of port p sends as
+one FCT. The granted credit is cleared when the state falls below 4. The transmitter sends nothing
+during a ``clk_tx`` reset, and the requests around one are handled as in the table below. Edges
+are ``clk_sys`` edges. Edge 1 is the first after ``rst_tx_n`` falls, and the end edge is the first
+after the first ``clk_tx`` edge that follows the end of the reset, as for FCTs received. Each is one
+edge later if its synchronizer settles late. A request made at an edge raises the granted credit
+at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - FCT requests
+     - Release 1.0
+     - Release 1.1 on
+   * - owed at the fall, or made at edge 1
+     - cleared at edge 5, never sent
+     - cleared at edge 5, never sent
+   * - made at edge 2 or 3
+     - counted, cleared at edge 5, never sent
+     - dropped, never sent
+   * - made from edge 4 up to the end edge
+     - counted, sent once the port is released
+     - dropped, never sent
+   * - made after the end edge
+     - counted, sent once the port is released
+     - counted, sent once the port is released
+
+From release 1.1 the requests are dropped at the same edges as the FCTs received (edge 2 up to the
+end edge). The port is released a few edges after the later of the end edge and the edge at which
+``rx{p}_state`` reaches 4 or 5 again. From release 1.1, when the link falls below Connecting
+during or after the reset, the FCTs sent once it is back in Connecting are exactly those of the
+requests made since it came back. The far end then never holds more than 56 credits after
+reconnection, however long the front-end keeps the link in Run during or after the reset. In release 1.0, a front-end that kept the link in Run past edge 4 and left it
+before the end edge had the requests of that time sent on top of the credit granted anew (60
+credits were seen with a delay of 128 cycles).
+
+A front-end that keeps the link in Connecting or Run through the whole reset leaves the granted
+credit above the credit that the far end holds, by 8 for each request cleared or dropped, until
+the link next falls below Connecting. The front-end is required to drop the link while
+``link{p}_disable`` is high, and from release 1.1 the delay with which it does so has no effect on
+the credit after reconnection. The transmit credit and the FCTs received are handled in both
+releases as the receiver interface above states.
+
 Data-strobe outputs
 ~~~~~~~~~~~~~~~~~~~
 
@@ -231,7 +279,8 @@ takes the previous character as empty. The bit period is 10 ``clk_tx`` cycles (1
 Run, and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0 acts as 1, above 50 acts as 50). A new
 divider, or the change of rate on entering or leaving Run, takes effect at the next bit, which
 may fall inside a character. Each FCT request of the slice (granted credit up by 8) gives exactly
-one FCT on the link while the link stays in Connecting or Run. The D and S flops of a port launch
+one FCT on the link while the link stays in Connecting or Run, unless a ``clk_tx`` reset clears or
+drops it as given above. The D and S flops of a port launch
 within 100 ps of each other.
 
 Time-codes
