@@ -18,7 +18,7 @@ switch [file rootname [file tail $::env(FLOW_SCRIPT)]] {
     route_global {
         check_run {placement power_grid clocked}
     }
-    route_detail - eco - fill - final {
+    route_detail - eco - eco1 - fill - final {
         check_run {placement power_grid routed}
     }
 }
