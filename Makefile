@@ -190,3 +190,4 @@ FORCE:
 
 include flow/picture.mk
 include flow/views.mk
+include eco/eco.mk

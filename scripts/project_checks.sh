@@ -10,16 +10,24 @@ pending=signoff/pending
 mkdir -p "$out"
 
 # CHECKS
+# PROJECT_MAKE_OLD names layout files that make must take as up to date, for a layout that its
+# rules here would otherwise rebuild (an ECO's).
+make_args=(--no-print-directory)
+for file in ${PROJECT_MAKE_OLD:-}; do
+    make_args+=(-o "$file")
+done
+
 run_check() {
     case $1 in
-        clock_figures)     make --no-print-directory clock-figures ;;
-        layout_check)      make --no-print-directory check-floorplan check-layout ;;
-        scan_flush)        make --no-print-directory scan-sim SCAN_NETLIST="$flow/final.v" ;;
-        clock_controllers) make --no-print-directory occ-sim SIM_NETLIST="$flow/final.v" ;;
-        four_state)        make --no-print-directory xprop-sim SIM_NETLIST="$flow/final.v" ;;
-        reset_ports)       make --no-print-directory reset-test RESET_DESIGN="$flow/final.v" ;;
-        core_latency)      make --no-print-directory core-test ;;
-        *)                 echo "no check named $1"; return 2 ;;
+        clock_figures)       make "${make_args[@]}" clock-figures ;;
+        layout_check)        make "${make_args[@]}" check-floorplan check-layout ;;
+        layout_check_routed) make "${make_args[@]}" check-layout ;;
+        scan_flush)          make "${make_args[@]}" scan-sim SCAN_NETLIST="$flow/final.v" ;;
+        clock_controllers)   make "${make_args[@]}" occ-sim SIM_NETLIST="$flow/final.v" ;;
+        four_state)          make "${make_args[@]}" xprop-sim SIM_NETLIST="$flow/final.v" ;;
+        reset_ports)         make "${make_args[@]}" reset-test RESET_DESIGN="$flow/final.v" ;;
+        core_latency)        make "${make_args[@]}" core-test ;;
+        *)                   echo "no check named $1"; return 2 ;;
     esac
 }
 

@@ -1,0 +1,134 @@
+# FUNCTIONAL ECO 1
+# The patches in eco/ apply to copies under build/eco1, so that release 1.0's sources stay as
+# released. src holds every patch, base only the tests, on release 1.0's RTL. The layout starts
+# from release 1.0's final routed database, which the release flow builds first when missing.
+ECO_DIR ?= build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_BASE := $(ECO_DIR)/base
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_TEST_PATCHES := $(wildcard eco/tests.patch)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
+RELEASE_FLOW := build/flow
+ECO_LAYOUT := $(ECO_FLOW)/final.def $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds \
+	$(ECO_FLOW)/scan_chains.txt
+ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_controllers four_state reset_ports \
+	core_latency
+
+.PHONY: eco-tree eco-base eco-design eco-synth eco-patch eco-layout eco-final eco-gds eco-signoff \
+	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-ci
+
+# COPIES
+# Each copy is made again from the working tree's files, then patched.
+define eco_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@git ls-files -co --exclude-standard -z | xargs -0 cp --parents -t $(1)
+	@for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	@echo "$(1): $(words $(2)) patches applied"
+endef
+
+eco-tree:
+	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
+
+eco-base:
+	$(call eco_copy,$(ECO_BASE),$(ECO_TEST_PATCHES))
+
+# The design description for sign-off names the patched copy's RTL and testbench.
+eco-design: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: eco-tree
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as release 1.0
+$(ECO_FLOW)/synth.stamp: eco-tree FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH))
+
+eco-synth: $(ECO_FLOW)/synth.v
+$(ECO_FLOW)/synth.v: $(ECO_FLOW)/synth.stamp
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_FLOW)/synth $(TX_FIFO_DEPTH) constraints/func.sdc $(THREADS) $(ECO_RTL) \
+		> $(ECO_FLOW)/synth.log 2>&1 || { tail -20 $(ECO_FLOW)/synth.log; exit 1; }
+	cp $(ECO_FLOW)/synth/$(TOP).v $@
+
+# PATCH
+# The changed registers and their new logic, found by comparing the patched synthesis with the
+# release's routed netlist
+$(ECO_FLOW)/patch.stamp: $(ECO_FLOW)/synth.v $(RELEASE_FLOW)/final.def FORCE
+	$(call stamp,$(ECO_FLOW)/synth.v $(RELEASE_FLOW)/final.v eco/find_patch.py)
+
+eco-patch: $(ECO_FLOW)/patch.json
+$(ECO_FLOW)/patch.json: $(ECO_FLOW)/patch.stamp
+	python3 eco/find_patch.py $(RELEASE_FLOW)/final.v $(ECO_FLOW)/synth.v $@ > $(ECO_FLOW)/patch.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/patch.log; exit 1; }
+	cat $(ECO_FLOW)/patch.log
+
+# LAYOUT
+# The ECO stage writes fill.odb, so that release 1.0's final stage runs on it unchanged.
+$(ECO_FLOW)/eco1.stamp: $(ECO_FLOW)/patch.json FORCE
+	$(call stamp,$< $(RELEASE_FLOW)/final.odb eco/eco1.tcl flow/settings.tcl $(CONSTRAINTS))
+
+eco-layout: $(ECO_FLOW)/fill.odb
+$(ECO_FLOW)/fill.odb: $(ECO_FLOW)/eco1.stamp
+	FLOW_DIR=$(ECO_FLOW) ECO_START=$(RELEASE_FLOW)/final.odb ECO_PATCH=$(ECO_FLOW)/patch.json \
+		FLOW_SCRIPT=eco/eco1.tcl $(PNR) -log $(ECO_FLOW)/eco1.log $(PNR_STAGE)
+
+$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/fill.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/final.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+
+eco-final: $(ECO_FLOW)/final.def
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.stamp
+	FLOW_DIR=$(ECO_FLOW) FLOW_SCRIPT=flow/final.tcl $(PNR) -log $(ECO_FLOW)/final.log $(PNR_STAGE)
+
+# No flop is added, so the chains and their order file are release 1.0's.
+$(ECO_FLOW)/scan_chains.txt: $(RELEASE_FLOW)/scan_chains.txt
+	cp $< $@
+
+$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.def FORCE
+	$(call stamp,$< flow/settings.tcl scripts/merge_gds.py)
+
+eco-gds: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
+	$(MERGE_GDS) scripts/merge_gds.py $(ECO_FLOW)/final.def $@ > $(ECO_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/gds.log; exit 1; }
+
+# CHECKS
+# The project's own checks run in the patched copy, on the ECO's layout and netlist. Make is told
+# that the layout is up to date, since its rules there would rebuild it from the RTL.
+eco-project-checks: $(ECO_LAYOUT)
+	cd $(ECO_SRC) && MAKEFLAGS= FLOW_DIR=$(abspath $(ECO_FLOW)) \
+		PROJECT_MAKE_OLD="$(abspath $(ECO_LAYOUT))" scripts/project_checks.sh $(ECO_PROJECT_CHECKS)
+
+# The reset test of the patched copy, on its RTL or on a netlist (ECO_RESET_DESIGN), without
+# making the copy again
+ECO_RESET_DESIGN ?= rtl
+eco-reset-test:
+	cd $(ECO_SRC) && tests/reset/run.sh $(if $(filter rtl,$(ECO_RESET_DESIGN)),rtl,$(abspath $(ECO_RESET_DESIGN)))
+
+# The new reset cases on release 1.0's RTL and final netlist, which they must fail
+eco-release-tests: eco-base $(RELEASE_FLOW)/final.def
+	@failed=""; \
+	(cd $(ECO_BASE) && tests/reset/run.sh rtl) && failed="$$failed rtl"; \
+	(cd $(ECO_BASE) && tests/reset/run.sh $(abspath $(RELEASE_FLOW)/final.v)) && failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "release 1.0 passed the new reset cases on:$$failed"; exit 1; fi; \
+	echo "release 1.0 fails the new reset cases on its RTL and its final netlist, as it must"
+
+# Release 1.0's behaviour put back into the patched copy, for the sign-off's fault
+eco-revert-fix:
+	patch -s -R -p1 -d $(ECO_SRC) < eco/rtl.patch
+
+# The whole sign-off of the ECO: the command's checks, then the project's own. Both always run.
+eco-signoff: $(ECO_LAYOUT) eco-design
+	@failed=""; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco1 || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco-project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
+
+# Hand-off views of the ECO's layout, next to release 1.0's
+eco-views: $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views $(addprefix -o ,$(ECO_LAYOUT))
+
+# Function checks of the ECO configuration on the patched copy, for CI
+eco-ci: eco-design
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function

@@ -1,0 +1,64 @@
+include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml"]
+design = "build/eco1/design.json"
+
+# The patched RTL's synthesis, so that equiv and rtl judge the patched design
+[files]
+synth = "build/eco1/flow/synth.v"
+def = "build/eco1/flow/final.def"
+gds = "build/eco1/flow/final.gds"
+
+# FROZEN
+# Release 1.0's final routed database is the start. Only decap cells are taken out, to make room
+# for the new cells beside their fan-in.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "decap cells removed by the ECO stage to free sites for the new cells, as its report eco1_decap_removed.rpt lists them"
+
+# FAULTS
+# Release 1.0's behaviour put back into the patched copy must fail the new reset cases.
+[[fault]]
+name = "release_1_0_credit"
+build = "make eco-revert-fix"
+command = "make eco-reset-test"
+says = "RESET FAIL"
+
+# GOALS
+# The ECO's own targets. The cell estimate is derived in the ECO's run record.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.80
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.33
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 1.89
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.40
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.18
+
+[[goal]]
+figure = "die_area_um2"
+min = 2561829
+max = 2561830
