@@ -182,8 +182,9 @@ An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_sta
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
 below 4 is dropped and counted in ``PORT_DROPPED(p)``. So is an FCT during a ``clk_tx`` reset,
 which ``clk_sys`` sees through a synchronizer: from the second ``clk_sys`` edge after
-``rst_tx_n`` falls up to the first ``clk_sys`` edge after the first ``clk_tx`` edge that follows
-the end of the reset, each one edge later if the synchronizer settles late. An FCT at the first
+``rst_tx_n`` falls up to the first ``clk_sys`` edge after the third ``clk_tx`` edge after
+``rst_tx_n`` rises (the ``clk_tx`` domain leaves reset at the second), each one edge later if the
+synchronizer settles late. An FCT at the first
 edge after the fall is still added to the credit, which the reset clears one edge later.
 
 When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
@@ -198,8 +199,8 @@ high while ``PORT_CONTROL(p)`` bit 2 is set (one cycle after the register change
 the ``clk_sys`` or the ``clk_tx`` logic of port p is in reset. After a ``clk_sys`` reset it stays
 high until the third ``clk_sys`` edge after the domain leaves reset, the fifth after
 ``rst_sys_n`` rises. A ``clk_tx`` reset reaches it through a synchronizer, three ``clk_sys``
-edges (four if the synchronizer settles late) after ``rst_tx_n`` falls and after the first
-``clk_tx`` edge that follows the end of the ``clk_tx`` reset. The front-end drops the link to
+edges (four if the synchronizer settles late) after ``rst_tx_n`` falls and after the third
+``clk_tx`` edge after ``rst_tx_n`` rises. The front-end drops the link to
 ErrorReset while it is high. ``link{p}_credit_error`` pulses for one cycle for every FCT that
 would take the transmit credit above 56, two cycles after its ``rx{p}_fct`` pulse.
 
@@ -211,8 +212,8 @@ The slice of port p grants receive credit while ``rx{p}_state`` is 4 or 5. Each 
 one FCT. The granted credit is cleared when the state falls below 4. The transmitter sends nothing
 during a ``clk_tx`` reset, and the requests around one are handled as in the table below. Edges
 are ``clk_sys`` edges. Edge 1 is the first after ``rst_tx_n`` falls, and the end edge is the first
-after the first ``clk_tx`` edge that follows the end of the reset, as for FCTs received. Each is one
-edge later if its synchronizer settles late. A request made at an edge raises the granted credit
+after the third ``clk_tx`` edge after ``rst_tx_n`` rises, as for FCTs received. Each is one edge
+later if its synchronizer settles late. A request made at an edge raises the granted credit
 at that edge.
 
 .. list-table::
@@ -238,15 +239,22 @@ at that edge.
 From release 1.1 the requests are dropped at the same edges as the FCTs received (edge 2 up to the
 end edge). The port is released a few edges after the later of the end edge and the edge at which
 ``rx{p}_state`` reaches 4 or 5 again. From release 1.1, when the link falls below Connecting
-during or after the reset, the FCTs sent once it is back in Connecting are exactly those of the
-requests made since it came back. The far end then never holds more than 56 credits after
-reconnection, however long the front-end keeps the link in Run during or after the reset. In release 1.0, a front-end that kept the link in Run past edge 4 and left it
+during or after the reset and comes back after the end edge, the FCTs sent once it is back in
+Connecting are exactly those of the requests made since it came back. The far end then never holds
+more than 56 credits after reconnection, however long the front-end keeps the link in Run during
+or after the reset. In release 1.0, a front-end that kept the link in Run past edge 4 and left it
 before the end edge had the requests of that time sent on top of the credit granted anew (60
 credits were seen with a delay of 128 cycles).
 
 A front-end that keeps the link in Connecting or Run through the whole reset leaves the granted
 credit above the credit that the far end holds, by 8 for each request cleared or dropped, until
-the link next falls below Connecting. The front-end is required to drop the link while
+the link next falls below Connecting. So does a link that comes back to Connecting before the end
+edge, or one kept up while ``rst_sys_n`` pulses during the ``clk_tx`` reset, since the slice then
+grants anew while requests are dropped. If the slice has granted 56, no FCT is sent at all, and the
+far end waits in Connecting until its timeout restarts the link. A ``rst_tx_n`` fall up to four
+edges after the end edge of the previous reset, while the port is still held, continues that hold,
+and the requests made after the first end edge are then sent once the port is released instead of
+cleared. The front-end is required to drop the link while
 ``link{p}_disable`` is high, and from release 1.1 the delay with which it does so has no effect on
 the credit after reconnection. The transmit credit and the FCTs received are handled in both
 releases as the receiver interface above states.

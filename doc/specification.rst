@@ -256,8 +256,9 @@ time-code crosses as a toggle, and the transmitter reads its value from the held
 register (``time_code_held``) when it starts to send it. While the link is below Connecting, or
 either domain of the port is in reset, the FIFO and the FCT count are held empty as in reset. From
 release 1.1 an FCT request made while the ``clk_tx`` reset is seen on ``clk_sys`` is not counted,
-because the count is cleared only once in each hold. Release 1.0 counted such requests and sent
-them once the port was released, on top of the credit granted after reconnection. Both
+because the count is cleared only once in each hold. Release 1.0 counted the requests made from
+the fourth ``clk_sys`` edge after ``rst_tx_n`` falls and sent them once the port was released, on
+top of the credit granted after reconnection. Both
 sides are cleared in a fixed order by a request and acknowledge handshake, and the port is released
 only after the link state has risen again and the handshake has returned, so for a few cycles after
 the link reaches Connecting the FIFO still reports no free entry.
