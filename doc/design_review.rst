@@ -5,9 +5,11 @@ The architecture plan was reviewed against the requirements by working concrete 
 Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing and
 time-code rules. Every one of them has been fixed in the plan, the specification and the RTL.
 Findings D1 to D5 came from a reading of the routed design and its tests, and W1 and W2 from the
-top-level reset test. W2 is open. The table keeps the failing case, its severity, the fix, the test or run
-that covers it and its status on the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by their
-name in tests/model.
+top-level reset test. W2 is open. Findings E1 to E4 come from a review of the release 1.1
+specification change and RTL patch for the receive credit across a transmit reset. The table
+keeps the failing case, its severity, the fix, the test or run that covers it and its status on
+the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
+their name in tests/model.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +229,62 @@ name in tests/model.
        ``link{p}_disable`` is high. Delays of up to 64 cycles leaked no credit in the test.
      - none (the reset test keeps held links silent)
      - open
+   * - E1
+     - The link comes back to Connecting before the end edge, or ``rst_sys_n`` pulses during a
+       ``clk_tx`` reset while the front-end holds ``rx{p}_state`` at 5, so that the slice grants
+       anew during the reset. Every request up to the end edge is dropped, no FCT is sent once the
+       port is released, and ``PORT_STATUS(p)`` bits 21:16 stay at 56 with no further request.
+       The far end then waits in Connecting for an FCT and the link restarts after its timeout.
+       In a scratch bench with a 1280 ns reset (end edge 131), a drop at edge 64 and a return at
+       edge 100 sent 0 FCTs for 7 requests (release 1.0 sent 9), and a return at edge 131 sent
+       7. A 200 ns ``rst_sys_n`` pulse 300 ns into the reset sent 0 of 7 (release 1.0 sent 6). The
+       interface specification says that the FCTs sent after the return are exactly those of the
+       requests made since it came back, which holds only for a return after the end edge.
+     - low
+     - The interface specification limits that sentence to a return after the end edge and states
+       the case above (commit 800926f). A front-end that obeys ``link{p}_disable`` cannot return
+       that early, so the RTL stays as patched.
+     - proposed reset test case: port in Run, ``rst_tx_n`` low for 1280 ns, ``rx{p}_state`` to 0
+       at edge 64 and back to 4 at edge 100, no FCT on the D/S pair and bits 21:16 at 56
+     - open
+   * - E2
+     - No test of the project covers the patched behaviour. The reset test keeps held links
+       silent, so no run checks the edges of the new table or the credit after reconnection.
+     - medium
+     - Add to the ECO's tests, on the patched RTL and the ECO netlist, a run that keeps port p in
+       Run with characters flowing through a 1280 ns ``clk_tx`` reset, drops ``rx{p}_state`` at
+       edges 3, 64, 128 and 129 to 140 around the end edge, returns 70 edges after the end edge,
+       and expects exactly 7 FCTs on the D/S pair and bits 21:16 at 56. A second run makes one
+       request at each edge from 1 to the end edge + 1 with the link held and expects an FCT only
+       for the last. Both must fail on release 1.0's RTL.
+     - proposed runs above (a scratch bench on ``rsw_tx`` saw 7 FCTs for every drop edge on the
+       patched RTL and up to 11 on release 1.0)
+     - open
+   * - E3
+     - The end edge is given as the first ``clk_sys`` edge after the first ``clk_tx`` edge that
+       follows the end of the reset. Read at the pins, the end of the reset is the rise of
+       ``rst_tx_n``, which puts the end edge two ``clk_tx`` edges early. The bench measured it as
+       the first ``clk_sys`` edge after the third ``clk_tx`` edge after ``rst_tx_n`` rises (edge 3
+       for a 1 ns pulse, 13 for 100 ns), and every other edge of the table as written.
+     - low
+     - The interface specification gives the end edge in pin terms, the first ``clk_sys`` edge
+       after the third ``clk_tx`` edge after ``rst_tx_n`` rises, in the new subsection and in the
+       paragraphs on FCTs received and on ``link{p}_disable`` (commit 800926f). No RTL change.
+     - scratch bench sweep of the table on both releases at three ``clk_tx`` phases and reset
+       lengths of 1, 15 and 100 ns
+     - open (the text is changed, no project test covers the edges yet)
+   * - E4
+     - A second ``rst_tx_n`` fall within four ``clk_sys`` edges after the end edge of the first,
+       before the port is released, is taken into the same hold. Requests made after the first end
+       edge are then not cleared at edge 5 of the second reset, as the first row of the table
+       says, but sent once the port is released. No FCT is sent twice, so the credit is right.
+       A fall from the fifth edge on clears them.
+     - low
+     - The interface specification adds that a reset falling while the port is still held from
+       the previous one continues that hold (commit 800926f). No RTL change.
+     - proposed reset test case: three requests after the end edge of a 1000 ns reset, a second
+       50 ns reset falling 3 to 10 edges later, FCTs on the D/S pair counted
+     - open (scratch bench, 3 FCTs at 3 and 4 edges, none at 5 to 10, none repeated)
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,
