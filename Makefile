@@ -183,6 +183,8 @@ ci:
 	$(MAKE) stitch || failed="$$failed stitch"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) netlist-sims SIM_NETLIST=$(FLOW_DIR)/scan_stitch.v SCAN_NETLIST=$(FLOW_DIR)/scan_stitch.v || failed="$$failed netlist-sims"; \
+	$(MAKE) eco-ci || failed="$$failed eco-function"; \
+	$(MAKE) eco-tests || failed="$$failed eco-tests"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

@@ -6,8 +6,8 @@ ECO_DIR ?= build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_BASE := $(ECO_DIR)/base
 ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
-ECO_TEST_PATCHES := $(wildcard eco/tests.patch)
+ECO_TEST_PATCHES := $(sort $(wildcard eco/tests*.patch))
+ECO_PATCHES := eco/rtl.patch $(ECO_TEST_PATCHES)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 RELEASE_FLOW := build/flow
@@ -17,7 +17,7 @@ ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_control
 	core_latency
 
 .PHONY: eco-tree eco-base eco-design eco-synth eco-patch eco-layout eco-final eco-gds eco-signoff \
-	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-ci
+	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-tests eco-ci
 
 # COPIES
 # Each copy is made again from the working tree's files, then patched.
@@ -81,6 +81,9 @@ eco-final: $(ECO_FLOW)/final.def
 $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.stamp
 	FLOW_DIR=$(ECO_FLOW) FLOW_SCRIPT=flow/final.tcl $(PNR) -log $(ECO_FLOW)/final.log $(PNR_STAGE)
 
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.def
+	@test -f $@
+
 # No flop is added, so the chains and their order file are release 1.0's.
 $(ECO_FLOW)/scan_chains.txt: $(RELEASE_FLOW)/scan_chains.txt
 	cp $< $@
@@ -125,9 +128,21 @@ eco-signoff: $(ECO_LAYOUT) eco-design
 	$(MAKE) --no-print-directory eco-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
-# Hand-off views of the ECO's layout, next to release 1.0's
+# Hand-off views of the ECO's layout, next to release 1.0's, with which its LEF and SDC must
+# agree line for line and its Liberty arcs within 5 ps
 eco-views: $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views $(addprefix -o ,$(ECO_LAYOUT))
+	python3 eco/compare_views.py build/views $(ECO_DIR)/views > $(ECO_DIR)/views_compare.txt; \
+		status=$$?; cat $(ECO_DIR)/views_compare.txt; exit $$status
+
+# The unit and reset tests of the patched copy, on its RTL
+eco-tests: eco-tree
+	@failed=""; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) tests || failed="$$failed tests"; \
+	if [ -f $(ECO_SRC)/tests/credit/run.sh ]; then (cd $(ECO_SRC) && tests/credit/run.sh) || failed="$$failed credit"; \
+	else echo "no credit test in $(ECO_SRC)"; failed="$$failed credit"; fi; \
+	if [ -n "$$failed" ]; then echo "ECO tests failed:$$failed"; exit 1; fi
 
 # Function checks of the ECO configuration on the patched copy, for CI
 eco-ci: eco-design
