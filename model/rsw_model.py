@@ -17,6 +17,7 @@ PORTS = range(1, 9)
 BUFFER_WORDS = 1024
 CREDIT_LIMIT = 56
 IDENTIFICATION = 0x52535701
+RELEASES = ("1.0", "1.1")
 
 
 def is_end_marker(char):
@@ -102,6 +103,11 @@ class InputSlice:
         self.timer_on = False           # limit was not zero at the grant
         self.granted = 0
         self.fct_requests = 0
+        self.fcts_owed = 0              # requests counted in the crossing, not yet sent
+        self.fcts_sent = 0              # since the link last reached Connecting
+        self.far_credit = 0             # credit that the far end holds
+        self.far_credit_peak = 0
+        self.held = True                # FCT crossing held by the link state or a transmit reset
         self.discarded = 0
         self.corrected = 0
         self.uncorrectable = 0
@@ -120,7 +126,11 @@ class OutputColumn:
 
 
 class RoutingSwitch:
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.transmit_reset = False
         self.inputs = {port: InputSlice(port) for port in PORTS}
         self.outputs = {port: OutputColumn(port) for port in PORTS}
         self.link_state = {port: ERROR_RESET for port in PORTS}
@@ -161,6 +171,20 @@ class RoutingSwitch:
                 column.eep_owed = False
             column.credit = 0
             slice_.granted = 0
+            slice_.far_credit = 0
+            slice_.fcts_sent = 0
+        self._update_hold(port)
+        self._grant_credit()
+
+    # The model has no clocks, so a transmit reset runs from the crossing's clear up to the end
+    # edge, and requests made at edges 2 and 3 count as later ones.
+    def set_transmit_reset(self, active):
+        self.transmit_reset = active
+        if active:
+            for column in self.outputs.values():
+                column.credit = 0
+        for port in PORTS:
+            self._update_hold(port)
         self._grant_credit()
 
     def receive(self, port, char):
@@ -168,6 +192,7 @@ class RoutingSwitch:
         state = self.link_state[port]
         if state >= CONNECTING:
             slice_.granted = max(slice_.granted - 1, 0)
+            slice_.far_credit -= 1
 
         # Outside Run a character is counted, beyond 1024 words held it is lost without a count
         if state != RUN:
@@ -182,7 +207,7 @@ class RoutingSwitch:
 
     def fct(self, port, count=1):
         for _ in range(count):
-            if self.link_state[port] < CONNECTING:
+            if self.link_state[port] < CONNECTING or self.transmit_reset:
                 self.inputs[port].dropped += 1
                 continue
             column = self.outputs[port]
@@ -527,6 +552,9 @@ class RoutingSwitch:
         column.owner = None
         return True
 
+    # FCT REQUESTS
+    # Release 1.0 counted the requests made in a transmit reset after the crossing's one clear,
+    # and sent them once the port was released, on top of the credit granted after reconnection.
     def _grant_credit(self):
         for port in PORTS:
             slice_ = self.inputs[port]
@@ -536,6 +564,25 @@ class RoutingSwitch:
             while free - slice_.granted >= 8 and slice_.granted <= 48:
                 slice_.granted += 8
                 slice_.fct_requests += 1
+                if self.release == "1.0" or not self.transmit_reset:
+                    slice_.fcts_owed += 1
+            self._send_fcts(slice_)
+
+    def _update_hold(self, port):
+        slice_ = self.inputs[port]
+        hold = self.transmit_reset or self.link_state[port] < CONNECTING
+        if hold and not slice_.held:
+            slice_.fcts_owed = 0
+        slice_.held = hold
+        self._send_fcts(slice_)
+
+    def _send_fcts(self, slice_):
+        if slice_.held or slice_.fcts_owed == 0:
+            return
+        slice_.fcts_sent += slice_.fcts_owed
+        slice_.far_credit += 8 * slice_.fcts_owed
+        slice_.far_credit_peak = max(slice_.far_credit_peak, slice_.far_credit)
+        slice_.fcts_owed = 0
 
 
 # CASE FILES
@@ -554,8 +601,8 @@ def parse_state(value):
     return STATE_NAMES.index(value) if isinstance(value, str) else value
 
 
-def play_case(case):
-    switch = RoutingSwitch()
+def play_case(case, release="1.1"):
+    switch = RoutingSwitch(release)
     for port in case.get("links", []):
         switch.set_link_state(port, RUN)
     for address, entry in case.get("routes", {}).items():
@@ -574,6 +621,8 @@ def play_case(case):
             switch.fct(arguments[0], arguments[1])
         elif kind == "link":
             switch.set_link_state(arguments[0], parse_state(arguments[1]))
+        elif kind == "transmit_reset":
+            switch.set_transmit_reset(arguments[0])
         elif kind == "time_code":
             switch.time_code(arguments[0])
         elif kind == "expire_timer":
@@ -603,4 +652,8 @@ def case_outcome(switch, expect):
     if "time_codes_sent" in expect:
         outcome["time_codes_sent"] = {port: list(switch.time_codes_sent[int(port)])
                                       for port in expect["time_codes_sent"]}
+    for key, field in (("granted", "granted"), ("fcts_sent", "fcts_sent"), ("far_end_credit", "far_credit"),
+                       ("far_end_credit_peak", "far_credit_peak")):
+        if key in expect:
+            outcome[key] = {port: getattr(switch.inputs[int(port)], field) for port in expect[key]}
     return outcome
