@@ -252,9 +252,10 @@ the link next falls below Connecting. So does a link that comes back to Connecti
 edge, or one kept up while ``rst_sys_n`` pulses during the ``clk_tx`` reset, since the slice then
 grants anew while requests are dropped. If the slice has granted 56, no FCT is sent at all, and the
 far end waits in Connecting until its timeout restarts the link. A ``rst_tx_n`` fall up to four
-edges after the end edge of the previous reset, while the port is still held, continues that hold,
-and the requests made after the first end edge are then sent once the port is released instead of
-cleared. The front-end is required to drop the link while
+edges after the end edge of the previous reset, while the port is still held, continues that hold.
+The requests made after the first end edge and up to edge 1 of the second reset are then sent once
+the port is released instead of cleared, and those from edge 2 of the second reset on are dropped
+as the table gives. The front-end is required to drop the link while
 ``link{p}_disable`` is high, and from release 1.1 the delay with which it does so has no effect on
 the credit after reconnection. The transmit credit and the FCTs received are handled in both
 releases as the receiver interface above states.
