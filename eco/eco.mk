@@ -60,7 +60,8 @@ $(ECO_FLOW)/patch.stamp: $(ECO_FLOW)/synth.v $(RELEASE_FLOW)/final.def FORCE
 
 eco-patch: $(ECO_FLOW)/patch.json
 $(ECO_FLOW)/patch.json: $(ECO_FLOW)/patch.stamp
-	python3 eco/find_patch.py $(RELEASE_FLOW)/final.v $(ECO_FLOW)/synth.v $@ > $(ECO_FLOW)/patch.log 2>&1 \
+	python3 eco/find_patch.py $(RELEASE_FLOW)/final.v $(ECO_FLOW)/synth.v -o $@ \
+		--write-netlist $(ECO_FLOW)/patched_release.v > $(ECO_FLOW)/patch.log 2>&1 \
 		|| { tail -20 $(ECO_FLOW)/patch.log; exit 1; }
 	cat $(ECO_FLOW)/patch.log
 
