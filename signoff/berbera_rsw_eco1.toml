@@ -8,13 +8,12 @@ def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
 # FROZEN
-# Release 1.0's final routed database is the start. Only decap cells are taken out, to make room
-# for the new cells beside their fan-in.
+# Release 1.0's final routed database is the start. The ECO stage takes out decap and fill cells
+# to make room for the new cells beside their fan-in, and this check leaves fill and decap cells
+# out of placement, so they need no except (one that names them fails as matching no change).
 [frozen]
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "decap cells removed by the ECO stage to free sites for the new cells, as its report eco1_decap_removed.rpt lists them"
 
 # FAULTS
 # Release 1.0's behaviour put back into the patched copy must fail the new reset cases.
@@ -28,6 +27,10 @@ says = "RESET FAIL"
 # The ECO's own targets. The cell estimate is derived in the ECO's run record.
 [[goal]]
 figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
