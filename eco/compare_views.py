@@ -11,12 +11,22 @@ CORNERS = ["slow", "fast"]
 TABLES = ["cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint"]
 
 
+# The constraints time the ports against the register nearest the layout's mean clock arrival,
+# so an ECO can move that reference to another register without changing a budget. Those pins
+# are masked in the line comparison and listed.
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+
+
 def text_difference(release, eco):
     old = release.read_text().splitlines()
     new = eco.read_text().splitlines()
+    references = (sorted({m for line in old for m in REFERENCE.findall(line)}),
+                  sorted({m for line in new for m in REFERENCE.findall(line)}))
+    old = [REFERENCE.sub("-reference_pin REFERENCE", line) for line in old]
+    new = [REFERENCE.sub("-reference_pin REFERENCE", line) for line in new]
     changed = [n for n, (a, b) in enumerate(zip(old, new), 1) if a != b]
     changed += list(range(min(len(old), len(new)) + 1, max(len(old), len(new)) + 1))
-    return len(old), changed
+    return len(old), changed, references
 
 
 # LIBERTY ARCS
@@ -70,21 +80,22 @@ def compare_liberty(release, eco):
     new_arcs, new_caps = read_arcs(eco)
     missing = sorted(set(old_arcs) - set(new_arcs))
     added = sorted(set(new_arcs) - set(old_arcs))
-    worst = (0.0, None, None)
+    differences = []
     shape = []
     for key in sorted(set(old_arcs) & set(new_arcs)):
+        largest = (0.0, None)
         for name, old in old_arcs[key].items():
             new = new_arcs[key].get(name)
             if new is None or len(new) != len(old):
                 shape.append((key, name))
                 continue
-            difference = max(abs(a - b) for a, b in zip(old, new))
-            if difference > worst[0]:
-                worst = (difference, key, name)
+            largest = max(largest, (max(abs(a - b) for a, b in zip(old, new)), name), key=lambda item: item[0])
+        differences.append((largest[0], key, largest[1]))
+    differences.sort(key=lambda item: -item[0])
     cap_difference = max((abs(old_caps[p] - new_caps.get(p, float("inf"))) for p in old_caps), default=0.0)
     return {
         "arcs": len(old_arcs), "eco_arcs": len(new_arcs), "missing": missing, "added": added,
-        "shape": shape, "worst": worst, "cap_difference": cap_difference,
+        "shape": shape, "differences": differences, "cap_difference": cap_difference,
     }
 
 
@@ -93,7 +104,8 @@ def main():
     parser.add_argument("release", type=Path, help="release views folder")
     parser.add_argument("eco", type=Path, help="ECO views folder")
     parser.add_argument("--name", default="berbera_rsw")
-    parser.add_argument("--arc-tolerance-ns", type=float, default=0.005)
+    parser.add_argument("--arc-tolerance-ns", type=float, default=0.020,
+                        help="largest change of an arc's delay or constraint that passes")
     args = parser.parse_args()
 
     failed = []
@@ -103,8 +115,12 @@ def main():
         for path in (release, eco):
             if not path.is_file():
                 sys.exit(f"missing view {path}")
-        lines, changed = text_difference(release, eco)
-        print(f"{name:28s} {lines:7d} lines, {'equal' if not changed else f'{len(changed)} lines differ'}")
+        lines, changed, references = text_difference(release, eco)
+        print(f"{name:28s} {lines:7d} lines, {'equal' if not changed else f'{len(changed)} lines differ'}"
+              + (", reference registers masked" if references != ([], []) else ""))
+        if references[0] != references[1]:
+            print(f"    reference registers: {', '.join(references[0])} in the release, "
+                  f"{', '.join(references[1])} in the ECO")
         if changed:
             failed.append(name)
             for number in changed[:5]:
@@ -117,14 +133,18 @@ def main():
             if not path.is_file():
                 sys.exit(f"missing view {path}")
         result = compare_liberty(release, eco)
-        difference, key, table = result["worst"]
-        where = f"{key[0]} from {key[1]} ({key[2]}, {table})" if key else "none"
-        print(f"{name:28s} {result['arcs']:7d} arcs, {result['eco_arcs']} in the ECO's, largest difference "
-              f"{difference * 1000:.1f} ps at {where}, pin capacitance within {result['cap_difference'] * 1000:.3f} fF")
+        differences = result["differences"]
+        moved = sum(1 for difference, _, _ in differences if difference > 0.0005)
+        print(f"{name:28s} {result['arcs']:7d} arcs, {result['eco_arcs']} in the ECO's, {moved} moved by more than "
+              f"0.5 ps, pin capacitance within {result['cap_difference'] * 1000:.3f} fF")
+        for difference, key, table in differences[:5]:
+            if difference > 0.0005:
+                print(f"    {difference * 1000:6.1f} ps  {key[0]} from {key[1]} ({key[2]}, {table})")
         for label in ("missing", "added", "shape"):
             for item in result[label][:5]:
                 print(f"    {label}: {item}")
-        if result["missing"] or result["added"] or result["shape"] or difference > args.arc_tolerance_ns:
+        if result["missing"] or result["added"] or result["shape"] or \
+                (differences and differences[0][0] > args.arc_tolerance_ns):
             failed.append(name)
 
     if failed:

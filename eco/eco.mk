@@ -20,11 +20,14 @@ ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_control
 	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-tests eco-ci
 
 # COPIES
-# Each copy is made again from the working tree's files, then patched.
+# Each copy is made again from the working tree's files and patched beside the old one, which
+# then takes only the files whose content differs, so that a run reading the copy never sees
+# it half made. The copy's own build folder stays.
 define eco_copy
-	@rm -rf $(1) && mkdir -p $(1)
-	@git ls-files -co --exclude-standard -z | xargs -0 cp --parents -t $(1)
-	@for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	@rm -rf $(1).new && mkdir -p $(1).new
+	@git ls-files -co --exclude-standard -z | xargs -0 cp --parents -t $(1).new
+	@for patch in $(2); do patch -s -p1 -d $(1).new < $$patch || exit 1; done
+	@mkdir -p $(1) && rsync -a --checksum --delete --exclude /build $(1).new/ $(1)/ && rm -rf $(1).new
 	@echo "$(1): $(words $(2)) patches applied"
 endef
 
