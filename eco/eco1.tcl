@@ -203,7 +203,7 @@ proc misses {slacks} {
 set slack_before [path_slack [net_pins $patch_nets]]
 misses $slack_before
 
-# A pin that joins an extracted net stops the run (STA-3192), so estimates stand in until the
+# A pin that joins an extracted net stops the stage, so estimates stand in until the
 # new wires are extracted.
 estimate_parasitics -placement
 
