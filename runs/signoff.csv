@@ -13,3 +13,17 @@ berbera_rsw,setup_slack_ns,1.85202
 berbera_rsw,synth_cells,28056
 berbera_rsw,timed_endpoints,54702
 berbera_rsw,wire_length_um,2.0777e+06
+berbera_rsw_eco1,bench_output_load_pct,100
+berbera_rsw_eco1,cell_area_um2,640788
+berbera_rsw_eco1,core_area_um2,2.49155e+06
+berbera_rsw_eco1,die_area_um2,2.56183e+06
+berbera_rsw_eco1,excepted_endpoints,25532
+berbera_rsw_eco1,exceptions,20
+berbera_rsw_eco1,hold_slack_ns,0.109656
+berbera_rsw_eco1,max_delays_ns,55
+berbera_rsw_eco1,period_ns,10
+berbera_rsw_eco1,power_mw,35.1502
+berbera_rsw_eco1,setup_slack_ns,1.85193
+berbera_rsw_eco1,synth_cells,27999
+berbera_rsw_eco1,timed_endpoints,54702
+berbera_rsw_eco1,wire_length_um,2.07856e+06
