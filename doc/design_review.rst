@@ -5,8 +5,10 @@ The architecture plan was reviewed against the requirements by working concrete 
 Findings R1 to R10 came from the first review, and C1 to C3 from a second review of the routing and
 time-code rules. Every one of them has been fixed in the plan, the specification and the RTL.
 Findings D1 to D5 came from a reading of the routed design and its tests, and W1 and W2 from the
-top-level reset test. W2 is open. Findings E1 to E4 come from a review of the release 1.1
-specification change and RTL patch for the receive credit across a transmit reset. The table
+top-level reset test. W2 is closed in release 1.1 by functional ECO 1. Findings E1 to E4 come
+from a review of the release 1.1 specification change and RTL patch for the receive credit across
+a transmit reset. Tests named under tests/ with a patch of eco/ run on the patched copy that
+``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
 their name in tests/model.
@@ -225,10 +227,16 @@ their name in tests/model.
        after reconnection (60 seen with a delay of 128 cycles). The FCT count crossing is cleared
        once when it is held, while FCT requests go on counting until the link leaves Run.
      - medium
-     - Not changed. The front-end is expected to drop the link to ErrorReset while
-       ``link{p}_disable`` is high. Delays of up to 64 cycles leaked no credit in the test.
-     - none (the reset test keeps held links silent)
-     - open
+     - Release 1.1 (functional ECO 1, eco/rtl.patch): an FCT request made while ``clk_sys`` sees
+       the transmit reset is not counted, so nothing granted during the reset is sent after
+       reconnection. No register is added. The 64-cycle figure was not a bound: tests/credit
+       saw release 1.0 send 9 FCTs for 7 requests with the link dropped 61 edges after
+       ``link{p}_disable`` rose.
+     - tests/reset cases ``reset_w2_run_128`` and ``reset_w2_run_1024`` (port 3 in mid-traffic,
+       every other port checked), with ``reset_run_past_end`` and ``reset_run_16``, from
+       eco/tests.patch; tests/credit W2 rows, from eco/tests_credit.patch
+     - closed in release 1.1: passes on the patched RTL and the ECO's final netlist. Release
+       1.0's RTL and final netlist fail both W2 cases (63 and 112 credits)
    * - E1
      - The link comes back to Connecting before the end edge, or ``rst_sys_n`` pulses during a
        ``clk_tx`` reset while the front-end holds ``rx{p}_state`` at 5, so that the slice grants
@@ -244,9 +252,10 @@ their name in tests/model.
      - The interface specification limits that sentence to a return after the end edge and states
        the case above (commit 800926f). A front-end that obeys ``link{p}_disable`` cannot return
        that early, so the RTL stays as patched.
-     - proposed reset test case: port in Run, ``rst_tx_n`` low for 1280 ns, ``rx{p}_state`` to 0
-       at edge 64 and back to 4 at edge 100, no FCT on the D/S pair and bits 21:16 at 56
-     - open
+     - tests/credit, checks "E1 return before the end edge" (returns at edge 100 and at the end
+       edge less 3 and less 1) and "E1 rst_sys_n pulse in the reset"
+     - closed: the patched RTL behaves as the specification now states; release 1.0 fails both
+       checks
    * - E2
      - No test of the project covers the patched behaviour. The reset test keeps held links
        silent, so no run checks the edges of the new table or the credit after reconnection.
@@ -257,9 +266,11 @@ their name in tests/model.
        and expects exactly 7 FCTs on the D/S pair and bits 21:16 at 56. A second run makes one
        request at each edge from 1 to the end edge + 1 with the link held and expects an FCT only
        for the last. Both must fail on release 1.0's RTL.
-     - proposed runs above (a scratch bench on ``rsw_tx`` saw 7 FCTs for every drop edge on the
-       patched RTL and up to 11 on release 1.0)
-     - open
+     - tests/reset W2 cases on the RTL and the ECO's final netlist, and tests/credit, whose rows
+       check every edge of the table at four reset lengths and three ``clk_tx`` phases and the
+       link dropped at edges 3, 64, 128 and around the end edge
+     - closed: 575 cases of tests/credit pass on the patched RTL, and release 1.0 fails 455 of
+       them
    * - E3
      - The end edge is given as the first ``clk_sys`` edge after the first ``clk_tx`` edge that
        follows the end of the reset. Read at the pins, the end of the reset is the rise of
@@ -270,9 +281,9 @@ their name in tests/model.
      - The interface specification gives the end edge in pin terms, the first ``clk_sys`` edge
        after the third ``clk_tx`` edge after ``rst_tx_n`` rises, in the new subsection and in the
        paragraphs on FCTs received and on ``link{p}_disable`` (commit 800926f). No RTL change.
-     - scratch bench sweep of the table on both releases at three ``clk_tx`` phases and reset
-       lengths of 1, 15 and 100 ns
-     - open (the text is changed, no project test covers the edges yet)
+     - tests/credit computes the end edge from the pins and checks ``link{p}_disable`` and the
+       FCTs received against it; the tests/reset cases check the ``link{p}_disable`` window
+     - closed: passes on the patched RTL
    * - E4
      - A second ``rst_tx_n`` fall within four ``clk_sys`` edges after the end edge of the first,
        before the port is released, is taken into the same hold. Requests made after the first end
@@ -282,9 +293,9 @@ their name in tests/model.
      - low
      - The interface specification adds that a reset falling while the port is still held from
        the previous one continues that hold (commit 800926f). No RTL change.
-     - proposed reset test case: three requests after the end edge of a 1000 ns reset, a second
-       50 ns reset falling 3 to 10 edges later, FCTs on the D/S pair counted
-     - open (scratch bench, 3 FCTs at 3 and 4 edges, none at 5 to 10, none repeated)
+     - tests/credit, checks "E4 continues" (second fall 3 and 4 edges after the end edge) and "E4
+       clears" (5 to 10 edges), and "no FCT sent twice" in every case
+     - closed: passes on the patched RTL
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,
