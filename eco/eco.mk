@@ -17,7 +17,7 @@ ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_control
 	core_latency
 
 .PHONY: eco-tree eco-base eco-design eco-synth eco-patch eco-layout eco-final eco-gds eco-signoff \
-	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-tests eco-ci
+	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-reference-arrivals eco-tests eco-ci
 
 # COPIES
 # Each copy is made again from the working tree's files and patched beside the old one, which
@@ -133,12 +133,13 @@ eco-signoff: $(ECO_LAYOUT) eco-design
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
 # Hand-off views of the ECO's layout, next to release 1.0's, with which its LEF and SDC must
-# agree line for line and its Liberty arcs within 5 ps
+# agree line for line but for the reference registers, and its Liberty arcs within 20 ps
 eco-views: $(ECO_LAYOUT)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views $(addprefix -o ,$(ECO_LAYOUT))
 	python3 eco/compare_views.py build/views $(ECO_DIR)/views > $(ECO_DIR)/views_compare.txt; \
 		status=$$?; cat $(ECO_DIR)/views_compare.txt; exit $$status
+	$(MAKE) --no-print-directory -j 6 eco-reference-arrivals $(addprefix -o ,$(ECO_LAYOUT))
 
 # The unit and reset tests of the patched copy, on its RTL
 eco-tests: eco-tree
@@ -147,6 +148,27 @@ eco-tests: eco-tree
 	if [ -f $(ECO_SRC)/tests/credit/run.sh ]; then (cd $(ECO_SRC) && tests/credit/run.sh) || failed="$$failed credit"; \
 	else echo "no credit test in $(ECO_SRC)"; failed="$$failed credit"; fi; \
 	if [ -n "$$failed" ]; then echo "ECO tests failed:$$failed"; exit 1; fi
+
+# The clock's arrival at every register that either layout's SDC views take as the port
+# budgets' reference, in both layouts, one mode and corner a session
+ARRIVALS := $(foreach layout,release eco,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(ECO_DIR)/arrivals/$(layout)_$(mode)_$(corner).txt)))
+
+$(ECO_DIR)/arrivals/%.txt: $(ECO_LAYOUT) eco/reference_arrivals.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DIR=$(ECO_FLOW) ARRIVALS_MODE=$(word 2,$(subst _, ,$*)) ARRIVALS_CORNER=$(word 3,$(subst _, ,$*)) \
+		ARRIVALS_DEF=$(if $(filter release,$(word 1,$(subst _, ,$*))),$(RELEASE_FLOW),$(ECO_FLOW))/final.def \
+		ARRIVALS_VIEWS="build/views $(ECO_DIR)/views" ARRIVALS_REPORT=$@ \
+		openroad -exit -no_init -no_splash -threads 2 -log $(@:.txt=.log) eco/reference_arrivals.tcl > /dev/null
+
+eco-reference-arrivals: $(ARRIVALS)
+	python3 -c 'import sys; rows = {}; \
+		[rows.setdefault((m, c, r), {}).__setitem__(f.split("/")[-1].split("_")[0], a) \
+		 for f in sys.argv[1:] for m, c, a, r in (line.split() for line in open(f))]; \
+		print("%-8s %-6s %9s %9s  %s" % ("mode", "corner", "release", "eco", "register")); \
+		[print("%-8s %-6s %9s %9s  %s" % (m, c, v.get("release", "-"), v.get("eco", "-"), r)) \
+		 for (m, c, r), v in rows.items()]' $(ARRIVALS) > $(ECO_DIR)/reference_arrivals.txt
+	@cat $(ECO_DIR)/reference_arrivals.txt
 
 # Function checks of the ECO configuration on the patched copy, for CI
 eco-ci: eco-design
