@@ -434,6 +434,29 @@ layout gives about 3% more capacitance than sign-off's. The worst slacks timed f
 are within 64 ps of sign-off's, and the model's port arcs within 14 ps of flat routed timing
 (``runs/views.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO 1, which bounds the credit that the far end holds
+after a ``clk_tx`` reset (interface specification, section Receive credit across a transmit
+reset). The pins, the outline, the power grid, the clock trees, the scan chains and their order
+file are release 1.0's, and so are every figure of this document but those below.
+``make eco-views`` writes release 1.1's hand-off set under ``build/eco1/views/`` and compares it
+with release 1.0's:
+
+* ``berbera_rsw.lef`` is the same file line for line.
+* Each mode's SDC is the same but for the ``-reference_pin`` of the port budgets, which names the
+  register nearest the layout's mean clock arrival. The ECO moved that choice to a neighbouring
+  register whose arrival is within 0.1 ps of the old one, in both layouts.
+* The Liberty models keep every arc. 138 arcs at the slow corner and 32 at the fast one moved by
+  more than 0.5 ps, by up to 13 ps (``link1_credit_error`` from ``clk_sys``), because wires
+  routed again beside long output nets changed their coupling.
+* The netlists gain 8 ``sg13g2_and2_1`` cells (``eco1_cell_1`` to ``eco1_cell_8``), and in the
+  layout 12 decap and fill cells give way to 14.
+
+Setup, hold and the clock figures are within a picosecond of release 1.0's, and the static drop
+is the same (``runs/eco1.rst``).
+
 Not checked by sign-off
 -----------------------
 

@@ -30,6 +30,9 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 10   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 11   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 12   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+13   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
+14   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
+15   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -40,7 +43,10 @@ Runs 10 to 12 were whole ``make signoff`` runs from the committed files. Run 10 
 8accbeb in a fresh clone and repeated run 8's layout and run 9's figures exactly. Run 11 added
 decap cells in the fill stage (``decap.rst``) and recorded the figures with ``--record``. Run 12
 is the sign-off of record, a fresh clone of commit 8a7fb9a (``signoff_record.rst``). The area
-column counts no decap or fill cells.
+column counts no decap or fill cells. Runs 13 and 14 are functional ECO 1 on run 12's routed
+database (``eco1.rst``): run 13 in the working tree with ``--record``, run 14 ``make
+eco-signoff`` on a fresh clone of commit a786e31, the record of release 1.1. Run 15 is
+``make signoff`` of release 1.0 on a fresh clone of the same commit.
 [4] synthesis, SRAMs included, before the scan flop swap.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
@@ -56,7 +62,9 @@ Sign-off runs
 -------------
 
 Each was ``signoff run signoff/berbera_rsw.toml -j 8 --out build/signoff/full``, runs 6 to 8
-and 11 with ``--record``. Runs 10 and 12 ran it through ``make signoff``.
+and 11 with ``--record``. Runs 10, 12 and 15 ran it through ``make signoff``. Runs 13 and 14 ran
+``signoff/berbera_rsw_eco1.toml`` with ``--out build/signoff/eco1``, run 13 with ``--record`` and
+run 14 through ``make eco-signoff``.
 
 ===  ==============  =============================================================
 Run  Verdict         Checks that failed
@@ -70,6 +78,9 @@ Run  Verdict         Checks that failed
 10   SIGNOFF PASS    none (fresh clone of 8accbeb)
 11   SIGNOFF PASS    none (decap layout, ``--record``)
 12   SIGNOFF PASS    none; the project's own checks all pass (fresh clone of 8a7fb9a)
+13   SIGNOFF PASS    none (ECO configuration, working tree, ``--record``)
+14   SIGNOFF PASS    none; the project's own checks all pass on the ECO (fresh clone)
+15   SIGNOFF PASS    none; the project's own checks all pass (fresh clone, release 1.0)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -110,6 +121,7 @@ Records
 * ``density.rst``: the kit's density rules on the decap layout, not judged by sign-off
 * ``views.rst``: the hand-off views, their read-back and the model's arcs against flat timing
 * ``signoff_record.rst``: the sign-off of record, run 12, against runs 8 to 11
+* ``eco1.rst``: functional ECO 1 and release 1.1, runs 13 to 15
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
 layout of the latest run.

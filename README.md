@@ -25,11 +25,77 @@ constraints in `constraints/`, the layout flow in `flow/` and the records of the
 
 ## Status
 
-Every figure comes from run 12, the sign-off of record: `make signoff` on a fresh clone of
-commit 8a7fb9a, eight threads, which rebuilt every stage to GDS and ended **SIGNOFF PASS**
-(30 checks passed) with all seven of the project's own checks passing
-(`runs/signoff_record.rst`). The source column names the check or stage of run 12 that gave the
-figure. The RTL is frozen from commit f0710f4.
+Release 1.1 is the current release: release 1.0 with functional ECO 1, which bounds the
+receive credit after a transmit reset (design review, W2). It is signed off by run 14,
+`make eco-signoff` on a fresh clone of commit a786e31, eight threads: the clone rebuilt
+release 1.0's layout, applied the ECO to its routed database and ended **SIGNOFF PASS** (32
+checks passed) with all seven of the project's own checks passing on the ECO's layout and
+netlist (`runs/eco1.rst`). Release 1.1 is marked on that commit. `make signoff` of release 1.0
+still passes on the same files: run 15, a fresh clone of the same commit, ended SIGNOFF PASS (30
+checks passed) with the seven project checks passing.
+
+### Release 1.1
+
+The ECO is a patch set in `eco/` that `make eco-tree` applies to a copy under `build/eco1`, so
+release 1.0's RTL, testbench, tests, constraints and flow scripts stay as released. An FCT
+request made while `clk_sys` sees a `clk_tx` reset is no longer counted (interface
+specification, section Receive credit across a transmit reset). The layout change is 8 `and2`
+cells placed in decap space beside their fan-in, 24 nets routed again, no start cell moved and
+the clock trees untouched.
+
+For integration, the ports, pins, outline and LEF are release 1.0's. The SDC of each mode is
+release 1.0's but for the register that the port budgets take as the mean clock arrival, which
+moved to a neighbour whose arrival is within 0.1 ps. Liberty arcs moved by up to 13 ps
+at the slow corner (`link1_credit_error`), from the extracted coupling of rerouted wires. `make
+eco-views` writes the hand-off set of release 1.1 under `build/eco1/views` and compares it with
+release 1.0's (`runs/eco1.rst`, section Views).
+
+The source column names the check or stage of run 14 that gave the figure.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup slack, every mode, slow corner | >= 0 ns | +1.852 ns (func and capture), +4.819 ns (shift) | sign-off |
+| Hold slack, every mode and corner | >= 0 ns | +0.110 ns (fast corner) | sign-off |
+| `clk_sys` insertion / skew, controller included | 3.0 / 0.6 ns | 2.025 / 0.106 ns (func, slow) | clock figures |
+| `clk_tx` insertion / skew, controller included | 2.7 / 0.5 ns | 2.386 / 0.247 ns (func, slow) | clock figures |
+| `clk_cfg` mean arrival against `clk_sys` | 0.3 ns | +0.092 ns (slow), +0.012 ns (fast) | clock figures |
+| D/S launch offset of one port | 100 ps | 1 ps at most | clock figures |
+| Credit held by the far end after reconnection | 56 | 56 at most, with Run kept 16, 128 and 1024 cycles | reset test, final netlist |
+| FCT requests across a `clk_tx` reset | as the interface specification's table | 575 cases at 3 phases | credit test (RTL) |
+| Header to first character in a transmit FIFO | 12 cycles | 9 (idle slice), 10 (behind an end marker) | core latency test |
+| Output load in the sustained workload | >= 95% | 100% | sign-off (workload run) |
+| Static IR drop per rail | 3% | 0.17% | sign-off |
+| Outline (die area) | 2,540,000 to 2,580,000 um2 | 2,561,829 um2, as release 1.0 | sign-off |
+| ECO cells added / removed / moved | 16 / 0 / 0 (goals) | 8 / 0 / 0 | sign-off (frozen) |
+| Scan chains | 16, <= 400 flops, one domain each | as release 1.0, traced as routed | layout check, scan flush |
+| Clock controllers in capture | exactly two pulses, none in shift | two pulses, none in shift | controller simulation |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off |
+| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off |
+| DRC, LVS, antennas, router markers | none | none (density not judged) | sign-off |
+| Power | | 35.15 mW in the workload (release 1.0: 35.15) | sign-off |
+
+The clock figures of release 1.1 equal release 1.0's in every mode and corner to the
+picosecond, but the two `clk_cfg` figures noted in `runs/eco1.rst`.
+
+### Release 1.0
+
+Release 1.0 is commit 8a7fb9a, signed off by run 12, the sign-off of record: `make signoff` on a
+fresh clone, eight threads, which rebuilt every stage to GDS and ended **SIGNOFF PASS** (30
+checks passed) with all seven of the project's own checks passing (`runs/signoff_record.rst`).
+`make views` builds its hand-off set from that run's routed layout: GDS, LEF, the timing and
+power-aware netlists, max and min RC SPEF, functional Liberty models at the slow and fast
+corners, one SDC per mode and the scan chain order file (integration notes, section Hand-off
+views).
+
+Closed in this release: the whole sign-off from a clean checkout with the project's own checks
+on the final layout and netlist, the outline goal, decap in the fill stage, the full-strength
+reset test, tests for every surviving mutant, the unit picture, the tester's reset rules and
+the hand-off views. Since the release, commit 61acad9 gives the edges at which a `clk_tx` reset
+refuses FCTs in the interface specification, and the reset test judges them from the second
+`clk_sys` edge (design review, W1). It changes no RTL, constraint or flow file.
+
+Release 1.0's figures, from run 12. The source column names the check or stage of run 12 that
+gave the figure. The RTL is frozen from commit f0710f4.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -67,29 +133,21 @@ at most 1 ps on every port in every mode.
 | capture | slow | 2.025 / 0.106 | 2.386 / 0.247 | 2.411 / 0.011 (on `scan_clk`) |
 | capture | fast | 0.917 / 0.047 | 1.065 / 0.102 | 1.060 / 0.009 (on `scan_clk`) |
 
-### Release 1.0
-
-Release 1.0 is commit 8a7fb9a, signed off by run 12. `make views` builds its hand-off set
-from that run's routed layout: GDS, LEF, the timing and power-aware netlists, max and min RC
-SPEF, functional Liberty models at the slow and fast corners, one SDC per mode and the scan
-chain order file (integration notes, section Hand-off views).
-
-Closed in this release: the whole sign-off from a clean checkout with the project's own checks
-on the final layout and netlist, the outline goal, decap in the fill stage, the full-strength
-reset test, tests for every surviving mutant, the unit picture, the tester's reset rules and
-the hand-off views. Since the release, commit 61acad9 gives the edges at which a `clk_tx` reset
-refuses FCTs in the interface specification, and the reset test judges them from the second
-`clk_sys` edge (design review, W1). It changes no RTL, constraint or flow file.
-
 ### Open items and weaknesses
 
 - Metal density: the kit's density rules fail on Metal2 to Metal5 and TopMetal1, which hold
   about half of their minimum, because the block has no metal fill (`runs/density.rst`).
   Sign-off does not judge density, and fill is left to chip integration.
-- A weakness found by the reset test stays open (design review, W2): a front-end that holds a
-  link in Run for more than 64 cycles after `link{p}_disable` rises in a `clk_tx` reset can be
-  granted more than 56 credits after reconnection. The interface specification requires the
-  front-end to drop the link while `link{p}_disable` is high.
+- Release 1.1 closes W2, but a front-end that keeps a link in Connecting or Run through a whole
+  `clk_tx` reset, or brings it back before the reset is seen to end, leaves the granted credit
+  above the far end's by 8 for each request dropped, until the link next falls below Connecting.
+  With 56 granted, no FCT is sent and the link restarts on the far end's timeout (design review,
+  E1). The interface specification requires the front-end to drop the link while
+  `link{p}_disable` is high.
+- The credit test runs on the RTL only, with the clocks phase-locked. A synchronizer that settles
+  late, which moves the specification's edges by one, is not simulated.
+- The ECO's patch search rests on random simulation. Sign-off's equivalence checks and a
+  separate equivalence run proved the patched netlist equal to the patched RTL.
 - The transmitters are not held in their own columns of the south band: fences caused
   overflow under the SRAM halos (`runs/transmitter_columns.rst`), so the placer spreads them
   (ports 3 and 6 lie between the strips) and the `clk_tx` spine taps whatever flops lie in each
@@ -120,13 +178,23 @@ latency and SEC-DED tests, the depth elaboration check and the reset test, the f
 detailed placement with equivalence, the early sign-off and the floorplan check, then scan
 stitching and the netlist simulations (clock controllers, scan flush, four-state outputs).
 
-`make all` builds the layout to GDS (`build/flow/final.gds`), the pictures and the hand-off
-views. `make signoff` rebuilds what has changed, runs the whole sign-off and then the project's
+`make all` builds release 1.0's layout to GDS (`build/flow/final.gds`), the pictures and the
+hand-off views. `make signoff` rebuilds what has changed, runs the whole sign-off and then the project's
 own checks (`scripts/project_checks.sh`: clock figures, layout check, scan flush, clock
 controllers, four-state and reset tests on the final netlist, core latency), and fails if any
 fails that `signoff/pending` does not list. `make views` writes and reads back the hand-off set
 under `build/views/`. Each stage saves its database under `build/flow/` and runs again only
 when the hash of its inputs changes.
+
+Release 1.1 is built by the targets of `eco/eco.mk`. `make eco-signoff` rebuilds release 1.0's
+layout where needed, synthesizes the patched copy (`make eco-tree`, `build/eco1/src`), finds the
+patch against release 1.0's routed netlist (`eco/find_patch.py`), runs the ECO stage on release
+1.0's final database (`eco/eco1.tcl`) and release 1.0's final stage and GDS merge on its result,
+then runs the sign-off with `signoff/berbera_rsw_eco1.toml` and the project's own checks in the
+patched copy on the ECO's layout and netlist. `make eco-views` writes and compares release 1.1's
+hand-off set, `make eco-release-tests` shows that release 1.0's RTL and final netlist fail the
+new reset cases, and `make eco-tests` runs the patched copy's tests, which `make ci` also runs
+with the ECO configuration's function checks.
 
 The project needs the machine's `signoff` command (its verdict SIGNOFF PASS is the only
 sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
