@@ -17,7 +17,7 @@ ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_control
 	core_latency
 
 .PHONY: eco-tree eco-base eco-design eco-synth eco-patch eco-layout eco-final eco-gds eco-signoff \
-	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-reference-arrivals eco-tests eco-ci
+	eco-project-checks eco-reset-test eco-release-tests eco-revert-fix eco-views eco-reference-arrivals eco-picture eco-tests eco-ci
 
 # COPIES
 # Each copy is made again from the working tree's files and patched beside the old one, which
@@ -140,6 +140,14 @@ eco-views: $(ECO_LAYOUT)
 	python3 eco/compare_views.py build/views $(ECO_DIR)/views > $(ECO_DIR)/views_compare.txt; \
 		status=$$?; cat $(ECO_DIR)/views_compare.txt; exit $$status
 	$(MAKE) --no-print-directory -j 6 eco-reference-arrivals $(addprefix -o ,$(ECO_LAYOUT))
+
+# The ECO's cells and nets over the routed layout. The picture is cut to 32 colours to keep it
+# small.
+eco-picture: runs/eco1.png
+runs/eco1.png: $(ECO_FLOW)/final.def eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(ECO_DIR)/eco1.png FLOW_DIR=$(ECO_FLOW) $(VIEWER) -gui -log $(ECO_DIR)/picture.log \
+		eco/picture.tcl
+	convert $(ECO_DIR)/eco1.png -resize 60% +dither -colors 32 $@
 
 # The unit and reset tests of the patched copy, on its RTL
 eco-tests: eco-tree

@@ -70,6 +70,11 @@ reroutes only the nets whose pins changed, and times the paths through them.
    * - Repair
      - none needed, every path through the changed nets met with margin
 
+.. image:: eco1.png
+
+The routed layout of run 14 with the standard cells grey, the SRAMs green and only the ECO's
+nets drawn (``make eco-picture``). A ring marks each new cell.
+
 The new cells, from the ECO stage's report (``eco1_cells.rpt``), in um:
 
 ============  ===========  ========  ========  ============================================

@@ -41,7 +41,7 @@ release 1.0's RTL, testbench, tests, constraints and flow scripts stay as releas
 request made while `clk_sys` sees a `clk_tx` reset is no longer counted (interface
 specification, section Receive credit across a transmit reset). The layout change is 8 `and2`
 cells placed in decap space beside their fan-in, 24 nets routed again, no start cell moved and
-the clock trees untouched.
+the clock trees untouched (`runs/eco1.png` marks the cells on run 14's layout).
 
 For integration, the ports, pins, outline and LEF are release 1.0's. The SDC of each mode is
 release 1.0's but for the register that the port budgets take as the mean clock arrival, which
