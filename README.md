@@ -192,7 +192,8 @@ patch against release 1.0's routed netlist (`eco/find_patch.py`), runs the ECO s
 1.0's final database (`eco/eco1.tcl`) and release 1.0's final stage and GDS merge on its result,
 then runs the sign-off with `signoff/berbera_rsw_eco1.toml` and the project's own checks in the
 patched copy on the ECO's layout and netlist. `make eco-views` writes and compares release 1.1's
-hand-off set, `make eco-release-tests` shows that release 1.0's RTL and final netlist fail the
+hand-off set and times the SDC views' reference registers, `make eco-picture` draws the new
+cells, `make eco-release-tests` shows that release 1.0's RTL and final netlist fail the
 new reset cases, and `make eco-tests` runs the patched copy's tests, which `make ci` also runs
 with the ECO configuration's function checks.
 
