@@ -200,4 +200,5 @@ with the ECO configuration's function checks.
 The project needs the machine's `signoff` command (its verdict SIGNOFF PASS is the only
 sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
 OpenROAD for the pictures, clock figures and view read-back, KLayout for the GDS merge,
-Verilator, Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
+Verilator, Python 3 with pytest and NumPy (for the ECO's patch search), patch, rsync, and the
+IHP SG13G2 kit under `$PDK_ROOT`.
