@@ -214,3 +214,11 @@ What failed or went unchecked
   far apart, and about 310 um from its loads. Its paths have more than 6 ns of setup slack.
 - Late settling of a synchronizer, which moves the specification's edges by one, is not
   simulated. tests/credit runs on the RTL only, with the clocks phase-locked.
+- The model has no clocks, so its transmit reset starts at the crossing's clear. In release
+  1.0's mode it gives 64 credits for the 128-cycle case, where the RTL gives 63, and 112 for the
+  1024-cycle case, as the RTL does.
+- The 16-cycle control case passes on release 1.0 only because no request fell in those 16
+  cycles at that phase of the granted credit. It shows no bound for short delays in release 1.0.
+- While port 6 is still in Run after the reset, the reset bench checks only that the granted
+  credit exceeds the far end's by a multiple of 8, not by how many requests were dropped.
+  tests/credit counts them exactly at the transmitter.
