@@ -1,6 +1,7 @@
 {
   "top": "berbera_rsw",
   "files": [
+    "rtl/rsw_grade_100.sv",
     "rtl/rsw_sync.sv",
     "rtl/rsw_reset_sync.sv",
     "rtl/rsw_clock_gate.sv",
@@ -77,7 +78,9 @@
     "inc": [],
     "data": [],
     "defines": [
-      "FUNCTIONAL"
+      "FUNCTIONAL",
+      "GRADE_DIVIDER_MAX=50",
+      "GRADE_TIMER_UNIT=16"
     ],
     "timescale": "1ns/1ps",
     "seconds": 6,

@@ -175,8 +175,12 @@ module rsw_scheduler (
 
   // Each timer loads the limit while its input is idle and counts down
   // from the grant, so a new limit applies from the next grant.
-  logic [7:0][3:0]  fraction;
-  logic [7:0][23:0] remaining;               // sixteen-cycle units left
+  localparam int FRACTION_WIDTH = $clog2(rsw_grade::TIMER_UNIT_CYCLES);
+  localparam logic [FRACTION_WIDTH-1:0] FRACTION_LAST = FRACTION_WIDTH'(rsw_grade::TIMER_UNIT_CYCLES - 1);
+  localparam bit FRACTION_WRAPS = 2 ** FRACTION_WIDTH == rsw_grade::TIMER_UNIT_CYCLES;
+
+  logic [7:0][FRACTION_WIDTH-1:0] fraction;
+  logic [7:0][23:0]               remaining;   // units left
   logic [7:0]       timer_on;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,8 +197,12 @@ module rsw_scheduler (
           timer_on[i] <= timer_limit != 24'd0;
           expired[i] <= 1'b0;
         end else begin
-          fraction[i] <= fraction[i] + 4'd1;
-          if (fraction[i] == 4'd15 && remaining[i] != 24'd0) begin
+          if (FRACTION_WRAPS || fraction[i] != FRACTION_LAST) begin
+            fraction[i] <= fraction[i] + FRACTION_WIDTH'(1);
+          end else begin
+            fraction[i] <= '0;
+          end
+          if (fraction[i] == FRACTION_LAST && remaining[i] != 24'd0) begin
             remaining[i] <= remaining[i] - 24'd1;
           end
           expired[i] <= timer_on[i] && remaining[i] == 24'd0;

@@ -29,8 +29,8 @@ module rsw_tx #(
   localparam logic [2:0] STATE_CONNECTING = 3'd4;
   localparam logic [2:0] STATE_RUN        = 3'd5;
   localparam logic [5:0] CREDIT_MAX       = 6'd56;
-  localparam logic [5:0] INITIAL_DIVIDER  = 6'd10;   // 10 Mbit/s until Run
-  localparam logic [5:0] DIVIDER_MAX      = 6'd50;
+  localparam logic [5:0] INITIAL_DIVIDER  = rsw_grade::START_DIVIDER;
+  localparam logic [5:0] DIVIDER_MAX      = rsw_grade::DIVIDER_MAX;
 
   // System clock side
   logic       fct_received_reg;

@@ -6,12 +6,15 @@ set -u
 BUILD=${BUILD:-build/tb/core_ecc}
 mkdir -p "$BUILD"
 
+# RTL of the design description (DESIGN), which selects the grade package
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}") || exit 1
+
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 $VERILATOR --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module rsw_switch_ecc_tb --Mdir "$BUILD/obj" -o ecc_sim \
-  tests/core/rsw_switch_ecc_tb.sv rtl/*.sv \
+  tests/core/rsw_switch_ecc_tb.sv $RTL \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" > "$BUILD/build.log" 2>&1

@@ -6,6 +6,9 @@ set -u
 BUILD=${BUILD:-build/tb/elab}
 mkdir -p "$BUILD"
 
+# RTL of the design description (DESIGN), which selects the grade package
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}") || exit 1
+
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
@@ -21,7 +24,7 @@ for case in $EXPECT; do
   log=$BUILD/depth_$depth.log
   # USERFATAL is the depth check, every other warning is left to lint
   $VERILATOR --lint-only -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -DFUNCTIONAL \
-    -GTX_FIFO_DEPTH="$depth" --top-module berbera_rsw rtl/*.sv $MODELS > "$log" 2>&1
+    -GTX_FIFO_DEPTH="$depth" --top-module berbera_rsw $RTL $MODELS > "$log" 2>&1
   rc=$?
   if [ $rc -eq 0 ]; then
     outcome=pass
