@@ -11,6 +11,8 @@ TOP := berbera_rsw
 TX_FIFO_DEPTH ?= 16
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+SETTINGS := flow/settings.tcl
+SYNTH_SDC := constraints/func.sdc
 VIEWER := openroad -exit -no_init -no_splash -threads 4
 TIMER := openroad -exit -no_init -no_splash -threads $(THREADS)
 MERGE_GDS := python3
@@ -31,38 +33,38 @@ define stamp
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH))
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH))
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
-	$(call stamp,$< flow/settings.tcl flow/floorplan.tcl)
+	$(call stamp,$< $(SETTINGS) flow/floorplan.tcl)
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/scan_swap.tcl)
+	$(call stamp,$< $(SETTINGS) flow/scan_swap.tcl)
 $(FLOW_DIR)/grid.stamp: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/pdn.tcl)
+	$(call stamp,$< $(SETTINGS) flow/pdn.tcl)
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/grid.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/place.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/place.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/detail.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/detail.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/detail.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/detail.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/scan_stitch.tcl)
+	$(call stamp,$< $(SETTINGS) flow/scan_stitch.tcl)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/cts.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/cts.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_global.stamp: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/route_global.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/route_global.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_detail.stamp: $(FLOW_DIR)/route_global.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/route_detail.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/route_detail.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route_detail.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/eco.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/eco.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/fill.tcl)
+	$(call stamp,$< $(SETTINGS) flow/fill.tcl)
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fill.odb FORCE
-	$(call stamp,$< flow/settings.tcl flow/final.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/final.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,$< flow/settings.tcl scripts/merge_gds.py)
+	$(call stamp,$< $(SETTINGS) scripts/merge_gds.py)
 
 # STAGES
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
-	$(SYNTH) $(SYNTH_SCRIPT) $(FLOW_DIR)/synth $(TX_FIFO_DEPTH) constraints/func.sdc $(THREADS) $(RTL) > $(FLOW_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(FLOW_DIR)/synth $(TX_FIFO_DEPTH) $(SYNTH_SDC) $(THREADS) $(RTL) > $(FLOW_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	cp $(FLOW_DIR)/synth/$(TOP).v $@
 
@@ -193,3 +195,4 @@ FORCE:
 include flow/picture.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/grade_125.mk

@@ -1,13 +1,19 @@
+# GRADE
+# The 125 MHz grade's mode files in grade_125/ set the period to 8 ns before they read these.
+if {![info exists sys_period]} {
+    set sys_period 10.0
+}
+
 # PAD CLOCKS
-create_clock -name clk_sys -period 10.0 [get_ports clk_sys]
-create_clock -name clk_tx -period 10.0 [get_ports clk_tx]
+create_clock -name clk_sys -period $sys_period [get_ports clk_sys]
+create_clock -name clk_tx -period $sys_period [get_ports clk_tx]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk_sys clk_tx}]
 
 # CONFIGURATION CLOCK
 # clk_cfg is clk_sys divided by two outside the block and edge-aligned with it, so it is a
 # clock of its own port with the same origin, and paths to and from clk_sys are single-cycle.
 if {$mode eq "func"} {
-    create_clock -name clk_cfg -period 20.0 [get_ports clk_cfg]
+    create_clock -name clk_cfg -period [expr {2 * $sys_period}] [get_ports clk_cfg]
     set_clock_uncertainty -setup 0.6 [get_clocks clk_cfg]
 }
 

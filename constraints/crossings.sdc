@@ -2,11 +2,11 @@
 # clk_sys and clk_tx come from separate oscillators. Every path between them ends in a
 # two-flop synchronizer or in data that one (Gray pointer, FCT count, time-code toggle) qualifies,
 # so the path is only bounded, to half a period, and hold is not checked.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_tx]
+set_max_delay [expr {$sys_period / 2}] -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_tx]
 set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_tx]
 # The reverse direction carries the read pointers, the received FCT count and the transmit
 # reset level, each through its own synchronizer.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_sys]
+set_max_delay [expr {$sys_period / 2}] -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_sys]
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_sys]
 
 # RESETS
@@ -14,7 +14,7 @@ set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_sys]
 # their own domain, or straight from the pin in test mode. Their wires are bounded to one
 # clk_sys period, and removal from the pin is not checked. In test mode the tester holds the
 # pins high through shift and capture, so no reset edge falls near a capture pulse.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_sys_n rst_tx_n rst_cfg_n}]
+set_max_delay $sys_period -ignore_clock_latency -from [get_ports {rst_sys_n rst_tx_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_sys_n rst_tx_n rst_cfg_n}]
 
 # AXI SLAVE IN CAPTURE
@@ -22,10 +22,10 @@ if {$mode eq "capture"} {
     # The slave runs on scan_clk, which the tester holds low while the controllers pulse
     # clk_sys, so nothing crossing between the slave and the registers is captured at speed.
     # These paths keep a bound of one clk_sys period and no hold check.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_sys]
+    set_max_delay $sys_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_sys]
     set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_sys]
     # The handshake back to the slave crosses the same way.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks scan_clk]
+    set_max_delay $sys_period -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks scan_clk]
     set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks scan_clk]
 }
 

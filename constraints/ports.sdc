@@ -64,7 +64,7 @@ if {$mode ne "func"} {
 } else {
     # The functional mode has no scan_clk. scan_en is held low, so no flop loads scan_in, and
     # nothing outside samples scan_out. Both are bounded to one clk_sys period.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $sys_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # See above: the last flop of each chain reaches scan_out within one clk_sys period.
-    set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay $sys_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }

@@ -38,8 +38,11 @@ proc read_libraries {} {
     }
 }
 
+# A speed grade's settings file names its own mode constraints.
+set sdc_dir constraints
+
 proc read_timing {} {
-    read_sdc constraints/func.sdc
+    read_sdc $::sdc_dir/func.sdc
     source $::wire_rc
 }
 
@@ -52,7 +55,7 @@ proc read_scenes {} {
         read_liberty $lib
     }
     foreach mode $::modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::sdc_dir/$mode.sdc
     }
     foreach mode $::modes {
         define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
@@ -66,7 +69,7 @@ proc read_scenes {} {
 proc reread_constraints {} {
     set ::clock_tree_built 1
     foreach mode $::modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::sdc_dir/$mode.sdc
     }
 }
 
@@ -148,3 +151,9 @@ set antenna_margin 30
 # Decap cells go into every gap that takes one, and single fill cells close the rest.
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1}
 set decap_capacitance {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}   ;# pF at 1.2 V, typical
+
+# GRADE
+# FLOW_GRADE names a speed grade whose settings follow the release's.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source flow/grade_$::env(FLOW_GRADE).tcl
+}

@@ -7,7 +7,7 @@ if {[info exists ::env(FIGURES_DEF)]} {
     foreach lib [set $::env(FIGURES_CORNER)_libs] {
         read_liberty $lib
     }
-    read_sdc constraints/$::env(FIGURES_MODE).sdc
+    read_sdc $sdc_dir/$::env(FIGURES_MODE).sdc
     set_propagated_clock [all_clocks]
     source $wire_rc
     if {[info exists ::env(FIGURES_ROUTED)] && $::env(FIGURES_ROUTED)} {
@@ -81,12 +81,22 @@ proc tree_members {} {
             dict set ports [expr {$index + 1}] $wire $pin
         }
     }
-    list $members $ports
+    # SRAM clock pins are sinks of the same trees
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} continue
+        set tree [tree_of [$inst findITerm A_CLK]]
+        if {$tree ne ""} {
+            set name [string map {[ \\[ ] \\]} [plain [$inst getName]]]
+            dict lappend macros $tree [get_pins $name/A_CLK]
+        }
+    }
+    list $members $ports $macros
 }
 
 # Each scene is {mode corner name}; an empty name times the session's only scene.
 proc report_clock_figures {{scenes {}}} {
-    lassign [tree_members] members ports
+    lassign [tree_members] members ports macros
     if {![llength $scenes]} {
         foreach mode $::modes {
             foreach corner $::corners {
@@ -95,12 +105,14 @@ proc report_clock_figures {{scenes {}}} {
         }
     }
     set misses {}
-    puts [format "%-8s %-5s %-8s %-9s %6s %10s %6s %6s" mode corner tree clock flops insertion skew limit]
+    puts [format "%-8s %-5s %-8s %-9s %6s %10s %6s %6s %6s %13s" mode corner tree clock sinks insertion skew limit \
+        flops "SRAM pins"]
     foreach entry $scenes {
         lassign $entry mode corner scene
         set means {}
         foreach tree {clk_sys clk_tx clk_cfg} {
             set late {}
+            set sram_late {}
             set clock ""
             foreach pin [dict get $members $tree] {
                 set found [late_arrival $pin $scene]
@@ -109,6 +121,18 @@ proc report_clock_figures {{scenes {}}} {
                     lappend late $time
                 }
             }
+            set flop_skew [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late] : 0}]
+            if {[dict exists $macros $tree]} {
+                foreach pin [dict get $macros $tree] {
+                    set found [late_arrival $pin $scene]
+                    if {[llength $found]} {
+                        lappend sram_late [lindex $found 1]
+                    }
+                }
+            }
+            set sram_range [expr {[llength $sram_late] ? [format "%.3f-%.3f" [tcl::mathfunc::min {*}$sram_late] \
+                [tcl::mathfunc::max {*}$sram_late]] : "-"}]
+            set late [concat $late $sram_late]
             if {![llength $late]} {
                 lappend misses "$mode $corner $tree: no clock reaches the tree"
                 continue
@@ -126,7 +150,8 @@ proc report_clock_figures {{scenes {}}} {
                     lappend misses [format "%s %s %s skew %.3f ns" $mode $corner $tree $skew]
                 }
             }
-            puts [format "%-8s %-5s %-8s %-9s %6d %10.3f %6.3f %6s" $mode $corner $tree $clock [llength $late] $top $skew $limit]
+            puts [format "%-8s %-5s %-8s %-9s %6d %10.3f %6.3f %6s %6.3f %13s" $mode $corner $tree $clock [llength $late] \
+                $top $skew $limit $flop_skew $sram_range]
         }
         if {$mode eq "func" && [dict exists $means clk_cfg] && [dict exists $means clk_sys]} {
             set gap [expr {[dict get $means clk_cfg] - [dict get $means clk_sys]}]

@@ -1,0 +1,2 @@
+set sys_period 8.0
+source constraints/func.sdc

@@ -1,0 +1,54 @@
+# 125 MHZ SPEED GRADE
+# The grade's RTL is release 1.1's, a copy of the tree with the ECO's patches, in which the
+# design description selects the package rtl/rsw_grade_125.sv. Its layout runs the release's
+# flow scripts in the grade's own folder, with flow/grade_125.tcl read after the settings.
+GRADE_DIR ?= build/grade125
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_CONFIG := signoff/$(TOP)_125.toml
+GRADE_DESIGN := design_125.json
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" \
+	SETTINGS="flow/settings.tcl flow/grade_125.tcl" SYNTH_SDC=constraints/grade_125/func.sdc \
+	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/grade_125/*.sdc)"
+GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
+GRADE_TESTS := core ecc elab reset
+
+.PHONY: grade-tree grade-function grade-tests grade-ci release-netlists $(addprefix grade-,$(GRADE_STAGES))
+
+grade-tree:
+	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-tree
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# The grade's function checks, as CI runs them
+grade-function: grade-tree
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/grade125_function
+
+# The unit and core tests on the grade's RTL
+grade-tests: grade-tree
+	@failed=""; \
+	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/core tests/core/run.sh || failed="$$failed core"; \
+	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/ecc tests/core/run_ecc.sh || failed="$$failed ecc"; \
+	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/elab tests/elab/run.sh || failed="$$failed elab"; \
+	if [ -n "$$failed" ]; then echo "grade tests failed:$$failed"; exit 1; fi; \
+	echo "grade tests passed"
+
+# RELEASED NETLISTS
+# Release 1.0's synthesis from rtl/ and release 1.1's from the patched copy must equal, byte for
+# byte, the ones that the released commits build.
+RELEASE_1_0 := 8a7fb9a
+RELEASE_1_1 := a786e31
+RELEASES_DIR := build/releases
+
+release-netlists: synth eco-synth
+	@rm -rf $(RELEASES_DIR) && mkdir -p $(RELEASES_DIR)
+	git clone -q --no-checkout . $(RELEASES_DIR)/1.0 && git -C $(RELEASES_DIR)/1.0 checkout -q $(RELEASE_1_0)
+	git clone -q --no-checkout . $(RELEASES_DIR)/1.1 && git -C $(RELEASES_DIR)/1.1 checkout -q $(RELEASE_1_1)
+	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0 FLOW_DIR=build/flow synth > $(RELEASES_DIR)/1.0.log 2>&1
+	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.1 FLOW_DIR=build/flow eco-synth > $(RELEASES_DIR)/1.1.log 2>&1
+	cmp $(RELEASES_DIR)/1.0/build/flow/synth.v $(FLOW_DIR)/synth.v
+	cmp $(RELEASES_DIR)/1.1/build/eco1/flow/synth.v $(ECO_FLOW)/synth.v
+	@sha256sum $(FLOW_DIR)/synth.v $(ECO_FLOW)/synth.v
+	@echo "release 1.0 and 1.1 netlists equal those of commits $(RELEASE_1_0) and $(RELEASE_1_1)"

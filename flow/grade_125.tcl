@@ -1,0 +1,12 @@
+# 125 MHZ GRADE
+# clk_sys and clk_tx at 8 ns, clk_cfg at 16 ns; every other figure is the release's.
+set sdc_dir constraints/grade_125
+
+# CLOCK TREES
+# A buffer read misses 8 ns by up to 0.32 ns at zero skew (design review, G1), and the derate
+# on the two clock branches that differ takes about 0.13 ns more at the slow corner. The
+# buffers' clocks therefore lead their read registers' by 0.5 ns in latest arrivals, and keep
+# 0.05 ns inside the 0.6 ns skew cap of clk_sys.
+set buffer_master RM_IHPSG13_1P_1024x16_c2_bm_bist
+set buffer_clock_lead 0.50
+set buffer_skew_margin 0.05
