@@ -143,7 +143,7 @@ early: $(FLOW_DIR)/scan_stitch.odb
 # Routed clock figures, one session for each mode and corner; FIGURES_DEF names another layout.
 FIGURES_DEF ?= $(FLOW_DIR)/final.def
 clock-figures: $(FIGURES_DEF)
-	@printf '%-8s %-5s %-8s %-9s %6s %10s %6s %6s\n' mode corner tree clock flops insertion skew limit; \
+	@printf '%-8s %-5s %-8s %-9s %6s %10s %6s %6s %6s %13s\n' mode corner tree clock sinks insertion skew limit flops 'SRAM pins'; \
 	failed=0; for mode in func shift capture; do for corner in slow fast; do \
 		FIGURES_DEF=$(FIGURES_DEF) FIGURES_MODE=$$mode FIGURES_CORNER=$$corner \
 		FIGURES_ROUTED=$(if $(findstring final,$(FIGURES_DEF)),1,0) \

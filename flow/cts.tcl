@@ -128,6 +128,91 @@ estimate_parasitics -placement
 
 source scripts/clock_figures.tcl
 
+# EARLY BUFFER CLOCKS
+# A grade that sets buffer_clock_lead gives each receive buffer's clock pin that lead over the
+# mean clock of the registers that its read data reaches, in latest arrivals at the slow corner.
+# The pin is moved up its branch of the clk_sys tree one buffer at a time, and a step that
+# overshoots is taken back with delay buffers in front of the pin. No pin arrives earlier than
+# the skew cap allows against the latest clk_sys register.
+proc sta_pin {inst pin} {
+    get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
+}
+
+# Clock pins of the registers that an instance's outputs reach through buffers
+proc read_registers {inst pattern} {
+    set pins {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set load [$sink getInst]
+            if {[$load findITerm CLK] ne "NULL"} {
+                lappend pins [sta_pin $load CLK]
+            } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
+proc mean_arrival {pins scene} {
+    set times [lmap pin $pins { lindex [late_arrival $pin $scene] 1 }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc clock_pin_arrival {inst} {
+    lindex [late_arrival [sta_pin $inst A_CLK] func_slow] 1
+}
+
+if {[info exists buffer_clock_lead]} {
+    set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
+        lindex [late_arrival $pin func_slow] 1 }]]
+    set floor [expr {$latest - [dict get $skew_limits clk_sys] + $buffer_skew_margin}]
+    foreach inst [$block getInsts] {
+        if {![string match $buffer_master [[$inst getMaster] getName]]} continue
+        set name [plain [$inst getName]]
+        set clock_pin [$inst findITerm A_CLK]
+        set read_mean [mean_arrival [read_registers $inst A_DOUT*] func_slow]
+        set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
+        set start [clock_pin_arrival $inst]
+        set arrival $start
+        set lifts 0
+        while {$arrival > $target} {
+            set driver [[$clock_pin getNet] getFirstOutput]
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [[[$input getNet] getFirstOutput] getInst] eq [[$sys_root getFirstOutput] getInst]} {
+                break
+            }
+            $clock_pin disconnect
+            $clock_pin connect [$input getNet]
+            estimate_parasitics -placement
+            set arrival [clock_pin_arrival $inst]
+            incr lifts
+        }
+        set delays 0
+        while {$arrival < $target - 0.02 && $delays < 8} {
+            set box [$inst getBBox]
+            incr delays
+            insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell $clock_delay_buffer \
+                -buffer_name ${name}_clock_delay_$delays -net_name ${name}_clock_$delays \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]
+            estimate_parasitics -placement
+            set arrival [clock_pin_arrival $inst]
+        }
+        puts [format "%s: clock %.3f ns, up %d buffers and %d delay buffers to %.3f ns, %.3f ns ahead of its read registers" \
+            $name $start $lifts $delays $arrival [expr {$read_mean - $arrival}]]
+    }
+    puts [format "buffer clock lead %.2f ns, earliest allowed arrival %.3f ns (latest clk_sys register %.3f ns)" \
+        $buffer_clock_lead $floor $latest]
+}
+
 # SPINE TAP BALANCE
 # The subtrees under the taps differ in depth with the number of clk_tx flops in each column,
 # so each tap that arrives early is delayed at its root until it meets the latest tap.

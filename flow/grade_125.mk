@@ -14,7 +14,7 @@ GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) 
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci release-netlists $(addprefix grade-,$(GRADE_STAGES))
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report release-netlists $(addprefix grade-,$(GRADE_STAGES))
 
 grade-tree:
 	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
@@ -52,3 +52,11 @@ release-netlists: synth eco-synth
 	cmp $(RELEASES_DIR)/1.1/build/eco1/flow/synth.v $(ECO_FLOW)/synth.v
 	@sha256sum $(FLOW_DIR)/synth.v $(ECO_FLOW)/synth.v
 	@echo "release 1.0 and 1.1 netlists equal those of commits $(RELEASE_1_0) and $(RELEASE_1_1)"
+
+# Timing and clock figures of the grade at one stage (REPORT_STAGE, the clock tree by default)
+REPORT_STAGE ?= cts
+grade-report: grade-$(REPORT_STAGE)
+	FLOW_DIR=$(GRADE_FLOW) FLOW_GRADE=125 REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
+		$(PNR) -log $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
+	grep -v '^\[' $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
+	cat $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt

@@ -9,4 +9,15 @@ set sdc_dir constraints/grade_125
 # 0.05 ns inside the 0.6 ns skew cap of clk_sys.
 set buffer_master RM_IHPSG13_1P_1024x16_c2_bm_bist
 set buffer_clock_lead 0.50
-set buffer_skew_margin 0.05
+set buffer_skew_margin 0.10
+
+# The registers' own spread comes out of the same cap, so the tree builder aims tighter than the
+# release's 0.25 ns.
+set clock_skew_target 0.10
+
+# PLACEMENT
+# Each transmitter is held in its port's column of the south band, whose D/S flops must launch
+# within 3.7 ns of the mean clk_tx arrival, up to 70 um below the band's top edge.
+set transmitter_column_height 260.0
+set transmitter_column_inset 5.0
+set transmitter_logic_depth 4          ;# rounds of gates joined to the registers

@@ -41,6 +41,75 @@ dict for {controller place} $roots {
     }
 }
 
+# TRANSMITTER COLUMNS
+# A grade that sets transmitter_column_height holds each port's transmitter in its column of
+# the south band, under its pins, from the core's edge to that height. Synthesis keeps only the
+# registers' names, so the gates between them join the transmitter too: a gate does when every
+# register and held gate on its nets belongs to that transmitter. Held registers alone were
+# packed against the column's top edge, with their logic just above it.
+proc port_of_name {name} {
+    if {[regexp {^g_port\[(\d)\]\.u_tx\.} [string map {\\ {}} $name] -> port]} {
+        return $port
+    }
+    return ""
+}
+
+if {[info exists transmitter_column_height]} {
+    set owner {}
+    set named {}
+    foreach inst [$block getInsts] {
+        set port [port_of_name [$inst getName]]
+        if {$port ne ""} {
+            dict set owner $inst $port
+        } elseif {![string match _* [$inst getName]]} {
+            dict set named $inst 1
+        }
+    }
+    for {set round 0} {$round < $transmitter_logic_depth} {incr round} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $owner $inst] || [dict exists $named $inst] || [[$inst getMaster] isBlock]} continue
+            set ports {}
+            set foreign 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $clock_fanout} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {[dict exists $owner $neighbour]} {
+                        dict set ports [dict get $owner $neighbour] 1
+                    } elseif {[dict exists $named $neighbour]} {
+                        set foreign 1
+                    }
+                }
+            }
+            if {!$foreign && [dict size $ports] == 1} {
+                dict set joined $inst [lindex [dict keys $ports] 0]
+            }
+        }
+        set owner [dict merge $owner $joined]
+    }
+
+    set column [expr {[$core dx] / 8.0}]
+    set inset [expr {round($transmitter_column_inset * $dbu)}]
+    for {set port 0} {$port < 8} {incr port} {
+        set region [odb::dbRegion_create $block transmitter_$port]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round([$core xMin] + $port * $column) + $inset}] [$core yMin] \
+            [expr {round([$core xMin] + ($port + 1) * $column) - $inset}] \
+            [expr {[$core yMin] + round($transmitter_column_height * $dbu)}]
+        set group [odb::dbGroup_create $region transmitter_$port]
+    }
+    set counts {}
+    dict for {inst port} $owner {
+        [$block findGroup transmitter_$port] addInst $inst
+        dict incr counts $port
+    }
+    dict for {port count} [lsort -stride 2 -integer $counts] {
+        puts "transmitter of port [expr {$port + 1}]: $count cells held in its column"
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
 # Buffers from timing-driven placement join the supply nets too
