@@ -6,6 +6,9 @@ switch [file rootname [file tail $::env(FLOW_SCRIPT)]] {
     place {
         check_run timed
     }
+    timing_report {
+        check_run clocked
+    }
     detail {
         check_run {placement power_grid timed}
     }
