@@ -107,12 +107,13 @@ Clocks
      - 
      - 25 MHz from a test pad, shift only, held low in capture
 
-Hold uncertainty is 50 ps on every clock. The insertion caps hold in every mode with the clock
-controllers included, and match the front-end's own trees, so the port budgets below count from
-the mean clock arrival at our registers. ``clk_cfg`` is a divided clock, so the AXI port is timed
-to ``clk_cfg`` itself as it arrives at our pin. Our constraints take ``clk_cfg`` and ``clk_sys``
-as edge-aligned at the pins, and any offset that the chip's tree leaves between them adds to the
-uncertainty of the paths between the two domains.
+These are the clocks of releases 1.0 and 1.1. The 125 MHz grade's are given in section 125 MHz
+grade. Hold uncertainty is 50 ps on every clock. The insertion caps hold in every mode with the
+clock controllers included, and match the front-end's own trees, so the port budgets below count
+from the mean clock arrival at our registers. ``clk_cfg`` is a divided clock, so the AXI port is
+timed to ``clk_cfg`` itself as it arrives at our pin. Our constraints take ``clk_cfg`` and
+``clk_sys`` as edge-aligned at the pins, and any offset that the chip's tree leaves between them
+adds to the uncertainty of the paths between the two domains.
 
 Each clock pin feeds a trunk to its root inside the block. ``clk_sys`` and ``clk_tx`` are rooted
 at the mux of their clock controller (``u_occ_sys`` at the die centre, ``u_occ_tx`` at the centre
@@ -456,6 +457,88 @@ with release 1.0's:
 
 Setup, hold and the clock figures are within a picosecond of release 1.0's, and the static drop
 is the same (``runs/eco1.rst``).
+
+125 MHz grade
+-------------
+
+The 125 MHz grade is in trial and not released. It is release 1.1's function with ``clk_sys`` and
+``clk_tx`` at 125 MHz, and it takes release 1.1's place in the chip. Its figures come from its own
+grade package, which its design description selects (Berbera-RSW specification, section Speed
+grades).
+
+The grade departs from the requirements, which ask for link rates of 2 to 100 Mbit/s (design
+review, G4). Its rates in Run are 125/d Mbit/s for a divider d of 1 to 62, so they run from
+2.02 to 125 Mbit/s. Divider 1 gives 125 Mbit/s and divider 2 gives 62.5 Mbit/s, so 100 Mbit/s is
+not among them, and a system that needs exactly 100 Mbit/s uses the 100 MHz grade. Before Run a
+link starts at 10.42 Mbit/s (12 ``clk_tx`` cycles a bit), within the standard's 10 +/- 1 Mbit/s
+(SpaceWire standard overview, Data Signalling Rate).
+
+Moving from release 1.1 to the grade, the chip changes the following:
+
+* the clock frequencies, with ``clk_sys`` and ``clk_tx`` at 125 MHz and ``clk_cfg`` at 62.5 MHz,
+  still ``clk_sys`` divided by two with its rising edges aligned to those of ``clk_sys`` at our
+  pins (``scan_clk`` stays at 25 MHz)
+* the dividers that software writes into ``PORT_CONTROL``, because the same divider gives another
+  rate. The ``ID`` register reads the same in both grades, so the driver must be told the grade.
+
+The rest stays as it is:
+
+* ``TIMER_LIMIT`` keeps its time, because its unit is 160 ns in both grades (20 ``clk_sys``
+  cycles instead of 16). A driver's setting of 688, for example, still allows 110.08 us.
+* Time-codes must still come at least 13 us apart, which is 1,625 ``clk_sys`` cycles at 125 MHz.
+* The pins, their places, the outline, the macro places, the supply straps and the LEF are
+  release 1.1's.
+* Every figure that the chip fixes keeps its value in ns or ps: the setup and hold uncertainties,
+  the insertion and skew caps, the D and S launch offset of 100 ps, the drivers and loads, the
+  external delays of section Port budgets and the static drop of 3% per rail.
+* The tester's capture window of at least 100 ns still applies, and holds 12.5 functional cycles
+  at 125 MHz.
+
+With the same external delays, the block's own share of each port path is smaller at 8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Item
+     - External delay
+     - 100 MHz (releases 1.0, 1.1)
+     - 125 MHz grade
+   * - ``clk_sys`` and ``clk_tx`` period
+     -
+     - 10 ns
+     - 8 ns
+   * - ``clk_cfg`` period
+     -
+     - 20 ns
+     - 16 ns
+   * - ``scan_clk`` period
+     -
+     - 40 ns
+     - 40 ns
+   * - receiver pin to register
+     - 4.5 ns
+     - 5.2 ns
+     - 3.2 ns
+   * - link-control register to pin
+     - 4.5 ns
+     - 5.2 ns
+     - 3.2 ns
+   * - data-strobe outputs
+     - 4.0 ns
+     - 5.7 ns
+     - 3.7 ns
+   * - time-codes
+     - 5.0 ns
+     - 4.7 ns
+     - 2.7 ns
+   * - AXI4-Lite in func
+     - 9.0 ns
+     - 10.4 ns
+     - 6.4 ns
+
+The clock figures, timing models, constraints, power and drop given above are those of releases
+1.0 and 1.1. The grade's own come with its layout.
 
 Not checked by sign-off
 -----------------------

@@ -5,7 +5,9 @@ The block meets the port front-end on the south edge with eight receiver interfa
 link controls and eight data-strobe pairs. Time-codes, AXI4-Lite, clocks, resets and test pins
 come in on the west edge. This document gives what is seen at every port and register, with the
 outcome, or a statement that the order is free, wherever two requests meet on one address or
-resource. The behaviour behind the ports is given in the Berbera-RSW specification.
+resource. The behaviour behind the ports is given in the Berbera-RSW specification. Releases 1.0
+and 1.1 run at 100 MHz. The 125 MHz grade, in trial and not released, has the same ports and
+registers, and the figures in which it differs are given in section Speed grades.
 
 Ports
 -----
@@ -27,19 +29,20 @@ In the names below p runs from 1 to 8. Every port is registered at the block bou
      - 1
      -
      -
-     - system clock, 100 MHz
+     - system clock, 100 MHz, or 125 MHz in the 125 MHz grade
    * - ``clk_tx``
      - in
      - 1
      -
      -
-     - transmit clock, 100 MHz, asynchronous to ``clk_sys``
+     - transmit clock, 100 MHz, or 125 MHz in the 125 MHz grade, asynchronous to ``clk_sys``
    * - ``clk_cfg``
      - in
      - 1
      -
      -
-     - configuration clock, 50 MHz, ``clk_sys`` divided by two, edge-aligned
+     - configuration clock, 50 MHz, or 62.5 MHz in the 125 MHz grade, ``clk_sys`` divided by two,
+       edge-aligned
    * - ``scan_clk``
      - in
      - 1
@@ -164,6 +167,100 @@ order of this table. Each transmit FIFO holds exactly ``TX_FIFO_DEPTH`` characte
 and its encoder loads the head entry straight from the FIFO. The depth must be 8, 16 or 32, and any
 other value stops elaboration.
 
+Speed grades
+~~~~~~~~~~~~
+
+Figures given in clock cycles hold in cycles in both grades, so they take less time at 125 MHz.
+The transaction timer's unit keeps its time instead, so a ``TIMER_LIMIT`` setting gives the same
+limit in both grades. The clock uncertainties and the port budgets are the same in ns in both
+grades (Berbera-RSW integration notes, sections Clocks and Port budgets). The table gives every
+figure of this document that differs between the grades, and the main cycle counts in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 100 MHz (releases 1.0, 1.1)
+     - 125 MHz grade (in trial)
+   * - ``clk_sys`` and ``clk_tx``
+     - 100 MHz, 10 ns
+     - 125 MHz, 8 ns
+   * - ``clk_cfg``
+     - 50 MHz, 20 ns
+     - 62.5 MHz, 16 ns
+   * - ``scan_clk``
+     - 25 MHz, 40 ns
+     - 25 MHz, 40 ns
+   * - D and S bit period until Run
+     - 10 ``clk_tx`` cycles, 10 Mbit/s
+     - 12 ``clk_tx`` cycles, 10.42 Mbit/s
+   * - ``PORT_CONTROL(p)`` bits 13:8, divider in Run, 0 acting as 1
+     - 1 to 50, and 51 to 63 act as 50
+     - 1 to 62, and 63 acts as 62
+   * - bit rate in Run with divider d
+     - 100/d Mbit/s, 2 to 100 Mbit/s
+     - 125/d Mbit/s, 2.02 to 125 Mbit/s
+   * - ``TIMER_LIMIT`` unit u
+     - 16 ``clk_sys`` cycles, 160 ns
+     - 20 ``clk_sys`` cycles, 160 ns
+   * - timer limits, ``TIMER_LIMIT`` 1 to 16,777,215
+     - 160 ns to 2.68 s
+     - 160 ns to 2.68 s
+   * - time-codes apart, at least
+     - 1,300 ``clk_sys`` cycles, 13 us
+     - 1,625 ``clk_sys`` cycles, 13 us
+   * - receiver characters, one every four ``clk_sys`` cycles on average at most
+     - 40 ns
+     - 32 ns
+   * - ``tc_out_tick`` after ``tc_in_tick``, two ``clk_sys`` cycles
+     - 20 ns
+     - 16 ns
+   * - AXI response after the start, 5 ``clk_cfg`` edges for a register and 7 for the tables
+     - 100 and 140 ns
+     - 80 and 112 ns
+   * - AXI ready signals after the later reset rises, four ``clk_cfg`` cycles at most
+     - 80 ns
+     - 64 ns
+
+Some bit rates in Run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Divider
+     - 100 MHz, Mbit/s
+     - 125 MHz grade, Mbit/s
+   * - 1
+     - 100
+     - 125
+   * - 2
+     - 50
+     - 62.5
+   * - 5
+     - 20
+     - 25
+   * - 10
+     - 10
+     - 12.5
+   * - 12
+     - 8.33
+     - 10.42
+   * - 13
+     - 7.69
+     - 9.62
+   * - 50
+     - 2
+     - 2.5
+   * - 62
+     - 2 (acts as 50)
+     - 2.02
+
+The 125 MHz grade has no divider for 100 Mbit/s, and the ``ID`` register reads the same in both
+grades, so software must be told the grade to choose its dividers (Berbera-RSW integration notes,
+section 125 MHz grade).
+
 Receiver interface
 ~~~~~~~~~~~~~~~~~~
 
@@ -284,8 +381,9 @@ state allows:
      - time-codes, FCTs, N-chars and NULLs
 
 The first character after leaving ErrorReset, ErrorWait or Ready is a NULL, whose parity bit
-takes the previous character as empty. The bit period is 10 ``clk_tx`` cycles (10 Mbit/s) until
-Run, and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0 acts as 1, above 50 acts as 50). A new
+takes the previous character as empty. The bit period is the grade's start period until Run
+(10 ``clk_tx`` cycles, 10 Mbit/s, at 100 MHz), and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0
+acts as 1, above the grade's top acts as the top, section Speed grades). A new
 divider, or the change of rate on entering or leaving Run, takes effect at the next bit, which
 may fall inside a character. Each FCT request of the slice (granted credit up by 8) gives exactly
 one FCT on the link while the link stays in Connecting or Run, unless a ``clk_tx`` reset clears or
@@ -303,7 +401,8 @@ link whose ``rx{p}_state`` is 5 in the ``tc_in_tick`` cycle. An invalid time-cod
 output and is counted in ``TC_ERRORS``. Every time-code, valid or not, sets the counter to its
 time, is recorded in ``TIME`` and loads slot word ``time`` into the permission matrix. A
 transmitter reads the value from its held ``clk_sys`` register (``time_code_held``) when it starts
-to send the time-code, so time-codes must come at least 1,300 ``clk_sys`` cycles apart. With closer
+to send the time-code, so time-codes must come at least 13 us apart (1,300 ``clk_sys`` cycles at
+100 MHz, 1,625 at 125 MHz). With closer
 time-codes a link may send either of them, neither, or a value that mixes the two.
 
 AXI4-Lite
@@ -431,7 +530,8 @@ Fields
        permission from the slot word loaded at the last time-code
    * - ``TIMER_LIMIT``
      - 23:0
-     - limit in units of 16 ``clk_sys`` cycles, 0 turns the transaction timers off
+     - limit in units u of 160 ns (16 ``clk_sys`` cycles at 100 MHz, 20 at 125 MHz), 0 turns the
+       transaction timers off
    * - ``TIME``
      - 7:0
      - last time-code received, valid or not (flags in 7:6, time in 5:0)
@@ -452,8 +552,8 @@ Fields
      - ``disable``, drives ``link{p}_disable``
    * -
      - 13:8
-     - transmit divider in Run, bit period in ``clk_tx`` cycles (1 to 50, 0 acts as 1, above 50
-       acts as 50)
+     - transmit divider in Run, bit period in ``clk_tx`` cycles (1 to 50 at 100 MHz and 1 to 62 at
+       125 MHz, 0 acts as 1, above the top acts as the top)
    * - ``PORT_STATUS(p)``
      - 2:0
      - link state, ``rx{p}_state`` as registered
@@ -595,9 +695,9 @@ Where requests meet
      - The word of the current slot applies from the cycle after the write. A connection that it
        does not permit ends as after a slot load, and one that it permits goes on.
    * - Timer expiry and an end marker
-     - With the grant register loaded at edge G and a limit L, an end marker written at edge
-       G+16L+2 or earlier ends the packet normally and no EEP follows. Otherwise the connection
-       ends at that edge.
+     - With the grant register loaded at edge G, a limit L and the unit u in ``clk_sys`` cycles,
+       an end marker written at edge G+uL+2 or earlier ends the packet normally and no EEP
+       follows. Otherwise the connection ends at that edge.
    * - Write and read of one address in the same cycle
      - The write goes first, so the read returns the new value.
    * - Counter clear and a counted event in the same cycle

@@ -6,15 +6,16 @@ Berbera-RSW is the routing switch of an eight-port SpaceWire-D router, built as 
 ``clk_sys`` and wait in one receive buffer per port. Each packet is then routed by its path or
 logical address, passes an 8x8 wormhole crossbar when the current time slot permits its
 input-output pair, and leaves through one of eight transmitters on ``clk_tx`` as a data-strobe
-pair. Registers are reached over AXI4-Lite on ``clk_cfg``.
+pair. Registers are reached over AXI4-Lite on ``clk_cfg``. The 125 MHz grade, in trial and not
+released, is release 1.1 with ``clk_sys`` and ``clk_tx`` at 125 MHz (section Speed grades).
 
-The synthesized netlist has about 28,100 cells and ten SRAM macros (section Size).
-The ports and registers are specified in the interface specification, and the block's pins, clocks,
-power and test protocol for chip integration in the integration notes. This document gives the
-behaviour, the pipeline, the memories, clocks and resets, and the floorplan and clocking with their
-main sizes and margins. The character set, FCT credit, routing table, group-adaptive routing and
-time-codes follow the SpaceWire standard overview (sections Character Level, Flow Control, Routing
-Table, Group Adaptive Routing and Time-codes) and the SpaceWire Router ASIC slides (sections
+The synthesized netlist has about 28,100 cells and ten SRAM macros (section Size). The ports and
+registers are specified in the interface specification, and the block's pins, clocks, power and test
+protocol for chip integration in the integration notes. This document gives the behaviour, the
+pipeline, the memories, clocks and resets, the speed grades, and the floorplan and clocking with
+their main sizes and margins. The character set, FCT credit, routing table, group-adaptive routing
+and time-codes follow the SpaceWire standard overview (sections Character Level, Flow Control,
+Routing Table, Group Adaptive Routing and Time-codes) and the SpaceWire Router ASIC slides (sections
 Routing Table, Priority and Time-Code Port). What is given here is the exact rule for this block.
 
 Units
@@ -105,11 +106,11 @@ Normal operation
 Receive side
 ~~~~~~~~~~~~
 
-Each slice registers ``rx{p}_char``, ``rx{p}_valid`` and ``rx{p}_state`` in its input register,
-and the transmitter of the port registers ``rx{p}_fct``. A character is stored when
-``rx{p}_valid`` is high and ``rx{p}_state`` is Run in the same cycle. At most one character comes
-per cycle and, at 100 Mbit/s, about one every ten cycles, but two can come on consecutive cycles,
-so a four-entry input queue sits ahead of the buffer.
+Each slice registers ``rx{p}_char``, ``rx{p}_valid`` and ``rx{p}_state`` in its input register, and
+the transmitter of the port registers ``rx{p}_fct``. A character is stored when ``rx{p}_valid`` is
+high and ``rx{p}_state`` is Run in the same cycle. At most one character comes per cycle and, at the
+grade's top link rate (100 Mbit/s at 100 MHz), about one every ten cycles, but two can come on
+consecutive cycles, so a four-entry input queue sits ahead of the buffer.
 
 Each slice serves its buffer SRAM on a fixed two-cycle schedule of one write slot and one read
 slot. A free-running phase bit is 0 in the first cycle after the ``clk_sys`` reset ends and
@@ -281,17 +282,18 @@ the FIFO, and otherwise a NULL. What it may send follows the link state:
    * - Run
      - time-codes, FCTs, N-chars and NULLs
 
-The link state reaches ``clk_tx`` as three level bits (Started or above, Connecting or above,
-Run), read so that a change caught half way never allows more than the lower state. Nothing is
-sent before the first NULL. The bit period is ten ``clk_tx`` cycles (10 Mbit/s) until Run and
-the programmed divider of ``PORT_CONTROL`` in Run, so 1 to 50 cycles (100 to 2 Mbit/s). A divider
-of 0 acts as 1 and one above 50 acts as 50. The divider crosses to ``clk_tx`` by a handshake that
-repeats without end, and a new value or a change to or from Run takes effect at the next bit,
-which may fall inside a character. The encoding on D and S is the standard one: the parity bit,
-the data-control flag, then the data bits LSB first. Parity is odd over the previous character's
-data or control bits and this character's parity and flag bits, and the first parity bit after
-the encoder is reset takes the previous character as empty. A NULL is ESC followed by FCT, and a
-time-code is ESC followed by a data character that holds it.
+The link state reaches ``clk_tx`` as three level bits (Started or above, Connecting or above, Run),
+read so that a change caught half way never allows more than the lower state. Nothing is sent before
+the first NULL. The bit period is the grade's start period until Run and the programmed divider of
+``PORT_CONTROL`` in Run, both in ``clk_tx`` cycles. At 100 MHz these are ten cycles (10 Mbit/s) and
+1 to 50 cycles (100 to 2 Mbit/s), and section Speed grades gives the 125 MHz grade's. A divider of 0
+acts as 1 and one above the grade's top (50 at 100 MHz) acts as the top. The divider crosses to
+``clk_tx`` by a handshake that repeats without end, and a new value or a change to or from Run takes
+effect at the next bit, which may fall inside a character. The encoding on D and S is the standard
+one: the parity bit, the data-control flag, then the data bits LSB first. Parity is odd over the
+previous character's data or control bits and this character's parity and flag bits, and the first
+parity bit after the encoder is reset takes the previous character as empty. A NULL is ESC followed
+by FCT, and a time-code is ESC followed by a data character that holds it.
 
 Time-codes and slots
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,9 +317,10 @@ connection that this word does not permit ends as under `Connection ends`_. Whil
 given in that time.
 
 A transmitter holds at most one time-code and reads its value from ``time_code_held`` only as it
-starts to send it. Time-codes must therefore come at least 1,300 ``clk_sys`` cycles apart, which
-covers a character in progress and a whole time-code at 2 Mbit/s (24 bit periods of 50 cycles)
-and the crossing. With closer time-codes a transmitter may send either of them, neither, or a
+starts to send it. Time-codes must therefore come at least 13 us apart, which covers a character
+in progress and a whole time-code at the lowest rate and the crossing. At 100 MHz this is 1,300
+``clk_sys`` cycles against 24 bit periods of 50 cycles, and at 125 MHz 1,625 cycles against 24 bit
+periods of 62 cycles. With closer time-codes a transmitter may send either of them, neither, or a
 value that mixes the two.
 
 Pipeline and latency
@@ -329,7 +332,8 @@ latency is the number of the edge at which ``tx_write`` first shows the packet's
 character at the FIFO write port of ``rsw_switch``. It is counted with the output idle, the pair
 permitted, credit and FIFO space available, a drained slice, and no contention. Contention here
 includes a lookup of another slice served at the routing table in the header's cycle 2, which
-drops the header's arrival lookup.
+drops the header's arrival lookup. Latencies and rates in this section are in ``clk_sys`` cycles
+and hold in both grades, and section Speed grades gives the main ones in ns.
 
 A header has two paths through the slice, which meet at the pick. The route path is the same on
 both write-slot phases. The character path depends on whether the header's cycle 1 is a write
@@ -572,10 +576,13 @@ rest of its packet. A cut connection is not counted as a discarded packet.
 
 The transaction timer of an input takes the value of ``TIMER_LIMIT`` at the grant, and a later
 write changes only later connections. A limit of 0 turns that connection's timer off. The timer
-has its own prescaler, which starts with the connection and counts the limit down once every 16
-``clk_sys`` cycles. With a limit L and the grant register loaded at edge G, the expiry is seen in
-cycle G+16L+1 and the connection is cut at edge G+16L+2. An end marker written at that edge or
-earlier ends the packet normally. The timer stops when the connection ends.
+has its own prescaler, which starts with the connection and counts the limit down once every unit
+of 160 ns, u = 16 ``clk_sys`` cycles at 100 MHz and u = 20 at 125 MHz. With a limit L and the grant
+register loaded at edge G, the expiry is seen in cycle G+uL+1 and the connection is cut at edge
+G+uL+2. An end marker written at that edge or earlier ends the packet normally. The timer stops
+when the connection ends. A setting therefore keeps its time in both grades. For example, a limit
+of 688 allows 110.08 us, so a 1,000-character packet that arrives at 100 Mbit/s, which takes
+100 us, ends normally at either grade (design review, G3).
 
 Links that leave Run
 ~~~~~~~~~~~~~~~~~~~~
@@ -657,24 +664,30 @@ enable is the enable without the write. The macro area is 716,006 um2 (eight buf
 79,673.7 um2, the table at 28,127.1 um2 and the slot table at 50,489.1 um2).
 
 At the slow corner (1.08 V, 125 C) a 1024x16 gives its data 7.1 to 7.4 ns after its clock edge,
-depending on the clock slew and the load. The budget for the read path is:
+depending on the clock slew and the load. The budget for the read path, in ns, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 20 30
 
    * - Item
-     - ns
+     - 100 MHz
+     - 125 MHz grade
    * - clock period
      - 10.0
+     - 8.0
    * - setup uncertainty
+     - -0.30
      - -0.30
    * - access time with 5% derate (7.42 x 1.05)
      - -7.79
+     - -7.79
    * - setup of the capturing flop
+     - -0.19
      - -0.19
    * - left for wire, skew and the capturing clock
      - 1.72
+     - -0.28
 
 About 1.7 ns is too little for logic, so every SRAM output goes straight into a register placed
 at its pins (read-data register, table data register, slot read-data register), and nothing else
@@ -684,6 +697,9 @@ path keeps at least that. The address and control hold time is up to 0.87 ns at 
 so each SRAM input needs about one delay cell, placed in the pin channel or beside the strip.
 Hold is therefore repaired with a 0.1 ns margin after the clock trees and again on the routed
 wires, where run 8 added 514 hold buffers.
+
+At the 125 MHz grade's 8 ns the same estimate falls 0.28 ns short. The grade's read timing is
+given with its layout, which this document does not describe.
 
 The routing table and the slot table are shared between the datapath and AXI. The datapath
 always wins a cycle (a lookup, or a time-code's slot read), and an AXI read or write uses the
@@ -699,38 +715,43 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 10 12 28
+   :widths: 11 32 9 10 10 28
 
    * - Clock
      - Source
-     - Period
+     - Period, 100 MHz
+     - Period, 125 MHz grade
      - Setup unc.
      - Sinks
    * - ``clk_sys``
      - pad, through ``u_occ_sys``
      - 10 ns
+     - 8 ns
      - 0.3 ns
      - slices, route unit, scheduler, crossbar, FIFO write sides, registers, all ten SRAMs
    * - ``clk_tx``
      - separate oscillator pad, asynchronous to ``clk_sys``, through ``u_occ_tx``
      - 10 ns
+     - 8 ns
      - 0.3 ns
      - transmitter read sides, serializers, D and S flops
    * - ``clk_cfg``
      - ``clk_sys`` divided by two outside the block, edge-aligned, through ``u_cfg_clock_mux``
      - 20 ns
+     - 16 ns
      - 0.6 ns
      - AXI4-Lite slave
    * - ``scan_clk``
      - test pad
      - 40 ns
+     - 40 ns
      - 0.3 ns
      - every scan flop in shift, the AXI slave in shift and capture
 
-Hold uncertainty is 50 ps on every clock. Setup is timed at the slow corner and hold at the slow
-and fast corners. Paths between ``clk_cfg`` and ``clk_sys`` are single-cycle paths of 10 ns, but
-the logic treats the two as unrelated and crosses between them by handshake. Every crossing ends
-in a two-flop synchronizer or in data that a synchronized signal qualifies:
+Hold uncertainty is 50 ps on every clock. Setup is timed at the slow corner and hold at the slow and
+fast corners. Paths between ``clk_cfg`` and ``clk_sys`` are single-cycle paths of one ``clk_sys``
+period, but the logic treats the two as unrelated and crosses between them by handshake. Every
+crossing ends in a two-flop synchronizer or in data that a synchronized signal qualifies:
 
 .. list-table::
    :header-rows: 1
@@ -835,6 +856,67 @@ specification, AXI4-Lite). In ``test_mode`` the ready signals ignore ``rst_sys_n
 shifts with the chains. An access presented in the first cycle after a reset ends is served
 normally once its ready rises. A character presented then finds the link state at ErrorReset (the
 front-end's link was dropped) and is dropped and counted.
+
+Speed grades
+------------
+
+The block is built in two speed grades. The 100 MHz grade is the one released as 1.0 and 1.1.
+The 125 MHz grade, in trial and not released, has release 1.1's function, ports, pin places,
+outline and macro places, and runs ``clk_sys`` and ``clk_tx`` at 125 MHz and ``clk_cfg`` at
+62.5 MHz. Each grade takes its figures from its own grade package (rtl/rsw_grade_100.sv or
+rtl/rsw_grade_125.sv, both named ``rsw_grade``), which the grade's design description selects.
+
+What the neighbouring blocks fix stays in ns in both grades: the setup and hold uncertainties, the
+corners, the insertion and skew caps, the D and S launch offset and the port budgets (integration
+notes, sections Clocks and Port budgets). Figures in cycles, such as the switching latency and the
+output rate, stay in cycles and take less time at 125 MHz. The transaction timer's unit keeps its
+time, so a ``TIMER_LIMIT`` setting gives the same limit in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 100 MHz (releases 1.0, 1.1)
+     - 125 MHz grade (in trial)
+   * - bit period until Run
+     - 10 ``clk_tx`` cycles, 10 Mbit/s
+     - 12 ``clk_tx`` cycles, 10.42 Mbit/s
+   * - divider in Run, ``PORT_CONTROL`` bits 13:8, 0 acting as 1
+     - 1 to 50, and 51 to 63 act as 50
+     - 1 to 62, and 63 acts as 62
+   * - bit rate in Run with divider d
+     - 100/d Mbit/s, 2 to 100 Mbit/s
+     - 125/d Mbit/s, 2.02 to 125 Mbit/s
+   * - ``TIMER_LIMIT`` unit
+     - 16 ``clk_sys`` cycles, 160 ns
+     - 20 ``clk_sys`` cycles, 160 ns
+   * - timer limits, ``TIMER_LIMIT`` 1 to 16,777,215
+     - 160 ns to 2.68 s
+     - 160 ns to 2.68 s
+   * - time-codes apart, at least
+     - 1,300 ``clk_sys`` cycles, 13 us
+     - 1,625 ``clk_sys`` cycles, 13 us
+   * - switching latency allowed, 12 ``clk_sys`` cycles
+     - 120 ns
+     - 96 ns
+   * - switching latency of an idle slice (9 cycles) and worst case without contention (10)
+     - 90 and 100 ns
+     - 72 and 80 ns
+   * - output rate, one character every two ``clk_sys`` cycles
+     - 20 ns a character
+     - 16 ns a character
+   * - sustained workload, every link at divider 1
+     - 100 Mbit/s
+     - 125 Mbit/s
+
+Both start rates lie within the standard's 10 +/- 1 Mbit/s (SpaceWire standard overview, Data
+Signalling Rate). The 125 MHz grade has no divider that gives 100 Mbit/s, because divider 1 gives
+125 Mbit/s and divider 2 gives 62.5 Mbit/s, so a system that needs exactly 100 Mbit/s uses the
+100 MHz grade (integration notes, section 125 MHz grade).
+
+The floorplan and clocking figures below, and every figure that names a run, are those of the
+100 MHz grade.
 
 Modes and clock controllers
 ---------------------------
@@ -1167,13 +1249,14 @@ Verification
 
 The reference model (model/rsw_model.py) follows this document at character level. It takes the
 characters and link states of each port, the routing table, slot words, time-codes and
-``slot_enable``, and gives the N-chars written into each transmit FIFO, the discard and error
-counts and the forwarded time-codes. It does not model cycle timing, so it settles the order and
-content of each stream for a given order of events. Where a group has more than one port, the
-port a packet takes depends on timing, and the testbench checks that it is a port of the group
-that was free, or arranges traffic so that the choice is fixed. Its tests (tests/model) work
-cases from this document by hand, and the case files in tests/cases hold packets, table words
-and expected streams in JSON.
+``slot_enable``, and gives the N-chars written into each transmit FIFO, the discard and error counts
+and the forwarded time-codes. It takes the release (1.0 or 1.1) and the grade (100 or 125, 100 by
+default), and gives each link's bit period and rate from the grade's figures. It does not model
+cycle timing, so it settles the order and content of each stream for a given order of events. Where
+a group has more than one port, the port a packet takes depends on timing, and the testbench checks
+that it is a port of the group that was free, or arranges traffic so that the choice is fixed. Its
+tests (tests/model) work cases from this document by hand, and the case files in tests/cases hold
+packets, table words and expected streams in JSON.
 
 The model leaves out what only timing decides:
 
@@ -1181,12 +1264,14 @@ The model leaves out what only timing decides:
   instead looks up at the head a header whose arrival lookup lost the table. The streams differ
   only when the routing table is written while that header is in the slice, where the interface
   leaves the order free.
-* A transaction timer expires when the test calls for it, with the limit taken at the grant.
+* A transaction timer expires when the test calls for it, or when the test lets more
+  ``clk_sys`` cycles pass after the grant than the limit allows at the grade (uL+2), with the
+  limit taken at the grant.
 * Characters lost to a run beyond the input queue are not modelled, and characters beyond the
   1024 words held are.
 
-The top-level testbench checks the block against this document at its pins. Its runs and the
-design review findings they cover are listed in the design review. The sustained workload
-(``+test=workload``) runs all eight links at 100 Mbit/s in both directions and reports the share
-of D/S bit periods that carry N-chars, FCTs or time-codes rather than NULLs while every output has
-traffic queued, which must be at least 95%.
+The top-level testbench checks the block against this document at its pins. Its runs and the design
+review findings they cover are listed in the design review. The sustained workload
+(``+test=workload``) runs all eight links at divider 1 in both directions (100 Mbit/s, or 125 Mbit/s
+in the 125 MHz grade) and reports the share of D/S bit periods that carry N-chars, FCTs or
+time-codes rather than NULLs while every output has traffic queued, which must be at least 95%.

@@ -20,6 +20,22 @@ IDENTIFICATION = 0x52535701
 RELEASES = ("1.0", "1.1")
 
 
+# SPEED GRADES
+
+@dataclass(frozen=True)
+class Grade:
+    clock_ns: float             # clk_sys and clk_tx period
+    start_divider: int          # clk_tx cycles a bit until Run
+    divider_max: int
+    timer_unit_cycles: int      # clk_sys cycles a TIMER_LIMIT unit
+
+
+GRADES = {
+    100: Grade(clock_ns=10.0, start_divider=10, divider_max=50, timer_unit_cycles=16),
+    125: Grade(clock_ns=8.0, start_divider=12, divider_max=62, timer_unit_cycles=20),
+}
+
+
 def is_end_marker(char):
     return char in (EOP, EEP)
 
@@ -101,6 +117,8 @@ class InputSlice:
         self.output = None
         self.sent = False
         self.timer_on = False           # limit was not zero at the grant
+        self.limit = 0                  # TIMER_LIMIT taken at the grant
+        self.elapsed = 0                # clk_sys cycles since the grant edge
         self.granted = 0
         self.fct_requests = 0
         self.fcts_owed = 0              # requests counted in the crossing, not yet sent
@@ -126,10 +144,18 @@ class OutputColumn:
 
 
 class RoutingSwitch:
-    def __init__(self, release="1.1"):
+    def __init__(self, release="1.1", grade=100):
         if release not in RELEASES:
             raise ValueError(f"unknown release {release}")
+        if grade not in GRADES:
+            raise ValueError(f"unknown grade {grade}")
+
+        # The 125 MHz grade is built only on release 1.1's function
+        if grade != 100 and release != "1.1":
+            raise ValueError(f"the {grade} MHz grade has release 1.1's function")
         self.release = release
+        self.grade = grade
+        self.figures = GRADES[grade]
         self.transmit_reset = False
         self.inputs = {port: InputSlice(port) for port in PORTS}
         self.outputs = {port: OutputColumn(port) for port in PORTS}
@@ -249,12 +275,46 @@ class RoutingSwitch:
         if slice_.timer_on and slice_.output is not None:
             self._cut(slice_, eep=True)
 
+    # With the grant register loaded at edge G, the cut falls at edge G + unit x limit + 2, and an
+    # end marker written at that edge still ends its packet normally.
+    def elapse(self, cycles):
+        for slice_ in self.inputs.values():
+            if not slice_.timer_on or slice_.output is None:
+                continue
+            slice_.elapsed += cycles
+            if slice_.elapsed > self.figures.timer_unit_cycles * slice_.limit + 2:
+                self._cut(slice_, eep=True)
+
+    @property
+    def timer_unit_ns(self):
+        return self.figures.timer_unit_cycles * self.figures.clock_ns
+
     def _end_unpermitted(self):
         if not self.slot_enable:
             return
         for slice_ in self.inputs.values():
             if slice_.output is not None and not self._permitted(slice_.port, slice_.output):
                 self._cut(slice_, eep=True)
+
+    # BIT RATE
+
+    def divider(self, port):
+        field = self.port_control[port] >> 8 & 0x3F
+        return min(max(field, 1), self.figures.divider_max)
+
+    def bit_period(self, port):
+        state = self.link_state[port]
+        if state < STARTED:
+            return None
+        if state < RUN:
+            return self.figures.start_divider
+        return self.divider(port)
+
+    def bit_rate(self, port):
+        period = self.bit_period(port)
+        if period is None:
+            return 0.0
+        return 1000.0 / (period * self.figures.clock_ns)
 
     # REGISTERS
 
@@ -472,6 +532,8 @@ class RoutingSwitch:
         winner.output = column.port
         winner.sent = False
         winner.timer_on = self.timer_limit != 0
+        winner.limit = self.timer_limit
+        winner.elapsed = 0
         winner.state = "forward"
 
     def _forward(self, slice_):
@@ -601,8 +663,8 @@ def parse_state(value):
     return STATE_NAMES.index(value) if isinstance(value, str) else value
 
 
-def play_case(case, release="1.1"):
-    switch = RoutingSwitch(release)
+def play_case(case, release="1.1", grade=100):
+    switch = RoutingSwitch(release, grade)
     for port in case.get("links", []):
         switch.set_link_state(port, RUN)
     for address, entry in case.get("routes", {}).items():

@@ -12,8 +12,8 @@ from model.rsw_model import (
 CASES = sorted((Path(__file__).resolve().parents[1] / "cases").glob("*.json"))
 
 
-def running_switch(ports=PORTS, fcts=7):
-    switch = RoutingSwitch()
+def running_switch(ports=PORTS, fcts=7, grade=100):
+    switch = RoutingSwitch(grade=grade)
     for port in ports:
         switch.set_link_state(port, RUN)
         switch.fct(port, fcts)
@@ -644,6 +644,114 @@ def test_route_word_reads_back_sixteen_bits():
     switch = RoutingSwitch()
     switch.write_register(0x400 + 4 * 200, 0xFFFF_ABCD)
     assert switch.read_register(0x400 + 4 * 200) == 0xABCD
+
+
+# SPEED GRADES
+
+@pytest.mark.parametrize("grade, clock_ns, start_period, start_rate", [
+    (100, 10.0, 10, 10.0),
+    (125, 8.0, 12, 10.42),
+])
+def test_start_bit_period_by_grade(grade, clock_ns, start_period, start_rate):
+    """Until Run a bit lasts the grade's start period, within the standard's 10 +/- 1 Mbit/s."""
+    switch = RoutingSwitch(grade=grade)
+    switch.set_link_state(1, READY)
+    assert switch.bit_period(1) is None
+    assert switch.bit_rate(1) == 0.0
+    for state in (STARTED, CONNECTING):
+        switch.set_link_state(1, state)
+        assert switch.bit_period(1) == start_period
+        assert switch.bit_rate(1) == pytest.approx(1000 / (start_period * clock_ns))
+        assert switch.bit_rate(1) == pytest.approx(start_rate, abs=0.005)
+        assert 9.0 <= switch.bit_rate(1) <= 11.0
+
+
+@pytest.mark.parametrize("grade, clock_ns, top, lowest_rate", [
+    (100, 10.0, 50, 2.0),
+    (125, 8.0, 62, 2.02),
+])
+def test_divider_clamp_by_grade(grade, clock_ns, top, lowest_rate):
+    """In Run a divider of 0 acts as 1 and one above the grade's top acts as the top."""
+    switch = RoutingSwitch(grade=grade)
+    switch.set_link_state(2, RUN)
+    for field, period in ((0, 1), (1, 1), (top, top), (top + 1, top), (63, top)):
+        switch.write_register(0x110, field << 8 | 0x2)
+        assert switch.read_register(0x110) >> 8 & 0x3F == field
+        assert switch.bit_period(2) == period
+        assert switch.bit_rate(2) == pytest.approx(1000 / (period * clock_ns))
+    assert switch.bit_rate(2) == pytest.approx(lowest_rate, abs=0.005)
+
+
+@pytest.mark.parametrize("grade, rates", [(100, (2.0, 100.0)), (125, (2.016, 125.0))])
+def test_g4_rates_of_each_grade(grade, rates):
+    """G4: the 125 MHz grade runs its links at 125/d Mbit/s, so 100 Mbit/s is not among its rates."""
+    switch = RoutingSwitch(grade=grade)
+    switch.set_link_state(3, RUN)
+    found = set()
+    for field in range(64):
+        switch.write_register(0x120, field << 8)
+        found.add(round(switch.bit_rate(3), 3))
+    assert (min(found), max(found)) == rates
+    assert (100.0 in found) == (grade == 100)
+
+
+@pytest.mark.parametrize("grade, unit", [(100, 16), (125, 20)])
+def test_timer_unit_is_160_ns(grade, unit):
+    """A TIMER_LIMIT unit is 16 or 20 clk_sys cycles, 160 ns in both grades, and the cut falls at edge G+uL+2."""
+    switch = running_switch(grade=grade)
+    assert switch.timer_unit_ns == pytest.approx(160.0)
+    switch.write_register(0x008, 5)
+    switch.send_packet(1, [3, 0x10])
+    switch.run()
+    switch.write_register(0x008, 1)
+    switch.elapse(5 * unit + 2)
+    switch.send_packet(1, [EOP])
+    switch.run()
+    switch.send_packet(2, [4, 0x20])
+    switch.run()
+    switch.elapse(unit + 3)
+    switch.send_packet(2, [EOP])
+    switch.run()
+    assert switch.stream(3) == [0x10, EOP]
+    assert switch.stream(4) == [0x20, EEP]
+    assert switch.discards(2) == 0
+
+
+@pytest.mark.parametrize("grade, clock_ns", [(100, 10.0), (125, 8.0)])
+def test_g3_timer_limit_keeps_its_time(grade, clock_ns):
+    """G3: TIMER_LIMIT = 688 allows 110.08 us in both grades, so a 100 us packet passes."""
+    switch = running_switch(grade=grade)
+    switch.write_register(0x008, 688)
+    for output, duration_ns in ((3, 100_000), (4, 110_000), (5, 110_080 + 3 * 160)):
+        switch.send_packet(1, [output, 0x10, 0x11])
+        switch.run()
+        switch.elapse(round(duration_ns / clock_ns))
+        switch.send_packet(1, [0x12, EOP])
+        switch.run()
+    assert switch.stream(3) == [0x10, 0x11, 0x12, EOP]
+    assert switch.stream(4) == [0x10, 0x11, 0x12, EOP]
+    assert switch.stream(5) == [0x10, 0x11, EEP]
+
+
+@pytest.mark.parametrize("grade, rate", [(100, 100.0), (125, 125.0)])
+def test_workload_links_at_divider_one(grade, rate):
+    """The sustained workload runs every link at divider 1, the reset value, which is the grade's top rate."""
+    switch = running_switch(grade=grade)
+    for port in PORTS:
+        assert switch.read_register(0x100 + 0x10 * (port - 1)) >> 8 & 0x3F == 1
+        assert switch.bit_rate(port) == pytest.approx(rate)
+
+
+def test_grade_defaults_to_100():
+    """Without a grade the model is the 100 MHz one, and the 125 MHz grade has release 1.1's function only."""
+    assert RoutingSwitch().grade == 100
+    assert RoutingSwitch("1.0").grade == 100
+    assert play_case({"events": []}).grade == 100
+    assert RoutingSwitch("1.1", 125).grade == 125
+    with pytest.raises(ValueError):
+        RoutingSwitch("1.0", 125)
+    with pytest.raises(ValueError):
+        RoutingSwitch(grade=150)
 
 
 # CASE FILES
