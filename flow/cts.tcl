@@ -126,92 +126,8 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
     -sink_clustering_size $clock_fanout -max_skew $clock_skew_target -apply_ndr none
 estimate_parasitics -placement
 
+
 source scripts/clock_figures.tcl
-
-# EARLY BUFFER CLOCKS
-# A grade that sets buffer_clock_lead gives each receive buffer's clock pin that lead over the
-# mean clock of the registers that its read data reaches, in latest arrivals at the slow corner.
-# The pin is moved up its branch of the clk_sys tree one buffer at a time, and a step that
-# overshoots is taken back with delay buffers in front of the pin. No pin arrives earlier than
-# the skew cap allows against the latest clk_sys register.
-proc sta_pin {inst pin} {
-    get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
-}
-
-# Clock pins of the registers that an instance's outputs reach through buffers
-proc read_registers {inst pattern} {
-    set pins {}
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach sink [$net getITerms] {
-            if {![$sink isInputSignal]} continue
-            set load [$sink getInst]
-            if {[$load findITerm CLK] ne "NULL"} {
-                lappend pins [sta_pin $load CLK]
-            } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-                lappend nets [[$load findITerm X] getNet]
-            }
-        }
-    }
-    lsort -unique $pins
-}
-
-proc mean_arrival {pins scene} {
-    set times [lmap pin $pins { lindex [late_arrival $pin $scene] 1 }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-proc clock_pin_arrival {inst} {
-    lindex [late_arrival [sta_pin $inst A_CLK] func_slow] 1
-}
-
-if {[info exists buffer_clock_lead]} {
-    set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
-        lindex [late_arrival $pin func_slow] 1 }]]
-    set floor [expr {$latest - [dict get $skew_limits clk_sys] + $buffer_skew_margin}]
-    foreach inst [$block getInsts] {
-        if {![string match $buffer_master [[$inst getMaster] getName]]} continue
-        set name [plain [$inst getName]]
-        set clock_pin [$inst findITerm A_CLK]
-        set read_mean [mean_arrival [read_registers $inst A_DOUT*] func_slow]
-        set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
-        set start [clock_pin_arrival $inst]
-        set arrival $start
-        set lifts 0
-        while {$arrival > $target} {
-            set driver [[$clock_pin getNet] getFirstOutput]
-            set input [[$driver getInst] findITerm A]
-            if {$input eq "NULL" || [[[$input getNet] getFirstOutput] getInst] eq [[$sys_root getFirstOutput] getInst]} {
-                break
-            }
-            $clock_pin disconnect
-            $clock_pin connect [$input getNet]
-            estimate_parasitics -placement
-            set arrival [clock_pin_arrival $inst]
-            incr lifts
-        }
-        set delays 0
-        while {$arrival < $target - 0.02 && $delays < 8} {
-            set box [$inst getBBox]
-            incr delays
-            insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell $clock_delay_buffer \
-                -buffer_name ${name}_clock_delay_$delays -net_name ${name}_clock_$delays \
-                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]
-            estimate_parasitics -placement
-            set arrival [clock_pin_arrival $inst]
-        }
-        puts [format "%s: clock %.3f ns, up %d buffers and %d delay buffers to %.3f ns, %.3f ns ahead of its read registers" \
-            $name $start $lifts $delays $arrival [expr {$read_mean - $arrival}]]
-    }
-    puts [format "buffer clock lead %.2f ns, earliest allowed arrival %.3f ns (latest clk_sys register %.3f ns)" \
-        $buffer_clock_lead $floor $latest]
-}
 
 # SPINE TAP BALANCE
 # The subtrees under the taps differ in depth with the number of clk_tx flops in each column,
@@ -295,6 +211,149 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
+
+# EARLY BUFFER CLOCKS
+# A grade that sets buffer_clock_lead gives each receive buffer's clock pin that lead over the
+# mean clock of the registers that its read data reaches, in latest arrivals at the slow corner.
+# The pin is moved up its branch of the clk_sys tree one buffer at a time. A step may overshoot
+# by half the margin that the grade keeps inside the skew cap against the latest clk_sys
+# register, and one that overshoots more is taken back with delay buffers in front of the pin. Where the cap stops the pin short,
+# the read registers' clocks are delayed instead, up to that latest register, since the far
+# corners of the south band leave most registers early. This follows the repairs, which move
+# registers and so their clocks. The buffers' inputs then capture earlier, which costs their
+# setup room (ample) and adds to their hold.
+proc sta_pin {inst pin} {
+    get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
+}
+
+# Registers that an instance's outputs reach through buffers
+proc read_registers {inst pattern} {
+    set registers {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set load [$sink getInst]
+            if {[$load findITerm CLK] ne "NULL"} {
+                lappend registers $load
+            } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    lsort -unique $registers
+}
+
+proc clock_pins {registers} {
+    lmap register $registers { sta_pin $register CLK }
+}
+
+proc mean_arrival {pins scene} {
+    set times [lmap pin $pins { lindex [late_arrival $pin $scene] 1 }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc clock_pin_arrival {inst} {
+    lindex [late_arrival [sta_pin $inst A_CLK] func_slow] 1
+}
+
+if {[info exists buffer_clock_lead]} {
+    set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
+        lindex [late_arrival $pin func_slow] 1 }]]
+    set floor [expr {$latest - [dict get $skew_limits clk_sys] + $buffer_skew_margin}]
+    foreach inst [$block getInsts] {
+        if {![string match $buffer_master [[$inst getMaster] getName]]} continue
+        set name [plain [$inst getName]]
+        set clock_pin [$inst findITerm A_CLK]
+        set readers [read_registers $inst A_DOUT*]
+        set read_mean [mean_arrival [clock_pins $readers] func_slow]
+        set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
+        set start [clock_pin_arrival $inst]
+        set arrival $start
+        set lifts 0
+        while {$arrival > $target} {
+            set driver [[$clock_pin getNet] getFirstOutput]
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [[[$input getNet] getFirstOutput] getInst] eq [[$sys_root getFirstOutput] getInst]} {
+                break
+            }
+            $clock_pin disconnect
+            $clock_pin connect [$input getNet]
+            estimate_parasitics -placement
+            set arrival [clock_pin_arrival $inst]
+            incr lifts
+        }
+        set delays 0
+        while {$arrival < $floor - $buffer_skew_margin / 2 && $delays < 8} {
+            set box [$inst getBBox]
+            incr delays
+            insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell $clock_delay_buffer \
+                -buffer_name ${name}_clock_delay_$delays -net_name ${name}_clock_$delays \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]
+            estimate_parasitics -placement
+            set arrival [clock_pin_arrival $inst]
+        }
+        set later 0
+        while {$read_mean - $arrival < $buffer_clock_lead - 0.02 && $later < 4} {
+            set read_latest [tcl::mathfunc::max {*}[lmap pin [clock_pins $readers] { lindex [late_arrival $pin func_slow] 1 }]]
+            if {$read_latest + $read_delay_step > $latest} break
+            incr later
+            set leaves {}
+            foreach register $readers {
+                dict lappend leaves [[[$register findITerm CLK] getNet] getName] $register
+            }
+            set index 0
+            dict for {leaf registers} $leaves {
+                set box [[lindex $registers 0] getBBox]
+                insert_buffer -load_pins [clock_pins $registers] -buffer_cell $clock_delay_buffer \
+                    -buffer_name ${name}_read_delay_${later}_$index -net_name ${name}_read_clock_${later}_$index \
+                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 4.0}]]
+                incr index
+            }
+            estimate_parasitics -placement
+            set read_mean [mean_arrival [clock_pins $readers] func_slow]
+        }
+        puts [format "%s: clock %.3f ns, up %d buffers and %d delay buffers to %.3f ns, read registers %d delays later, %.3f ns ahead of them" \
+            $name $start $lifts $delays $arrival $later [expr {$read_mean - $arrival}]]
+    }
+    puts [format "buffer clock lead %.2f ns, earliest allowed arrival %.3f ns (latest clk_sys register %.3f ns)" \
+        $buffer_clock_lead $floor $latest]
+
+    # A pin moved up a branch loads it, and so delays every register below. While the spread
+    # from the earliest buffer to the latest register passes the cap less half the margin, the
+    # earliest buffer gets a delay buffer more.
+    set cap [expr {[dict get $skew_limits clk_sys] - $buffer_skew_margin / 2}]
+    for {set round 0} {$round < 16} {incr round} {
+        set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
+            lindex [late_arrival $pin func_slow] 1 }]]
+        set earliest {}
+        foreach inst [$block getInsts] {
+            if {[string match $buffer_master [[$inst getMaster] getName]] &&
+                (![llength $earliest] || [clock_pin_arrival $inst] < [clock_pin_arrival $earliest])} {
+                set earliest $inst
+            }
+        }
+        set spread [expr {$latest - [clock_pin_arrival $earliest]}]
+        if {$spread <= $cap} break
+        set name [plain [$earliest getName]]
+        set box [$earliest getBBox]
+        insert_buffer -load_pins [list [sta_pin $earliest A_CLK]] -buffer_cell $clock_delay_buffer \
+            -buffer_name ${name}_cap_delay_$round -net_name ${name}_cap_clock_$round \
+            -location [list [expr {[$box xMin] / double($dbu) + 4.0}] [expr {[$box yMin] / double($dbu) - 4.0}]]
+        estimate_parasitics -placement
+        puts [format "%s: spread %.3f ns over the %.3f ns left in the cap, delayed to %.3f ns" $name $spread $cap \
+            [clock_pin_arrival $earliest]]
+    }
+    detailed_placement
+    check_placement
+    global_connect
+}
 
 # CLOCK AND SLACK REPORTS
 estimate_parasitics -placement

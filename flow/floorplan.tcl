@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+
+# A grade that replaces a release in the chip keeps that release's core, and so its outline,
+# pins and macro places, whatever its own netlist's area.
+if {[info exists release_core]} {
+    lassign $release_core core_width core_height
+    puts [format "core kept at the release's, %.1f%% of it taken by cells and macros" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -14,7 +14,7 @@ GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) 
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci grade-report release-netlists $(addprefix grade-,$(GRADE_STAGES))
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check release-netlists $(addprefix grade-,$(GRADE_STAGES))
 
 grade-tree:
 	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
@@ -60,3 +60,7 @@ grade-report: grade-$(REPORT_STAGE)
 		$(PNR) -log $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
 	grep -v '^\[' $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
 	cat $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
+
+# The grade's outline, rows, pins and macro places against release 1.0's floorplan
+grade-floorplan-check: grade-floorplan $(FLOW_DIR)/floorplan.odb
+	python3 scripts/compare_floorplan.py $(FLOW_DIR)/floorplan.def $(GRADE_FLOW)/floorplan.def

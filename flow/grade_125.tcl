@@ -2,6 +2,11 @@
 # clk_sys and clk_tx at 8 ns, clk_cfg at 16 ns; every other figure is the release's.
 set sdc_dir constraints/grade_125
 
+# FLOORPLAN
+# Release 1.0's core, 1932.96 x 1288.98 um inside the 10 um margins, for its outline of
+# 1953.12 x 1311.66 um
+set release_core {1932.96 1288.98}
+
 # CLOCK TREES
 # A buffer read misses 8 ns by up to 0.32 ns at zero skew (design review, G1), and the derate
 # on the two clock branches that differ takes about 0.13 ns more at the slow corner. The
@@ -9,11 +14,12 @@ set sdc_dir constraints/grade_125
 # 0.05 ns inside the 0.6 ns skew cap of clk_sys.
 set buffer_master RM_IHPSG13_1P_1024x16_c2_bm_bist
 set buffer_clock_lead 0.50
-set buffer_skew_margin 0.10
+set buffer_skew_margin 0.06
+set read_delay_step 0.16               ;# one delay buffer on a read register leaf
 
 # The registers' own spread comes out of the same cap, so the tree builder aims tighter than the
 # release's 0.25 ns.
-set clock_skew_target 0.10
+set clock_skew_target 0.05
 
 # PLACEMENT
 # Each transmitter is held in its port's column of the south band, whose D/S flops must launch

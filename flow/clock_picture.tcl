@@ -1,0 +1,89 @@
+source flow/settings.tcl
+
+set layout $::env(PICTURE_DEF)
+set picture $::env(PICTURE_PNG)
+set picture_width 900
+
+read_lefs
+read_def $layout
+set block [ord::get_db_block]
+
+# TREES
+# Each tree's nets, found from its root down through the clock buffers and inverters. The nets
+# that reach a receive buffer's clock pin are drawn apart, since the grade moves those pins up
+# their branches.
+# The viewer's highlight groups have fixed colours: 4 red, 1 yellow, 2 cyan, 3 magenta.
+set roots {
+    u_occ_sys.u_clock_mux.u_cell 4
+    u_occ_tx.u_clock_mux.u_cell  1
+    u_cfg_clock_mux.u_cell       3
+}
+set buffer_group 2
+
+proc tree_nets {root} {
+    set nets {}
+    set inst [$::block findInst $root]
+    if {$inst eq "NULL"} {
+        error "no clock root $root in $::layout"
+    }
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            lappend nets $net
+            foreach sink [$net getITerms] {
+                set master [[$sink getInst] getMaster]
+                if {[$sink isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                    lappend frontier [$sink getInst]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set buffer_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x16_c2_bm_bist"} {
+        lappend buffer_nets [[$inst findITerm A_CLK] getNet]
+        gui::highlight_inst [$inst getName] $buffer_group
+    }
+}
+dict for {root group} $roots {
+    set count 0
+    foreach net [tree_nets $root] {
+        if {$net ni $buffer_nets} {
+            gui::highlight_net [$net getName] $group
+            incr count
+        }
+    }
+    puts "clock picture: $root, $count nets"
+}
+foreach net $buffer_nets {
+    gui::highlight_net [$net getName] $buffer_group
+}
+
+# KEY
+set dbu [[ord::get_db] getDbuPerMicron]
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set microns_per_pixel [expr {($die_right - $die_left) / $picture_width}]
+set column_width [expr {($die_right - $die_left) / 4}]
+set index 0
+foreach {text colour} {"clk_sys tree" red "clk_tx tree" yellow "receive buffers and their clock nets" cyan "clk_cfg tree" magenta} {
+    set x [expr {$die_left + 8 * $microns_per_pixel + $index * $column_width}]
+    set y [expr {$die_bottom - 20 * $microns_per_pixel}]
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 "\u25a0"
+    add_label -position [list [expr {$x + 18 * $microns_per_pixel}] $y] -anchor "left center" -color white -size 12 $text
+    incr index
+}
+
+# Signal wires, supplies and standard cells stay out, so the trees show.
+save_image -width $picture_width -area [list $die_left [expr {$die_bottom - 40 * $microns_per_pixel}] $die_right \
+    [expr {[$die yMax] / double($dbu)}]] \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/StdCells false} $picture
