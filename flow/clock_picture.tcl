@@ -12,13 +12,13 @@ set block [ord::get_db_block]
 # Each tree's nets, found from its root down through the clock buffers and inverters. The nets
 # that reach a receive buffer's clock pin are drawn apart, since the grade moves those pins up
 # their branches.
-# The viewer's highlight groups have fixed colours: 4 red, 1 yellow, 2 cyan, 3 magenta.
+# The viewer's highlight groups have fixed colours: 4 red, 1 yellow, 7 blue, 3 magenta.
 set roots {
     u_occ_sys.u_clock_mux.u_cell 4
     u_occ_tx.u_clock_mux.u_cell  1
-    u_cfg_clock_mux.u_cell       3
+    u_cfg_clock_mux.u_cell       7
 }
-set buffer_group 2
+set buffer_group 3
 
 proc tree_nets {root} {
     set nets {}
@@ -48,7 +48,6 @@ set buffer_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x16_c2_bm_bist"} {
         lappend buffer_nets [[$inst findITerm A_CLK] getNet]
-        gui::highlight_inst [$inst getName] $buffer_group
     }
 }
 dict for {root group} $roots {
@@ -65,8 +64,16 @@ foreach net $buffer_nets {
     gui::highlight_net [$net getName] $buffer_group
 }
 
-# KEY
+# The buffers' clock pins are too small to see, so a ring marks each.
 set dbu [[ord::get_db] getDbuPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x16_c2_bm_bist"} continue
+    set box [[$inst findITerm A_CLK] getBBox]
+    add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
+        -anchor "center" -color magenta -size 20 "\u25cb"
+}
+
+# KEY
 set die [$block getDieArea]
 set die_left [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
@@ -74,7 +81,7 @@ set die_bottom [expr {[$die yMin] / double($dbu)}]
 set microns_per_pixel [expr {($die_right - $die_left) / $picture_width}]
 set column_width [expr {($die_right - $die_left) / 4}]
 set index 0
-foreach {text colour} {"clk_sys tree" red "clk_tx tree" yellow "receive buffers and their clock nets" cyan "clk_cfg tree" magenta} {
+foreach {text colour} {"clk_sys tree" red "clk_tx tree" yellow "clk_cfg tree" blue "buffer SRAM clock pins" magenta} {
     set x [expr {$die_left + 8 * $microns_per_pixel + $index * $column_width}]
     set y [expr {$die_bottom - 20 * $microns_per_pixel}]
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 "\u25a0"
@@ -82,8 +89,7 @@ foreach {text colour} {"clk_sys tree" red "clk_tx tree" yellow "receive buffers 
     incr index
 }
 
-# Signal wires, supplies and standard cells stay out, so the trees show.
+# Signal wires and supplies stay out, so the trees show over the cells.
 save_image -width $picture_width -area [list $die_left [expr {$die_bottom - 40 * $microns_per_pixel}] $die_right \
     [expr {[$die yMax] / double($dbu)}]] \
-    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/StdCells false} $picture
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -14,7 +14,7 @@ GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) 
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check release-netlists $(addprefix grade-,$(GRADE_STAGES))
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures release-netlists $(addprefix grade-,$(GRADE_STAGES))
 
 grade-tree:
 	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
@@ -64,3 +64,14 @@ grade-report: grade-$(REPORT_STAGE)
 # The grade's outline, rows, pins and macro places against release 1.0's floorplan
 grade-floorplan-check: grade-floorplan $(FLOW_DIR)/floorplan.odb
 	python3 scripts/compare_floorplan.py $(FLOW_DIR)/floorplan.def $(GRADE_FLOW)/floorplan.def
+
+# The grade's placement by unit at the clock tree, and its clock trees as routed, for runs/
+grade-pictures: runs/grade125_placement.png runs/grade125_clocks.png
+runs/grade125_placement.png: grade-cts flow/unit_picture.tcl
+	PICTURE_DEF=$(GRADE_FLOW)/cts.def PICTURE_PNG=$(GRADE_FLOW)/unit_picture.png FLOW_DIR=$(GRADE_FLOW) \
+		$(VIEWER) -gui -log $(GRADE_FLOW)/unit_picture.log flow/unit_picture.tcl
+	convert $(GRADE_FLOW)/unit_picture.png +dither -colors 32 $@
+runs/grade125_clocks.png: grade-droute flow/clock_picture.tcl
+	PICTURE_DEF=$(GRADE_FLOW)/route_detail.def PICTURE_PNG=$(GRADE_FLOW)/clock_picture.png FLOW_DIR=$(GRADE_FLOW) \
+		$(VIEWER) -gui -log $(GRADE_FLOW)/clock_picture.log flow/clock_picture.tcl
+	convert $(GRADE_FLOW)/clock_picture.png +dither -colors 32 $@

@@ -81,6 +81,11 @@ foreach mode $modes {
     }
 }
 
+puts "\nworst hold at the fast corner in func"
+foreach path [find_timing_paths -path_delay min -scene func_fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts [describe $path]
+}
+
 # CLOCK FIGURES
 puts "\nclock figures, placement parasitics, every sink (SRAM clock pins included)"
 report_clock_figures
