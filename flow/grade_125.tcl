@@ -11,7 +11,7 @@ set release_core {1932.96 1288.98}
 # A buffer read misses 8 ns by up to 0.32 ns at zero skew (design review, G1), and the derate
 # on the two clock branches that differ takes about 0.13 ns more at the slow corner. The
 # buffers' clocks therefore lead their read registers' by 0.5 ns in latest arrivals, and keep
-# 0.05 ns inside the 0.6 ns skew cap of clk_sys.
+# 0.06 ns inside the 0.6 ns skew cap of clk_sys.
 set buffer_master RM_IHPSG13_1P_1024x16_c2_bm_bist
 set buffer_clock_lead 0.50
 set buffer_skew_margin 0.06
@@ -27,3 +27,4 @@ set clock_skew_target 0.05
 set transmitter_column_height 260.0
 set transmitter_column_inset 5.0
 set transmitter_logic_depth 4          ;# rounds of gates joined to the registers
+set transmitter_net_pins 8             ;# larger nets, such as resets and enables, join nothing

@@ -73,7 +73,7 @@ if {[info exists transmitter_column_height]} {
             set foreign 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $clock_fanout} continue
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $transmitter_net_pins} continue
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     if {[dict exists $owner $neighbour]} {
