@@ -33,6 +33,13 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 13   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
 14   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
 15   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+16   clock tree [5]      -0.099     -3.359   0.100   n/a                          n/a   not recorded
+17   clock tree [5]      0.009      0        0.100   n/a                          n/a   not recorded
+18   global route [5]    0.019      0        0.014   1,115 edges, free tracks     n/a   not recorded
+19   detailed route [5]  -0.003     -0.003   0.037   540 edges, free tracks       0     not recorded
+20   global route [5]    0.056      0        0.008   486 edges, free tracks       n/a   not recorded
+21   clock tree [5]      -0.134     -7.040   0.100   n/a                          n/a   not recorded
+22   detailed route [5]  -0.008     -0.008   -0.025  516 edges, free tracks       0     not recorded
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -48,6 +55,9 @@ database (``eco1.rst``): run 13 in the working tree with ``--record``, run 14 ``
 eco-signoff`` on a fresh clone of commit a786e31, the record of release 1.1. Run 15 is
 ``make signoff`` of release 1.0 on a fresh clone of the same commit.
 [4] synthesis, SRAMs included, before the scan flop swap.
+[5] the 125 MHz grade at 8 ns, in its own build folder (``grade125_trial.rst``). Runs 16 to 20
+sized the core from the grade's netlist, and runs 21 and 22 keep release 1.0's. None of the
+grade's runs went to sign-off beyond its function checks.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -122,6 +132,8 @@ Records
 * ``views.rst``: the hand-off views, their read-back and the model's arcs against flat timing
 * ``signoff_record.rst``: the sign-off of record, run 12, against runs 8 to 11
 * ``eco1.rst``: functional ECO 1 and release 1.1, runs 13 to 15
+* ``grade125_trial.rst``: the 125 MHz grade's trial through the first clock tree, the
+  transmitter columns and the buffer clock lead, runs 16 to 22
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
 layout of the latest run.
