@@ -23,6 +23,13 @@ module berbera_rsw_tb;
   // SWITCHING LATENCY
   localparam int IDLE_LATENCY = 9;      // cycles from a header to its FIFO write, idle slice
 
+  // GRADE
+  // The design description gives these as defines, and a missing one stops the build.
+  localparam int DIVIDER_MAX = `GRADE_DIVIDER_MAX;    // largest divider in Run, larger ones act as it
+  localparam int TIMER_UNIT  = `GRADE_TIMER_UNIT;     // clk_sys cycles in a TIMER_LIMIT unit
+  localparam real TIMER_UNIT_NS = 160.0;
+  localparam real SLOWEST_RATE_MBPS = 2.0;
+
   // REGISTER MAP
   localparam int ID_REGISTER   = 'h000;
   localparam int CONTROL       = 'h004;
@@ -60,8 +67,11 @@ module berbera_rsw_tb;
   endfunction
 
   // CLOCKS AND RESETS
+  localparam real SCAN_PERIOD_NS = 40.0;
   real period_ns = 10.0;
   real tx_period_ns;
+  int  start_bit_cycles;               // far end's bit time below Run, in clk_sys cycles
+  int  link_timeout_cycles;
   logic clk_sys = 0;
   logic clk_tx = 0;
   logic clk_cfg = 0;
@@ -81,6 +91,8 @@ module berbera_rsw_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     tx_period_ns = period_ns * 1.0013;
+    start_bit_cycles = int'(100.0 / period_ns);
+    link_timeout_cycles = int'(50_000.0 / period_ns);
     fork
       forever #(period_ns / 2) clk_sys = ~clk_sys;
       begin
@@ -94,8 +106,21 @@ module berbera_rsw_tb;
         #(period_ns * 0.2371);
         forever #(tx_period_ns / 2) clk_tx = ~clk_tx;
       end
-      forever #(period_ns * 2) scan_clk = scan_clk_held ? 1'b0 : ~scan_clk;
+      forever #(SCAN_PERIOD_NS / 2) scan_clk = scan_clk_held ? 1'b0 : ~scan_clk;
     join_none
+  end
+
+  // The timer unit keeps 160 ns and the largest divider is the last one at 2 Mbit/s or more in
+  // every grade, so defines that do not fit the run's clk_sys period fail the run.
+  initial begin
+    #0;
+    if (TIMER_UNIT * period_ns > TIMER_UNIT_NS + 0.001 || TIMER_UNIT * period_ns < TIMER_UNIT_NS - 0.001)
+      fail($sformatf("GRADE_TIMER_UNIT %0d at %0.3f ns gives a unit of %0.3f ns, not %0.0f ns", TIMER_UNIT,
+                     period_ns, TIMER_UNIT * period_ns, TIMER_UNIT_NS));
+    if (1000.0 / (DIVIDER_MAX * period_ns) < SLOWEST_RATE_MBPS
+        || 1000.0 / ((DIVIDER_MAX + 1) * period_ns) >= SLOWEST_RATE_MBPS)
+      fail($sformatf("GRADE_DIVIDER_MAX %0d at %0.3f ns is not the last divider at %0.0f Mbit/s or more",
+                     DIVIDER_MAX, period_ns, SLOWEST_RATE_MBPS));
   end
 
   // The test pins select clocks and resets through muxes in the design. The simulator did not
@@ -339,7 +364,7 @@ module berbera_rsw_tb;
   realtime    permission_time [$];
   bit [63:0]  permission_word [$];
   bit         permission_known [$];
-  realtime    permission_grace_ns = 3000.0;
+  realtime    permission_grace_ns;         // 300 clk_sys cycles
 
   // output load
   bit      measuring;
@@ -358,6 +383,8 @@ module berbera_rsw_tb;
       divider[p] = 1;
       quiet_settle[p] = 24;
     end
+    #0;
+    permission_grace_ns = 300.0 * period_ns;
   end
 
   // SAMPLING ON CLK_SYS
@@ -459,7 +486,7 @@ module berbera_rsw_tb;
           state_timer[p] = 0;
           saw_null[p] = 0;
           saw_fct[p] = 0;
-          decoder[p].arm(10);
+          decoder[p].arm();
         end
       end
       STARTED: begin
@@ -467,7 +494,7 @@ module berbera_rsw_tb;
           link_state[p] = CONNECTING;
           state_timer[p] = 0;
         end
-        else if (state_timer[p] > 5000 + hold_cycles[p]) begin
+        else if (state_timer[p] > link_timeout_cycles + hold_cycles[p]) begin
           fail($sformatf("port %0d: no NULL within 50 us of Started", p));
           link_lost(p);
         end
@@ -477,9 +504,9 @@ module berbera_rsw_tb;
           link_state[p] = RUN;
           state_timer[p] = 0;
           run_cycles[p] = 0;
-          decoder[p].set_period(divider[p], 40);
+          decoder[p].enter_run(divider[p]);
         end
-        else if (state_timer[p] > 5000 + hold_cycles[p]) begin
+        else if (state_timer[p] > link_timeout_cycles + hold_cycles[p]) begin
           fail($sformatf("port %0d: no FCT within 50 us of Connecting", p));
           link_lost(p);
         end
@@ -512,7 +539,7 @@ module berbera_rsw_tb;
   // The wire carries one character at a time at the far end's bit rate, and
   // the character reaches the switch when its last bit has arrived.
   function automatic void wire_step(int p);
-    int bit_time = (link_state[p] == RUN) ? 1 : 10;
+    int bit_time = (link_state[p] == RUN) ? 1 : start_bit_cycles;
 
     if (link_state[p] < STARTED) begin
       wire_item[p] = null;
@@ -602,6 +629,19 @@ module berbera_rsw_tb;
   end
 
   // DATA-STROBE MONITOR
+  bit [8:1] edge_d;
+  bit [8:1] edge_s;
+
+  always @(ds_d, ds_s) begin
+    for (int p = 1; p <= 8; p++)
+      if (ds_d[p] !== edge_d[p] || ds_s[p] !== edge_s[p]) begin
+        edge_d[p] = ds_d[p];
+        edge_s[p] = ds_s[p];
+        if (decoder[p] != null)
+          decoder[p].pin_edge($realtime);
+      end
+  end
+
   always @(negedge clk_tx) begin
     for (int p = 1; p <= 8; p++) begin
       if (decoder[p].armed) begin
@@ -845,8 +885,8 @@ module berbera_rsw_tb;
     value = (value >> 8) & 'h3f;
     if (value == 0)
       return 1;
-    if (value > 50)
-      return 50;
+    if (value > DIVIDER_MAX)
+      return DIVIDER_MAX;
     return value;
   endfunction
 
@@ -1459,6 +1499,19 @@ module berbera_rsw_tb;
       end
     endtask
 
+    task automatic wait_bits_checked(int p, int count, int limit = 40000);
+      int waited = 0;
+      while (decoder[p].run_bits_checked < count) begin
+        wait_cycles(16);
+        waited += 16;
+        if (waited > limit) begin
+          fail($sformatf("port %0d: %0d bit periods checked in Run, waited for %0d", p,
+                         decoder[p].run_bits_checked, count));
+          break;
+        end
+      end
+    endtask
+
     // the front-end of p has handed the switch every character queued so far
     task automatic wait_until_drained(int p, Packet packet, int limit = 40000);
       int waited = 0;
@@ -1583,6 +1636,12 @@ module berbera_rsw_tb;
       for (int p = 1; p <= 8; p++)
         if (tc_expected[p].size() > 0 && !tc_expected[p].front_optional())
           fail($sformatf("port %0d: time-code %02h still pending at the end", p, tc_expected[p].front_value()));
+`ifdef GRADE_TWO_CYCLE_READ
+      if (rsw_buffer_upset_pkg::reads_checked == 0)
+        fail("the two-cycle read check saw no buffer read");
+      else
+        $display("two-cycle read check: %0d buffer reads", rsw_buffer_upset_pkg::reads_checked);
+`endif
       $display("%t %s: %0d packets, %0d errors", $realtime, test_name, scoreboard.packets.size(), error_count);
       if (error_count == 0)
         $display("BENCH PASS");
@@ -1669,10 +1728,18 @@ module berbera_rsw_tb;
     task automatic test_workload();
       int percent;
       int next_timecode = 1;
+      longint edges [9];
+      realtime window_start;
+      real line_rate;
+      string rates = "";
 
       start_bench();
-      for (int p = 1; p <= 8; p++)
+      for (int p = 1; p <= 8; p++) begin
+        reg_check(port_control(p), 'h100, 'h3f00, $sformatf(" (divider of port %0d)", p));
+        if (divider[p] != 1)
+          fail($sformatf("port %0d runs the workload at divider %0d", p, divider[p]));
         set_route(32 + p, 1 << (p - 1));
+      end
 
       // fill the receive buffers while no output gets credit beyond its first 56
       generator_logical = 1;
@@ -1690,12 +1757,25 @@ module berbera_rsw_tb;
         withhold_fct[p] = 0;
       wait_cycles(300);
       measuring = 1;
+      window_start = $realtime;
+      for (int p = 1; p <= 8; p++)
+        edges[p] = decoder[p].edges;
       for (int k = 0; k < 4; k++) begin
         wait_cycles(2000);
         send_timecode(next_timecode++);
       end
       measuring = 0;
       generator_on = 0;
+
+      // bit rate from the D/S edges, one edge a bit
+      line_rate = 1000.0 / tx_period_ns;
+      for (int p = 1; p <= 8; p++) begin
+        real rate = (decoder[p].edges - edges[p]) * 1000.0 / ($realtime - window_start);
+        rates = {rates, $sformatf(" %0.2f", rate)};
+        if (rate < 0.99 * line_rate || rate > 1.01 * line_rate)
+          fail($sformatf("port %0d: %0.2f Mbit/s in the workload, divider 1 gives %0.2f Mbit/s", p, rate, line_rate));
+      end
+      $display("link rates in the workload:%s Mbit/s (divider 1 on clk_tx, %0.2f Mbit/s)", rates, line_rate);
 
       if (load_total_bits == 0)
         fail("no bit period with traffic queued on every output");
@@ -2097,6 +2177,53 @@ module berbera_rsw_tb;
       end_of_test();
     endtask
 
+    // G3: A DRIVER'S TIMER LIMIT KEEPS ITS TIME
+    // The pick of a path header waits for the character behind it, so that character comes two
+    // cycles after the header. The rest of the cargo is spread up to two units before the limit,
+    // and the end marker comes end_cycle cycles after the header. It reaches the transmit FIFO a
+    // few cycles later, so one unit inside the limit and three units beyond it leave more than a
+    // unit of margin on either side of the expiry.
+    function automatic Packet timed_packet(int source, int target, int length, int limit_cycles, int end_cycle,
+                                           int flags);
+      Packet packet = make_packet(source, '{target}, length, -1, flags);
+      int spacing = (limit_cycles - 2 * TIMER_UNIT - 2) / (length - 1);
+      int start = sys_cycle + 2;
+      for (int k = 0; k < packet.sent.size(); k++) begin
+        Delivery item = new(2, packet.sent[k], packet, 0);
+        if (k == 0)
+          item.due = start;
+        else if (k <= length)
+          item.due = start + 2 + (k - 1) * spacing;
+        else
+          item.due = start + end_cycle;
+        item.forced = 1;
+        inject_queue[source].push(item);
+      end
+      return packet;
+    endfunction
+
+    // TIMER_LIMIT 688 keeps 110 us in every grade.
+    task automatic timer_limit_packets();
+      int limit = 688;
+      int limit_cycles = limit * TIMER_UNIT;
+      Packet on_time;
+      Packet overdue;
+
+      reg_write(TIMER_LIMIT, limit);
+      on_time = timed_packet(2, 6, 40, limit_cycles, limit_cycles - TIMER_UNIT, 0);
+      overdue = timed_packet(4, 8, 40, limit_cycles, limit_cycles + 3 * TIMER_UNIT, MAY_TRUNCATE);
+      wait_for_packets('{on_time, overdue}, limit_cycles + 3000, "packets around the timer limit");
+      if (!on_time.delivered || on_time.truncated)
+        fail($sformatf("a packet ending one unit inside TIMER_LIMIT %0d (%0.2f us) was cut", limit,
+                       limit_cycles * period_ns / 1000.0));
+      if (!overdue.delivered || !overdue.truncated || overdue.delivered_length != 40)
+        fail($sformatf("a packet ending three units beyond TIMER_LIMIT %0d gave %0d characters then %s, expected 40 then EEP",
+                       limit, overdue.delivered_length, overdue.truncated ? "EEP" : "EOP"));
+      if (error_count == 0)
+        $display("%t TIMER_LIMIT %0d (%0d cycles, %0.2f us): the packet one unit inside passed, the one three units beyond ended with EEP",
+                 $realtime, limit, limit_cycles, limit_cycles * period_ns / 1000.0);
+    endtask
+
     // R6: TRANSACTION TIMER AND HEADER-ONLY PACKETS
     task automatic test_r6_timer();
       Packet stalled;
@@ -2109,8 +2236,10 @@ module berbera_rsw_tb;
       Packet list[$];
       int credit;
       int base;
+      int limit_cycles = 64 * TIMER_UNIT;
 
       start_bench();
+      timer_limit_packets();
       reg_write(TIMER_LIMIT, 64);
       reg_check(TIMER_LIMIT, 64, 'hff_ffff);
 
@@ -2121,7 +2250,7 @@ module berbera_rsw_tb;
       stalled = send_packet(1, '{3}, 150, -1, MAY_TRUNCATE);
       base = nchars_from_switch[3];
       wait_until_received(3, base + credit);
-      wait_cycles(1200);
+      wait_cycles(limit_cycles + 176);
       behind = send_packet(2, '{3}, 10);
       moved_on = send_packet(1, '{4}, 10);
       wait_for_packets('{moved_on}, 3000, "input 1 after its timer expired");
@@ -2156,7 +2285,7 @@ module berbera_rsw_tb;
         slow_packets[p] = make_packet(p, '{p % 8 + 1}, 8, -1, MAY_TRUNCATE);
         queue_chars(slow_packets[p], 0, 4);
       end
-      wait_cycles(1500);
+      wait_cycles(limit_cycles + 476);
       for (int p = 1; p <= 8; p++) begin
         queue_chars(slow_packets[p], 4, slow_packets[p].sent.size() - 4);
         list.push_back(send_packet(p, '{p % 8 + 1}, 6));
@@ -2195,7 +2324,7 @@ module berbera_rsw_tb;
         end
         foreach (owing[k])
           wait_until_received(owing[k], bases[k] + credits[k]);
-        wait_cycles(1200);
+        wait_cycles(limit_cycles + 176);
         foreach (owing[k])
           group_packets.push_back(send_packet((owing[k] + 1) % 8 + 1, '{80 + owing[k]}, 4, 1 << owing[k]));
         wait_for_packets(group_packets, 2000, "group picks beside outputs that owe an EEP");
@@ -2795,6 +2924,7 @@ module berbera_rsw_tb;
       int data;
       int base;
       int sources[$];
+      int checked [9];
 
       start_bench();
       check_reset_registers();
@@ -3036,16 +3166,26 @@ module berbera_rsw_tb;
       wait_links_up('h80);
 
       // dividers, start bits, disable bit
+      set_port_control(4, (DIVIDER_MAX << 8) | 'h02);
       set_port_control(5, 'h0302);
       set_port_control(6, 'h0002);
+      set_port_control(7, ((DIVIDER_MAX + 1) << 8) | 'h02);
       set_port_control(8, 'h3f02);
       reg_check(port_control(8), 'h3f02, 'h3f07);
+      for (int p = 4; p <= 8; p++)
+        checked[p] = decoder[p].run_bits_checked;
       void'(send_packet(1, '{5}, 60));
       void'(send_packet(2, '{6}, 8));
       void'(send_packet(3, '{8}, 3));
+      void'(send_packet(8, '{4}, 3));
+      void'(send_packet(5, '{7}, 3));
       wait_delivered();
+      for (int p = 4; p <= 8; p++)
+        wait_bits_checked(p, checked[p] + 16);
+      set_port_control(4, 'h102);
       set_port_control(5, 'h102);
       set_port_control(6, 'h102);
+      set_port_control(7, 'h102);
       set_port_control(8, 'h102);
       set_port_control(7, 'h101);
       wait_cycles(8);

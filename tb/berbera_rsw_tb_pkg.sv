@@ -24,6 +24,11 @@ package berbera_rsw_tb_pkg;
   localparam int CONNECTING  = 4;
   localparam int RUN         = 5;
 
+  // START RATE
+  // Until Run the link signals at 10 +/- 1 Mbit/s (SpaceWire standard overview, Data Signalling Rate).
+  localparam real START_BIT_MIN_NS = 1000.0 / 11.0;
+  localparam real START_BIT_MAX_NS = 1000.0 / 9.0;
+
   // ERROR REPORTING
   int error_count;
 
@@ -219,6 +224,12 @@ package berbera_rsw_tb_pkg;
     int interval;
     int expected_period;
     int settle_bits;
+    int run_bits_checked;
+    bit start_rate;             // below Run the bit period is judged in time
+    bit have_edge;
+    realtime last_edge;
+    realtime first_start_bit;
+    longint edges;
     int word;
     int bit_count;
     bit previous_xor;
@@ -233,14 +244,17 @@ package berbera_rsw_tb_pkg;
       armed = 0;
     endfunction
 
-    function void arm(int period);
+    function void arm();
       armed = 1;
       last_d = 0;
       last_s = 0;
       have_transition = 0;
       interval = 0;
-      expected_period = period;
+      expected_period = 0;
       settle_bits = 0;
+      start_rate = 1;
+      have_edge = 0;
+      first_start_bit = 0.0;
       word = 0;
       bit_count = 0;
       previous_xor = 0;
@@ -257,6 +271,34 @@ package berbera_rsw_tb_pkg;
     function void set_period(int period, int settle);
       expected_period = period;
       settle_bits = settle;
+    endfunction
+
+    function void enter_run(int period);
+      start_rate = 0;
+      set_period(period, 40);
+    endfunction
+
+    // Every bit starts with exactly one edge on D or S, so the time between two edges is one bit.
+    function void pin_edge(realtime now);
+      realtime length;
+
+      if (!armed)
+        return;
+      edges++;
+      if (!start_rate)
+        return;
+      length = now - last_edge;
+      if (have_edge) begin
+        if (length < START_BIT_MIN_NS || length > START_BIT_MAX_NS)
+          fail($sformatf("port %0d: start bit of %0.3f ns (%0.2f Mbit/s), outside 10 +/- 1 Mbit/s",
+                         port, length, 1000.0 / length));
+        if (first_start_bit == 0.0)
+          first_start_bit = length;
+        else if (length > first_start_bit + 0.001 || length < first_start_bit - 0.001)
+          fail($sformatf("port %0d: start bit of %0.3f ns after one of %0.3f ns", port, length, first_start_bit));
+      end
+      have_edge = 1;
+      last_edge = now;
     endfunction
 
     function bit sample(bit d, bit s);
@@ -278,13 +320,16 @@ package berbera_rsw_tb_pkg;
         return 0;
       end
 
-      // bit period
-      if (have_transition) begin
+      // bit period in Run
+      if (have_transition && !start_rate) begin
         if (settle_bits > 0)
           settle_bits--;
-        else if (interval != expected_period)
-          fail($sformatf("port %0d: bit period of %0d clk_tx cycles, expected %0d",
-                         port, interval, expected_period));
+        else begin
+          run_bits_checked++;
+          if (interval != expected_period)
+            fail($sformatf("port %0d: bit period of %0d clk_tx cycles, expected %0d",
+                           port, interval, expected_period));
+        end
       end
       have_transition = 1;
       interval = 1;

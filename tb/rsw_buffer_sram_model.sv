@@ -5,6 +5,7 @@ package rsw_buffer_upset_pkg;
   logic [15:0] pending [int];
   int          planted = 0;
   int          applied = 0;
+  int          reads_checked = 0;     // reads seen by the two-cycle read check
 
   function automatic void plant(int port, int address, logic [15:0] flips);
     int key = port * 1024 + (address & 1023);
@@ -90,5 +91,20 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
   end
 
   assign A_DOUT = read_register;
+
+`ifdef GRADE_TWO_CYCLE_READ
+  // TWO-CYCLE READ
+  // A read that takes two cycles needs A_DOUT held through the next cycle, and only an access
+  // with A_REN high changes it.
+  logic read_before = 1'b0;
+
+  always @(posedge clock) begin
+    if (read_before && enable && read)
+      $error("A_MEN and A_REN high in the cycle after a read, which a two-cycle read does not allow");
+    if (enable && read)
+      rsw_buffer_upset_pkg::reads_checked++;
+    read_before <= enable && read;
+  end
+`endif
 
 endmodule
