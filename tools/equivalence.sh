@@ -24,9 +24,30 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top berbera_rsw -G TX_FIFO_DEPTH="$depth" "${lib_args[@]}" \
+# With EQUIV_SCAN_OUT_OFF=1 (a netlist with stitched chains) the scan outputs, which the RTL
+# ties low, are taken off the reference and turned into wires in a copy of the netlist.
+remove_args=()
+if [ "${EQUIV_SCAN_OUT_OFF:-0}" = 1 ]; then
+    remove_args=(--remove-port scan_out)
+fi
+gatesyn ref --top berbera_rsw -G TX_FIFO_DEPTH="$depth" "${lib_args[@]}" "${remove_args[@]}" \
     -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@" > "$work/reference.log" 2>&1
-cp "$netlist" "$work/in/netlist.v"
+if [ "${EQUIV_SCAN_OUT_OFF:-0}" = 1 ]; then
+    python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r"\n\s*scan_out,", "", text[:header_end], count=1)
+body = text[header_end:]
+count = len(re.findall(r"^ output \[15:0\] scan_out;$", body, flags=re.M))
+if count != 1 or header == text[:header_end]:
+    sys.exit("scan_out not found as a port of the netlist")
+body = re.sub(r"^ output \[15:0\] scan_out;$", " wire [15:0] scan_out;", body, count=1, flags=re.M)
+open(sys.argv[2], "w").write(header + body)
+PY
+else
+    cp "$netlist" "$work/in/netlist.v"
+fi
 cp -r "$flow_dir/synth/stages" "$work/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
