@@ -14,7 +14,7 @@ GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) 
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures release-netlists $(addprefix grade-,$(GRADE_STAGES))
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures grade-equivalence-100 release-netlists $(addprefix grade-,$(GRADE_STAGES))
 
 grade-tree:
 	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
@@ -75,3 +75,12 @@ runs/grade125_clocks.png: grade-droute flow/clock_picture.tcl
 	PICTURE_DEF=$(GRADE_FLOW)/route_detail.def PICTURE_PNG=$(GRADE_FLOW)/clock_picture.png FLOW_DIR=$(GRADE_FLOW) \
 		$(VIEWER) -gui -log $(GRADE_FLOW)/clock_picture.log flow/clock_picture.tcl
 	convert $(GRADE_FLOW)/clock_picture.png +dither -colors 32 $@
+
+# Release 1.1's function: the grade's RTL with the 100 MHz package against release 1.1's routed
+# netlist, with the hints of release 1.1's synthesis
+GRADE_EQUIV_DIR := $(GRADE_DIR)/equivalence_100
+grade-equivalence-100: grade-tree eco-final
+	rm -rf $(GRADE_EQUIV_DIR) && mkdir -p $(GRADE_EQUIV_DIR)/synth
+	cp -r $(ECO_FLOW)/synth/stages $(GRADE_EQUIV_DIR)/synth/stages
+	EQUIV_SCAN_OUT_OFF=1 $(EQUIV_CHECK) $(GRADE_EQUIV_DIR) $(ECO_FLOW)/final.v $(TX_FIFO_DEPTH) \
+		$(subst rsw_grade_125,rsw_grade_100,$(GRADE_RTL))
