@@ -79,6 +79,7 @@
     "data": [],
     "defines": [
       "FUNCTIONAL",
+      "GRADE_START_DIVIDER=10",
       "GRADE_DIVIDER_MAX=50",
       "GRADE_TIMER_UNIT=16"
     ],

@@ -25,10 +25,12 @@ module berbera_rsw_tb;
 
   // GRADE
   // The design description gives these as defines, and a missing one stops the build.
+  localparam int START_DIVIDER = `GRADE_START_DIVIDER;  // clk_tx cycles a bit until Run
   localparam int DIVIDER_MAX = `GRADE_DIVIDER_MAX;    // largest divider in Run, larger ones act as it
   localparam int TIMER_UNIT  = `GRADE_TIMER_UNIT;     // clk_sys cycles in a TIMER_LIMIT unit
   localparam real TIMER_UNIT_NS = 160.0;
   localparam real SLOWEST_RATE_MBPS = 2.0;
+  localparam real TIMECODE_GAP_NS = 13_000.0;
 
   // REGISTER MAP
   localparam int ID_REGISTER   = 'h000;
@@ -72,6 +74,7 @@ module berbera_rsw_tb;
   real tx_period_ns;
   int  start_bit_cycles;               // far end's bit time below Run, in clk_sys cycles
   int  link_timeout_cycles;
+  int  timecode_gap_cycles;            // least spacing of time-codes, 13 us
   logic clk_sys = 0;
   logic clk_tx = 0;
   logic clk_cfg = 0;
@@ -93,6 +96,7 @@ module berbera_rsw_tb;
     tx_period_ns = period_ns * 1.0013;
     start_bit_cycles = int'(100.0 / period_ns);
     link_timeout_cycles = int'(50_000.0 / period_ns);
+    timecode_gap_cycles = int'($ceil(TIMECODE_GAP_NS / period_ns));
     fork
       forever #(period_ns / 2) clk_sys = ~clk_sys;
       begin
@@ -110,10 +114,14 @@ module berbera_rsw_tb;
     join_none
   end
 
-  // The timer unit keeps 160 ns and the largest divider is the last one at 2 Mbit/s or more in
-  // every grade, so defines that do not fit the run's clk_sys period fail the run.
+  // The timer unit keeps 160 ns, the start period lies within 10 +/- 1 Mbit/s and the largest
+  // divider is the last one at 2 Mbit/s or more in every grade, so defines that do not fit the
+  // run's clk_sys period fail the run.
   initial begin
     #0;
+    if (START_DIVIDER * period_ns < START_BIT_MIN_NS || START_DIVIDER * period_ns > START_BIT_MAX_NS)
+      fail($sformatf("GRADE_START_DIVIDER %0d at %0.3f ns gives %0.2f Mbit/s, outside 10 +/- 1 Mbit/s",
+                     START_DIVIDER, period_ns, 1000.0 / (START_DIVIDER * period_ns)));
     if (TIMER_UNIT * period_ns > TIMER_UNIT_NS + 0.001 || TIMER_UNIT * period_ns < TIMER_UNIT_NS - 0.001)
       fail($sformatf("GRADE_TIMER_UNIT %0d at %0.3f ns gives a unit of %0.3f ns, not %0.0f ns", TIMER_UNIT,
                      period_ns, TIMER_UNIT * period_ns, TIMER_UNIT_NS));
@@ -486,7 +494,7 @@ module berbera_rsw_tb;
           state_timer[p] = 0;
           saw_null[p] = 0;
           saw_fct[p] = 0;
-          decoder[p].arm();
+          decoder[p].arm(START_DIVIDER);
         end
       end
       STARTED: begin
@@ -1076,12 +1084,12 @@ module berbera_rsw_tb;
   class Sequences;
 
     // TIME-CODE SOURCE
-    // Time-codes closer than 1,300 cycles may be lost on a link, so wait for the gap.
+    // Time-codes closer than 13 us may be lost on a link, so wait for the gap.
     task automatic send_timecode(int value);
       bit valid = (int'(value[5:0]) == (time_counter + 1) % 64);
 
       @(negedge clk_sys);
-      while (sys_cycle - last_timecode_cycle < 1300)
+      while (sys_cycle - last_timecode_cycle < timecode_gap_cycles)
         @(negedge clk_sys);
       last_timecode_cycle = sys_cycle;
       tc_in_tick = 1'b1;
@@ -1630,12 +1638,27 @@ module berbera_rsw_tb;
     endtask
 
     task automatic finish_bench();
+      int start_bits_checked;
+      int start_bits_timed;
+
       scoreboard.final_check();
       if (last_valid_time_code >= 0 && tc_out_time !== 8'(last_valid_time_code))
         fail($sformatf("tc_out_time %02h, the last valid time-code was %02h", tc_out_time, last_valid_time_code));
       for (int p = 1; p <= 8; p++)
         if (tc_expected[p].size() > 0 && !tc_expected[p].front_optional())
           fail($sformatf("port %0d: time-code %02h still pending at the end", p, tc_expected[p].front_value()));
+      start_bits_checked = 0;
+      start_bits_timed = 0;
+      for (int p = 1; p <= 8; p++) begin
+        start_bits_checked += decoder[p].start_bits_checked;
+        start_bits_timed += decoder[p].start_bits_timed;
+      end
+      if (start_bits_checked == 0 || start_bits_timed == 0)
+        fail($sformatf("start bit periods checked: %0d in clk_tx cycles, %0d in time", start_bits_checked,
+                       start_bits_timed));
+      else
+        $display("start bit periods checked: %0d in clk_tx cycles, %0d in time", start_bits_checked,
+                 start_bits_timed);
 `ifdef GRADE_TWO_CYCLE_READ
       if (rsw_buffer_upset_pkg::reads_checked == 0)
         fail("the two-cycle read check saw no buffer read");
@@ -2421,12 +2444,12 @@ module berbera_rsw_tb;
       // end markers near the slot boundary
       for (int t = 0; t < 16; t++) begin
         send_timecode(7 + 2 * t);
-        wait_cycles(1200);
+        wait_cycles(timecode_gap_cycles - 100);
         trial = send_packet(1, '{3}, 12, -1, MAY_TRUNCATE);
         while (!trial.entered)
           wait_cycles(1);
         wait_cycles(122 + 2 * t);
-        if (sys_cycle - last_timecode_cycle < 1300)
+        if (sys_cycle - last_timecode_cycle < timecode_gap_cycles)
           fail("boundary trial: the time-code would be late, the sweep is broken");
         send_timecode(8 + 2 * t);
         wait_cycles(400);
@@ -2464,7 +2487,7 @@ module berbera_rsw_tb;
         set_slot(slot, old_word);
         set_slot(last, all);
         send_timecode(first);
-        wait_cycles(1300);
+        wait_cycles(timecode_gap_cycles);
         from_two = send_packet(2, '{3}, 4);
         from_six = send_packet(6, '{3}, 4);
         wait_until_sent(from_two);
@@ -2486,12 +2509,12 @@ module berbera_rsw_tb;
           end
           begin
             wait_cycles(6 + offset - 1);
-            if (sys_cycle + 1 - last_timecode_cycle < 1300)
+            if (sys_cycle + 1 - last_timecode_cycle < timecode_gap_cycles)
               fail("torn-word trial: the time-code would be late, the sweep is broken");
             send_timecode(slot);
           end
         join
-        wait_cycles(1300);
+        wait_cycles(timecode_gap_cycles);
 
         if (from_two.delivered && from_six.delivered)
           fail($sformatf("offset %0d: time-code %0d loaded a torn word permitting both inputs", offset, slot));
@@ -2625,7 +2648,7 @@ module berbera_rsw_tb;
 
       start_bench();
       set_port_control(4, 'h3202);
-      hold_cycles[4] = 1500;
+      hold_cycles[4] = timecode_gap_cycles + 200;
       wait_cycles(300);
 
       foreach (delays[k]) begin
@@ -2650,9 +2673,13 @@ module berbera_rsw_tb;
         while (link_state[4] != STARTED)
           wait_cycles(1);
         send_timecode(next_timecode++);
+        if (link_state[4] != STARTED)
+          fail("restart trial: the time-code came after Started, the trial is broken");
         while (link_state[4] != CONNECTING)
           wait_cycles(1);
         send_timecode(next_timecode++);
+        if (link_state[4] != CONNECTING)
+          fail("restart trial: the time-code came after Connecting, the trial is broken");
         wait_links_up('h08);
         wait_cycles(1600);
       end
@@ -2673,7 +2700,7 @@ module berbera_rsw_tb;
       fork
         // time-codes, every fifth invalid
         for (int k = 1; sys_cycle < stop_cycle; k++) begin
-          wait_cycles(1400);
+          wait_cycles(timecode_gap_cycles + 100);
           send_timecode(((time_counter + ((k % 5 == 0) ? 3 : 1)) & 'h3f) | ($urandom_range(0, 3) << 6));
         end
         // one output at a time without credit

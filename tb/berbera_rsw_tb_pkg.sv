@@ -225,7 +225,9 @@ package berbera_rsw_tb_pkg;
     int expected_period;
     int settle_bits;
     int run_bits_checked;
-    bit start_rate;             // below Run the bit period is judged in time
+    int start_bits_checked;     // in clk_tx cycles
+    int start_bits_timed;       // in time on the pins
+    bit start_rate;             // below Run the bit period is also judged in time
     bit have_edge;
     realtime last_edge;
     realtime first_start_bit;
@@ -244,13 +246,13 @@ package berbera_rsw_tb_pkg;
       armed = 0;
     endfunction
 
-    function void arm();
+    function void arm(int start_period);
       armed = 1;
       last_d = 0;
       last_s = 0;
       have_transition = 0;
       interval = 0;
-      expected_period = 0;
+      expected_period = start_period;
       settle_bits = 0;
       start_rate = 1;
       have_edge = 0;
@@ -289,6 +291,7 @@ package berbera_rsw_tb_pkg;
         return;
       length = now - last_edge;
       if (have_edge) begin
+        start_bits_timed++;
         if (length < START_BIT_MIN_NS || length > START_BIT_MAX_NS)
           fail($sformatf("port %0d: start bit of %0.3f ns (%0.2f Mbit/s), outside 10 +/- 1 Mbit/s",
                          port, length, 1000.0 / length));
@@ -320,15 +323,18 @@ package berbera_rsw_tb_pkg;
         return 0;
       end
 
-      // bit period in Run
-      if (have_transition && !start_rate) begin
+      // bit period
+      if (have_transition) begin
         if (settle_bits > 0)
           settle_bits--;
         else begin
-          run_bits_checked++;
+          if (start_rate)
+            start_bits_checked++;
+          else
+            run_bits_checked++;
           if (interval != expected_period)
-            fail($sformatf("port %0d: bit period of %0d clk_tx cycles, expected %0d",
-                           port, interval, expected_period));
+            fail($sformatf("port %0d: %s bit period of %0d clk_tx cycles, expected %0d", port,
+                           start_rate ? "start" : "Run", interval, expected_period));
         end
       end
       have_transition = 1;
