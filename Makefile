@@ -187,6 +187,10 @@ ci:
 	$(MAKE) netlist-sims SIM_NETLIST=$(FLOW_DIR)/scan_stitch.v SCAN_NETLIST=$(FLOW_DIR)/scan_stitch.v || failed="$$failed netlist-sims"; \
 	$(MAKE) eco-ci || failed="$$failed eco-function"; \
 	$(MAKE) eco-tests || failed="$$failed eco-tests"; \
+	$(MAKE) release-netlists || failed="$$failed release-netlists"; \
+	$(MAKE) grade-function || failed="$$failed grade-function"; \
+	$(MAKE) grade-tests || failed="$$failed grade-tests"; \
+	$(MAKE) grade-floorplan-check || failed="$$failed grade-floorplan"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

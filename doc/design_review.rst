@@ -7,8 +7,9 @@ time-code rules. Every one of them has been fixed in the plan, the specification
 Findings D1 to D5 came from a reading of the routed design and its tests, and W1 and W2 from the
 top-level reset test. W2 is closed in release 1.1 by functional ECO 1. Findings E1 to E4 come
 from a review of the release 1.1 specification change and RTL patch for the receive credit across
-a transmit reset. Tests named under tests/ with a patch of eco/ run on the patched copy that
-``make eco-tree`` makes. The table
+a transmit reset. Findings G1 to G5 come from a review of the plan's 125 MHz speed grade for
+budgets, modes, limits and the drop-in claim. Tests named under tests/ with a patch of eco/ run
+on the patched copy that ``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
 their name in tests/model.
@@ -296,6 +297,68 @@ their name in tests/model.
      - tests/credit, checks "E4 continues" (second fall 3 and 4 edges after the end edge) and "E4
        clears" (5 to 10 edges), and "no FCT sent twice" in every case
      - closed: passes on the patched RTL
+
+   * - G1
+     - At 8 ns a buffer read, budgeted at the data sheet's worst figures (7.42 ns x 1.05 access,
+       about 0.23 ns setup), misses by 0.32 ns at zero skew. Useful skew of 0.4 ns leaves about
+       25 ps for the wire once the derate on the clock branches that differ is counted.
+     - high
+     - The buffers' clock pins tap the ``clk_sys`` tree early by the miss plus that derate, with
+       every sink, SRAM clock pins included, inside the 0.6 ns skew cap, and the first clock tree
+       decides between this and the two-cycle read. flow/cts.tcl aims at a lead of 0.5 ns,
+       bounded by the cap.
+     - the grade's clock-tree runs 16 to 22 (``runs/grade125_trial.rst``): the buffer read paths
+       and the skew over every sink in ``make grade-report``
+     - open until the grade's routed sign-off: run 22 meets every buffer read with 3 to 51 ps at
+       the clock tree, leads of 0.33 to 0.45 ns, skew 0.550 ns over every sink; at detailed
+       route the worst is -0.008 ns
+   * - G2
+     - In the two-cycle fallback, capture's second pulse comes 8 ns after a read of a buffer that
+       scan loaded, and under load a write with ``A_REN`` high follows a read and passes the new
+       word to ``A_DOUT``, while "the slice reads at most every two cycles" still holds. The
+       bench is locked before the fallback could add its check.
+     - medium
+     - The fallback's property is "no buffer access with ``A_REN`` high in the cycle after a
+       read", as a bench assertion that the grade enables, with the buffers held out of access in
+       capture. The decision is made at the first clock tree, before the bench is locked.
+     - the assertion in the buffer SRAM's model (tb/rsw_buffer_sram_model.sv) behind the define
+       ``GRADE_TWO_CYCLE_READ``, seen to fire on an RTL copy that reads in idle write slots
+     - closed: the single-cycle read is kept (run 22), so no design description sets the
+       define and the latency test keeps 7 and 10 stages
+   * - G3
+     - A driver sets ``TIMER_LIMIT`` = 688 for 110 us with 16-cycle units. At 125 MHz the same
+       setting gives 88 us, and a 1,000-character packet at 100 Mbit/s ends with an EEP after
+       about 880 characters.
+     - medium
+     - The grade package sets the unit to 20 ``clk_sys`` cycles at 125 MHz, 160 ns in both grades.
+     - ``+test=r6_timer`` at both grades: with ``TIMER_LIMIT`` 688 a packet ending one unit inside
+       passes and one ending three units beyond ends with EEP; model tests
+       ``test_g3_timer_limit_keeps_its_time`` and ``test_timer_unit_is_160_ns`` at both grades
+     - closed: passes at 100 and 125 MHz; a unit of 16 at 125 MHz fails it
+   * - G4
+     - Run rates are 125/d Mbit/s, so 100 Mbit/s cannot be set, while the sustained workload was
+       defined at 100 Mbit/s.
+     - medium
+     - The grade's rates are stated as 125/d, 2.02 to 125 Mbit/s, a departure from "2 to 100
+       Mbit/s" that the integration notes state. The workload runs every link at divider 1 in
+       each grade.
+     - ``+test=workload`` at 125 MHz (every link at divider 1, 124.84 Mbit/s, 100% output load),
+       the start-rate check in time on the D/S pins in every run, model test
+       ``test_g4_rates_of_each_grade``
+     - closed as a stated departure
+   * - G5
+     - Grade values in shared RTL would make release 1.0's build synthesize other logic, and a
+       fresh 100 MHz synthesis cannot be identical to release 1.1's netlist, which the ECO edited.
+     - medium
+     - One grade package per grade, selected by the design description, leaves the 100 MHz
+       synthesis byte-for-byte the released one. Release 1.1's function is shown equivalent by
+       the equivalence tool, and one bench in tb/ serves both grades.
+     - ``make release-netlists`` (release 1.0's and 1.1's synthesis equal, byte for byte, those
+       of commits 8a7fb9a and a786e31), ``make grade-equivalence-100`` (the grade's RTL with the
+       100 MHz package equal to release 1.1's routed netlist), the bench on releases 1.0 and 1.1
+       and on the grade, ``make signoff`` and ``make eco-signoff`` on a fresh clone
+     - closed for the trial: both netlists equal, equivalence proved; release 1.0's layout
+       rebuilt byte for byte after the flow changes
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,

@@ -34,6 +34,37 @@ netlist (`runs/eco1.rst`). Release 1.1 is marked on that commit. `make signoff` 
 still passes on the same files: run 15, a fresh clone of the same commit, ended SIGNOFF PASS (30
 checks passed) with the seven project checks passing.
 
+### 125 MHz grade, in trial
+
+The 125 MHz grade is in trial and not released. It is release 1.1's function with `clk_sys` and
+`clk_tx` at 8 ns and `clk_cfg` at 16 ns, as a drop-in replacement with release 1.0's outline,
+pins and macro places, and link rates of 125/d Mbit/s (2.02 to 125, no 100 Mbit/s setting; see
+the integration notes). Its figures come from the grade package `rtl/rsw_grade_125.sv`, which
+its design description `design_125.json` selects on a patched copy of the tree
+(`build/grade125/src`). Its layout runs the release's flow scripts with `flow/grade_125.tcl`
+in `build/grade125`, and `signoff/berbera_rsw_125.toml` includes the grade's locked limits.
+
+The trial went through the first clock tree (`runs/grade125_trial.rst`, runs 16 to 22):
+
+| Item | Result | Source |
+|---|---|---|
+| Function checks (lock, design, bench, coverage, mutants, faults) | all pass: 12 bench runs, 99.8% lines, 99.7% branches, mutants 30 of 30 and 19 of 20, start-period fault caught | sign-off, `make grade-function` |
+| Outline, rows, pins, macro places | equal to release 1.0's floorplan | `make grade-floorplan-check` |
+| Release 1.0 and 1.1 synthesis | byte for byte those of commits 8a7fb9a and a786e31 | `make release-netlists` |
+| Grade RTL with the 100 MHz package | equal to release 1.1's routed netlist | `make grade-equivalence-100` |
+| Worst setup at the clock tree, slow corner | +0.003 ns func and capture (a buffer read), +2.028 ns shift | run 22, `make grade-report` |
+| Buffer clocks' lead over their read registers | 0.33 to 0.45 ns | run 22 |
+| `clk_sys` insertion / skew over every sink | 2.082 / 0.550 ns (cap 3.0 / 0.6) | run 22 |
+| `clk_tx` insertion / skew | 2.499 / 0.187 ns (cap 2.7 / 0.5) | run 22 |
+| Worst hold, fast corner | +0.031 ns (receiver inputs) | run 22 |
+| Transmitters | each in its port's column of the south band | run 22, placement |
+| Detailed routing (beyond the trial) | no marker, setup -0.008 ns, hold -0.025 ns | run 22 |
+
+The buffer reads keep their single-cycle timing with early buffer clocks (design review, G1
+and G2). Open for the grade: its routed closure, whole sign-off and release, the margins at the
+clock tree (3 ps on the worst read, 50 ps under the skew cap), its hand-off views, power and
+static drop, its project checks, and gate-level simulation at 125 MHz.
+
 ### Release 1.1
 
 The ECO is a patch set in `eco/` that `make eco-tree` applies to a copy under `build/eco1`, so
