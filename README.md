@@ -179,10 +179,20 @@ at most 1 ps on every port in every mode.
   late, which moves the specification's edges by one, is not simulated.
 - The ECO's patch search rests on random simulation. Sign-off's equivalence checks and a
   separate equivalence run proved the patched netlist equal to the patched RTL.
-- The transmitters are not held in their own columns of the south band: fences caused
-  overflow under the SRAM halos (`runs/transmitter_columns.rst`), so the placer spreads them
-  (ports 3 and 6 lie between the strips) and the `clk_tx` spine taps whatever flops lie in each
-  column. `clk_tx` insertion has the least margin (2.386 ns against 2.7 ns).
+- In releases 1.0 and 1.1 the transmitters are not held in their own columns of the south
+  band: fences caused overflow under the SRAM halos (`runs/transmitter_columns.rst`), so the
+  placer spreads them (ports 3 and 6 lie between the strips) and the `clk_tx` spine taps
+  whatever flops lie in each column. `clk_tx` insertion has the least margin (2.386 ns against
+  2.7 ns). The 125 MHz grade holds each transmitter, its gates included, in its column, which
+  routes with no marker (`runs/grade125_trial.rst`).
+- The project's clock figures now count the SRAM clock pins among the sinks of each tree. On
+  release 1.0's layout (rebuilt byte for byte) the `clk_sys` skew over every sink is 0.293 ns at
+  the slow corner, against 0.106 ns over the registers alone that the tables above give, with
+  the SRAMs' clocks 0.27 to 0.29 ns before the latest register's. Every limit is still met.
+- The 125 MHz grade is in trial: its margins at the clock tree are small (3 ps on the worst
+  buffer read, 50 ps under the `clk_sys` skew cap) and its routed layout misses by 8 ps of setup
+  and 25 ps of hold before any routed repair. Its registers' own spread, set by the transmitter
+  FIFOs in the band's far corners, bounds the buffers' clock lead.
 - The scan chains have little room to grow: 92 more `clk_sys` flops would need a seventeenth
   chain.
 - The tester's capture window must last at least 100 ns, with `scan_clk` low at both edges of
@@ -207,7 +217,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 checks (lock, design, bench, coverage, mutants), the model's pytest cases, the core-level
 latency and SEC-DED tests, the depth elaboration check and the reset test, the flow through
 detailed placement with equivalence, the early sign-off and the floorplan check, then scan
-stitching and the netlist simulations (clock controllers, scan flush, four-state outputs).
+stitching and the netlist simulations (clock controllers, scan flush, four-state outputs). It
+then runs release 1.1's function checks and tests, the released-netlist comparison, and the
+125 MHz grade's function checks (faults included), tests and floorplan comparison.
 
 `make all` builds release 1.0's layout to GDS (`build/flow/final.gds`), the pictures and the
 hand-off views. `make signoff` rebuilds what has changed, runs the whole sign-off and then the project's
@@ -227,6 +239,17 @@ hand-off set and times the SDC views' reference registers, `make eco-picture` dr
 cells, `make eco-release-tests` shows that release 1.0's RTL and final netlist fail the
 new reset cases, and `make eco-tests` runs the patched copy's tests, which `make ci` also runs
 with the ECO configuration's function checks.
+
+The 125 MHz grade is built by the targets of `flow/grade_125.mk` in `build/grade125`:
+`make grade-cts` (and the other `grade-` stages) runs the flow with the grade's settings on
+its patched copy (`make grade-tree`), `make grade-report` writes the clock-tree report,
+`make grade-floorplan-check` compares its floorplan with release 1.0's, `make grade-pictures`
+draws it, `make grade-function` runs the sign-off command's function checks of
+`signoff/berbera_rsw_125.toml`, `make grade-tests` the core, ECC and elaboration tests on its
+RTL, and `make grade-equivalence-100` proves its RTL with the 100 MHz package equal to release
+1.1's routed netlist. `make release-netlists` rebuilds release 1.0's and 1.1's synthesis from
+their commits and compares them byte for byte with the tree's. `make ci` runs all of these but
+the layout beyond the floorplan, the report, the pictures and the equivalence run.
 
 The project needs the machine's `signoff` command (its verdict SIGNOFF PASS is the only
 sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
