@@ -357,8 +357,9 @@ their name in tests/model.
        of commits 8a7fb9a and a786e31), ``make grade-equivalence-100`` (the grade's RTL with the
        100 MHz package equal to release 1.1's routed netlist), the bench on releases 1.0 and 1.1
        and on the grade, ``make signoff`` and ``make eco-signoff`` on a fresh clone
-     - closed for the trial: both netlists equal, equivalence proved; release 1.0's layout
-       rebuilt byte for byte after the flow changes
+     - closed for the trial: both netlists equal and equivalence proved; with the new bench,
+       ``make signoff`` and ``make eco-signoff`` on a fresh clone ended SIGNOFF PASS (runs 23
+       and 24), and release 1.0's final DEF is byte for byte run 12's
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,

@@ -40,6 +40,8 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 20   global route [5]    0.056      0        0.008   486 edges, free tracks       n/a   not recorded
 21   clock tree [5]      -0.134     -7.040   0.100   n/a                          n/a   not recorded
 22   detailed route [5]  -0.008     -0.008   -0.025  516 edges, free tracks       0     not recorded
+23   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
+24   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -55,6 +57,13 @@ database (``eco1.rst``): run 13 in the working tree with ``--record``, run 14 ``
 eco-signoff`` on a fresh clone of commit a786e31, the record of release 1.1. Run 15 is
 ``make signoff`` of release 1.0 on a fresh clone of the same commit.
 [4] synthesis, SRAMs included, before the scan flop swap.
+Runs 23 and 24 are ``make signoff`` and then ``make eco-signoff`` on one fresh clone of commit
+4223156, after the grade's changes to the constraints, flow scripts, clock figures and bench.
+Run 23 ended SIGNOFF PASS (30 checks) and run 24 SIGNOFF PASS (32 checks), each with its seven
+project checks passing (``excerpts/signoff_run23.txt``, ``excerpts/signoff_run24.txt``). Run
+23's final DEF is byte for byte run 12's, and both give run 12's and run 14's figures but
+power: 35.139 and 35.140 mW against 35.149 and 35.150 mW, from the new bench's workload run,
+within the record check's 2%.
 [5] the 125 MHz grade at 8 ns, in its own build folder (``grade125_trial.rst``). Runs 16 to 20
 sized the core from the grade's netlist, and runs 21 and 22 keep release 1.0's. None of the
 grade's runs went to sign-off beyond its function checks.

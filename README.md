@@ -34,6 +34,13 @@ netlist (`runs/eco1.rst`). Release 1.1 is marked on that commit. `make signoff` 
 still passes on the same files: run 15, a fresh clone of the same commit, ended SIGNOFF PASS (30
 checks passed) with the seven project checks passing.
 
+Since then the 125 MHz grade has gone through its trial to the first clock tree (section below),
+and it is not released. Its changes leave both releases as they were: their synthesized netlists
+are byte for byte those of their commits, and on a fresh clone of commit 4223156, with the
+grade's constraints, flow scripts, clock figures and bench, `make signoff` (run 23) and `make
+eco-signoff` (run 24) again ended SIGNOFF PASS (30 and 32 checks) with every project check
+passing. Run 23 rebuilt release 1.0's final layout byte for byte.
+
 ### 125 MHz grade, in trial
 
 The 125 MHz grade is in trial and not released. It is release 1.1's function with `clk_sys` and
