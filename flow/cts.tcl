@@ -217,11 +217,11 @@ global_connect
 # mean clock of the registers that its read data reaches, in latest arrivals at the slow corner.
 # The pin is moved up its branch of the clk_sys tree one buffer at a time. A step may overshoot
 # by half the margin that the grade keeps inside the skew cap against the latest clk_sys
-# register, and one that overshoots more is taken back with delay buffers in front of the pin. Where the cap stops the pin short,
-# the read registers' clocks are delayed instead, up to that latest register, since the far
-# corners of the south band leave most registers early. This follows the repairs, which move
-# registers and so their clocks. The buffers' inputs then capture earlier, which costs their
-# setup room (ample) and adds to their hold.
+# register, and one that overshoots more is taken back with delay buffers in front of the pin.
+# Where the cap stops the pin short, the read registers' clocks are delayed instead, up to that
+# latest register, since the far corners of the south band leave most registers early. This
+# follows the repairs, which move registers and so their clocks. The buffers' inputs then
+# capture earlier, which costs their setup room (ample) and adds to their hold.
 proc sta_pin {inst pin} {
     get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
 }
@@ -349,6 +349,9 @@ if {[info exists buffer_clock_lead]} {
         estimate_parasitics -placement
         puts [format "%s: spread %.3f ns over the %.3f ns left in the cap, delayed to %.3f ns" $name $spread $cap \
             [clock_pin_arrival $earliest]]
+    }
+    if {$spread > $cap} {
+        puts [format "buffer clocks: spread %.3f ns still over the %.3f ns left in the cap" $spread $cap]
     }
     detailed_placement
     check_placement
