@@ -774,7 +774,7 @@ diff -ruN a/tests/reset/tb_reset.sv b/tests/reset/tb_reset.sv
 +        break;
 +      end
 +    end while (!ready);
-+    #2.2;
++    #(0.22 * SYS_PERIOD);
 +
 +    // FALL
 +    $display("%0.3f ns: rst_tx_n falls, %s in mid-traffic, %0d credits held by its far end", $realtime,
@@ -796,12 +796,12 @@ diff -ruN a/tests/reset/tb_reset.sv b/tests/reset/tb_reset.sv
 +
 +    // RISE
 +    @(negedge clk_sys);
-+    #1.3;
++    #(0.13 * SYS_PERIOD);
 +    raise_pin(PIN_TX);
 +    case_rise_time = $realtime;
 +    // A front-end still in Run takes the transmitter's first NULL as a restart.
 +    if (!late_done) begin
-+      decoder[case_port].arm(10);
++      decoder[case_port].arm(START_DIVIDER);
 +      decoder[case_port].set_period(1, 40);
 +    end
 +    repeat (8) @(posedge clk_cfg);

@@ -5,6 +5,10 @@ SIM_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_stitc
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/scan_stitch.v)
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
+# clk_sys and clk_tx period in ns, which the reset test takes as well (8 for the 125 MHz grade)
+SIM_SYS_PERIOD ?= 10
+export SIM_SYS_PERIOD
+
 .PHONY: netlist-sims occ-sim scan-sim xprop-sim xprop-rtl-sim
 
 occ-sim:

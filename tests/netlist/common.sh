@@ -21,8 +21,22 @@ prepare_rtl_run() {
     tests/netlist/prepare_models.sh "$SIM_BUILD/models" || fail "cell models"
     export NETLIST_MODELS SIM_BUILD
     NETLIST_MODELS=$SIM_BUILD/models
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$SIM_BUILD/design.f" \
-        || fail "RTL file list"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}" \
+        > "$SIM_BUILD/design.f" || fail "RTL file list of ${DESIGN:-design.json}"
+}
+
+# The clock period, and any figures that the caller adds, reach the testbench as defines.
+write_defines() {
+    local period=${SIM_SYS_PERIOD:-10}
+    local define
+    [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] && [[ ! $period =~ ^0+(\.0*)?$ ]] \
+        || fail "SIM_SYS_PERIOD $period is no clock period in ns"
+    mkdir -p "$SIM_BUILD"
+    echo "+define+SYS_PERIOD=$period" > "$SIM_BUILD/defines.f"
+    for define in "$@"; do
+        echo "+define+$define" >> "$SIM_BUILD/defines.f"
+    done
+    echo "$test_name: clk_sys and clk_tx at $period ns${*:+, $*}"
 }
 
 # The testbench prints its own verdict line, which must agree with the simulator's exit status.

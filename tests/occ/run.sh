@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 test_name=occ
 source tests/netlist/common.sh
 
+write_defines
 prepare_netlist_run "$netlist"
 python3 tests/occ/clock_samples.py "$NETLIST" "$SIM_BUILD/clock_samples.svh" > /dev/null \
     || fail "clock pin samples"

@@ -4,17 +4,25 @@ module tb;
   `include "dut.svh"
   `include "clock_samples.svh"
 
-  localparam real SYS_HALF_PERIOD  = 5.0;
-  localparam real TX_HALF_PERIOD   = 5.0;
-  localparam real TX_OFFSET        = 3.1;    // clk_tx runs from its own oscillator
+  localparam real SYS_PERIOD       = `SYS_PERIOD;
+  localparam real SYS_HALF_PERIOD  = SYS_PERIOD / 2;
+  localparam real TX_HALF_PERIOD   = SYS_PERIOD / 2;
+  localparam real TX_OFFSET        = 0.31 * SYS_PERIOD;  // clk_tx runs from its own oscillator
   localparam real SCAN_HALF_PERIOD = 20.0;
-  localparam real CAPTURE_WINDOW   = 300.0;  // long enough to see a late third pulse
+  localparam real CAPTURE_WINDOW   = 30 * SYS_PERIOD;    // long enough to see a late third pulse
   localparam int  PULSES           = 2;
 
-  // The fall of scan_en is placed at these offsets after a clk_cfg rising edge. They cover
-  // clk_sys, clk_tx and clk_cfg each high and low, and stay clear of every clock edge.
+  // The fall of scan_en is placed at these offsets after a clk_cfg rising edge, in clk_sys
+  // periods. clk_sys has edges at every half period and clk_tx 0.31 periods after each of them,
+  // so an offset 0.1 after and one 0.4 after each clk_sys edge covers clk_sys, clk_tx and clk_cfg
+  // each high and low. The nearest clock edge is then 0.09 periods away. The capture window is
+  // whole periods, so scan_en rises in the phase in which it fell.
   localparam int  WINDOWS = 8;
-  real fall_offset [WINDOWS] = '{1.0, 4.0, 6.0, 9.0, 11.0, 14.0, 16.0, 19.0};
+  localparam real FALL_PHASE [WINDOWS] = '{0.1, 0.4, 0.6, 0.9, 1.1, 1.4, 1.6, 1.9};
+  localparam real EDGE_CLEARANCE = 0.5;     // ten times the flop models' delay
+  real fall_offset [WINDOWS];
+
+  initial foreach (fall_offset[window]) fall_offset[window] = FALL_PHASE[window] * SYS_PERIOD;
 
   // CLOCKS
   initial begin
@@ -153,6 +161,38 @@ module tb;
     foreach (cfg_pin_edges[i]) expect_count({phase, " ", cfg_sample_names[i], " CLK"}, cfg_pin_edges[i], cfg_expected);
   endtask
 
+  // EDGE CLEARANCE
+  // Each change of scan_en is measured against the last clock edge before it and the first after.
+  realtime last_clock_edge;
+  realtime change_time;
+  string   change_name;
+  bit      change_pending;
+  realtime least_clearance = 1.0e9;
+  bit [7:0] phases_seen;   // {clk_sys, clk_tx, clk_cfg} at the fall of scan_en
+
+  function automatic void expect_clearance(string what, realtime gap);
+    if (gap < least_clearance) least_clearance = gap;
+    if (gap < EDGE_CLEARANCE) begin
+      failures++;
+      $display("MISMATCH %s: %0.2f ns, expected %0.2f ns or more", what, gap, EDGE_CLEARANCE);
+    end
+  endfunction
+
+  always @(clk_sys or clk_tx or clk_cfg) begin
+    if (change_pending) begin
+      change_pending = 0;
+      expect_clearance({change_name, " to the next clock edge"}, $realtime - change_time);
+    end
+    last_clock_edge = $realtime;
+  end
+
+  function automatic void note_scan_en_change(string what);
+    expect_clearance({what, " from the last clock edge"}, $realtime - last_clock_edge);
+    change_time = $realtime;
+    change_name = what;
+    change_pending = 1;
+  endfunction
+
   // SEQUENCE
   int shift_cycles;
   string window_name;
@@ -167,11 +207,11 @@ module tb;
     rst_sys_n = 1'b0;
     rst_tx_n = 1'b0;
     rst_cfg_n = 1'b0;
-    #100;
+    #(10 * SYS_PERIOD);
     rst_sys_n = 1'b1;
     rst_tx_n = 1'b1;
     rst_cfg_n = 1'b1;
-    #100;
+    #(10 * SYS_PERIOD);
     watch_unknown = 1'b1;
 
     for (int window = 0; window < WINDOWS; window++) begin
@@ -195,11 +235,14 @@ module tb;
       #(fall_offset[window]);
       phases = $sformatf("clk_sys %s, clk_tx %s, clk_cfg %s", clk_sys ? "high" : "low",
                          clk_tx ? "high" : "low", clk_cfg ? "high" : "low");
+      phases_seen[{clk_sys, clk_tx, clk_cfg}] = 1'b1;
       clear_counts();
       fall_time = $realtime;
       scan_en = 1'b0;
+      note_scan_en_change({window_name, " fall of scan_en"});
       #(CAPTURE_WINDOW);
       scan_en = 1'b1;
+      note_scan_en_change({window_name, " rise of scan_en"});
       expect_count({window_name, " capture u_occ_sys output"}, occ_sys_edges, PULSES);
       expect_count({window_name, " capture u_occ_tx output"}, occ_tx_edges, PULSES);
       expect_count({window_name, " capture u_occ_sys gated clock"}, gated_sys_edges, PULSES);
@@ -215,6 +258,8 @@ module tb;
     end
 
     expect_count("clock nets after reset", unknown_clocks, 0, "unknown values");
+    expect_count("clk_sys, clk_tx and clk_cfg levels at the falls of scan_en", $countones(phases_seen), WINDOWS, "combinations");
+    $display("scan_en changes %0.2f ns or more from every clock edge, clk_sys and clk_tx at %0.2f ns", least_clearance, SYS_PERIOD);
     expect_count("u_occ_sys and u_occ_tx muxes", unsafe_switches, 0, "switches with a clock input high");
     if (failures == 0) begin
       $display("OCC PASS: %0d windows, %0d pulses one period apart per capture window on u_occ_sys and u_occ_tx, none on u_cfg_clock_mux, none from the functional clocks in shift, %0d sys, %0d tx and %0d cfg clock pins sampled",

@@ -6,9 +6,18 @@ design=${1:-}
 mode=netlist
 [ "$design" = rtl ] && mode=rtl
 SIM_BUILD=$(realpath -m "${SIM_BUILD:-$(dirname "$0")/../../build/reset_test/$mode}")
+export DESIGN
+DESIGN=$(realpath -m "${DESIGN:-$(dirname "$0")/../../design.json}")
 cd "$(dirname "$0")/../.."
 test_name="reset ($mode)"
 source tests/netlist/common.sh
+
+# Grade figures from the bench defines of the design description
+grade=$(python3 -c 'import json, sys
+print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"] if d.startswith("GRADE_")))' "$DESIGN") \
+    || fail "grade figures of $DESIGN"
+[ -n "$grade" ] || fail "no grade figures in $DESIGN"
+write_defines $grade
 
 if [ "$mode" = rtl ]; then
     prepare_rtl_run

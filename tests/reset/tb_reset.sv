@@ -5,10 +5,17 @@ module tb;
 
   `include "dut.svh"
 
-  localparam real SYS_HALF_PERIOD = 5.0;
-  localparam real TX_HALF_PERIOD  = 5.03;  // asynchronous, so each pin falls at another clk_tx phase
+  localparam real SYS_PERIOD      = `SYS_PERIOD;
+  localparam real SYS_HALF_PERIOD = SYS_PERIOD / 2;
+  localparam real TX_HALF_PERIOD  = 0.503 * SYS_PERIOD;  // asynchronous, so each pin falls at another clk_tx phase
+  localparam real TX_OFFSET       = 0.31 * SYS_PERIOD;
   localparam int  HOLD_CYCLES     = 400;   // clk_sys cycles that a reset pin stays low
   localparam int  READY_CYCLES    = 4;     // clk_cfg cycles from the release to AXI ready
+  localparam int  LINK_CYCLES     = int'(30_000.0 / SYS_PERIOD);  // 30 us to a NULL in Started and to an FCT in Connecting
+
+  // GRADE
+  // The design description gives this as a define, and a missing one stops the build.
+  localparam int  START_DIVIDER   = `GRADE_START_DIVIDER;  // clk_tx cycles a bit until Run
 
   // CLOCKS
   initial begin
@@ -26,7 +33,7 @@ module tb;
 
   initial begin
     clk_tx = 1'b0;
-    #3.1;
+    #(TX_OFFSET);
     forever #(TX_HALF_PERIOD) clk_tx = ~clk_tx;
   end
 
@@ -59,8 +66,9 @@ module tb;
   endfunction
 
   // PORTS BEHIND EACH RESET
-  // Each pin falls this long after a clk_cfg edge, in the first or the second clk_sys cycle of it.
-  localparam real FALL_OFFSET [3] = '{3.7, 13.7, 13.7};
+  // Each pin falls this long after a clk_cfg edge, in the first or the second clk_sys cycle of it
+  // and 0.13 periods before clk_sys falls.
+  localparam real FALL_OFFSET [3] = '{0.37 * SYS_PERIOD, 1.37 * SYS_PERIOD, 1.37 * SYS_PERIOD};
 
   // A row holds one group of ports behind one reset pin. The group is held from the given
   // number of edges of the counting clock after the pin falls (0 is at once) up to and
@@ -142,6 +150,13 @@ module tb;
     if (mismatches <= 30)
       $display("MISMATCH %s (%0.3f ns)", text, $realtime);
   endfunction
+
+  // The monitor counts start bits in clk_tx cycles, which a netlist and figures of the same wrong
+  // grade would agree on. A start divider that does not fit the clock period therefore fails here.
+  initial
+    if (START_DIVIDER * SYS_PERIOD < START_BIT_MIN_NS || START_DIVIDER * SYS_PERIOD > START_BIT_MAX_NS)
+      miss($sformatf("GRADE_START_DIVIDER %0d at %0.3f ns gives %0.2f Mbit/s, outside 10 +/- 1 Mbit/s",
+                     START_DIVIDER, SYS_PERIOD, 1000.0 / (START_DIVIDER * SYS_PERIOD)));
 
   // RESET WINDOW
   // Edge times are kept per clock and compared with the current time, so the edges of
@@ -498,7 +513,7 @@ module tb;
           state_timer[p] = 0;
           saw_null[p] = 0;
           saw_fct[p] = 0;
-          decoder[p].arm(10);
+          decoder[p].arm(START_DIVIDER);
         end
       STARTED:
         if (saw_null[p]) begin
@@ -506,8 +521,8 @@ module tb;
           state_timer[p] = 0;
           fct_owed[p] = 7;
         end
-        else if (state_timer[p] > 3000) begin
-          miss($sformatf("port %0d sent no NULL within 30 us of Started", p));
+        else if (state_timer[p] > LINK_CYCLES) begin
+          miss($sformatf("port %0d sent no NULL within %0d clk_sys cycles of Started", p, LINK_CYCLES));
           link_down(p);
         end
       CONNECTING:
@@ -516,8 +531,8 @@ module tb;
           state_timer[p] = 0;
           decoder[p].set_period(1, 40);
         end
-        else if (state_timer[p] > 3000) begin
-          miss($sformatf("port %0d sent no FCT within 30 us of Connecting", p));
+        else if (state_timer[p] > LINK_CYCLES) begin
+          miss($sformatf("port %0d sent no FCT within %0d clk_sys cycles of Connecting", p, LINK_CYCLES));
           link_down(p);
         end
       default: ;
@@ -686,7 +701,7 @@ module tb;
 
   function automatic void check_flowing(string what);
     for (int p = 1; p <= 8; p++)
-      if ($realtime - last_nchar[p] > 1000.0)
+      if ($realtime - last_nchar[p] > 100 * SYS_PERIOD)
         miss($sformatf("%s: output %0d idle for %0.0f ns", what, p, $realtime - last_nchar[p]));
   endfunction
 
@@ -836,7 +851,7 @@ module tb;
       release_cycles = 3;
     end
     @(negedge clk_sys);
-    #1.3;
+    #(0.13 * SYS_PERIOD);
     raise_pin(pin);
     cfg_edge_at_rise = cfg_edges;
     hold_state = '{default: 0};
@@ -956,9 +971,9 @@ module tb;
       gap[p] = p;
     end
 
-    #102.0 rst_tx_n = 1'b1;
-    #21.3 rst_sys_n = 1'b1;
-    #17.1 rst_cfg_n = 1'b1;
+    #(10.2 * SYS_PERIOD) rst_tx_n = 1'b1;
+    #(2.13 * SYS_PERIOD) rst_sys_n = 1'b1;
+    #(1.71 * SYS_PERIOD) rst_cfg_n = 1'b1;
     expect_register(ID_ADDRESS, 32'hffff_ffff, ID_VALUE, "ID");
 
     // Every time-code loads a slot word, so the words of the times used here are written, which

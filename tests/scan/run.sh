@@ -9,6 +9,7 @@ test_name=scan
 source tests/netlist/common.sh
 
 [ -n "$chain_file" ] && [ -f "$chain_file" ] || fail "chain file ${chain_file:-unset} not found"
+write_defines
 prepare_netlist_run "$netlist"
 
 # Structural faults of the chain file are reported, and the flush still runs.

@@ -5,8 +5,10 @@ module tb;
 
   localparam int  CHAINS           = 16;
   localparam real SCAN_HALF_PERIOD = 20.0;
-  localparam real SYS_HALF_PERIOD  = 5.0;
-  localparam real TX_HALF_PERIOD   = 5.0;
+  localparam real SYS_PERIOD       = `SYS_PERIOD;
+  localparam real SYS_HALF_PERIOD  = SYS_PERIOD / 2;
+  localparam real TX_HALF_PERIOD   = SYS_PERIOD / 2;
+  localparam real TX_OFFSET        = 0.31 * SYS_PERIOD;
   localparam int  PREAMBLE         = 32;   // 0011 repeated
   localparam int  MARKER           = 8;    // 111, chain number, 0
   localparam int  PATTERN          = PREAMBLE + MARKER;
@@ -81,7 +83,7 @@ module tb;
 
   initial begin
     clk_tx = 1'b0;
-    #3.1;
+    #(TX_OFFSET);
     forever #(TX_HALF_PERIOD) clk_tx = ~clk_tx;
   end
 
@@ -99,11 +101,11 @@ module tb;
     rst_sys_n = 1'b0;
     rst_tx_n = 1'b0;
     rst_cfg_n = 1'b0;
-    #100;
+    #(10 * SYS_PERIOD);
     rst_sys_n = 1'b1;
     rst_tx_n = 1'b1;
     rst_cfg_n = 1'b1;
-    #100;
+    #(10 * SYS_PERIOD);
 
     // Inputs change at the falling edge of scan_clk and outputs are sampled just before the
     // next rising edge. observed[c][n] is scan_out after n rising edges.

@@ -8,6 +8,7 @@ cd "$(dirname "$0")/../.."
 test_name=xprop
 source tests/netlist/common.sh
 
+write_defines
 if [ "${1:-}" = rtl ]; then
     prepare_rtl_run
 else

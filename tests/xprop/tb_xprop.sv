@@ -3,8 +3,10 @@ module tb;
 
   `include "dut.svh"
 
-  localparam real SYS_HALF_PERIOD = 5.0;
-  localparam real TX_HALF_PERIOD  = 5.0;
+  localparam real SYS_PERIOD      = `SYS_PERIOD;
+  localparam real SYS_HALF_PERIOD = SYS_PERIOD / 2;
+  localparam real TX_HALF_PERIOD  = SYS_PERIOD / 2;
+  localparam real TX_OFFSET       = 0.31 * SYS_PERIOD;
   localparam int  SETTLE_CYCLES   = 3;     // clk_cfg cycles for the reset synchronizers and output registers
 
   // CLOCKS
@@ -23,7 +25,7 @@ module tb;
 
   initial begin
     clk_tx = 1'b0;
-    #3.1;
+    #(TX_OFFSET);
     forever #(TX_HALF_PERIOD) clk_tx = ~clk_tx;
   end
 
@@ -170,10 +172,11 @@ module tb;
     rst_tx_n = 1'b0;
     rst_cfg_n = 1'b0;
 
-    // Each reset is released on its own, away from the others' clock edges.
-    #102.0 rst_tx_n = 1'b1;
-    #21.3 rst_sys_n = 1'b1;
-    #17.1 rst_cfg_n = 1'b1;
+    // Each reset is released on its own, away from the others' clock edges. The times are in
+    // clk_sys periods, so every grade sees the same phases.
+    #(10.2 * SYS_PERIOD) rst_tx_n = 1'b1;
+    #(2.13 * SYS_PERIOD) rst_sys_n = 1'b1;
+    #(1.71 * SYS_PERIOD) rst_cfg_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk_cfg);
     checking = 1'b1;
 
