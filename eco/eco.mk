@@ -137,7 +137,8 @@ eco-signoff: $(ECO_LAYOUT) eco-design
 eco-views: $(ECO_LAYOUT)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views $(addprefix -o ,$(ECO_LAYOUT))
-	python3 eco/compare_views.py build/views $(ECO_DIR)/views > $(ECO_DIR)/views_compare.txt; \
+	python3 scripts/compare_views.py build/views $(ECO_DIR)/views --labels "release 1.0" "release 1.1" \
+		> $(ECO_DIR)/views_compare.txt; \
 		status=$$?; cat $(ECO_DIR)/views_compare.txt; exit $$status
 	$(MAKE) --no-print-directory -j 6 eco-reference-arrivals $(addprefix -o ,$(ECO_LAYOUT))
 

@@ -5,14 +5,14 @@ ifndef FLOW_DIR
 $(error flow/views.mk names $$(FLOW_DIR) in its targets and must be included after it is set)
 endif
 
-export VIEWS_DIR ?= build/views
+export VIEWS_DIR ?= $(dir $(patsubst %/,%,$(FLOW_DIR)))views
 export VIEWS_RUN ?= $(shell git -C $(FLOW_DIR) describe --always --dirty 2>/dev/null || git describe --always --dirty)
 VIEW := $(VIEWS_DIR)/berbera_rsw
 VIEW_CHECKS := $(VIEWS_DIR)/check
 VIEW_LOGS := $(VIEWS_DIR)/logs
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow fast
-VIEW_LAYOUT := $(FLOW_DIR)/final.def flow/settings.tcl
+VIEW_LAYOUT := $(FLOW_DIR)/final.def $(SETTINGS)
 
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef $(VIEW)_$(corner).lib) \
@@ -39,6 +39,10 @@ define view_check
 		|| { tail -20 $(VIEW_LOGS)/$(basename $(notdir $@)).log; exit 1; }
 endef
 
+# The writer's first line names the tool, its build and its source commit. The views that are
+# committed take a plain header in its place, so that they rebuild equal at a later commit.
+export VIEW_HEADER := berbera_rsw hand-off view, written by make views
+
 # VIEWS
 # The merged GDS is the one that sign-off checks.
 $(VIEW).gds: $(FLOW_DIR)/final.gds
@@ -50,8 +54,9 @@ $(VIEW)_scan_chains.txt: $(FLOW_DIR)/scan_chains.txt
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW).lef: $(VIEW_LAYOUT) flow/views_abstract.tcl
+$(VIEW).lef: $(VIEW_LAYOUT) flow/views_abstract.tcl flow/views.mk
 	$(call view_stage,flow/views_abstract.tcl)
+	sed -i '1s|^#.*|# $(VIEW_HEADER)|' $@
 
 $(VIEW).v $(VIEW).pg.v &: $(VIEW_LAYOUT) flow/views_netlist.tcl
 	$(call view_stage,flow/views_netlist.tcl)
@@ -59,11 +64,13 @@ $(VIEW).v $(VIEW).pg.v &: $(VIEW_LAYOUT) flow/views_netlist.tcl
 $(VIEW)_slow.spef $(VIEW)_fast.spef &: $(VIEW_LAYOUT) flow/views_spef.tcl
 	$(call view_stage,flow/views_spef.tcl)
 
-$(VIEW)_%.sdc: $(VIEW_LAYOUT) flow/views_sdc.tcl $(wildcard constraints/*.sdc) $(VIEW)_slow.spef $(VIEW)_fast.spef
+$(VIEW)_%.sdc: $(VIEW_LAYOUT) flow/views_sdc.tcl flow/views.mk $(CONSTRAINTS) $(VIEW)_slow.spef $(VIEW)_fast.spef
 	$(call view_stage,flow/views_sdc.tcl,VIEW_MODE=$*,_$*)
+	sed -i '1s|^#.*|# $(VIEW_HEADER)|' $@
 
-$(VIEW)_%.lib: $(VIEW_LAYOUT) flow/views_liberty.tcl $(VIEW)_func.sdc $(VIEW)_%.spef
+$(VIEW)_%.lib: $(VIEW_LAYOUT) flow/views_liberty.tcl flow/views.mk $(VIEW)_func.sdc $(VIEW)_%.spef
 	$(call view_stage,flow/views_liberty.tcl,VIEW_CORNER=$*,_$*)
+	sed -i '1s|^/\*.*\*/$$|/* $(VIEW_HEADER) */|' $@
 
 # READ-BACK
 $(VIEW_CHECKS)/gds.txt: $(VIEW).gds $(VIEW).lef scripts/check_view_gds.py

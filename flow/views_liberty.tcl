@@ -52,11 +52,12 @@ read_sdc $model_sdc
 set written $views_dir/work/berbera_rsw_$corner.lib
 write_timing_model -library_name berbera_rsw_$corner $written
 
-# The library's comment names the mode, the corner and the layout it was taken from.
+# The library's comment names the mode, the corner and the layout it was taken from. It names
+# no commit, so that the committed model rebuilds equal at a later one.
 set file [open $written]
 set text [read $file]
 close $file
-set origin "berbera_rsw, func mode, $corner corner with $rc RC, from $flow_dir/final.odb of commit $::env(VIEWS_RUN)"
+set origin "berbera_rsw, func mode, $corner corner with $rc RC, from $flow_dir/final.odb"
 regsub {\n  comment : "";\n} $text "\n  comment : \"$origin\";\n" text
 set file [open $views_dir/berbera_rsw_$corner.lib w]
 puts -nonewline $file $text

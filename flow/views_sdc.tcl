@@ -13,11 +13,11 @@ read_spef -name min_rc $views_dir/berbera_rsw_fast.spef
 
 # Port budgets count from the mean clock arrival at both corners, so the mode's constraints are
 # read again once both scenes stand on the extracted wires, as in the layout stages.
-read_sdc -mode $mode constraints/$mode.sdc
+read_sdc -mode $mode $sdc_dir/$mode.sdc
 define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef max_rc
 define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef min_rc
 set clock_tree_built 1
-read_sdc -mode $mode constraints/$mode.sdc
+read_sdc -mode $mode $sdc_dir/$mode.sdc
 
 set written $views_dir/work/berbera_rsw_$mode.sdc
 write_sdc -mode $mode $written

@@ -66,6 +66,16 @@ proc netlist_ports {path} {
     return $ports
 }
 
+# A committed view starts with the plain header of the views rules.
+proc check_header {path header} {
+    set file [open $path]
+    gets $file line
+    close $file
+    if {$line ne $header} {
+        fail "[file tail $path] starts with \"$line\", not the plain header"
+    }
+}
+
 proc overlap {a b} {
     expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
@@ -75,6 +85,7 @@ proc overlap {a b} {
 # has the netlist's ports.
 proc check_lef {} {
     global view views_dir
+    check_header $view.lef "# $::env(VIEW_HEADER)"
     read_lef $::tech_lef
     quietly "abstract" [list read_lef $view.lef]
     set master [[ord::get_db] findMaster berbera_rsw]
@@ -198,8 +209,10 @@ proc check_lef {} {
 # TIMING MODEL
 proc check_liberty {} {
     global view corner
-    if {![regexp {\n  comment : "(berbera_rsw, func mode, [^"]* of commit [^"]+)";} [file_text ${view}_$corner.lib] -> origin]} {
-        fail "the model does not name the layout and commit it was taken from"
+    check_header ${view}_$corner.lib "/* $::env(VIEW_HEADER) */"
+    if {![regexp {\n  comment : "(berbera_rsw, func mode, \w+ corner [^"]*, from [^" ]+/final\.odb)";} \
+        [file_text ${view}_$corner.lib] -> origin]} {
+        fail "the model's comment does not name the layout alone"
     }
     note $origin
     quietly "model" [list read_liberty ${view}_$corner.lib]
@@ -313,6 +326,7 @@ proc check_sdc {} {
     global view corner
     set mode $::env(VIEW_MODE)
     set sdc ${view}_$mode.sdc
+    check_header $sdc "# $::env(VIEW_HEADER)"
     set text [file_text $sdc]
     foreach finder {get_cells get_nets get_lib_cells get_lib_pins} {
         if {[string first $finder $text] >= 0} {
