@@ -47,13 +47,13 @@ $(FLOW_DIR)/detail.stamp: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/detail.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/scan_stitch.tcl)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$< $(SETTINGS) flow/cts.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/cts.tcl flow/buffer_clocks.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_global.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/route_global.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_detail.stamp: $(FLOW_DIR)/route_global.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/route_detail.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route_detail.odb FORCE
-	$(call stamp,$< $(SETTINGS) flow/eco.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/eco.tcl flow/buffer_clocks.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/fill.tcl)
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fill.odb FORCE

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 
 # TREES
 # Each tree's nets, found from its root down through the clock buffers and inverters. The nets
-# that reach a receive buffer's clock pin are drawn apart, since the grade moves those pins up
-# their branches.
+# that reach a receive buffer's clock pin are drawn apart, since the grade feeds those pins from
+# branch buffers of their own high in the tree.
 # The viewer's highlight groups have fixed colours: 4 red, 1 yellow, 7 blue, 3 magenta.
 set roots {
     u_occ_sys.u_clock_mux.u_cell 4

@@ -33,6 +33,19 @@ set sys_root [output_net u_occ_sys.u_clock_mux.u_cell]
 set tx_root [output_net u_occ_tx.u_clock_mux.u_cell]
 set cfg_root [output_net u_cfg_clock_mux.u_cell]
 
+# TRANSMITTER COLUMNS
+# A grade's transmitter columns hold each transmitter together for global placement only. The detailed placer
+# keeps every other cell out of them, so the tree's leaves sat in the gaps between columns, up
+# to 290 um from their registers, which were then the latest of clk_sys. Their regions go before
+# any cell is added.
+foreach group [$block getGroups] {
+    if {[string match transmitter_* [$group getName]]} {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, not logic. The clock inputs get their
 # trunks below, scan_en got its tree at stitching, and test_mode is constant in every mode.
@@ -215,119 +228,188 @@ global_connect
 # EARLY BUFFER CLOCKS
 # A grade that sets buffer_clock_lead gives each receive buffer's clock pin that lead over the
 # mean clock of the registers that its read data reaches, in latest arrivals at the slow corner.
-# The pin is moved up its branch of the clk_sys tree one buffer at a time. A step may overshoot
-# by half the margin that the grade keeps inside the skew cap against the latest clk_sys
-# register, and one that overshoots more is taken back with delay buffers in front of the pin.
-# Where the cap stops the pin short, the read registers' clocks are delayed instead, up to that
-# latest register, since the far corners of the south band leave most registers early. This
+# The pin keeps the grade's margin inside the skew cap against the latest clk_sys register.
+# Where that floor bounds the lead, the read registers' clocks are first delayed towards the
+# latest register, by one buffer on each of their leaves, the slowest that stays under it. The
+# pin then gets a branch buffer of its own beside the driver of a net higher in the clk_sys
+# tree, so that the long wire to the SRAM loads the branch buffer and not the trunk above the
+# registers, and maybe a delay buffer beside the SRAM. Of every net, size and delay tried, the
+# arrival nearest the target and not before the floor is kept. The branch buffers still load
+# the trunk a little, so the floor is measured again and pins before it are tuned again. This
 # follows the repairs, which move registers and so their clocks. The buffers' inputs then
 # capture earlier, which costs their setup room (ample) and adds to their hold.
-proc sta_pin {inst pin} {
-    get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
+# Nets above a pin's own in the tree, nearest first, below the tree's top buffer
+proc upper_nets {iterm} {
+    set top [[$::sys_root getFirstOutput] getInst]
+    set nets {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[[$net getFirstOutput] getInst] eq $top} break
+        lappend nets $net
+    }
+    return $nets
 }
 
-# Registers that an instance's outputs reach through buffers
-proc read_registers {inst pattern} {
-    set registers {}
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
+proc place_beside {inst other dx dy} {
+    set box [$other getBBox]
+    $inst setLocation [expr {[$box xMax] + round($dx * $::dbu)}] [expr {[$box yMin] + round($dy * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Connects the branch buffer to a net with a master, and the clock pin through the delay buffer
+# or not, and returns the pin's arrival
+proc try_branch {inst branch delay net master delayed} {
+    place_beside $branch [[$net getFirstOutput] getInst] 2 0
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
+    $branch swapMaster [$::db findMaster $master]
+    set clock_pin [$inst findITerm A_CLK]
+    set branch_net [[$branch findITerm X] getNet]
+    $clock_pin disconnect
+    [$delay findITerm A] disconnect
+    if {$delayed} {
+        [$delay findITerm A] connect $branch_net
+        $clock_pin connect [[$delay findITerm X] getNet]
+    } else {
+        $clock_pin connect $branch_net
     }
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach sink [$net getITerms] {
-            if {![$sink isInputSignal]} continue
-            set load [$sink getInst]
-            if {[$load findITerm CLK] ne "NULL"} {
-                lappend registers $load
-            } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-                lappend nets [[$load findITerm X] getNet]
+    estimate_parasitics -placement
+    clock_pin_arrival $inst
+}
+
+# The arrival nearest the target and not before the floor, of every net, size and delay
+proc tune_buffer_clock {inst branch delay levels target floor} {
+    set best {}
+    foreach net $levels {
+        foreach master $::branch_buffers {
+            foreach delayed {0 1} {
+                set arrival [try_branch $inst $branch $delay $net $master $delayed]
+                if {$arrival < $floor} continue
+                set miss [expr {abs($arrival - $target)}]
+                if {![llength $best] || $miss < [lindex $best 0]} {
+                    set best [list $miss $net $master $delayed]
+                }
             }
         }
     }
-    lsort -unique $registers
-}
-
-proc clock_pins {registers} {
-    lmap register $registers { sta_pin $register CLK }
-}
-
-proc mean_arrival {pins scene} {
-    set times [lmap pin $pins { lindex [late_arrival $pin $scene] 1 }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-proc clock_pin_arrival {inst} {
-    lindex [late_arrival [sta_pin $inst A_CLK] func_slow] 1
+    if {![llength $best]} {
+        error "[$inst getName]: no branch of the clk_sys tree reaches its clock after [format %.3f $floor] ns"
+    }
+    lassign $best miss net master delayed
+    try_branch $inst $branch $delay $net $master $delayed
+    list [lsearch -exact $levels $net] $master $delayed
 }
 
 if {[info exists buffer_clock_lead]} {
-    set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
-        lindex [late_arrival $pin func_slow] 1 }]]
+    source flow/buffer_clocks.tcl
+    set latest [latest_register]
     set floor [expr {$latest - [dict get $skew_limits clk_sys] + $buffer_skew_margin}]
+    set buffer_clocks {}
     foreach inst [$block getInsts] {
         if {![string match $buffer_master [[$inst getMaster] getName]]} continue
         set name [plain [$inst getName]]
-        set clock_pin [$inst findITerm A_CLK]
         set readers [read_registers $inst A_DOUT*]
-        set read_mean [mean_arrival [clock_pins $readers] func_slow]
-        set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
         set start [clock_pin_arrival $inst]
-        set arrival $start
-        set lifts 0
-        while {$arrival > $target} {
-            set driver [[$clock_pin getNet] getFirstOutput]
-            set input [[$driver getInst] findITerm A]
-            if {$input eq "NULL" || [[[$input getNet] getFirstOutput] getInst] eq [[$sys_root getFirstOutput] getInst]} {
-                break
-            }
-            $clock_pin disconnect
-            $clock_pin connect [$input getNet]
-            estimate_parasitics -placement
-            set arrival [clock_pin_arrival $inst]
-            incr lifts
-        }
-        set delays 0
-        while {$arrival < $floor - $buffer_skew_margin / 2 && $delays < 8} {
-            set box [$inst getBBox]
-            incr delays
-            insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell $clock_delay_buffer \
-                -buffer_name ${name}_clock_delay_$delays -net_name ${name}_clock_$delays \
-                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 4.0}]]
-            estimate_parasitics -placement
-            set arrival [clock_pin_arrival $inst]
-        }
-        set later 0
-        while {$read_mean - $arrival < $buffer_clock_lead - 0.02 && $later < 4} {
-            set read_latest [tcl::mathfunc::max {*}[lmap pin [clock_pins $readers] { lindex [late_arrival $pin func_slow] 1 }]]
-            if {$read_latest + $read_delay_step > $latest} break
-            incr later
+
+        # Read registers
+        set read_delay none
+        if {[mean [clock_arrivals $readers]] - $floor < $buffer_clock_lead} {
             set leaves {}
             foreach register $readers {
                 dict lappend leaves [[[$register findITerm CLK] getNet] getName] $register
             }
-            set index 0
+            set delays {}
             dict for {leaf registers} $leaves {
-                set box [[lindex $registers 0] getBBox]
-                insert_buffer -load_pins [clock_pins $registers] -buffer_cell $clock_delay_buffer \
-                    -buffer_name ${name}_read_delay_${later}_$index -net_name ${name}_read_clock_${later}_$index \
-                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 4.0}]]
-                incr index
+                set buffer [add_buffer ${name}_read_delay_[llength $delays] [lindex $read_delay_buffers 0] 0 0]
+                place_beside $buffer [lindex $registers 0] 0 4
+                [$buffer findITerm A] connect [$block findNet $leaf]
+                foreach register $registers {
+                    [$register findITerm CLK] disconnect
+                    [$register findITerm CLK] connect [[$buffer findITerm X] getNet]
+                }
+                lappend delays $buffer
             }
-            estimate_parasitics -placement
-            set read_mean [mean_arrival [clock_pins $readers] func_slow]
+            foreach master $read_delay_buffers {
+                foreach buffer $delays {
+                    $buffer swapMaster [$db findMaster $master]
+                }
+                estimate_parasitics -placement
+                if {[tcl::mathfunc::max {*}[clock_arrivals $readers]] <= $latest} {
+                    set read_delay $master
+                    break
+                }
+            }
+            if {$read_delay eq "none"} {
+                foreach buffer $delays {
+                    set input [[$buffer findITerm A] getNet]
+                    set output [[$buffer findITerm X] getNet]
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $input
+                        }
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output
+                }
+                estimate_parasitics -placement
+            }
         }
-        puts [format "%s: clock %.3f ns, up %d buffers and %d delay buffers to %.3f ns, read registers %d delays later, %.3f ns ahead of them" \
-            $name $start $lifts $delays $arrival $later [expr {$read_mean - $arrival}]]
+        set read_mean [mean [clock_arrivals $readers]]
+
+        # Branch and delay buffers
+        set levels [upper_nets [$inst findITerm A_CLK]]
+        set branch [add_buffer ${name}_clock_branch [lindex $branch_buffers 0] 0 0]
+        set delay [add_buffer ${name}_clock_delay $clock_delay_buffer 0 0]
+        place_beside $delay $inst 0 -4
+        set choice [tune_buffer_clock $inst $branch $delay $levels [expr {max($read_mean - $buffer_clock_lead, $floor)}] $floor]
+        dict set buffer_clocks $inst [list $name $start $read_delay $read_mean $branch $delay $levels $choice]
+    }
+
+    # The floor again, after the branch buffers
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set latest [latest_register]
+        set floor [expr {$latest - [dict get $skew_limits clk_sys] + $buffer_skew_margin}]
+        set tuned 0
+        dict for {inst entry} $buffer_clocks {
+            lassign $entry name start read_delay read_mean branch delay levels choice
+            if {[clock_pin_arrival $inst] >= $floor} continue
+            set choice [tune_buffer_clock $inst $branch $delay $levels [expr {max($read_mean - $buffer_clock_lead, $floor)}] \
+                $floor]
+            dict set buffer_clocks $inst [list $name $start $read_delay $read_mean $branch $delay $levels $choice]
+            incr tuned
+        }
+        puts [format "buffer clocks: latest clk_sys register %.3f ns, earliest allowed arrival %.3f ns, %d pins tuned again" \
+            $latest $floor $tuned]
+        if {!$tuned} break
+    }
+
+    dict for {inst entry} $buffer_clocks {
+        lassign $entry name start read_delay read_mean branch delay levels choice
+        lassign $choice level master delayed
+        if {!$delayed} {
+            set output [[$delay findITerm X] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+        }
+    }
+    estimate_parasitics -placement
+    dict for {inst entry} $buffer_clocks {
+        lassign $entry name start read_delay read_mean branch delay levels choice
+        lassign $choice level master delayed
+        set arrival [clock_pin_arrival $inst]
+        puts [format "%s: clock %.3f ns, read registers delayed by %s, branch %s %d levels up%s to %.3f ns, %.3f ns ahead of its read registers" \
+            $name $start $read_delay $master [expr {$level + 1}] [expr {$delayed ? " and a delay buffer" : ""}] $arrival \
+            [expr {$read_mean - $arrival}]]
     }
     puts [format "buffer clock lead %.2f ns, earliest allowed arrival %.3f ns (latest clk_sys register %.3f ns)" \
-        $buffer_clock_lead $floor $latest]
+        $buffer_clock_lead $floor [latest_register]]
 
-    # A pin moved up a branch loads it, and so delays every register below. While the spread
-    # from the earliest buffer to the latest register passes the cap less half the margin, the
-    # earliest buffer gets a delay buffer more.
+    # Should the spread from the earliest buffer to the latest register still pass the cap less
+    # half the margin, the earliest buffer gets a delay buffer more.
     set cap [expr {[dict get $skew_limits clk_sys] - $buffer_skew_margin / 2}]
     for {set round 0} {$round < 16} {incr round} {
         set latest [tcl::mathfunc::max {*}[lmap pin [dict get [lindex [tree_members] 0] clk_sys] {
@@ -353,6 +435,7 @@ if {[info exists buffer_clock_lead]} {
     if {$spread > $cap} {
         puts [format "buffer clocks: spread %.3f ns still over the %.3f ns left in the cap" $spread $cap]
     }
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
     global_connect

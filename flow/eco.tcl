@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Placement estimates left some SRAM address and data pins a few ps short of hold at the fast
 # corner once the wires were extracted. Hold is repaired again on the routed wires, with the
 # margin of the clock tree stage.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed
 set reports $flow_dir/reports
 file mkdir $reports
 report_slack_summary $reports/eco_before.rpt
@@ -20,9 +20,17 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
+# A grade that trims its buffer clocks here reroutes the nets of every cell that changed size too.
+proc cell_place {inst} {
+    if {[info exists ::buffer_clock_lead]} {
+        return [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    $inst getLocation
+}
+
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [cell_place $inst]
 }
 set pins {}
 foreach net [$block getNets] {
@@ -32,6 +40,85 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# ROUTED SETUP
+# A grade that sets routed_setup_margin repairs setup on the extracted wires too, where logic
+# across the die lost more to routing than the clock-tree stage foresaw.
+if {[info exists routed_setup_margin]} {
+    repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
+}
+
+# ROUTED BUFFER CLOCKS
+# A grade with early buffer clocks trims each receive buffer's clock on the extracted wires. Its
+# branch buffer, and its delay buffer where it has one, take the sizes whose arrival lies nearest
+# the clock-tree stage's target and not before the latest clk_sys register less the skew cap and
+# the grade's routed margin. A size changes no wire, so each try is timed on extracted
+# parasitics.
+# Sizes of the branch buffer and of the delay buffer, if any, whose arrival is nearest the target
+# and not before the floor
+proc trim_buffer_clock {inst branch delay target floor} {
+    set delay_masters [expr {$delay eq "NULL" ? {{}} : $::routed_delay_buffers}]
+    set best {}
+    foreach master $::routed_branch_buffers {
+        $branch swapMaster [$::db findMaster $master]
+        foreach delay_master $delay_masters {
+            if {$delay ne "NULL"} {
+                $delay swapMaster [$::db findMaster $delay_master]
+            }
+            set arrival [clock_pin_arrival $inst]
+            if {$arrival < $floor} continue
+            set miss [expr {abs($arrival - $target)}]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $master $delay_master]
+            }
+        }
+    }
+    return $best
+}
+
+if {[info exists buffer_clock_lead]} {
+    source scripts/clock_figures.tcl
+    source flow/buffer_clocks.tcl
+    set db [ord::get_db]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set latest [latest_register]
+        set floor [expr {$latest - [dict get $skew_limits clk_sys] + $routed_skew_margin}]
+        foreach inst [$block getInsts] {
+            if {![string match $buffer_master [[$inst getMaster] getName]]} continue
+            set name [plain [$inst getName]]
+            set branch [$block findInst ${name}_clock_branch]
+            set delay [$block findInst ${name}_clock_delay]
+            set read_mean [mean [clock_arrivals [read_registers $inst A_DOUT*]]]
+            set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
+            set start [clock_pin_arrival $inst]
+            set best [trim_buffer_clock $inst $branch $delay $target $floor]
+
+            # A pin that no size keeps from the floor gets a delay buffer beside it.
+            if {![llength $best] && $delay eq "NULL"} {
+                set box [$inst getBBox]
+                insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell [lindex $routed_delay_buffers 0] \
+                    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed \
+                    -location [list [expr {[$box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
+                        [expr {[$box yMin] / double([$block getDbUnitsPerMicron]) - 4.0}]]
+                set delay [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+                set best [trim_buffer_clock $inst $branch $delay $target $floor]
+            }
+            if {![llength $best]} {
+                error "$name: no branch or delay size brings its clock after [format %.3f $floor] ns"
+            }
+            lassign $best miss master delay_master
+            $branch swapMaster [$db findMaster $master]
+            if {$delay ne "NULL"} {
+                $delay swapMaster [$db findMaster $delay_master]
+            }
+            set arrival [clock_pin_arrival $inst]
+            puts [format "%s: clock %.3f ns, branch %s%s to %.3f ns, %.3f ns ahead of its read registers" $name $start \
+                $master [expr {$delay eq "NULL" ? "" : " and delay $delay_master"}] $arrival [expr {$read_mean - $arrival}]]
+        }
+        puts [format "routed buffer clocks: latest clk_sys register %.3f ns, earliest allowed arrival %.3f ns" $latest $floor]
+    }
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -42,7 +129,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
-        if {![dict exists $places $name] || [dict get $places $name] ne [[$iterm getInst] getLocation]} {
+        if {![dict exists $places $name] || [dict get $places $name] ne [cell_place [$iterm getInst]]} {
             set changed 1
         }
     }
@@ -63,5 +150,5 @@ global_connect
 write_db $flow_dir/eco.odb
 write_def $flow_dir/eco.def
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed
 report_slack_summary $reports/eco_after.rpt

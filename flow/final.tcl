@@ -13,7 +13,7 @@ write_verilog $flow_dir/final.v
 # ROUTED TIMING
 set reports $flow_dir/reports
 file mkdir $reports
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed
 report_slack_summary $reports/final_summary.rpt
 foreach mode $modes {
     foreach corner $corners {

@@ -16,5 +16,5 @@ write_db $flow_dir/route_detail.odb
 write_def $flow_dir/route_detail.def
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_routed
 report_slack_summary $reports/route_detail_summary.rpt

@@ -44,6 +44,7 @@ set sdc_dir constraints
 proc read_timing {} {
     read_sdc $::sdc_dir/func.sdc
     source $::wire_rc
+    scale_estimates slow
 }
 
 # From the clock tree on, every mode is timed at the slow and the fast corner.
@@ -62,6 +63,73 @@ proc read_scenes {} {
         define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
     }
     source $::wire_rc
+    scale_estimates
+}
+
+# RC CORNERS
+# A grade that sets rc_scale times each corner on the capacitance that sign-off gives it, the
+# extraction rules' nominal capacitance scaled by the corner's factor (max RC at the slow corner,
+# min RC at the fast one), in estimates and in extraction alike. Extraction then also takes the
+# technology LEF's cut resistances, of which setRC.tcl leaves a tenth.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Estimates for every scene, or for the session's only scene at one corner
+proc scale_estimates {{corner ""}} {
+    if {![info exists ::rc_scale]} return
+    set file [open $::wire_rc]
+    set lines [split [read $file] \n]
+    close $file
+    set scenes {}
+    if {$corner ne ""} {
+        lappend scenes {} [dict get $::rc_scale $corner]
+    } else {
+        foreach mode $::modes {
+            dict for {name factor} $::rc_scale {
+                lappend scenes [list -corner ${mode}_$name] $factor
+            }
+        }
+    }
+    foreach {scene factor} $scenes {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc {*}$scene -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+                set_wire_rc {*}$scene $kind -resistance $r -capacitance [expr {$c * $factor}]
+            }
+        }
+    }
+}
+
+# Extracted parasitics for every scene, or for the session's only scene at one corner
+proc extract_routed {{corner ""}} {
+    if {![info exists ::rc_scale]} {
+        extract_parasitics -ext_model_file $::rcx_rules -for_timing
+        return
+    }
+    dict for {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    set folder $::flow_dir/parasitics
+    file mkdir $folder
+    write_spef $folder/nominal.spef
+    set file [open $folder/nominal.spef]
+    set text [read $file]
+    close $file
+    dict for {name factor} $::rc_scale {
+        if {$corner ne "" && $name ne $corner} continue
+        regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled
+        set file [open $folder/$name.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        if {$corner ne ""} {
+            read_spef $folder/$name.spef
+            continue
+        }
+        foreach mode $::modes {
+            read_spef -corner ${mode}_$name $folder/$name.spef
+        }
+    }
 }
 
 # Port budgets count from the mean arrival of the built trees, so each mode's constraints are

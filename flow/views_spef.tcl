@@ -8,8 +8,7 @@ read_db $flow_dir/final.odb
 # CUT RESISTANCE
 # setRC.tcl, which the layout stages source, leaves the database with a tenth of the kit's cut
 # resistances. Extraction takes the technology LEF's values again, as sign-off does.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-dict for {layer ohms} $cut_ohms {
+dict for {layer ohms} $cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 

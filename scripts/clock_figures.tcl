@@ -10,7 +10,10 @@ if {[info exists ::env(FIGURES_DEF)]} {
     read_sdc $sdc_dir/$::env(FIGURES_MODE).sdc
     set_propagated_clock [all_clocks]
     source $wire_rc
-    if {[info exists ::env(FIGURES_ROUTED)] && $::env(FIGURES_ROUTED)} {
+    scale_estimates $::env(FIGURES_CORNER)
+    if {[info exists ::env(FIGURES_ROUTED)] && $::env(FIGURES_ROUTED) && [info exists rc_scale]} {
+        extract_routed $::env(FIGURES_CORNER)
+    } elseif {[info exists ::env(FIGURES_ROUTED)] && $::env(FIGURES_ROUTED)} {
         # The timer sees extracted parasitics only once they are read back
         set spef $flow_dir/clock_figures_$::env(FIGURES_MODE)_$::env(FIGURES_CORNER).spef
         extract_parasitics -ext_model_file $rcx_rules

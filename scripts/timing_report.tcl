@@ -1,10 +1,15 @@
-# Run on one stage's database (REPORT_STAGE) with placement parasitics, every mode at both corners
+# Run on one stage's database (REPORT_STAGE), every mode at both corners, with extracted
+# parasitics once routed and placement parasitics before
 source flow/settings.tcl
 set stage $::env(REPORT_STAGE)
 read_db $flow_dir/$stage.odb
 read_scenes
 reread_constraints
-estimate_parasitics -placement
+if {$stage in {route_detail eco final}} {
+    extract_routed
+} else {
+    estimate_parasitics -placement
+}
 source scripts/clock_figures.tcl
 set block [ord::get_db_block]
 
