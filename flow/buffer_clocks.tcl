@@ -1,3 +1,9 @@
+# New cells take a plain name from the instance that they serve, since brackets and dots in a
+# flat name read as a bus and a hierarchy in the parasitics files.
+proc cell_base {inst} {
+    string map {. _ [ _ ] {} \\ {}} [$inst getName]
+}
+
 proc sta_pin {inst pin} {
     get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/$pin
 }

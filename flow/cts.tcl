@@ -323,7 +323,7 @@ if {[info exists buffer_clock_lead]} {
             }
             set delays {}
             dict for {leaf registers} $leaves {
-                set buffer [add_buffer ${name}_read_delay_[llength $delays] [lindex $read_delay_buffers 0] 0 0]
+                set buffer [add_buffer [cell_base $inst]_read_delay_[llength $delays] [lindex $read_delay_buffers 0] 0 0]
                 place_beside $buffer [lindex $registers 0] 0 4
                 [$buffer findITerm A] connect [$block findNet $leaf]
                 foreach register $registers {
@@ -362,8 +362,8 @@ if {[info exists buffer_clock_lead]} {
 
         # Branch and delay buffers
         set levels [upper_nets [$inst findITerm A_CLK]]
-        set branch [add_buffer ${name}_clock_branch [lindex $branch_buffers 0] 0 0]
-        set delay [add_buffer ${name}_clock_delay $clock_delay_buffer 0 0]
+        set branch [add_buffer [cell_base $inst]_clock_branch [lindex $branch_buffers 0] 0 0]
+        set delay [add_buffer [cell_base $inst]_clock_delay $clock_delay_buffer 0 0]
         place_beside $delay $inst 0 -4
         set choice [tune_buffer_clock $inst $branch $delay $levels [expr {max($read_mean - $buffer_clock_lead, $floor)}] $floor]
         dict set buffer_clocks $inst [list $name $start $read_delay $read_mean $branch $delay $levels $choice]
@@ -426,7 +426,7 @@ if {[info exists buffer_clock_lead]} {
         set name [plain [$earliest getName]]
         set box [$earliest getBBox]
         insert_buffer -load_pins [list [sta_pin $earliest A_CLK]] -buffer_cell $clock_delay_buffer \
-            -buffer_name ${name}_cap_delay_$round -net_name ${name}_cap_clock_$round \
+            -buffer_name [cell_base $earliest]_cap_delay_$round -net_name [cell_base $earliest]_cap_clock_$round \
             -location [list [expr {[$box xMin] / double($dbu) + 4.0}] [expr {[$box yMin] / double($dbu) - 4.0}]]
         estimate_parasitics -placement
         puts [format "%s: spread %.3f ns over the %.3f ns left in the cap, delayed to %.3f ns" $name $spread $cap \

@@ -86,8 +86,11 @@ if {[info exists buffer_clock_lead]} {
         foreach inst [$block getInsts] {
             if {![string match $buffer_master [[$inst getMaster] getName]]} continue
             set name [plain [$inst getName]]
-            set branch [$block findInst ${name}_clock_branch]
-            set delay [$block findInst ${name}_clock_delay]
+            set branch [$block findInst [cell_base $inst]_clock_branch]
+            set delay [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+            if {$delay eq $branch} {
+                set delay NULL
+            }
             set read_mean [mean [clock_arrivals [read_registers $inst A_DOUT*]]]
             set target [expr {max($read_mean - $buffer_clock_lead, $floor)}]
             set start [clock_pin_arrival $inst]
@@ -97,7 +100,7 @@ if {[info exists buffer_clock_lead]} {
             if {![llength $best] && $delay eq "NULL"} {
                 set box [$inst getBBox]
                 insert_buffer -load_pins [list [sta_pin $inst A_CLK]] -buffer_cell [lindex $routed_delay_buffers 0] \
-                    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed \
+                    -buffer_name [cell_base $inst]_clock_delay -net_name [cell_base $inst]_clock_delayed \
                     -location [list [expr {[$box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
                         [expr {[$box yMin] / double([$block getDbUnitsPerMicron]) - 4.0}]]
                 set delay [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
