@@ -8,13 +8,15 @@ GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_CONFIG := signoff/$(TOP)_125.toml
 GRADE_DESIGN := design_125.json
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
-GRADE_MAKE = FLOW_GRADE=125 $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" \
+GRADE_MAKE = FLOW_GRADE=125 DESIGN=$(GRADE_DESIGN) $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" \
 	SETTINGS="flow/settings.tcl flow/grade_125.tcl" SYNTH_SDC=constraints/grade_125/func.sdc \
-	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/grade_125/*.sdc)"
-GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute picture
+	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/grade_125/*.sdc)" SIM_SYS_PERIOD=8 VIEWS_DIR=$(GRADE_DIR)/views
+GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures grade-equivalence-100 release-netlists $(addprefix grade-,$(GRADE_STAGES))
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures grade-equivalence-100 \
+	release-netlists grade-signoff grade-project-checks release-floorplan-check grade-reset-test grade-views \
+	grade-views-compare grade-views-commit $(addprefix grade-,$(GRADE_STAGES))
 
 grade-tree:
 	$(call eco_copy,$(GRADE_SRC),$(ECO_PATCHES))
@@ -32,6 +34,7 @@ grade-tests: grade-tree
 	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/core tests/core/run.sh || failed="$$failed core"; \
 	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/ecc tests/core/run_ecc.sh || failed="$$failed ecc"; \
 	DESIGN=$(GRADE_DESIGN) BUILD=$(GRADE_DIR)/tb/elab tests/elab/run.sh || failed="$$failed elab"; \
+	SIM_SYS_PERIOD=8 DESIGN=$(GRADE_DESIGN) SIM_BUILD=$(GRADE_DIR)/tb/reset tests/reset/run.sh rtl || failed="$$failed reset"; \
 	if [ -n "$$failed" ]; then echo "grade tests failed:$$failed"; exit 1; fi; \
 	echo "grade tests passed"
 
@@ -65,14 +68,15 @@ grade-report: grade-$(REPORT_STAGE)
 grade-floorplan-check: grade-floorplan $(FLOW_DIR)/floorplan.odb
 	python3 scripts/compare_floorplan.py $(FLOW_DIR)/floorplan.def $(GRADE_FLOW)/floorplan.def
 
-# The grade's placement by unit at the clock tree, and its clock trees as routed, for runs/
-grade-pictures: runs/grade125_placement.png runs/grade125_clocks.png
-runs/grade125_placement.png: grade-cts flow/unit_picture.tcl
-	PICTURE_DEF=$(GRADE_FLOW)/cts.def PICTURE_PNG=$(GRADE_FLOW)/unit_picture.png FLOW_DIR=$(GRADE_FLOW) \
+# The grade's final layout by unit, and its clock trees as routed, for runs/. The trial's
+# pictures of run 22 were drawn from the clock-tree and routed stages by commit c95dc52.
+grade-pictures: runs/grade125_units.png runs/grade125_clock_trees.png
+runs/grade125_units.png: grade-final flow/unit_picture.tcl
+	PICTURE_DEF=$(GRADE_FLOW)/final.def PICTURE_PNG=$(GRADE_FLOW)/unit_picture.png FLOW_DIR=$(GRADE_FLOW) \
 		$(VIEWER) -gui -log $(GRADE_FLOW)/unit_picture.log flow/unit_picture.tcl
 	convert $(GRADE_FLOW)/unit_picture.png +dither -colors 32 $@
-runs/grade125_clocks.png: grade-droute flow/clock_picture.tcl
-	PICTURE_DEF=$(GRADE_FLOW)/route_detail.def PICTURE_PNG=$(GRADE_FLOW)/clock_picture.png FLOW_DIR=$(GRADE_FLOW) \
+runs/grade125_clock_trees.png: grade-final flow/clock_picture.tcl
+	PICTURE_DEF=$(GRADE_FLOW)/final.def PICTURE_PNG=$(GRADE_FLOW)/clock_picture.png FLOW_DIR=$(GRADE_FLOW) \
 		$(VIEWER) -gui -log $(GRADE_FLOW)/clock_picture.log flow/clock_picture.tcl
 	convert $(GRADE_FLOW)/clock_picture.png +dither -colors 32 $@
 
@@ -84,3 +88,48 @@ grade-equivalence-100: grade-tree eco-final
 	cp -r $(ECO_FLOW)/synth/stages $(GRADE_EQUIV_DIR)/synth/stages
 	EQUIV_SCAN_OUT_OFF=1 $(EQUIV_CHECK) $(GRADE_EQUIV_DIR) $(ECO_FLOW)/final.v $(TX_FIFO_DEPTH) \
 		$(subst rsw_grade_125,rsw_grade_100,$(GRADE_RTL))
+
+# SIGN-OFF
+# The sign-off command's checks on the grade's final layout, then the project's own, which run
+# with the grade's settings, so that make takes the grade's layout as built. Release 1.0's final
+# layout is the reference for the outline, rows, pins and macro places.
+GRADE_PROJECT_CHECKS := clock_figures layout_check release_floorplan scan_flush clock_controllers four_state \
+	grade_reset_ports core_latency
+SIGNOFF_ARGS ?=
+
+grade-signoff: grade-gds grade-views $(RELEASE_FLOW)/final.def
+	@failed=""; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade125 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory grade-project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make grade-signoff failed:$$failed"; exit 1; fi
+
+grade-project-checks: grade-gds $(RELEASE_FLOW)/final.def
+	PROJECT_OUT=build/signoff/grade125_project $(GRADE_MAKE) project-checks PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
+
+release-floorplan-check:
+	python3 scripts/compare_floorplan.py $(RELEASE_FLOW)/final.def $(FLOW_DIR)/final.def
+
+# The reset test with release 1.1's cases, from the grade's copy, on a netlist
+grade-reset-test:
+	cd $(GRADE_SRC) && DESIGN=$(abspath $(GRADE_DESIGN)) tests/reset/run.sh $(abspath $(RESET_DESIGN))
+
+# HAND-OFF VIEWS
+# The grade's views go beside its flow folder. Their LEF, Liberty, SDC and scan order files are
+# committed under views/berbera_rsw_125, and sign-off compares those with the ones built here.
+# The comparison with release 1.1's views fails on any LEF difference and lists the others.
+GRADE_VIEWS := $(GRADE_DIR)/views
+GRADE_VIEWS_COMMITTED := views/$(TOP)_125
+GRADE_VIEWS_KEPT := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_capture.sdc \
+	$(TOP)_scan_chains.txt
+
+grade-views: grade-gds
+	$(GRADE_MAKE) views
+
+grade-views-compare: grade-views eco-views
+	python3 scripts/compare_views.py $(ECO_DIR)/views $(GRADE_VIEWS) --labels "release 1.1" "125 MHz grade" \
+		--list-only sdc,liberty > $(GRADE_DIR)/views_compare.txt; \
+		status=$$?; cat $(GRADE_DIR)/views_compare.txt; exit $$status
+
+grade-views-commit: grade-views
+	mkdir -p $(GRADE_VIEWS_COMMITTED)
+	cp $(addprefix $(GRADE_VIEWS)/,$(GRADE_VIEWS_KEPT)) $(GRADE_VIEWS_COMMITTED)/

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 flow=${FLOW_DIR:-build/flow}
-out=build/signoff/project
+out=${PROJECT_OUT:-build/signoff/project}
 pending=signoff/pending
 mkdir -p "$out"
 
@@ -26,6 +26,8 @@ run_check() {
         clock_controllers)   make "${make_args[@]}" occ-sim SIM_NETLIST="$flow/final.v" ;;
         four_state)          make "${make_args[@]}" xprop-sim SIM_NETLIST="$flow/final.v" ;;
         reset_ports)         make "${make_args[@]}" reset-test RESET_DESIGN="$flow/final.v" ;;
+        grade_reset_ports)   make "${make_args[@]}" grade-reset-test RESET_DESIGN="$flow/final.v" ;;
+        release_floorplan)   make "${make_args[@]}" release-floorplan-check ;;
         core_latency)        make "${make_args[@]}" core-test ;;
         *)                   echo "no check named $1"; return 2 ;;
     esac

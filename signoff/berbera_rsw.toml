@@ -9,3 +9,16 @@ synth = "build/flow/synth.v"
 def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+

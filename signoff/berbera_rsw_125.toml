@@ -1,9 +1,8 @@
 include = ["signoff/berbera_rsw_125.limits.toml", "signoff/berbera_rsw.common.toml"]
 design = "design_125.json"
 
-# The grade's trial ends at the clock tree, so layout figures come from the grade's own folder.
 [vars]
-layout = "cts"
+layout = "final"                       # -D layout=cts judges the clock tree stage
 
 [files]
 synth = "build/grade125/flow/synth.v"
@@ -22,6 +21,24 @@ sdc = ["constraints/grade_125/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/grade_125/capture.sdc"]
+
+# VIEWS
+# The grade's committed hand-off views, against those that make grade-views builds
+[[rebuilt]]
+committed = "views/berbera_rsw_125/*.lef"
+built = "build/grade125/views/*.lef"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_125/*.lib"
+built = "build/grade125/views/*.lib"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_125/*.sdc"
+built = "build/grade125/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_125/*_scan_chains.txt"
+built = "build/grade125/views/*_scan_chains.txt"
 
 # FAULTS
 # The 100 MHz grade's start period of 10 cycles gives 12.5 Mbit/s at 125 MHz, outside the

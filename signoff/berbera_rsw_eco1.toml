@@ -7,6 +7,19 @@ synth = "build/eco1/flow/synth.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # FROZEN
 # Release 1.0's final routed database is the start. The ECO stage takes out decap and fill cells
 # to make room for the new cells beside their fan-in, and this check leaves fill and decap cells
