@@ -116,7 +116,8 @@ grade-reset-test:
 # HAND-OFF VIEWS
 # The grade's views go beside its flow folder. Their LEF, Liberty, SDC and scan order files are
 # committed under views/berbera_rsw_125, and sign-off compares those with the ones built here.
-# The comparison with release 1.1's views fails on any LEF difference and lists the others.
+# The comparison with release 1.1's views fails on any LEF difference but the pins' antenna
+# figures, which follow the routing behind each pin, and lists those and the others.
 GRADE_VIEWS := $(GRADE_DIR)/views
 GRADE_VIEWS_COMMITTED := views/$(TOP)_125
 GRADE_VIEWS_KEPT := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_capture.sdc \
@@ -127,7 +128,7 @@ grade-views: grade-gds
 
 grade-views-compare: grade-views eco-views
 	python3 scripts/compare_views.py $(ECO_DIR)/views $(GRADE_VIEWS) --labels "release 1.1" "125 MHz grade" \
-		--list-only sdc,liberty > $(GRADE_DIR)/views_compare.txt; \
+		--list-only lef-antenna,sdc,liberty > $(GRADE_DIR)/views_compare.txt; \
 		status=$$?; cat $(GRADE_DIR)/views_compare.txt; exit $$status
 
 grade-views-commit: grade-views

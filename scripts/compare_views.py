@@ -9,7 +9,7 @@ from pathlib import Path
 
 MODES = ["func", "shift", "capture"]
 CORNERS = ["slow", "fast"]
-KINDS = ["lef", "sdc", "liberty"]
+KINDS = ["lef", "lef-antenna", "sdc", "liberty"]
 TABLES = ["cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint"]
 MOVED_NS = 0.0005
 
@@ -22,12 +22,14 @@ REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 OBJECT = re.compile(r"\s*\[get_(?:ports|pins) \{([^}]*)\}\]$")
 
 
-def read_lines(path, skip_header):
+def read_lines(path, skip_header, skip=None):
     """Logical lines as (line number, text), a command continued by a backslash in one."""
     lines = []
     parts = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if number == 1 and skip_header and line.startswith(("#", "/*")):
+            continue
+        if skip and skip(line):
             continue
         if not parts:
             start = number
@@ -40,10 +42,10 @@ def read_lines(path, skip_header):
     return lines
 
 
-def text_difference(reference, views, skip_header):
+def text_difference(reference, views, skip_header, skip=None):
     """Changed line pairs, lines on one side only and the masked reference pins of each side."""
-    old = read_lines(reference, skip_header)
-    new = read_lines(views, skip_header)
+    old = read_lines(reference, skip_header, skip)
+    new = read_lines(views, skip_header, skip)
     pins = (sorted({pin for _, text in old for pin in REFERENCE.findall(text)}),
             sorted({pin for _, text in new for pin in REFERENCE.findall(text)}))
     old = [(number, REFERENCE.sub("-reference_pin REFERENCE", text)) for number, text in old]
@@ -143,8 +145,55 @@ def summarize_changes(result, labels, limit):
             print(f"    and {len(result[kind]) - limit} more only in {side}")
 
 
-def compare_text(name, paths, labels, args, listed):
-    result = text_difference(*paths, args.skip_header)
+# LEF ANTENNA FIGURES
+# A pin's antenna figures describe the block's own wiring and gates behind it, so they follow
+# the layout while the pins, shapes and obstructions stay. They can be compared on their own.
+ANTENNA = re.compile(r"^\s*(ANTENNA\w+)\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;")
+
+
+def is_antenna(line):
+    return bool(ANTENNA.match(line))
+
+
+def read_antenna(path):
+    figures = {}
+    pin = None
+    for line in path.read_text().splitlines():
+        opening = re.match(r"^\s*PIN\s+(\S+)", line)
+        if opening:
+            pin = opening.group(1)
+            continue
+        found = ANTENNA.match(line)
+        if found and pin:
+            keyword, value, layer = found.groups()
+            key = (pin, keyword, layer or "")
+            count = sum(1 for other in figures if other[:3] == key)
+            figures[key + (count,)] = value
+    return figures
+
+
+def compare_antenna(paths, labels, args, listed):
+    old, new = read_antenna(paths[0]), read_antenna(paths[1])
+    keys = set(old) | set(new)
+    changed = sorted((key for key in keys if old.get(key) != new.get(key)), key=lambda key: key[:3])
+    pins = sorted({key[0] for key in changed})
+    kinds = {}
+    for key in changed:
+        kinds[key[1]] = kinds.get(key[1], 0) + 1
+    status = "equal" if not changed else f"{len(changed)} figures differ on {len(pins)} pins" + (", listed" if listed else "")
+    print(f"{'  antenna figures':28s} {len(keys):7d} figures, {status}")
+    if not changed:
+        return True
+    print("    " + ", ".join(f"{count} x {kind}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])))
+    for key in changed[:args.limit]:
+        print(f"    {key[0]} {key[1]} {key[2]}".rstrip() + f": {old.get(key, 'none')} -> {new.get(key, 'none')}")
+    if len(changed) > args.limit:
+        print(f"    and {len(changed) - args.limit} more")
+    return listed
+
+
+def compare_text(name, paths, labels, args, listed, skip=None):
+    result = text_difference(*paths, args.skip_header, skip)
     changed = len(result["pairs"]) + len(result["removed"]) + len(result["added"])
     pins = result["pins"]
     status = "equal" if not changed else f"{changed} {'line differs' if changed == 1 else 'lines differ'}" \
@@ -324,7 +373,8 @@ def main():
     parser.add_argument("--labels", nargs=2, metavar=("REFERENCE", "VIEWS"),
                         help="names of the two sides in the output, the folders by default")
     parser.add_argument("--list-only", default="", metavar="KINDS",
-                        help="comma-separated kinds (lef, sdc, liberty) whose differences are listed but pass")
+                        help="comma-separated kinds (lef, lef-antenna, sdc, liberty) whose differences are listed but "
+                             "pass; lef-antenna compares the LEF's antenna figures apart from the rest")
     parser.add_argument("--skip-header", action="store_true",
                         help="leave out the first line of each LEF and SDC file when it is a comment")
     parser.add_argument("--limit", type=int, default=10, help="most lines, groups or arcs listed per file")
@@ -348,8 +398,15 @@ def main():
     print(f"{labels[1]}: {args.views}")
     failed = []
     for kind, name in files:
-        compare = compare_liberty if kind == "liberty" else compare_text
-        if not compare(name, (args.reference / name, args.views / name), labels, args, kind in listed):
+        paths = (args.reference / name, args.views / name)
+        if kind == "liberty":
+            matched = compare_liberty(name, paths, labels, args, kind in listed)
+        elif kind == "lef" and "lef-antenna" in listed:
+            matched = compare_text(name, paths, labels, args, kind in listed, is_antenna)
+            matched = compare_antenna(paths, labels, args, True) and matched
+        else:
+            matched = compare_text(name, paths, labels, args, kind in listed)
+        if not matched:
             failed.append(name)
 
     if failed:
@@ -358,11 +415,11 @@ def main():
     passed = []
     equal = [kind.upper() for kind in ("lef", "sdc") if kind not in listed]
     if equal:
-        passed.append(" and ".join(equal) + " equal")
+        passed.append(" and ".join(equal) + " equal" + (" but the antenna figures" if "lef-antenna" in listed else ""))
     if "liberty" not in listed:
         passed.append(f"Liberty arcs within {args.arc_tolerance_ns * 1000:.0f} ps")
     if listed:
-        names = {"lef": "LEF", "sdc": "SDC", "liberty": "Liberty"}
+        names = {"lef": "LEF", "lef-antenna": "LEF antenna", "sdc": "SDC", "liberty": "Liberty"}
         passed.append(" and ".join(names[kind] for kind in KINDS if kind in listed) + " differences listed")
     print("VIEWS MATCH: " + "; ".join(passed))
     return 0
