@@ -13,6 +13,20 @@ berbera_rsw,setup_slack_ns,1.85202
 berbera_rsw,synth_cells,28056
 berbera_rsw,timed_endpoints,54702
 berbera_rsw,wire_length_um,2.0777e+06
+berbera_rsw_125,bench_output_load_pct,100
+berbera_rsw_125,cell_area_um2,654750
+berbera_rsw_125,core_area_um2,2.49155e+06
+berbera_rsw_125,die_area_um2,2.56183e+06
+berbera_rsw_125,excepted_endpoints,25564
+berbera_rsw_125,exceptions,20
+berbera_rsw_125,hold_slack_ns,0.069132
+berbera_rsw_125,max_delays_ns,52
+berbera_rsw_125,period_ns,8
+berbera_rsw_125,power_mw,47.4066
+berbera_rsw_125,setup_slack_ns,0.089271
+berbera_rsw_125,synth_cells,28098
+berbera_rsw_125,timed_endpoints,54774
+berbera_rsw_125,wire_length_um,2.69893e+06
 berbera_rsw_eco1,bench_output_load_pct,100
 berbera_rsw_eco1,cell_area_um2,640788
 berbera_rsw_eco1,core_area_um2,2.49155e+06
