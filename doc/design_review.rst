@@ -305,13 +305,15 @@ their name in tests/model.
      - high
      - The buffers' clock pins tap the ``clk_sys`` tree early by the miss plus that derate, with
        every sink, SRAM clock pins included, inside the 0.6 ns skew cap, and the first clock tree
-       decides between this and the two-cycle read. flow/cts.tcl aims at a lead of 0.5 ns,
-       bounded by the cap.
-     - the grade's clock-tree runs 16 to 22 (``runs/grade125_trial.rst``): the buffer read paths
-       and the skew over every sink in ``make grade-report``
-     - open until the grade's routed sign-off: run 22 meets every buffer read with 3 to 51 ps at
-       the clock tree, leads of 0.33 to 0.45 ns, skew 0.550 ns over every sink; at detailed
-       route the worst is -0.008 ns
+       decides between this and the two-cycle read. flow/cts.tcl gives each pin a branch buffer
+       high in the tree and aims at a lead of 0.5 ns, bounded by the cap, and the routed ECO
+       sizes the branch on extracted wires.
+     - the grade's clock-tree runs 16 to 22 (``runs/grade125_trial.rst``), and its sign-off, runs
+       31 and 32 (``runs/grade125_closure.rst``): the buffer read paths at sign-off's slow corner
+       and the project's clock figures over every sink
+     - closed: at sign-off every buffer read meets 8 ns with 0.089 to 0.172 ns, the leads are
+       0.46 to 0.52 ns and the ``clk_sys`` skew over every sink is 0.545 ns (run 31, and run 32
+       from a clean checkout)
    * - G2
      - In the two-cycle fallback, capture's second pulse comes 8 ns after a read of a buffer that
        scan loaded, and under load a write with ``A_REN`` high follows a read and passes the new
@@ -323,8 +325,8 @@ their name in tests/model.
        capture. The decision is made at the first clock tree, before the bench is locked.
      - the assertion in the buffer SRAM's model (tb/rsw_buffer_sram_model.sv) behind the define
        ``GRADE_TWO_CYCLE_READ``, seen to fire on an RTL copy that reads in idle write slots
-     - closed: the single-cycle read is kept (run 22), so no design description sets the
-       define and the latency test keeps 7 and 10 stages
+     - closed: the single-cycle read is kept (run 22) and signed off at 125 MHz (runs 31 and 32),
+       so no design description sets the define and the latency test keeps 7 and 10 stages
    * - G3
      - A driver sets ``TIMER_LIMIT`` = 688 for 110 us with 16-cycle units. At 125 MHz the same
        setting gives 88 us, and a 1,000-character packet at 100 Mbit/s ends with an EEP after

@@ -458,13 +458,15 @@ with release 1.0's:
 Setup, hold and the clock figures are within a picosecond of release 1.0's, and the static drop
 is the same (``runs/eco1.rst``).
 
-125 MHz grade
--------------
+Release 1.2, the 125 MHz grade
+------------------------------
 
-The 125 MHz grade is in trial and not released. It is release 1.1's function with ``clk_sys`` and
-``clk_tx`` at 125 MHz, and it takes release 1.1's place in the chip. Its figures come from its own
+Release 1.2 is the 125 MHz grade of the block: release 1.1's function with ``clk_sys`` and
+``clk_tx`` at 125 MHz, which takes release 1.1's place in the chip. Its figures come from its own
 grade package, which its design description selects (Berbera-RSW specification, section Speed
-grades).
+grades). ``make grade-views`` writes its hand-off set under ``build/grade125/views/``, as
+section Hand-off views describes for release 1.0, and the LEF, the Liberty models, the SDC of
+each mode and the scan order file are also kept in ``views/berbera_rsw_125/``.
 
 The grade departs from the requirements, which ask for link rates of 2 to 100 Mbit/s (design
 review, G4). Its rates in Run are 125/d Mbit/s for a divider d of 1 to 62, so they run from
@@ -475,19 +477,25 @@ link starts at 10.42 Mbit/s (12 ``clk_tx`` cycles a bit), within the standard's 
 
 Moving from release 1.1 to the grade, the chip changes the following:
 
-* the clock frequencies, with ``clk_sys`` and ``clk_tx`` at 125 MHz and ``clk_cfg`` at 62.5 MHz,
+* the clock sources, with ``clk_sys`` and ``clk_tx`` at 125 MHz and ``clk_cfg`` at 62.5 MHz,
   still ``clk_sys`` divided by two with its rising edges aligned to those of ``clk_sys`` at our
   pins (``scan_clk`` stays at 25 MHz)
+* the timing models and constraints, which are the grade's (``berbera_rsw_slow.lib``,
+  ``berbera_rsw_fast.lib`` and one SDC per mode in ``views/berbera_rsw_125/``)
 * the dividers that software writes into ``PORT_CONTROL``, because the same divider gives another
-  rate. The ``ID`` register reads the same in both grades, so the driver must be told the grade.
+  rate (the table of rates below). The ``ID`` register reads the same in both grades, so the
+  driver must be told the grade.
+* the chip's antenna check of the nets to our pins, which must read the grade's LEF, because
+  its antenna figures describe our own routing behind each pin.
 
 The rest stays as it is:
 
 * ``TIMER_LIMIT`` keeps its time, because its unit is 160 ns in both grades (20 ``clk_sys``
   cycles instead of 16). A driver's setting of 688, for example, still allows 110.08 us.
 * Time-codes must still come at least 13 us apart, which is 1,625 ``clk_sys`` cycles at 125 MHz.
-* The pins, their places, the outline, the macro places, the supply straps and the LEF are
-  release 1.1's.
+* The pins, their places, the outline, the macro places and the supply straps are release
+  1.1's. The LEF is release 1.1's line for line but for the pins' antenna figures: 1,018 figures
+  on 183 pins differ, because the grade is routed anew.
 * Every figure that the chip fixes keeps its value in ns or ps: the setup and hold uncertainties,
   the insertion and skew caps, the D and S launch offset of 100 ps, the drivers and loads, the
   external delays of section Port budgets and the static drop of 3% per rail.
@@ -537,8 +545,67 @@ With the same external delays, the block's own share of each port path is smalle
      - 10.4 ns
      - 6.4 ns
 
-The clock figures, timing models, constraints, power and drop given above are those of releases
-1.0 and 1.1. The grade's own come with its layout.
+Link rates by divider in Run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Divider
+     - 100 MHz (releases 1.0, 1.1)
+     - 125 MHz (release 1.2)
+   * - 1
+     - 100 Mbit/s
+     - 125 Mbit/s
+   * - 2
+     - 50 Mbit/s
+     - 62.5 Mbit/s
+   * - d
+     - 100/d Mbit/s
+     - 125/d Mbit/s
+   * - top divider, and any value above it
+     - 50 (2 Mbit/s)
+     - 62 (2.02 Mbit/s)
+
+The grade's own figures, from its sign-off (``runs/grade125_closure.rst``, runs 31 and 32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - ``clk_sys`` insertion / skew over every sink, slow corner
+     - 2.025 / 0.293 ns
+     - 2.239 / 0.545 ns
+   * - ``clk_tx`` insertion / skew, slow corner
+     - 2.386 / 0.247 ns
+     - 2.175 / 0.039 ns
+   * - ``clk_cfg`` mean against ``clk_sys``, slow and fast
+     - +0.092, +0.012 ns
+     - -0.032, -0.016 ns
+   * - Power in the workload
+     - 35.15 mW at 100 MHz
+     - 47.4 mW at 125 MHz
+   * - Static drop, VDD and VSS
+     - 0.17%
+     - 0.30% and 0.07%
+
+The SRAMs' clocks arrive early in the grade on purpose: each buffer SRAM's clock leads its read
+registers' by 0.46 to 0.52 ns, and the SRAM clock pins arrive at 1.69 to 2.17 ns against the
+registers' 2.13 to 2.24 ns at the slow corner (Berbera-RSW specification, section Floorplan and
+clocks of the 125 MHz grade). The clock figures are the project's own, on the routed layout at
+sign-off's RC corners for the grade and on nominal wires for release 1.1.
+
+The grade's Liberty models keep every arc of release 1.1's, 632 at each corner. Most moved, and
+the largest changes are on the AXI4-Lite inputs, whose setup constraints at the slow corner grew
+by up to 1.01 ns (``s_axi_wdata[8]``, 2.49 to 3.50 ns, inside the 6.4 ns that the functional
+budget leaves), and on the scan outputs. The ``clk_sys`` pin's capacitance fell from 0.129 to
+0.028 pF, and the limits of three outputs rose. The SDC of each mode differs from release 1.1's
+in the clock periods, the bounds of the crossings and scan ports, which are a share of the
+period, and the register that the port budgets take as the mean clock arrival
+(``runs/excerpts/grade125_views_compare.txt``).
 
 Not checked by sign-off
 -----------------------

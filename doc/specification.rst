@@ -1248,84 +1248,95 @@ Floorplan and clocks of the 125 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs the same flow scripts with its own settings (flow/grade_125.tcl) and differs from
-the 100 MHz layout in three ways. The figures are those of the grade's trial, run 22, at the clock
-tree with placement parasitics, unless a stage is named.
+the 100 MHz layout in four ways. The figures are those of release 1.2's layout (run 30) and its
+sign-off (runs 31 and 32), unless a stage is named.
 
 The floorplan keeps release 1.0's core of 1932.96 x 1288.98 um instead of sizing it from the
 netlist, so the outline (1953.12 x 1311.66 um), the rows, the 325 pins and the ten macro places
-are release 1.0's. The grade's cells and macros fill 52.0% of that core. Sized from its own
-netlist, the core came out 0.48 um wider, and 83 pins and three macros moved (runs 16 to 20).
+are release 1.0's. The grade's cells and macros fill 53.0% of that core after detailed placement.
+Sized from its own netlist, the core came out 0.48 um wider, and 83 pins and three macros moved
+(runs 16 to 20).
 
-Each transmitter is held in its port's column of the south band, from the core's south edge up to
-260 um, 5 um in from each side of the column. The region holds the transmitter's registers and the
-gates between them, which are found as the gates whose every register and held gate on their nets
-(of at most eight pins) belongs to that transmitter, in four rounds. That gives 1,252 to 1,385
-cells a column. The 70 um left above the regions, and the rows under the SRAM halos, take the
-crossbar's eight FIFO write paths east and west. Held by their registers alone, the transmitters
+Each transmitter is placed in its port's column of the south band, from the core's south edge up
+to 260 um, 5 um in from each side of the column. For global placement a region holds the
+transmitter's registers and the gates between them, which are found as the gates whose every
+register and held gate on their nets (of at most eight pins) belongs to that transmitter, in four
+rounds. That gives 1,252 to 1,385 cells a column. Held by their registers alone, the transmitters
 were packed against the regions' top edge with their gates just above it, and 1,115 gcell edges
-along that edge passed the router's adjusted capacity (run 18, global route). With the gates
-held too, 516 edges pass it, every one with free tracks left, and detailed routing ends with no
-marker (run 22). The ``clk_tx`` insertion falls from 2.699 ns with the transmitters where the
-placer put them (run 16) to 2.499 ns, against the cap of 2.7 ns.
+along that edge passed the router's adjusted capacity (run 18). The clock-tree stage removes the
+regions before it adds any cell, because the detailed placer keeps every cell that is not a
+member out of a region, and the tree's leaves would otherwise stand in the gaps between columns,
+up to 290 um from their registers. The ``clk_tx`` insertion is then 2.175 ns against the cap of
+2.7 ns, where it was 2.699 ns with the transmitters where the placer put them (run 16).
 
 The eight buffer SRAMs' clock pins lead their read registers. At 8 ns a buffer read has 8.0 ns,
 less 0.3 ns of uncertainty, the SRAM's access of about 7.55 ns with 5% derate at the load of one
 register, a buffer of about 0.11 ns and the register's setup of 0.31 ns, which is about -0.27 ns
 at zero skew. The 5% derate on the two clock branches that differ takes about 0.13 ns more, so the
-lead aimed for is 0.5 ns in latest arrivals at the slow corner. After the tree is built and
-repaired, flow/cts.tcl finds the buffers by their master, measures the mean clock arrival of the
-registers that each one's read data reaches, and moves the buffer's clock pin up its branch of
-the ``clk_sys`` tree one buffer at a time. No buffer may arrive earlier than the latest
-``clk_sys`` register less the 0.6 ns skew cap plus a margin of 0.06 ns, and a step may overshoot
-by half that margin. Where the cap stops the pin short, the read registers' clocks are delayed
-instead, up to the latest register. A pin moved up a branch loads it, so a last pass delays the
-earliest buffer while the spread passes 0.57 ns. The tree builder aims at 0.05 ns of skew, against
-0.25 ns in the 100 MHz grade, because the registers' own spread comes out of the same cap.
+lead aimed for is 0.5 ns in latest arrivals at the slow corner, which leaves each read about
+0.1 ns. After the tree is built and repaired, flow/cts.tcl finds the buffers by their master,
+measures the mean clock arrival of the registers that each one's read data reaches, and gives the
+buffer's clock pin a branch buffer of its own, placed beside the driver of a net higher in the
+``clk_sys`` tree, with an optional delay buffer beside the SRAM. The long wire to the SRAM then
+loads the branch buffer, not the trunk above the registers. Of every net above the pin's leaf,
+three sizes of branch buffer and the delay buffer or none, it keeps the arrival nearest the target
+that is not earlier than the latest ``clk_sys`` register less the 0.6 ns skew cap plus a margin
+of 0.06 ns. The tree builder aims at 0.05 ns of skew, against 0.25 ns in the 100 MHz grade,
+because the registers' own spread comes out of the same cap.
+
+The SRAM clocks come up to 0.12 ns earlier on extracted wires than placement estimates them, so
+the routed ECO stage sizes each branch and delay buffer again on the extracted wires, adding a
+delay buffer where no size keeps the pin from the floor, and keeps 0.05 ns inside the cap. A size
+changes no wire, so each try is timed exactly. The same stage repairs setup with a margin of
+0.05 ns, and then hold.
+
+Every stage of the grade times the corners as sign-off does: the wire capacitance of estimates and
+of extraction is the extraction rules' nominal value times 1.12 at the slow corner and 0.88 at the
+fast one, and extraction takes the technology LEF's cut resistances. On nominal wires routed logic
+across the die had shown +0.054 ns where sign-off found -0.49 ns (run 28).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Run 22, slow corner
+   * - Run 30, slow corner
      - Clock tree
      - Global route
-     - Detailed route
+     - Sign-off
    * - worst setup, func and capture (a buffer read)
-     - +0.003 ns
-     - +0.029 ns
-     - -0.008 ns
+     - +0.063 ns
+     - +0.110 ns
+     - +0.089 ns
    * - worst setup, shift
-     - +2.028 ns
-     - +2.402 ns
-     - +2.608 ns
+     - +2.931 ns
+     - +3.019 ns
+     - +3.483 ns
    * - buffers' lead over their read registers
-     - 0.33 to 0.45 ns
+     - 0.43 to 0.52 ns
      -
-     -
+     - 0.46 to 0.52 ns
    * - ``clk_sys`` insertion, skew over every sink
-     - 2.082, 0.550 ns
-     - 2.056, 0.559 ns
-     -
+     - 2.211, 0.532 ns
+     - 2.285, 0.645 ns
+     - 2.239, 0.545 ns
    * - ``clk_sys`` skew over registers alone
-     - 0.192 ns
-     - 0.176 ns
-     -
+     - 0.054 ns
+     - 0.104 ns
+     - 0.114 ns
    * - ``clk_tx`` insertion, skew
-     - 2.499, 0.187 ns
-     - 2.353, 0.209 ns
-     -
+     - 2.387, 0.033 ns
+     - 2.062, 0.049 ns
+     - 2.175, 0.039 ns
    * - worst hold, fast corner
-     - +0.031 ns
+     - +0.100 ns
      - -0.005 ns
-     - -0.012 ns
+     - +0.069 ns
 
-The lead is therefore bounded by the skew cap and not by the aim. The registers' spread is set by
-the far corners of the south band, whose transmitter FIFOs are the latest ``clk_sys`` sinks, and
-every 10 ps taken off it gives the buffers 10 ps of lead. The read paths close at the clock tree
-with 3 to 51 ps to spare, so the grade keeps the single-cycle read (design review, G1 and G2). The
-worst hold paths are the receiver and time-code inputs, which take no hold credit from the
-front-end. The routed misses of run 22 are those that release 1.0's routed ECO stage repairs.
-The grade's trial stops at the clock tree, and none of its routed figures is signed off.
+The sign-off column takes setup and hold from sign-off (run 31) and the clock figures and leads
+from the project's own routed figures at sign-off's RC corners. The spread of 0.645 ns at global
+route is on estimated wires before the routed ECO's trim. The eight buffer reads meet 8 ns at
+sign-off with 0.089 to 0.172 ns to spare, so the grade keeps the single-cycle read (design
+review, G1 and G2).
 
 Verification
 ------------

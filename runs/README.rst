@@ -42,6 +42,14 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 22   detailed route [5]  -0.008     -0.008   -0.025  516 edges, free tracks       0     not recorded
 23   sign-off PASS       1.852 [3]  0        0.110   as run 7                     0     1,356,722
 24   ECO sign-off PASS   1.852 [3]  0        0.110   ECO routing only             0     1,356,794
+25   clock tree [6]      -0.068     -0.845   0.101   n/a                          n/a   not recorded
+26   clock tree [6]      0.120      0        0.100   n/a                          n/a   not recorded
+27   GDS [6]             -0.059     -0.081   0.111   not recorded                 0     not recorded
+28   GDS [6]             0.054      0        0.111   not recorded                 n/r   not recorded
+29   sign-off [6] [7]    0.157 [3]  0        0.069   not recorded                 n/r   not recorded
+30   GDS [6]             0.094      0        0.111   403 edges, free tracks       0     1,370,756
+31   sign-off PASS [6]   0.089 [3]  0        0.069   as run 30                    0     1,370,756
+32   sign-off PASS [6]   0.089 [3]  0        0.069   as run 30                    0     1,370,756
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -66,7 +74,15 @@ power: 35.139 and 35.140 mW against 35.149 and 35.150 mW, from the new bench's w
 within the record check's 2%.
 [5] the 125 MHz grade at 8 ns, in its own build folder (``grade125_trial.rst``). Runs 16 to 20
 sized the core from the grade's netlist, and runs 21 and 22 keep release 1.0's. None of the
-grade's runs went to sign-off beyond its function checks.
+grade's trial runs went to sign-off beyond its function checks.
+[6] the 125 MHz grade's closure (``grade125_closure.rst``). Runs 25 to 28 time nominal wires in
+the flow; from run 29 on every stage times sign-off's RC corners (capacitance times 1.12 at the
+slow corner and 0.88 at the fast one). Run 28's +0.054 ns was -0.49 ns at sign-off.
+[7] sign-off's timing, parasitics, routing and antenna checks alone; slack passed and parasitics
+failed on 18 nets, which run 30 mends.
+Run 31 is ``make grade-signoff SIGNOFF_ARGS=--record`` on run 30's layout in the working tree at
+commit 40bdc47, and run 32, the sign-off of release 1.2, the same target without ``--record`` on a
+fresh clone of commit afa1504, which rebuilt run 30's final DEF byte for byte.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -81,7 +97,8 @@ Sign-off runs
 -------------
 
 Each was ``signoff run signoff/berbera_rsw.toml -j 8 --out build/signoff/full``, runs 6 to 8
-and 11 with ``--record``. Runs 10, 12 and 15 ran it through ``make signoff``. Runs 13 and 14 ran
+and 11 with ``--record``, but runs 29, 31 and 32, which ran ``signoff/berbera_rsw_125.toml``, run
+29 with ``--only`` and runs 31 and 32 through ``make grade-signoff``. Runs 10, 12 and 15 ran it through ``make signoff``. Runs 13 and 14 ran
 ``signoff/berbera_rsw_eco1.toml`` with ``--out build/signoff/eco1``, run 13 with ``--record`` and
 run 14 through ``make eco-signoff``.
 
@@ -100,6 +117,9 @@ Run  Verdict         Checks that failed
 13   SIGNOFF PASS    none (ECO configuration, working tree, ``--record``)
 14   SIGNOFF PASS    none; the project's own checks all pass on the ECO (fresh clone)
 15   SIGNOFF PASS    none; the project's own checks all pass (fresh clone, release 1.0)
+29   SIGNOFF FAIL    parasitics (18 nets); only timing, layout and parasitics checks run
+31   SIGNOFF PASS    none; the grade's eight project checks pass (``--record``)
+32   SIGNOFF PASS    none; the grade's eight project checks pass (fresh clone of afa1504)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -143,6 +163,7 @@ Records
 * ``eco1.rst``: functional ECO 1 and release 1.1, runs 13 to 15
 * ``grade125_trial.rst``: the 125 MHz grade's trial through the first clock tree, the
   transmitter columns and the buffer clock lead, runs 16 to 22
+* ``grade125_closure.rst``: the 125 MHz grade's closure and sign-off, release 1.2, runs 25 to 32
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
 layout of the latest run.

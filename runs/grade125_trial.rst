@@ -10,7 +10,8 @@ netlist, 0.48 um wider than release 1.0's, and runs 21 and 22 keep release 1.0's
 
 .. image:: grade125_placement.png
 
-The placement of run 22 at the clock tree, by unit (``make grade-pictures``). Each transmitter
+The placement of run 22 at the clock tree, by unit (``make grade-pictures`` at commit c95dc52;
+the target now draws the final layout, ``grade125_closure.rst``). Each transmitter
 (yellow) fills its port's column of the south band below 260 um, and the crossbar (red) sits in
 the rows above, under the lower SRAMs.
 

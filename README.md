@@ -7,7 +7,8 @@ addresses in a 256x16 routing table, a slot scheduler follows the 64 time-codes 
 through a 64x64 slot table, and an 8x8 wormhole crossbar feeds eight data-strobe transmitters
 on `clk_tx`. Registers are reached over AXI4-Lite on `clk_cfg`. The block is built flat on IHP
 SG13G2 at 100 MHz in three modes (functional, scan shift, at-speed capture), with a transmit
-FIFO depth of 16, 28,056 synthesized cells and ten SRAMs.
+FIFO depth of 16, 28,056 synthesized cells and ten SRAMs. A 125 MHz grade of the same function,
+with the same pins and outline, is release 1.2.
 
 ![Floorplan by unit](runs/floorplan.png)
 
@@ -25,25 +26,96 @@ constraints in `constraints/`, the layout flow in `flow/` and the records of the
 
 ## Status
 
-Release 1.1 is the current release: release 1.0 with functional ECO 1, which bounds the
-receive credit after a transmit reset (design review, W2). It is signed off by run 14,
-`make eco-signoff` on a fresh clone of commit a786e31, eight threads: the clone rebuilt
-release 1.0's layout, applied the ECO to its routed database and ended **SIGNOFF PASS** (32
-checks passed) with all seven of the project's own checks passing on the ECO's layout and
-netlist (`runs/eco1.rst`). Release 1.1 is marked on that commit. `make signoff` of release 1.0
-still passes on the same files: run 15, a fresh clone of the same commit, ended SIGNOFF PASS (30
-checks passed) with the seven project checks passing.
+Release 1.2, the 125 MHz grade, is the current release: release 1.1's function with `clk_sys`
+and `clk_tx` at 8 ns, as a drop-in replacement with release 1.0's outline, pins and macro places.
+It is signed off by run 32, `make grade-signoff` on a fresh clone of commit afa1504, eight
+threads, which built the grade from its synthesis to GDS and its hand-off views, ran the sign-off
+with `signoff/berbera_rsw_125.toml` to **SIGNOFF PASS** (32 checks passed, frozen and levels not
+applicable) and then passed all eight of the grade's project checks (`runs/grade125_closure.rst`).
+Release 1.2 is marked on that commit.
 
-Since then the 125 MHz grade has gone through its trial to the first clock tree (section below),
-and it is not released. Its changes leave both releases as they were: their synthesized netlists
-are byte for byte those of their commits, and on a fresh clone of commit 4223156, with the
-grade's constraints, flow scripts, clock figures and bench, `make signoff` (run 23) and `make
-eco-signoff` (run 24) again ended SIGNOFF PASS (30 and 32 checks) with every project check
-passing. Run 23 rebuilt release 1.0's final layout byte for byte.
+Releases 1.1 and 1.0 stay as they were released: their synthesized netlists are byte for byte
+those of their commits (`make release-netlists`), and after every flow change of the grade's
+closure release 1.0's final DEF rebuilt byte for byte run 12's, so runs 23 and 24 (`make signoff`
+and `make eco-signoff` on a fresh clone, SIGNOFF PASS with 30 and 32 checks) still stand for
+them. Release 1.1 is signed off by run 14 and release 1.0 by run 12.
 
-### 125 MHz grade, in trial
+### Release 1.2: the 125 MHz grade
 
-The 125 MHz grade is in trial and not released. It is release 1.1's function with `clk_sys` and
+The grade is built by the release's flow scripts with `flow/grade_125.tcl` in `build/grade125`,
+from a copy of the tree with release 1.1's patches (`build/grade125/src`) and the grade package
+`rtl/rsw_grade_125.sv`, which its design description `design_125.json` selects. Its link rates
+are 125/d Mbit/s (2.02 to 125 Mbit/s, no 100 Mbit/s setting), which departs from the
+requirements, and `TIMER_LIMIT` keeps its time with a unit of 160 ns (integration notes, section
+Release 1.2). Its closure (`runs/grade125_closure.rst`) changed the flow in four places, all
+behind the grade's settings:
+
+- the transmitter columns hold the transmitters for global placement only, so the clock tree's
+  buffers can stand beside their registers (the registers' `clk_sys` spread fell from 0.18 to
+  0.11 ns routed);
+- each buffer SRAM's clock pin gets a branch buffer of its own high in the `clk_sys` tree, aimed
+  at a lead of 0.5 ns over its read registers, instead of moving onto the trunk;
+- the routed ECO stage repairs setup as well as hold and sizes the branch buffers again on
+  extracted wires, keeping 0.05 ns inside the 0.6 ns skew cap;
+- every stage times sign-off's RC corners (capacitance times 1.12 at the slow corner, 0.88 at
+  the fast one).
+
+Figures of release 1.2, from run 32, the sign-off of record (`runs/excerpts/signoff_run32.txt`).
+The source column names the check or stage of run 32 that gave each figure. Run 31 (working tree,
+commit 40bdc47, `--record`) signed off the same layout, run 30, with the same figures, and run 32
+rebuilt it byte for byte (final DEF).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup slack, every mode, slow corner | >= 0 ns | +0.089 ns (func and capture, a buffer read), +3.483 ns (shift) | sign-off |
+| Buffer reads at 8 ns, single cycle | >= 0 ns, aim 0.1 ns | +0.089 to +0.172 ns, leads 0.46 to 0.52 ns | sign-off; the flow's routed report of run 30 for the leads |
+| Hold slack, every mode and corner | >= 0 ns | +0.069 ns (capture, fast corner, `scan_out[15]`) | sign-off |
+| `clk_sys` insertion / skew over every sink | 3.0 / 0.6 ns | 2.239 / 0.545 ns (func, slow) | clock figures |
+| `clk_tx` insertion / skew | 2.7 / 0.5 ns | 2.175 / 0.039 ns (func, slow) | clock figures |
+| `clk_cfg` mean arrival against `clk_sys` | 0.3 ns | -0.032 ns (slow), -0.016 ns (fast) | clock figures |
+| D/S launch offset of one port | 100 ps | under 1 ps on every port, mode and corner | clock figures |
+| Header to first character in a transmit FIFO | 12 cycles (96 ns) | 9 (idle slice), 10 (behind an end marker) | core latency test |
+| Output load in the sustained workload | >= 95% | 100% | sign-off (workload run at 8 ns) |
+| Clock controllers in capture at 8 ns | exactly two pulses, none in shift | two pulses 8 ns apart, none in shift, none on `clk_cfg` | controller simulation of the final netlist |
+| Outline, rows, pins, macro places | release 1.0's | equal to release 1.0's final layout | project check |
+| Die area | release 1.0's (goal) | 2,561,829 um2 | sign-off |
+| Utilization | | 53.0% after detailed placement, 55.0% routed | layout check and sign-off |
+| Static IR drop per rail | 3% | 0.30% (VDD), 0.07% (VSS) | sign-off |
+| Power | | 47.4 mW in the workload at 125 MHz | sign-off |
+| Scan chains | 16, <= 400 flops, one domain each | 16, 147 to 394 flops, flushed on the final netlist | scan flush |
+| Reset ports, credit after a transmit reset | as release 1.1 | pass, with release 1.1's cases, at 8 ns | reset test on the final netlist |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sign-off |
+| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off |
+| DRC, LVS, antennas, router markers | none | none (density not judged) | sign-off |
+| LEF against release 1.1's | equal | equal but 1,018 antenna figures on 183 pins | `scripts/compare_views.py` as `make grade-views-compare` runs it, on run 30's views |
+
+Clock figures per mode, insertion including the controller / skew over every sink in ns (run 32,
+routed, at sign-off's RC corners, the project check `clock_figures`). In shift every tree is driven by
+`scan_clk`.
+
+| Mode | Corner | `clk_sys` (cap 3.0 / 0.6) | `clk_tx` (cap 2.7 / 0.5) | `clk_cfg` tree, and its mean against `clk_sys` |
+|---|---|---|---|---|
+| func | slow | 2.239 / 0.545 | 2.175 / 0.039 | 2.162 / 0.010, -0.032 |
+| func | fast | 0.959 / 0.271 | 0.898 / 0.019 | 0.922 / 0.009, -0.016 |
+| shift | slow | 2.497 / 0.545 | 2.290 / 0.039 | 2.817 / 0.010 |
+| shift | fast | 1.032 / 0.271 | 0.928 / 0.019 | 1.184 / 0.009 |
+| capture | slow | 2.239 / 0.545 | 2.175 / 0.039 | 2.817 / 0.010 (on `scan_clk`) |
+| capture | fast | 0.959 / 0.271 | 0.898 / 0.019 | 1.184 / 0.009 (on `scan_clk`) |
+
+The `clk_sys` skew counts the buffer SRAMs' clock pins, which lead on purpose; over the registers
+alone it is 0.114 ns at the slow corner and 0.054 ns at the fast one.
+
+Closed in this release: the grade's routed closure with the single-cycle buffer read (design
+review, G1 and G2), its whole sign-off from a clean checkout with its project checks, its
+hand-off views, committed in `views/berbera_rsw_125/` and compared with release 1.1's, and its
+records. Open: see the list below.
+
+### 125 MHz grade trial (history)
+
+This section is the trial's status as it stood at commit c95dc52, before release 1.2, whose
+figures and open items above replace it.
+
+The 125 MHz grade was in trial and not released. It is release 1.1's function with `clk_sys` and
 `clk_tx` at 8 ns and `clk_cfg` at 16 ns, as a drop-in replacement with release 1.0's outline,
 pins and macro places, and link rates of 125/d Mbit/s (2.02 to 125, no 100 Mbit/s setting; see
 the integration notes). Its figures come from the grade package `rtl/rsw_grade_125.sv`, which
@@ -67,10 +139,11 @@ The trial went through the first clock tree (`runs/grade125_trial.rst`, runs 16 
 | Transmitters | each in its port's column of the south band | run 22, placement |
 | Detailed routing (beyond the trial) | no marker, setup -0.008 ns, hold -0.025 ns | run 22 |
 
-The buffer reads keep their single-cycle timing with early buffer clocks (design review, G1
-and G2). Open for the grade: its routed closure, whole sign-off and release, the margins at the
-clock tree (3 ps on the worst read, 50 ps under the skew cap), its hand-off views, power and
-static drop, its project checks, and gate-level simulation at 125 MHz.
+The buffer reads kept their single-cycle timing with early buffer clocks (design review, G1
+and G2). Open for the grade at that commit: its routed closure, whole sign-off and release, the
+margins at the clock tree (3 ps on the worst read, 50 ps under the skew cap), its hand-off views,
+power and static drop, its project checks, and gate-level simulation at 125 MHz, all closed by
+release 1.2.
 
 ### Release 1.1
 
@@ -190,16 +263,26 @@ at most 1 ps on every port in every mode.
   band: fences caused overflow under the SRAM halos (`runs/transmitter_columns.rst`), so the
   placer spreads them (ports 3 and 6 lie between the strips) and the `clk_tx` spine taps
   whatever flops lie in each column. `clk_tx` insertion has the least margin (2.386 ns against
-  2.7 ns). The 125 MHz grade holds each transmitter, its gates included, in its column, which
-  routes with no marker (`runs/grade125_trial.rst`).
+  2.7 ns). Release 1.2 holds each transmitter, its gates included, in its column for global
+  placement, which routes with no marker and gives 2.175 ns (`runs/grade125_closure.rst`).
 - The project's clock figures now count the SRAM clock pins among the sinks of each tree. On
   release 1.0's layout (rebuilt byte for byte) the `clk_sys` skew over every sink is 0.293 ns at
   the slow corner, against 0.106 ns over the registers alone that the tables above give, with
   the SRAMs' clocks 0.27 to 0.29 ns before the latest register's. Every limit is still met.
-- The 125 MHz grade is in trial: its margins at the clock tree are small (3 ps on the worst
-  buffer read, 50 ps under the `clk_sys` skew cap) and its routed layout misses by 8 ps of setup
-  and 25 ps of hold before any routed repair. Its registers' own spread, set by the transmitter
-  FIFOs in the band's far corners, bounds the buffers' clock lead.
+- Release 1.2's margins are those aimed for and no more: the worst buffer read keeps 0.089 ns
+  at sign-off (aim 0.1 ns) and the `clk_sys` spread over every sink 0.055 ns under its cap. The
+  two share the cap, so one cannot grow without the other. Its hold margin is 0.069 ns (a scan
+  output in capture).
+- Release 1.2's flow times its own stages at sign-off's RC corners, but releases 1.0 and 1.1
+  keep nominal wires in the flow and in their project clock figures, which is why their figures
+  are not comparable to the grade's to the picosecond.
+- The grade's routed ECO can insert a delay buffer in front of an SRAM clock pin, timed on an
+  unextracted net until the final stage; run 30 inserted one (slice 2).
+- The grade's bench is the locked one, and two of its weaknesses stay: at 125 MHz a few start
+  bits just before a link drop are judged in time only, and the G3 boundary of the transaction
+  timer is measured on even input ports only.
+- The grade's LEF differs from release 1.1's in its pins' antenna figures, so the chip's antenna
+  check must be run again with it (integration notes, section Release 1.2).
 - The scan chains have little room to grow: 92 more `clk_sys` flops would need a seventeenth
   chain.
 - The tester's capture window must last at least 100 ns, with `scan_clk` low at both edges of
@@ -215,8 +298,8 @@ at most 1 ps on every port in every mode.
   one beside a branch buffer of the `clk_sys` tree (`runs/signoff_record.rst`). The cause was
   not traced.
 - The locked limits set the planned size to 62,000 cells, twice the requirements' 31,000
-  instances; the design has 28,056 synthesized cells, within both (`signoff/pending` lists it
-  under a key of its own).
+  instances; the design has 28,056 synthesized cells and the grade 28,098, within both
+  (`signoff/pending` lists it under a key of its own).
 
 ## Building and testing
 
@@ -247,14 +330,21 @@ cells, `make eco-release-tests` shows that release 1.0's RTL and final netlist f
 new reset cases, and `make eco-tests` runs the patched copy's tests, which `make ci` also runs
 with the ECO configuration's function checks.
 
-The 125 MHz grade is built by the targets of `flow/grade_125.mk` in `build/grade125`:
-`make grade-cts` (and the other `grade-` stages) runs the flow with the grade's settings on
-its patched copy (`make grade-tree`), `make grade-report` writes the clock-tree report,
-`make grade-floorplan-check` compares its floorplan with release 1.0's, `make grade-pictures`
-draws it, `make grade-function` runs the sign-off command's function checks of
-`signoff/berbera_rsw_125.toml`, `make grade-tests` the core, ECC and elaboration tests on its
-RTL, and `make grade-equivalence-100` proves its RTL with the 100 MHz package equal to release
-1.1's routed netlist. `make release-netlists` rebuilds release 1.0's and 1.1's synthesis from
+Release 1.2, the 125 MHz grade, is built by the targets of `flow/grade_125.mk` in
+`build/grade125`. `make grade-signoff` builds it to GDS with the grade's settings on its patched
+copy (`make grade-tree`), writes its hand-off views, runs the sign-off with
+`signoff/berbera_rsw_125.toml` on the final layout and then the grade's project checks (`make
+grade-project-checks`: clock figures, layout check, outline, rows, pins and macros against release
+1.0's final layout, scan flush, clock controllers and four-state outputs at 8 ns, the reset test
+with release 1.1's cases, core latency), and fails if any fails. `make grade-gds` (and the other
+`grade-` stages) runs the flow alone, `make grade-report REPORT_STAGE=cts` or `final` writes a
+stage's timing report, `make grade-views` the hand-off set under `build/grade125/views`, `make
+grade-views-compare` compares it with release 1.1's, `make grade-views-commit` copies the kept
+views into `views/berbera_rsw_125/`, `make grade-pictures` draws the final layout and its clock
+trees, `make grade-floorplan-check` compares its floorplan with release 1.0's, `make
+grade-function` runs the sign-off command's function checks, `make grade-tests` the core, ECC,
+elaboration and reset tests on its RTL, and `make grade-equivalence-100` proves its RTL with the
+100 MHz package equal to release 1.1's routed netlist. `make release-netlists` rebuilds release 1.0's and 1.1's synthesis from
 their commits and compares them byte for byte with the tree's. `make ci` runs all of these but
 the layout beyond the floorplan, the report, the pictures and the equivalence run.
 
