@@ -164,6 +164,8 @@ Records
 * ``grade125_trial.rst``: the 125 MHz grade's trial through the first clock tree, the
   transmitter columns and the buffer clock lead, runs 16 to 22
 * ``grade125_closure.rst``: the 125 MHz grade's closure and sign-off, release 1.2, runs 25 to 32
+* ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
+  125 MHz grade's trial as it stood before release 1.2, and the open items in full
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
 layout of the latest run.
