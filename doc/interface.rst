@@ -261,6 +261,56 @@ The 125 MHz grade has no divider for 100 Mbit/s, and the ``ID`` register reads t
 grades, so software must be told the grade to choose its dividers (Berbera-RSW integration notes,
 section 125 MHz grade).
 
+Clock gating in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 runs at 100 MHz with the ports, pins and registers of release 1.1, and most of its
+``clk_sys`` register banks are clock gated (Berbera-RSW specification, section Clock gating in
+release 1.3). No value seen at a port or in a register changes. Releases 1.0 to 1.2 keep the gates
+off.
+
+``scan_en`` is the test enable of every gate as well as the controllers' input. While it is high,
+every flop clocks, so shift is as in release 1.1. While it is low, in function and in capture, a
+gated bank loads only under its functional enable. The gates' latches are not scan cells, and the
+chains hold the same flops.
+
+The registers and ports behind gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Register or port
+     - Bank
+     - Gate opens on
+   * - ``TIMER_LIMIT``
+     - ``timer_limit``
+     - a write to it
+   * - ``PORT_CONTROL(p)``, ``link{p}_start``, ``link{p}_autostart``
+     - ``link_start``, ``link_autostart``, ``disable_request``, ``rate_divider`` of the port
+     - a write to ``PORT_CONTROL(p)``
+   * - ``SLOT_LOW(s)`` staging
+     - ``slot_staging``
+     - a write to any ``SLOT_LOW``
+   * - ``TC_ERRORS``
+     - ``tc_error_count``
+     - a write to it, or an invalid time-code below 255
+   * - ``PORT_ERRORS(p)``
+     - each of its four counters
+     - a write to it, or that field's event below 255
+   * - ``PORT_DROPPED(p)``
+     - ``dropped_count`` of the port
+     - a write to it, or a character or FCT dropped
+   * - ``TIME``
+     - ``time_count``, ``time_last``, ``time_seen``
+     - ``tc_in_tick``, as seen by the input register
+   * - ``tc_out_time``
+     - ``tc_out_time``
+     - a valid time-code
+
+``CONTROL``, ``PORT_STATUS(p)``, the event outputs, ``tc_out_tick`` and every other port register
+are not gated.
+
 Receiver interface
 ~~~~~~~~~~~~~~~~~~
 
@@ -622,6 +672,10 @@ cases are defined there. Index 0 of each vector is port 1.
    * - Port
      - Direction
      - Meaning
+   * - ``scan_en``
+     - in
+     - test enable of the clock gates in release 1.3, unused with the gates off, and held low by
+       the core tests
    * - ``tx_write[7:0]``, ``tx_char[7:0][8:0]``
      - out
      - one N-char written into the transmit FIFO of that output in this cycle; the latency

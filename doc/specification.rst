@@ -998,6 +998,193 @@ redundant registers (a prefetch register beside the encoder and a ``clk_tx`` cop
 time-code value) were removed so that ``clk_tx``, which had 833 scan flops before, fits two
 chains and 16 chains suffice.
 
+Clock gating in release 1.3
+---------------------------
+
+Release 1.3 is release 1.1's function at 100 MHz with most ``clk_sys`` register banks behind
+clock gates, to cut the power of the sustained workload. Each gated bank is clocked through one
+``rsw_clock_gate`` (the library's latch-based gate with scan enable, ``sg13g2_slgcp_1``) and loads
+on every edge of its gated clock, so the enable mux in front of each of its flops is gone. The
+switch is ``CLOCK_GATING`` in the grade package, 0 in rtl/rsw_grade_100.sv and
+rtl/rsw_grade_125.sv and 1 in rtl/rsw_grade_lp.sv, which holds the 100 MHz figures. Every unit keeps
+both forms under ``if (rsw_grade::CLOCK_GATING)`` generate branches, and the ungated branch is the
+code of releases 1.0 to 1.2. Releases 1.0, 1.1 and 1.2 therefore keep the gates off, and their
+synthesized netlists must stay byte-equal to the released ones. Registers are declared outside the
+branches, so every flop keeps its name.
+
+A bank qualifies with 8 or more flops on one enable that is high in fewer than half of the
+workload's cycles (one character per link every ten ``clk_sys`` cycles). We judged the enables
+from the RTL. The busiest are the head entries, ``stored`` and ``char_out``, at about one cycle in
+five. Their activity on the workload has not been measured yet. These are not gated:
+
+* the transaction timers, the FCT and Gray counts, synchronizers, the clock controllers, reset
+  synchronizers and the D/S flops
+* every ``clk_tx`` register, and the AXI4-Lite slave on ``clk_cfg``
+* registers that load in every cycle and have no enable, such as the input, arrival and buffer read
+  registers of the slices, the route unit's pipeline and picks, and ``slot_data``
+* banks of fewer than 8 flops on one enable, such as the arbiters' ``last`` and ``CONTROL``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 10 34
+
+   * - Unit
+     - Bank
+     - Gates
+     - Flops
+     - Enable
+   * - ``rsw_tx_fifo``
+     - ``storage[e]``, one entry
+     - 128
+     - 1,152
+     - ``write_enable`` with the write pointer at e
+   * - ``rsw_tx``
+     - ``time_code_held``
+     - 8
+     - 64
+     - ``tc_send``
+   * - ``rsw_regs``
+     - ``access_write``, ``access_write_enable``, ``access_address``, ``access_data``
+     - 1
+     - 44
+     - ``phase`` IDLE, ``request_synced`` and not ``acknowledge``
+   * - ``rsw_regs``
+     - ``response_data``
+     - 1
+     - 32
+     - ``phase`` ACCESS without a table access, or TABLE_WAIT with a table done
+   * - ``rsw_regs``
+     - ``timer_limit``
+     - 1
+     - 24
+     - ``register_write`` to ``TIMER_LIMIT``
+   * - ``rsw_regs``
+     - ``slot_staging``
+     - 1
+     - 32
+     - ``register_write`` to a ``SLOT_LOW``
+   * - ``rsw_regs``
+     - ``link_start``, ``link_autostart``, ``disable_request`` and ``rate_divider`` of a port
+     - 8
+     - 72
+     - ``register_write`` to its ``PORT_CONTROL``
+   * - ``rsw_regs``
+     - ``tc_error_count``
+     - 1
+     - 8
+     - clearing write, or ``tc_error`` below 255
+   * - ``rsw_regs``
+     - ``discard_count``, ``ecc_corrected_count``, ``ecc_uncorrectable_count`` and
+       ``credit_error_count`` of a port, one gate each
+     - 32
+     - 256
+     - ``errors_clear``, or the counter's event below 255
+   * - ``rsw_regs``
+     - ``dropped_count`` of a port
+     - 8
+     - 128
+     - ``dropped_clear``, ``drop_event`` or ``fct_drop_event``
+   * - ``rsw_route``
+     - ``route_tag``, ``route_strip``, ``route_discard``, ``route_group``, ``route_priority`` of
+       an input
+     - 8
+     - 168
+     - ``arrival_here`` and not ``arrival_passed``
+   * - ``rsw_route``
+     - ``request_group``, ``request_priority`` of an input
+     - 8
+     - 72
+     - ``result_here`` or ``fast``
+   * - ``rsw_scheduler``
+     - ``time_count``, ``time_last``, ``time_seen``
+     - 1
+     - 15
+     - ``tick``
+   * - ``rsw_scheduler``
+     - ``tc_out_time``
+     - 1
+     - 8
+     - ``tc_valid``
+   * - ``rsw_scheduler``
+     - ``permission``
+     - 1
+     - 64
+     - ``c_tc``
+   * - ``rsw_slice``
+     - ``queue_char[k]``, one queue entry
+     - 32
+     - 288
+     - ``queue_push`` with ``queue_free`` at k
+   * - ``rsw_slice``
+     - ``packet_open``, ``after_end``, ``push_address``
+     - 8
+     - 96
+     - ``push``
+   * - ``rsw_slice``
+     - ``stored``
+     - 8
+     - 88
+     - ``push`` or ``pop``, not both
+   * - ``rsw_slice``
+     - ``write_pointer``
+     - 8
+     - 80
+     - ``write_now``
+   * - ``rsw_slice``
+     - ``read_pointer``
+     - 8
+     - 80
+     - ``read_now``
+   * - ``rsw_slice``
+     - ``entry_valid[k]``, ``entry_char[k]``, ``entry_corrupt[k]``, one head entry
+     - 24
+     - 264
+     - ``pop`` or ``insert[k]``
+   * - ``rsw_slice``
+     - ``head_address``
+     - 8
+     - 80
+     - ``pop``
+   * - ``rsw_crossbar``
+     - ``owner`` of an output
+     - 8
+     - 64
+     - a grant while the output is not held, owes no EEP and is not active
+   * - ``rsw_crossbar``
+     - ``char_out`` of an output
+     - 8
+     - 72
+     - not held, and an owed EEP with ``ready``, or ``finish`` or ``forward``
+   * - Total
+     -
+     - 320
+     - 3,251
+     -
+
+The counts are those of the synthesized netlist of release 1.3 (``make lp-synth``), which holds
+5,959 flops like release 1.1. 871 flops still load through an enable mux, against 3,970 in release
+1.1, and no flop behind a gate has one. ``dropped_count`` and the head entries had no enable in the
+RTL. The first changes only on a clear or an event and the second only on a pop or an insert, so
+those open their gates. A register with a synchronous clear and an enable opens its gate on
+either, so the clear still loads.
+
+Each gate's test enable is ``scan_en``, so every flop clocks in shift. In capture ``scan_en`` is
+low and the functional enables gate the two capture pulses as in function, so a bank whose enable
+is low in the captured state keeps its value. The gates' latches are not scan cells, and the
+chains hold the same flops as in release 1.1.
+
+Each gate is also open while the ``clk_sys`` reset is asserted. The flops have asynchronous resets
+and need no clock for them in silicon. A two-state simulation can start with the reset
+synchronizer's output already low, with no falling edge, and a bank behind a closed gate then
+keeps its start-up values. The testbench failed in this way on the first gated RTL
+(``link_autostart`` and the dividers read 0 after reset), and passes with the gates open in reset.
+The reset synchronizer's output therefore also reaches every gate's enable, and the layout must
+time that path as a clock-gating setup check, besides the recovery checks at the flops.
+
+``tc_out_time``, ``link_start`` and ``link_autostart`` drive ports and are behind gates. Their
+clock arrival counts in the mean arrival of the port registers, which must stay within 0.15 ns of
+release 1.1's at the slow corner and 0.1 ns at the fast one in every mode.
+
 Floorplan and clocking
 ----------------------
 

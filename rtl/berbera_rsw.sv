@@ -287,6 +287,7 @@ module berbera_rsw #(
   rsw_switch u_switch (
     .clk                     (clk_sys_tree),
     .rst_n                   (sys_rst_n),
+    .scan_en                 (scan_en),
     .rx_char                 (rx_char),
     .rx_valid                (rx_valid),
     .rx_state                (rx_state),
@@ -333,6 +334,7 @@ module berbera_rsw #(
     ) u_tx (
       .clk_sys         (clk_sys_tree),
       .rst_sys_n       (sys_rst_n),
+      .scan_en         (scan_en),
       .link_state      (link_state[port]),
       .fct_received    (rx_fct[port]),
       .fct_request     (fct_request[port]),
@@ -416,6 +418,7 @@ module berbera_rsw #(
   rsw_regs u_regs (
     .clk                     (clk_sys_tree),
     .rst_n                   (sys_rst_n),
+    .scan_en                 (scan_en),
     .request                 (register_request),
     .request_write           (register_request_write),
     .request_write_enable    (register_request_write_enable),

@@ -2,6 +2,7 @@
 module rsw_crossbar (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [7:0]      pick_valid,
   input  logic [7:0][7:0] pick_output,       // one-hot
@@ -102,51 +103,142 @@ module rsw_crossbar (
     assign cut = active & !finish & (expired_now | !permit_now);
     assign forward = active & !cut & selected_valid & !selected_char[8] & ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        owner <= '0;
-        active <= 1'b0;
-        sent <= 1'b0;
-        eep_owed <= 1'b0;
-        took <= 1'b0;
-        write <= 1'b0;
-        char_out <= '0;
-        written_1 <= 1'b0;
-        written_2 <= 1'b0;
-      end else begin
-        took <= 1'b0;
-        write <= 1'b0;
-        written_1 <= write;
-        written_2 <= written_1;
-        if (hold) begin
+    if (rsw_grade::CLOCK_GATING) begin : g_gated
+      logic owner_load;
+      logic owner_clock;
+      logic char_load;
+      logic char_clock;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
           active <= 1'b0;
-          eep_owed <= 1'b0;
-        end else if (eep_owed) begin
-          if (ready) begin
-            write <= 1'b1;
-            char_out <= CHAR_EEP;
-            took <= 1'b1;
-            eep_owed <= 1'b0;
-          end
-        end else if (active) begin
-          if (finish) begin
-            write <= sent;
-            char_out <= selected_char;
-            took <= 1'b1;
-            active <= 1'b0;
-          end else if (cut) begin
-            eep_owed <= sent;
-            active <= 1'b0;
-          end else if (forward) begin
-            write <= 1'b1;
-            char_out <= selected_char;
-            took <= 1'b1;
-            sent <= 1'b1;
-          end
-        end else if (|grant) begin
-          owner <= grant;
-          active <= 1'b1;
           sent <= 1'b0;
+          eep_owed <= 1'b0;
+          took <= 1'b0;
+          write <= 1'b0;
+          written_1 <= 1'b0;
+          written_2 <= 1'b0;
+        end else begin
+          took <= 1'b0;
+          write <= 1'b0;
+          written_1 <= write;
+          written_2 <= written_1;
+          if (hold) begin
+            active <= 1'b0;
+            eep_owed <= 1'b0;
+          end else if (eep_owed) begin
+            if (ready) begin
+              write <= 1'b1;
+              took <= 1'b1;
+              eep_owed <= 1'b0;
+            end
+          end else if (active) begin
+            if (finish) begin
+              write <= sent;
+              took <= 1'b1;
+              active <= 1'b0;
+            end else if (cut) begin
+              eep_owed <= sent;
+              active <= 1'b0;
+            end else if (forward) begin
+              write <= 1'b1;
+              took <= 1'b1;
+              sent <= 1'b1;
+            end
+          end else if (|grant) begin
+            active <= 1'b1;
+            sent <= 1'b0;
+          end
+        end
+      end
+
+      // Owner, on a grant to a free output
+      assign owner_load = !hold && !eep_owed && !active && |grant;
+
+      // Each gate is also open while the reset is asserted. A two-state simulation can start in
+      // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+      // values until its first load.
+      rsw_clock_gate u_owner_gate (
+        .clk         (clk),
+        .enable      (owner_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (owner_clock)
+      );
+
+      always_ff @(posedge owner_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          owner <= '0;
+        end else begin
+          owner <= grant;
+        end
+      end
+
+      // Character out, on an owed EEP or a character taken
+      assign char_load = !hold && (eep_owed ? ready : active && (finish || forward));
+
+      rsw_clock_gate u_char_gate (
+        .clk         (clk),
+        .enable      (char_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (char_clock)
+      );
+
+      always_ff @(posedge char_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          char_out <= '0;
+        end else if (eep_owed) begin
+          char_out <= CHAR_EEP;
+        end else begin
+          char_out <= selected_char;
+        end
+      end
+    end else begin : g_ungated
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          owner <= '0;
+          active <= 1'b0;
+          sent <= 1'b0;
+          eep_owed <= 1'b0;
+          took <= 1'b0;
+          write <= 1'b0;
+          char_out <= '0;
+          written_1 <= 1'b0;
+          written_2 <= 1'b0;
+        end else begin
+          took <= 1'b0;
+          write <= 1'b0;
+          written_1 <= write;
+          written_2 <= written_1;
+          if (hold) begin
+            active <= 1'b0;
+            eep_owed <= 1'b0;
+          end else if (eep_owed) begin
+            if (ready) begin
+              write <= 1'b1;
+              char_out <= CHAR_EEP;
+              took <= 1'b1;
+              eep_owed <= 1'b0;
+            end
+          end else if (active) begin
+            if (finish) begin
+              write <= sent;
+              char_out <= selected_char;
+              took <= 1'b1;
+              active <= 1'b0;
+            end else if (cut) begin
+              eep_owed <= sent;
+              active <= 1'b0;
+            end else if (forward) begin
+              write <= 1'b1;
+              char_out <= selected_char;
+              took <= 1'b1;
+              sent <= 1'b1;
+            end
+          end else if (|grant) begin
+            owner <= grant;
+            active <= 1'b1;
+            sent <= 1'b0;
+          end
         end
       end
     end

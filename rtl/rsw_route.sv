@@ -2,6 +2,7 @@
 module rsw_route (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [7:0]      arrival_valid,
   input  logic [7:0][8:0] arrival_char,
@@ -277,81 +278,204 @@ module rsw_route (
 
   // REGISTERS PER INPUT
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      route_valid <= '0;
-      route_tag <= '0;
-      route_strip <= '0;
-      route_discard <= '0;
-      route_group <= '0;
-      route_priority <= '0;
-      request_valid <= '0;
-      request_group <= '0;
-      request_priority <= '0;
-      arrival_busy <= '0;
-      head_request <= '0;
-      head_busy <= '0;
-      command_forward <= '0;
-      command_strip <= '0;
-      command_discard <= '0;
-      pick_valid <= '0;
-      pick_output <= '0;
-      pick_priority <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_inputs
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        route_valid <= '0;
+        request_valid <= '0;
+        arrival_busy <= '0;
+        head_request <= '0;
+        head_busy <= '0;
+        command_forward <= '0;
+        command_strip <= '0;
+        command_discard <= '0;
+        pick_valid <= '0;
+        pick_output <= '0;
+        pick_priority <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) begin
 
-        // Route register
-        // A header written straight to the buffer can reach the head and be dropped
-        // there in the cycle its lookup lands. Its result is not kept, because the
-        // tag would match a later word once the buffer wraps.
-        if (arrival_here[i] & !arrival_passed[i]) begin
-          route_valid[i] <= 1'b1;
+          // Route register valid
+          // A header written straight to the buffer can reach the head and be dropped
+          // there in the cycle its lookup lands. Its result is not kept, because the
+          // tag would match a later word once the buffer wraps.
+          if (arrival_here[i] & !arrival_passed[i]) begin
+            route_valid[i] <= 1'b1;
+          end else if (hit[i] & head_valid[i]) begin
+            route_valid[i] <= 1'b0;
+          end
+
+          // Lookups in flight
+          if (lookup_grant[i] & !head_request[i]) begin
+            arrival_busy[i] <= 1'b1;
+          end else if (arrival_here[i]) begin
+            arrival_busy[i] <= 1'b0;
+          end
+          if (lookup_grant[i] & head_request[i]) begin
+            head_request[i] <= 1'b0;
+            head_busy[i] <= 1'b1;
+          end else if (head_want[i]) begin
+            head_request[i] <= 1'b1;
+          end else if (result_here[i]) begin
+            head_busy[i] <= 1'b0;
+          end
+
+          // Request register valid
+          if (result_here[i]) begin
+            request_valid[i] <= !result_discard;
+          end else if (fast[i]) begin
+            request_valid[i] <= !route_discard[i] & !unreachable[i];
+          end else if (input_connected[i] | unreachable[i]) begin
+            request_valid[i] <= 1'b0;
+          end
+
+          // Commands to the slice
+          command_forward[i] <= (fast[i] & !route_strip[i] & !route_discard[i] & !unreachable[i]) | (result_here[i] & !result_strip & !result_discard);
+          command_strip[i] <= (fast[i] & route_strip[i]) | (result_here[i] & result_strip);
+          command_discard[i] <= (fast[i] & route_discard[i]) | unreachable[i] | (result_here[i] & result_discard);
+
+          // Pick for the output arbiters
+          pick_valid[i] <= pick_now[i];
+          pick_output[i] <= chosen[i];
+          pick_priority[i] <= candidate_priority[i];
+        end
+      end
+    end
+
+    // Route and request fields, one gate for each bank of each input
+    for (genvar i = 0; i < 8; i++) begin : g_input
+      logic route_load;
+      logic route_clock;
+      logic request_load;
+      logic request_clock;
+
+      assign route_load = arrival_here[i] & !arrival_passed[i];
+
+      // Each gate is also open while the reset is asserted. A two-state simulation can start in
+      // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+      // values until its first load.
+      rsw_clock_gate u_route_gate (
+        .clk         (clk),
+        .enable      (route_load | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (route_clock)
+      );
+
+      always_ff @(posedge route_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          route_tag[i] <= '0;
+          route_strip[i] <= 1'b0;
+          route_discard[i] <= 1'b0;
+          route_group[i] <= '0;
+          route_priority[i] <= 1'b0;
+        end else begin
           route_tag[i] <= c_tag;
           route_strip[i] <= result_strip;
           route_discard[i] <= result_discard;
           route_group[i] <= result_group;
           route_priority[i] <= result_priority;
-        end else if (hit[i] & head_valid[i]) begin
-          route_valid[i] <= 1'b0;
         end
+      end
 
-        // Lookups in flight
-        if (lookup_grant[i] & !head_request[i]) begin
-          arrival_busy[i] <= 1'b1;
-        end else if (arrival_here[i]) begin
-          arrival_busy[i] <= 1'b0;
-        end
-        if (lookup_grant[i] & head_request[i]) begin
-          head_request[i] <= 1'b0;
-          head_busy[i] <= 1'b1;
-        end else if (head_want[i]) begin
-          head_request[i] <= 1'b1;
+      assign request_load = result_here[i] | fast[i];
+
+      rsw_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_load | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (request_clock)
+      );
+
+      always_ff @(posedge request_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          request_group[i] <= '0;
+          request_priority[i] <= 1'b0;
         end else if (result_here[i]) begin
-          head_busy[i] <= 1'b0;
-        end
-
-        // Request register
-        if (result_here[i]) begin
-          request_valid[i] <= !result_discard;
           request_group[i] <= result_group;
           request_priority[i] <= result_priority;
-        end else if (fast[i]) begin
-          request_valid[i] <= !route_discard[i] & !unreachable[i];
+        end else begin
           request_group[i] <= route_group[i];
           request_priority[i] <= route_priority[i];
-        end else if (input_connected[i] | unreachable[i]) begin
-          request_valid[i] <= 1'b0;
         end
+      end
+    end
+  end else begin : g_ungated_inputs
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        route_valid <= '0;
+        route_tag <= '0;
+        route_strip <= '0;
+        route_discard <= '0;
+        route_group <= '0;
+        route_priority <= '0;
+        request_valid <= '0;
+        request_group <= '0;
+        request_priority <= '0;
+        arrival_busy <= '0;
+        head_request <= '0;
+        head_busy <= '0;
+        command_forward <= '0;
+        command_strip <= '0;
+        command_discard <= '0;
+        pick_valid <= '0;
+        pick_output <= '0;
+        pick_priority <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) begin
 
-        // Commands to the slice
-        command_forward[i] <= (fast[i] & !route_strip[i] & !route_discard[i] & !unreachable[i]) | (result_here[i] & !result_strip & !result_discard);
-        command_strip[i] <= (fast[i] & route_strip[i]) | (result_here[i] & result_strip);
-        command_discard[i] <= (fast[i] & route_discard[i]) | unreachable[i] | (result_here[i] & result_discard);
+          // Route register
+          // A header written straight to the buffer can reach the head and be dropped
+          // there in the cycle its lookup lands. Its result is not kept, because the
+          // tag would match a later word once the buffer wraps.
+          if (arrival_here[i] & !arrival_passed[i]) begin
+            route_valid[i] <= 1'b1;
+            route_tag[i] <= c_tag;
+            route_strip[i] <= result_strip;
+            route_discard[i] <= result_discard;
+            route_group[i] <= result_group;
+            route_priority[i] <= result_priority;
+          end else if (hit[i] & head_valid[i]) begin
+            route_valid[i] <= 1'b0;
+          end
 
-        // Pick for the output arbiters
-        pick_valid[i] <= pick_now[i];
-        pick_output[i] <= chosen[i];
-        pick_priority[i] <= candidate_priority[i];
+          // Lookups in flight
+          if (lookup_grant[i] & !head_request[i]) begin
+            arrival_busy[i] <= 1'b1;
+          end else if (arrival_here[i]) begin
+            arrival_busy[i] <= 1'b0;
+          end
+          if (lookup_grant[i] & head_request[i]) begin
+            head_request[i] <= 1'b0;
+            head_busy[i] <= 1'b1;
+          end else if (head_want[i]) begin
+            head_request[i] <= 1'b1;
+          end else if (result_here[i]) begin
+            head_busy[i] <= 1'b0;
+          end
+
+          // Request register
+          if (result_here[i]) begin
+            request_valid[i] <= !result_discard;
+            request_group[i] <= result_group;
+            request_priority[i] <= result_priority;
+          end else if (fast[i]) begin
+            request_valid[i] <= !route_discard[i] & !unreachable[i];
+            request_group[i] <= route_group[i];
+            request_priority[i] <= route_priority[i];
+          end else if (input_connected[i] | unreachable[i]) begin
+            request_valid[i] <= 1'b0;
+          end
+
+          // Commands to the slice
+          command_forward[i] <= (fast[i] & !route_strip[i] & !route_discard[i] & !unreachable[i]) | (result_here[i] & !result_strip & !result_discard);
+          command_strip[i] <= (fast[i] & route_strip[i]) | (result_here[i] & result_strip);
+          command_discard[i] <= (fast[i] & route_discard[i]) | unreachable[i] | (result_here[i] & result_discard);
+
+          // Pick for the output arbiters
+          pick_valid[i] <= pick_now[i];
+          pick_output[i] <= chosen[i];
+          pick_priority[i] <= candidate_priority[i];
+        end
       end
     end
   end

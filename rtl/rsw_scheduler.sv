@@ -2,6 +2,7 @@
 module rsw_scheduler (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            tc_in_tick,
   input  logic [7:0]      tc_in_time,
@@ -55,15 +56,41 @@ module rsw_scheduler (
   assign time_next = time_count + 6'd1;
   assign tc_valid = tick && time_in[5:0] == time_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      time_count <= '0;
-      time_last <= '0;
-      time_seen <= 1'b0;
-    end else if (tick) begin
-      time_count <= time_in[5:0];
-      time_last <= time_in;
-      time_seen <= 1'b1;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_time
+    logic time_clock;
+
+    // Each gate is also open while the reset is asserted. A two-state simulation can start in
+    // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+    // values until its first load.
+    rsw_clock_gate u_time_gate (
+      .clk         (clk),
+      .enable      (tick | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (time_clock)
+    );
+
+    always_ff @(posedge time_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        time_count <= '0;
+        time_last <= '0;
+        time_seen <= 1'b0;
+      end else begin
+        time_count <= time_in[5:0];
+        time_last <= time_in;
+        time_seen <= 1'b1;
+      end
+    end
+  end else begin : g_ungated_time
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        time_count <= '0;
+        time_last <= '0;
+        time_seen <= 1'b0;
+      end else if (tick) begin
+        time_count <= time_in[5:0];
+        time_last <= time_in;
+        time_seen <= 1'b1;
+      end
     end
   end
 
@@ -71,18 +98,49 @@ module rsw_scheduler (
 
   // BROADCAST
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tc_out_tick <= 1'b0;
-      tc_out_time <= '0;
-      tc_send <= '0;
-      tc_error <= 1'b0;
-    end else begin
-      tc_out_tick <= tc_valid;
-      tc_send <= tc_valid ? link_run : 8'h00;
-      tc_error <= tick & !tc_valid;
-      if (tc_valid) begin
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_broadcast
+    logic time_out_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tc_out_tick <= 1'b0;
+        tc_send <= '0;
+        tc_error <= 1'b0;
+      end else begin
+        tc_out_tick <= tc_valid;
+        tc_send <= tc_valid ? link_run : 8'h00;
+        tc_error <= tick & !tc_valid;
+      end
+    end
+
+    rsw_clock_gate u_time_out_gate (
+      .clk         (clk),
+      .enable      (tc_valid | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (time_out_clock)
+    );
+
+    always_ff @(posedge time_out_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tc_out_time <= '0;
+      end else begin
         tc_out_time <= time_in;
+      end
+    end
+  end else begin : g_ungated_broadcast
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tc_out_tick <= 1'b0;
+        tc_out_time <= '0;
+        tc_send <= '0;
+        tc_error <= 1'b0;
+      end else begin
+        tc_out_tick <= tc_valid;
+        tc_send <= tc_valid ? link_run : 8'h00;
+        tc_error <= tick & !tc_valid;
+        if (tc_valid) begin
+          tc_out_time <= time_in;
+        end
       end
     end
   end
@@ -160,11 +218,30 @@ module rsw_scheduler (
 
   // PERMISSION MATRIX
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      permission <= '0;
-    end else if (c_tc) begin
-      permission <= slot_data;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_permission
+    logic permission_clock;
+
+    rsw_clock_gate u_permission_gate (
+      .clk         (clk),
+      .enable      (c_tc | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (permission_clock)
+    );
+
+    always_ff @(posedge permission_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        permission <= '0;
+      end else begin
+        permission <= slot_data;
+      end
+    end
+  end else begin : g_ungated_permission
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        permission <= '0;
+      end else if (c_tc) begin
+        permission <= slot_data;
+      end
     end
   end
 

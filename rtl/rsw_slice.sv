@@ -2,6 +2,7 @@
 module rsw_slice (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       phase,           // write-slot phase, tied per port
 
   input  logic [8:0] rx_char,
@@ -119,25 +120,72 @@ module rsw_slice (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_open <= 1'b0;
-      after_end <= 1'b1;
-      push_address <= '0;
-    end else if (push) begin
-      packet_open <= !push_char[8];
-      after_end <= push_char[8];
-      push_address <= push_address + 10'd1;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_push
+    logic push_clock;
+
+    // Each gate is also open while the reset is asserted. A two-state simulation can start in
+    // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+    // values until its first load.
+    rsw_clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      (push | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (push_clock)
+    );
+
+    always_ff @(posedge push_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        packet_open <= 1'b0;
+        after_end <= 1'b1;
+        push_address <= '0;
+      end else begin
+        packet_open <= !push_char[8];
+        after_end <= push_char[8];
+        push_address <= push_address + 10'd1;
+      end
+    end
+  end else begin : g_ungated_push
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        packet_open <= 1'b0;
+        after_end <= 1'b1;
+        push_address <= '0;
+      end else if (push) begin
+        packet_open <= !push_char[8];
+        after_end <= push_char[8];
+        push_address <= push_address + 10'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stored <= '0;
-    end else if (push & !pop) begin
-      stored <= stored + 11'd1;
-    end else if (!push & pop) begin
-      stored <= stored - 11'd1;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_stored
+    logic stored_clock;
+
+    rsw_clock_gate u_stored_gate (
+      .clk         (clk),
+      .enable      ((push ^ pop) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stored_clock)
+    );
+
+    always_ff @(posedge stored_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (push) begin
+        stored <= stored + 11'd1;
+      end else begin
+        stored <= stored - 11'd1;
+      end
+    end
+  end else begin : g_ungated_stored
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (push & !pop) begin
+        stored <= stored + 11'd1;
+      end else if (!push & pop) begin
+        stored <= stored - 11'd1;
+      end
     end
   end
 
@@ -201,22 +249,63 @@ module rsw_slice (
   assign queue_pop = write_turn & !queue_empty;
   assign queue_free = queue_first + queue_count[1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_char <= '0;
-      queue_first <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_char[queue_free] <= push_char;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_first <= '0;
+        queue_count <= '0;
+      end else begin
+        if (queue_pop) begin
+          queue_first <= queue_first + 2'd1;
+        end
+        if (queue_push & !queue_pop) begin
+          queue_count <= queue_count + 3'd1;
+        end else if (!queue_push & queue_pop) begin
+          queue_count <= queue_count - 3'd1;
+        end
       end
-      if (queue_pop) begin
-        queue_first <= queue_first + 2'd1;
+    end
+
+    // One gate for each queue entry
+    for (genvar k = 0; k < 4; k++) begin : g_queue_entry
+      logic entry_load;
+      logic entry_clock;
+
+      assign entry_load = queue_push && queue_free == 2'(k);
+
+      rsw_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_char[k] <= '0;
+        end else begin
+          queue_char[k] <= push_char;
+        end
       end
-      if (queue_push & !queue_pop) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (!queue_push & queue_pop) begin
-        queue_count <= queue_count - 3'd1;
+    end
+  end else begin : g_ungated_queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_char <= '0;
+        queue_first <= '0;
+        queue_count <= '0;
+      end else begin
+        if (queue_push) begin
+          queue_char[queue_free] <= push_char;
+        end
+        if (queue_pop) begin
+          queue_first <= queue_first + 2'd1;
+        end
+        if (queue_push & !queue_pop) begin
+          queue_count <= queue_count + 3'd1;
+        end else if (!queue_push & queue_pop) begin
+          queue_count <= queue_count - 3'd1;
+        end
       end
     end
   end
@@ -259,19 +348,62 @@ module rsw_slice (
     .read_data  ({spare_unused, buffer_data})
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      read_issued <= 1'b0;
-    end else begin
-      if (write_now) begin
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_pointers
+    logic write_clock;
+    logic read_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_issued <= 1'b0;
+      end else begin
+        read_issued <= read_now;
+      end
+    end
+
+    rsw_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_now | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+      end else begin
         write_pointer <= write_pointer + 10'd1;
       end
-      if (read_now) begin
+    end
+
+    rsw_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_now | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+      end else begin
         read_pointer <= read_pointer + 10'd1;
       end
-      read_issued <= read_now;
+    end
+  end else begin : g_ungated_pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        read_issued <= 1'b0;
+      end else begin
+        if (write_now) begin
+          write_pointer <= write_pointer + 10'd1;
+        end
+        if (read_now) begin
+          read_pointer <= read_pointer + 10'd1;
+        end
+        read_issued <= read_now;
+      end
     end
   end
 
@@ -330,16 +462,54 @@ module rsw_slice (
   assign insert[1] = data_valid & shift_valid[0] & !shift_valid[1];
   assign insert[2] = data_valid & shift_valid[1] & !shift_valid[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      entry_char <= '0;
-      entry_corrupt <= '0;
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        entry_valid[k] <= shift_valid[k] | insert[k];
-        entry_char[k] <= insert[k] ? entry_char_in : shift_char[k];
-        entry_corrupt[k] <= insert[k] ? uncorrectable : shift_corrupt[k];
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_head
+    logic [2:0]      upper_valid;
+    logic [2:0][8:0] upper_char;
+    logic [2:0]      upper_corrupt;
+
+    // An entry changes only on a pop or an insert, and on a pop without an insert it takes
+    // the entry above, so it needs no hold path behind its gate.
+    assign upper_valid = {1'b0, entry_valid[2:1]};
+    assign upper_char = {9'h000, entry_char[2:1]};
+    assign upper_corrupt = {1'b0, entry_corrupt[2:1]};
+
+    for (genvar k = 0; k < 3; k++) begin : g_head_entry
+      logic entry_load;
+      logic entry_clock;
+
+      assign entry_load = pop | insert[k];
+
+      rsw_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_valid[k] <= 1'b0;
+          entry_char[k] <= '0;
+          entry_corrupt[k] <= 1'b0;
+        end else begin
+          entry_valid[k] <= upper_valid[k] | insert[k];
+          entry_char[k] <= insert[k] ? entry_char_in : upper_char[k];
+          entry_corrupt[k] <= insert[k] ? uncorrectable : upper_corrupt[k];
+        end
+      end
+    end
+  end else begin : g_ungated_head
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid <= '0;
+        entry_char <= '0;
+        entry_corrupt <= '0;
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          entry_valid[k] <= shift_valid[k] | insert[k];
+          entry_char[k] <= insert[k] ? entry_char_in : shift_char[k];
+          entry_corrupt[k] <= insert[k] ? uncorrectable : shift_corrupt[k];
+        end
       end
     end
   end
@@ -416,11 +586,30 @@ module rsw_slice (
 
   assign head_pop = pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_address <= '0;
-    end else if (pop) begin
-      head_address <= head_address + 10'd1;
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_head_address
+    logic head_address_clock;
+
+    rsw_clock_gate u_head_address_gate (
+      .clk         (clk),
+      .enable      (pop | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (head_address_clock)
+    );
+
+    always_ff @(posedge head_address_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        head_address <= '0;
+      end else begin
+        head_address <= head_address + 10'd1;
+      end
+    end
+  end else begin : g_ungated_head_address
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_address <= '0;
+      end else if (pop) begin
+        head_address <= head_address + 10'd1;
+      end
     end
   end
 

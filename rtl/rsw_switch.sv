@@ -2,6 +2,7 @@
 module rsw_switch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0][8:0]  rx_char,
   input  logic [7:0]       rx_valid,
   input  logic [7:0][2:0]  rx_state,
@@ -74,6 +75,7 @@ module rsw_switch (
   rsw_slice u_slice [8:1] (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .phase                   (8'b1010_1010),
     .rx_char                 (rx_char),
     .rx_valid                (rx_valid),
@@ -113,6 +115,7 @@ module rsw_switch (
   rsw_route u_route (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .arrival_valid          (arrival_valid),
     .arrival_char           (arrival_char),
     .arrival_address        (arrival_address),
@@ -147,6 +150,7 @@ module rsw_switch (
   rsw_scheduler u_scheduler (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .tc_in_tick            (tc_in_tick),
     .tc_in_time            (tc_in_time),
     .tc_out_tick           (tc_out_tick),
@@ -175,6 +179,7 @@ module rsw_switch (
   rsw_crossbar u_crossbar (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pick_valid      (pick_valid),
     .pick_output     (pick_output),
     .pick_priority   (pick_priority),

@@ -4,6 +4,7 @@ module rsw_tx #(
 ) (
   input  logic       clk_sys,
   input  logic       rst_sys_n,
+  input  logic       scan_en,
   input  logic [2:0] link_state,
   input  logic       fct_received,
   input  logic       fct_request,
@@ -182,18 +183,50 @@ module rsw_tx #(
   );
 
   // Time-code toggle and held value
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-    if (!rst_sys_n) begin
-      time_code_toggle <= 1'b0;
-      time_code_held   <= 8'd0;
-    end else begin
-      if (time_code_source_clear) begin
+  if (rsw_grade::CLOCK_GATING) begin : g_gated_time_code
+    logic time_code_clock;
+
+    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+      if (!rst_sys_n) begin
+        time_code_toggle <= 1'b0;
+      end else if (time_code_source_clear) begin
         time_code_toggle <= tc_send;
       end else if (tc_send) begin
         time_code_toggle <= ~time_code_toggle;
       end
-      if (tc_send) begin
+    end
+
+    // Each gate is also open while the reset is asserted. A two-state simulation can start in
+    // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+    // values until its first load.
+    rsw_clock_gate u_held_gate (
+      .clk         (clk_sys),
+      .enable      (tc_send || !rst_sys_n),
+      .test_enable (scan_en),
+      .gated_clk   (time_code_clock)
+    );
+
+    always_ff @(posedge time_code_clock or negedge rst_sys_n) begin
+      if (!rst_sys_n) begin
+        time_code_held <= 8'd0;
+      end else begin
         time_code_held <= tc_value;
+      end
+    end
+  end else begin : g_ungated_time_code
+    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+      if (!rst_sys_n) begin
+        time_code_toggle <= 1'b0;
+        time_code_held   <= 8'd0;
+      end else begin
+        if (time_code_source_clear) begin
+          time_code_toggle <= tc_send;
+        end else if (tc_send) begin
+          time_code_toggle <= ~time_code_toggle;
+        end
+        if (tc_send) begin
+          time_code_held <= tc_value;
+        end
       end
     end
   end
@@ -228,6 +261,7 @@ module rsw_tx #(
   ) u_fifo (
     .clk_write    (clk_sys),
     .rst_write_n  (rst_sys_n),
+    .scan_en      (scan_en),
     .write_hold   (link_source_hold),
     .write_clear  (link_source_clear),
     .write_enable (char_write),

@@ -4,6 +4,7 @@ module rsw_tx_fifo #(
 ) (
   input  logic       clk_write,
   input  logic       rst_write_n,
+  input  logic       scan_en,
   input  logic       write_hold,    // report no space
   input  logic       write_clear,
   input  logic       write_enable,
@@ -74,11 +75,33 @@ module rsw_tx_fifo #(
 
     assign entry_write = write_enable && (write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(entry));
 
-    always_ff @(posedge clk_write or negedge rst_write_n) begin
-      if (!rst_write_n) begin
-        storage[entry] <= 9'd0;
-      end else if (entry_write) begin
-        storage[entry] <= write_data;
+    if (rsw_grade::CLOCK_GATING) begin : g_gated
+      logic entry_clock;
+
+      // Each gate is also open while the reset is asserted. A two-state simulation can start in
+      // reset with no falling edge on it, and a bank that is never clocked there keeps its start-up
+      // values until its first load.
+      rsw_clock_gate u_clock_gate (
+        .clk         (clk_write),
+        .enable      (entry_write || !rst_write_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge rst_write_n) begin
+        if (!rst_write_n) begin
+          storage[entry] <= 9'd0;
+        end else begin
+          storage[entry] <= write_data;
+        end
+      end
+    end else begin : g_ungated
+      always_ff @(posedge clk_write or negedge rst_write_n) begin
+        if (!rst_write_n) begin
+          storage[entry] <= 9'd0;
+        end else if (entry_write) begin
+          storage[entry] <= write_data;
+        end
       end
     end
   end

@@ -16,6 +16,7 @@ module rsw_switch_latency_tb;
   always #5 clk = ~clk;
 
   // DUT
+  logic             scan_en = 0;
   logic [7:0][8:0]  rx_char = '0;
   logic [7:0]       rx_valid = '0;
   logic [7:0][2:0]  rx_state = {8{3'd5}};
