@@ -24,6 +24,8 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
+# EQUIV_CLOCK_GATES=as_enables lets a library clock gate of the netlist stand for the enable of
+# the reference's registers, for a gated netlist against ungated RTL.
 # With EQUIV_SCAN_OUT_OFF=1 (a netlist with stitched chains) the scan outputs, which the RTL
 # ties low, are taken off the reference and turned into wires in a copy of the netlist.
 remove_args=()
@@ -65,6 +67,7 @@ clock: ['clk_sys', 'clk_tx', 'clk_cfg', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
+${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 8
