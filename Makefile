@@ -47,7 +47,7 @@ $(FLOW_DIR)/detail.stamp: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/detail.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/scan_stitch.tcl)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$< $(SETTINGS) flow/cts.tcl flow/buffer_clocks.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/cts.tcl flow/buffer_clocks.tcl flow/clock_gates.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_global.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/route_global.tcl scripts/clock_figures.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/route_detail.stamp: $(FLOW_DIR)/route_global.odb FORCE
@@ -191,6 +191,8 @@ ci:
 	$(MAKE) grade-function || failed="$$failed grade-function"; \
 	$(MAKE) grade-tests || failed="$$failed grade-tests"; \
 	$(MAKE) grade-floorplan-check || failed="$$failed grade-floorplan"; \
+	$(MAKE) lp-function || failed="$$failed lp-function"; \
+	$(MAKE) lp-tests || failed="$$failed lp-tests"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
@@ -200,3 +202,4 @@ include flow/picture.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/grade_125.mk
+include flow/lp.mk

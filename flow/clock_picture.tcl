@@ -37,6 +37,8 @@ proc tree_nets {root} {
                 set master [[$sink getInst] getMaster]
                 if {[$sink isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
                     lappend frontier [$sink getInst]
+                } elseif {[$sink isInputSignal] && [regexp {^sg13g2_\w*lgcp_} [$master getName]]} {
+                    lappend ::gates [$sink getInst]
                 }
             }
         }
@@ -50,6 +52,7 @@ foreach inst [$block getInsts] {
         lappend buffer_nets [[$inst findITerm A_CLK] getNet]
     }
 }
+set gates {}
 dict for {root group} $roots {
     set count 0
     foreach net [tree_nets $root] {
@@ -60,6 +63,21 @@ dict for {root group} $roots {
     }
     puts "clock picture: $root, $count nets"
 }
+
+# GATED BRANCHES
+# A release with clock gates draws the branches below them apart, in place of the buffer SRAMs'
+# clock nets, and marks each gate with a dot.
+if {[llength $gates]} {
+    set buffer_nets {}
+    set count 0
+    foreach gate $gates {
+        foreach net [tree_nets [$gate getName]] {
+            gui::highlight_net [$net getName] $buffer_group
+            incr count
+        }
+    }
+    puts "clock picture: [llength $gates] gates, $count gated nets"
+}
 foreach net $buffer_nets {
     gui::highlight_net [$net getName] $buffer_group
 }
@@ -67,7 +85,7 @@ foreach net $buffer_nets {
 # The buffers' clock pins are too small to see, so a ring marks each.
 set dbu [[ord::get_db] getDbuPerMicron]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x16_c2_bm_bist"} continue
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x16_c2_bm_bist" || [llength $gates]} continue
     set box [[$inst findITerm A_CLK] getBBox]
     add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
         -anchor "center" -color magenta -size 20 "\u25cb"
@@ -81,7 +99,13 @@ set die_bottom [expr {[$die yMin] / double($dbu)}]
 set microns_per_pixel [expr {($die_right - $die_left) / $picture_width}]
 set column_width [expr {($die_right - $die_left) / 4}]
 set index 0
-foreach {text colour} {"clk_sys tree" red "clk_tx tree" yellow "clk_cfg tree" blue "buffer SRAM clock pins" magenta} {
+set last_key [expr {[llength $gates] ? "gated branches" : "buffer SRAM clock pins"}]
+foreach gate $gates {
+    set box [$gate getBBox]
+    add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
+        -anchor "center" -color magenta -size 8 "\u25cf"
+}
+foreach {text colour} [list "clk_sys tree" red "clk_tx tree" yellow "clk_cfg tree" blue $last_key magenta] {
     set x [expr {$die_left + 8 * $microns_per_pixel + $index * $column_width}]
     set y [expr {$die_bottom - 20 * $microns_per_pixel}]
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 "\u25a0"

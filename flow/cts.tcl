@@ -126,6 +126,18 @@ foreach tap $taps {
 
 detailed_placement
 
+# GATED BANKS
+source flow/buffer_clocks.tcl
+source flow/clock_gates.tcl
+set gates [bank_gates]
+if {[llength $gates]} {
+    set gates [build_gated_leaves $gates]
+    set free_feeders [build_free_feeders $sys_root]
+    set stand_ins [add_stand_ins $sys_root [concat [lmap gate $gates { $gate findITerm CLK }] \
+        [lmap feeder $free_feeders { $feeder findITerm A }]]]
+    detailed_placement
+}
+
 # TREES
 # The clk_sys tree hangs from u_occ_sys, fixed at the die centre, and the clk_tx subtrees from
 # the taps. The pad nets up to the controllers and muxes are listed too, so that their long
@@ -141,6 +153,10 @@ estimate_parasitics -placement
 
 
 source scripts/clock_figures.tcl
+if {[llength $gates]} {
+    replace_stand_ins $stand_ins
+    estimate_parasitics -placement
+}
 
 # SPINE TAP BALANCE
 # The subtrees under the taps differ in depth with the number of clk_tx flops in each column,

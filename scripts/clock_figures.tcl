@@ -41,7 +41,12 @@ proc tree_of {iterm} {
         if {[dict exists $::tree_roots [$inst getName]]} {
             return [dict get $::tree_roots [$inst getName]]
         }
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
         set net [[$inst findITerm A] getNet]
     }
     return ""
@@ -61,16 +66,20 @@ proc plain {name} {
     string map {\\ {}} $name
 }
 
-# {tree {clock pins}} and {port {d pin s pin}} of the D/S flops
+# {tree {clock pins}}, {port {d pin s pin}} of the D/S flops, {tree {SRAM clock pins}} and the
+# flops that no tree reaches. Only the clock controllers' own flops stand ahead of the trees.
 proc tree_members {} {
     set block [ord::get_db_block]
     set trees {}
+    set untraced {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
         set tree [tree_of $clock_pin]
         if {$tree ne ""} {
             dict set trees [plain [$inst getName]] $tree
+        } elseif {![string match u_occ_* [$inst getName]]} {
+            lappend untraced [plain [$inst getName]]
         }
     }
     set members {}
@@ -94,12 +103,38 @@ proc tree_members {} {
             dict lappend macros $tree [get_pins $name/A_CLK]
         }
     }
-    list $members $ports $macros
+    list $members $ports $macros $untraced
+}
+
+# PORT REGISTERS
+# The first registers behind the data inputs and the last ones ahead of the data outputs, by
+# tree. The chip's timing was closed against their mean clock arrival.
+proc port_registers {} {
+    set pins [get_fanout -from [get_ports {rx* tc_in_* s_axi_*}] -endpoints_only -flat]
+    foreach pin [get_fanin -to [get_ports {link* ds* tc_out_* s_axi_*}] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            lappend pins $pin
+        }
+    }
+    set registers {}
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set name [plain [get_full_name $pin]]
+        set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set tree [tree_of [$inst findITerm CLK]]
+        if {$tree ne ""} {
+            dict set registers $tree [$inst getName] [get_pins [string map {[ \\[ ] \\]} [plain [$inst getName]]]/CLK]
+        }
+    }
+    return $registers
 }
 
 # Each scene is {mode corner name}; an empty name times the session's only scene.
 proc report_clock_figures {{scenes {}}} {
-    lassign [tree_members] members ports macros
+    lassign [tree_members] members ports macros untraced
+    set port_pins [port_registers]
     if {![llength $scenes]} {
         foreach mode $::modes {
             foreach corner $::corners {
@@ -180,6 +215,19 @@ proc report_clock_figures {{scenes {}}} {
             }
         }
         puts [format "%s %s D/S launch offset (ps, limit %.0f) by port: %s" $mode $corner [expr {$::ds_offset_limit * 1000}] [join $offsets { }]]
+        set means {}
+        foreach tree {clk_sys clk_tx clk_cfg} {
+            if {![dict exists $port_pins $tree]} {
+                lappend misses "$mode $corner: no port registers found on $tree"
+                continue
+            }
+            set times [lmap pin [dict values [dict get $port_pins $tree]] { lindex [late_arrival $pin $scene] 1 }]
+            lappend means [format "%s %d %.4f" $tree [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        }
+        puts [format "%s %s port registers mean arrival: %s" $mode $corner [join $means {, }]]
+    }
+    if {[llength $untraced]} {
+        lappend misses "[llength $untraced] flops reached by no tree, such as [lindex $untraced 0]"
     }
     foreach miss $misses {
         puts "MISS $miss"

@@ -27,6 +27,9 @@ run_check() {
         four_state)          make "${make_args[@]}" xprop-sim SIM_NETLIST="$flow/final.v" ;;
         reset_ports)         make "${make_args[@]}" reset-test RESET_DESIGN="$flow/final.v" ;;
         grade_reset_ports)   make "${make_args[@]}" grade-reset-test RESET_DESIGN="$flow/final.v" ;;
+        lp_reset_ports)      make "${make_args[@]}" lp-reset-test RESET_DESIGN="$flow/final.v" ;;
+        port_arrivals)       make "${make_args[@]}" lp-port-arrivals ;;
+        power_breakdown)     make "${make_args[@]}" lp-power-breakdown ;;
         release_floorplan)   make "${make_args[@]}" release-floorplan-check ;;
         core_latency)        make "${make_args[@]}" core-test ;;
         *)                   echo "no check named $1"; return 2 ;;

@@ -1,0 +1,187 @@
+# Clock gates of the register banks, the clock controllers' own excepted
+proc bank_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+proc centre_of {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Pins in groups of at most size, halved across the wider spread of their cells
+proc split_groups {iterms size} {
+    set count [llength $iterms]
+    if {$count <= $size} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [centre_of [list [$iterm getInst]]] x y
+        lappend xs $x
+        lappend ys $y
+        lappend keyed [list $x $y $iterm]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index $axis $keyed] { lindex $entry 2 }]
+    set groups [expr {($count + $size - 1) / $size}]
+    set left [expr {round($count * ($groups / 2) / double($groups))}]
+    concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $size] [split_groups [lrange $sorted $left end] $size]
+}
+
+# Pins in groups whose cells span at most span um, half the perimeter of their box, halved
+# across the wider spread
+proc split_span {iterms span} {
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [centre_of [list [$iterm getInst]]] x y
+        lappend xs $x
+        lappend ys $y
+        lappend keyed [list $x $y $iterm]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] == 1 || $dx + $dy <= $span * $::dbu} {
+        return [list $iterms]
+    }
+    set sorted [lmap entry [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $keyed] { lindex $entry 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $span] [split_span [lrange $sorted $half end] $span]
+}
+
+# GATED LEAVES
+# A gate has one weak drive strength, so it drives leaf buffers of its own bank and never the
+# flops. Its leaves group the bank's flops by place, and the gate stands among its leaves. A
+# bank spread wider than gated_bank_span gets a copy of its gate for each part, on the same
+# enable, since one weak gate would come late at the far leaves. The gates' clock inputs are
+# parked until the tree above is built.
+proc build_gated_leaves {gates} {
+    set placed {}
+    set leaf_count 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        set parts [split_span $sinks $::gated_bank_span]
+        set copy 0
+        foreach part $parts {
+            set driver $gate
+            set part_net $net
+            if {$copy > 0} {
+                set driver [odb::dbInst_create $::block [$gate getMaster] [cell_base $gate]_copy_$copy]
+                foreach pin {GATE SCE} {
+                    [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set part_net [odb::dbNet_create $::block [cell_base $gate]_copy_${copy}_out]
+                $part_net setSigType CLOCK
+                [$driver findITerm GCLK] connect $part_net
+            }
+            incr copy
+            set leaves {}
+            foreach group [split_groups $part $::clock_fanout] {
+                lassign [centre_of [lmap iterm $group { $iterm getInst }]] x y
+                set leaf [add_buffer [cell_base $driver]_leaf_[llength $leaves] $::gated_leaf_buffer $x $y]
+                [$leaf findITerm A] connect $part_net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect [[$leaf findITerm X] getNet]
+                }
+                lappend leaves $leaf
+            }
+            incr leaf_count [llength $leaves]
+            lassign [centre_of $leaves] x y
+            $driver setLocation [expr {round($x)}] [expr {round($y)}]
+            $driver setPlacementStatus PLACED
+            [$driver findITerm CLK] disconnect
+            lappend placed $driver
+        }
+    }
+    puts [format "gated leaves: %d gates, %d copies for wide banks, %d leaf buffers" [llength $gates] \
+        [expr {[llength $placed] - [llength $gates]}] $leaf_count]
+    return $placed
+}
+
+# FREE LEAVES AND FEEDERS
+# The free clk_sys flops and the SRAM clock pins get leaves and feeders of their own in the same
+# way, so that each gate stands where a free feeder does, two cells above the flops. A feeder's
+# leaves lie within the span of a gated bank.
+proc build_free_feeders {root} {
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && (($pin eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL") ||
+            ($pin eq "A_CLK" && $master in $::sram_masters))} {
+            lappend sinks $iterm
+        }
+    }
+    set leaf_inputs {}
+    foreach group [split_groups $sinks $::clock_fanout] {
+        lassign [centre_of [lmap iterm $group { $iterm getInst }]] x y
+        set leaf [add_buffer free_leaf_[llength $leaf_inputs] $::gated_leaf_buffer $x $y]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm X] getNet]
+        }
+        lappend leaf_inputs [$leaf findITerm A]
+    }
+    set feeders {}
+    foreach part [split_span $leaf_inputs $::gated_bank_span] {
+        foreach group [split_groups $part $::clock_fanout] {
+            lassign [centre_of [lmap iterm $group { $iterm getInst }]] x y
+            set feeder [add_buffer free_feeder_[llength $feeders] $::free_feeder_buffer $x $y]
+            foreach iterm $group {
+                $iterm connect [[$feeder findITerm X] getNet]
+            }
+            lappend feeders $feeder
+        }
+    }
+    puts [format "free leaves: %d flops and SRAM pins under %d leaves and %d feeders" [llength $sinks] [llength $leaf_inputs] [llength $feeders]]
+    return $feeders
+}
+
+# STAND-IN SINKS
+# The tree builder balances only register clock pins, so each gate and free feeder gets a
+# stand-in flop at its place for the build, and then takes that flop's clock net.
+proc add_stand_ins {root nodes} {
+    set stand_ins {}
+    foreach node $nodes {
+        lassign [centre_of [list [$node getInst]]] x y
+        set flop [odb::dbInst_create $::block [$::db findMaster $::stand_in_flop] stand_in_[llength $stand_ins]]
+        $flop setLocation [expr {round($x)}] [expr {round($y)}]
+        $flop setPlacementStatus PLACED
+        [$flop findITerm CLK] connect $root
+        lappend stand_ins [list $flop $node]
+    }
+    return $stand_ins
+}
+
+proc replace_stand_ins {stand_ins} {
+    foreach entry $stand_ins {
+        lassign $entry flop node
+        set net [[$flop findITerm CLK] getNet]
+        odb::dbInst_destroy $flop
+        $node connect $net
+    }
+    puts "stand-in sinks: [llength $stand_ins] replaced by their gates and feeders"
+}

@@ -1,0 +1,137 @@
+# LOW-POWER RELEASE AT 100 MHZ
+# Release 1.3 is release 1.1's function with its register banks behind clock gates. Its RTL is a
+# copy of the tree with the ECO's patches, in which the design description selects the package
+# rtl/rsw_grade_lp.sv, the 100 MHz figures with the gating switch on. Its layout runs the
+# release's flow scripts in its own folder, with flow/grade_lp.tcl read after the settings.
+LP_DIR ?= build/lp
+LP_SRC := $(LP_DIR)/src
+LP_FLOW := $(LP_DIR)/flow
+LP_CONFIG := signoff/$(TOP)_lp.toml
+LP_DESIGN := design_lp.json
+LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+LP_MAKE = FLOW_GRADE=lp DESIGN=$(LP_DESIGN) $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) RTL="$(LP_RTL)" \
+	SETTINGS="flow/settings.tcl flow/grade_lp.tcl" SIM_SYS_PERIOD=10 VIEWS_DIR=$(LP_DIR)/views
+LP_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
+
+.PHONY: lp-tree lp-function lp-tests lp-floorplan-check lp-report lp-port-arrivals lp-signoff lp-project-checks \
+	lp-reset-test lp-power-breakdown lp-views lp-views-compare lp-views-commit lp-pictures lp-equivalence-100 $(addprefix lp-,$(LP_STAGES))
+
+lp-tree:
+	$(call eco_copy,$(LP_SRC),$(ECO_PATCHES))
+
+$(addprefix lp-,$(LP_STAGES)): lp-tree
+	$(LP_MAKE) $(patsubst lp-%,%,$@)
+
+# The release's function checks, as CI runs them
+lp-function: lp-tree
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/lp_function
+
+# The unit and core tests on the release's RTL
+lp-tests: lp-tree
+	@failed=""; \
+	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/core tests/core/run.sh || failed="$$failed core"; \
+	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/ecc tests/core/run_ecc.sh || failed="$$failed ecc"; \
+	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/elab tests/elab/run.sh || failed="$$failed elab"; \
+	SIM_SYS_PERIOD=10 DESIGN=$(LP_DESIGN) SIM_BUILD=$(LP_DIR)/tb/reset tests/reset/run.sh rtl || failed="$$failed reset"; \
+	if [ -n "$$failed" ]; then echo "release 1.3 tests failed:$$failed"; exit 1; fi; \
+	echo "release 1.3 tests passed"
+
+# The release's outline, rows, pins and macro places against release 1.0's floorplan
+lp-floorplan-check: lp-floorplan $(FLOW_DIR)/floorplan.odb
+	python3 scripts/compare_floorplan.py $(FLOW_DIR)/floorplan.def $(LP_FLOW)/floorplan.def
+
+# Timing and clock figures of the release at one stage (REPORT_STAGE, the clock tree by default)
+lp-report: lp-$(REPORT_STAGE)
+	FLOW_DIR=$(LP_FLOW) FLOW_GRADE=lp REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
+		$(PNR) -log $(LP_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
+	grep -v '^\[' $(LP_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(LP_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
+	cat $(LP_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
+
+# PORT ARRIVALS
+# The mean clock arrival at the port registers, on release 1.1's final layout and on this
+# release's, each mode and corner in a session of its own at sign-off's RC corners. The release's
+# means must stay within 0.15 ns of release 1.1's at the slow corner and 0.1 ns at the fast one.
+LP_ARRIVALS := $(LP_DIR)/arrivals
+lp-port-arrivals: lp-final $(ECO_FLOW)/final.def
+	@rm -rf $(LP_ARRIVALS) && mkdir -p $(LP_ARRIVALS)/release_1_1 $(LP_ARRIVALS)/release_1_3
+	@for layout in release_1_1:$(ECO_FLOW) release_1_3:$(LP_FLOW); do \
+		for mode in func shift capture; do for corner in slow fast; do \
+			folder=$(LP_ARRIVALS)/$${layout%%:*}; \
+			FIGURES_DEF=$${layout#*:}/final.def FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_ROUTED=1 \
+				FLOW_GRADE=lp FLOW_DIR=$$folder $(TIMER) -log $$folder/clock_figures_$${mode}_$$corner.log \
+				scripts/clock_figures.tcl > /dev/null; \
+		done; done; done; \
+		python3 scripts/compare_arrivals.py $(LP_ARRIVALS)/release_1_1 $(LP_ARRIVALS)/release_1_3 --slow 0.15 --fast 0.10
+
+# SIGN-OFF
+# The sign-off command's checks on the release's final layout, then the project's own, which run
+# with the release's settings. Release 1.0's final layout is the reference for the outline,
+# rows, pins and macro places, and release 1.1's for the port registers' clock arrival.
+LP_PROJECT_CHECKS := clock_figures port_arrivals layout_check release_floorplan scan_flush clock_controllers \
+	four_state lp_reset_ports core_latency power_breakdown
+
+lp-signoff: lp-gds lp-views $(RELEASE_FLOW)/final.def $(ECO_FLOW)/final.def
+	@failed=""; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --out build/signoff/lp $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory lp-project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make lp-signoff failed:$$failed"; exit 1; fi
+
+lp-project-checks: lp-gds $(RELEASE_FLOW)/final.def $(ECO_FLOW)/final.def
+	PROJECT_OUT=build/signoff/lp_project $(LP_MAKE) project-checks PROJECT_CHECKS="$(LP_PROJECT_CHECKS)"
+
+# The reset test with release 1.1's cases, from the release's copy, on a netlist
+lp-reset-test:
+	cd $(LP_SRC) && DESIGN=$(abspath $(LP_DESIGN)) tests/reset/run.sh $(abspath $(RESET_DESIGN))
+
+# POWER
+# Sign-off's workload power of the release by unit, bank and clock level, against release 1.1's
+LP_POWER := build/signoff/lp/power
+RELEASE_POWER := build/signoff/eco1/power
+lp-power-breakdown:
+	python3 scripts/power_banks.py --after --instances $(LP_POWER)/instances.tsv \
+		--activity build/signoff/lp/activity/activity.tcl --netlist $(LP_FLOW)/final.v \
+		--reference-instances $(RELEASE_POWER)/instances.tsv > $(LP_DIR)/power_breakdown.txt; \
+		status=$$?; cat $(LP_DIR)/power_breakdown.txt; exit $$status
+
+# HAND-OFF VIEWS
+# The release's views go beside its flow folder, and their LEF, Liberty, SDC and scan order
+# files are committed under views/berbera_rsw_lp. The comparison with release 1.1's views fails
+# on any LEF difference but the pins' antenna figures, and lists those and the others.
+LP_VIEWS := $(LP_DIR)/views
+LP_VIEWS_COMMITTED := views/$(TOP)_lp
+
+lp-views: lp-gds
+	$(LP_MAKE) views
+
+lp-views-compare: lp-views eco-views
+	python3 scripts/compare_views.py $(ECO_DIR)/views $(LP_VIEWS) --labels "release 1.1" "release 1.3" \
+		--list-only lef-antenna,sdc,liberty > $(LP_DIR)/views_compare.txt; \
+		status=$$?; cat $(LP_DIR)/views_compare.txt; exit $$status
+
+lp-views-commit: lp-views
+	mkdir -p $(LP_VIEWS_COMMITTED)
+	cp $(addprefix $(LP_VIEWS)/,$(GRADE_VIEWS_KEPT)) $(LP_VIEWS_COMMITTED)/
+
+# The release's final layout by unit, and its clock trees with the gates marked, for runs/
+lp-pictures: runs/lp_units.png runs/lp_clock_trees.png
+runs/lp_units.png: lp-final flow/unit_picture.tcl
+	PICTURE_DEF=$(LP_FLOW)/final.def PICTURE_PNG=$(LP_FLOW)/unit_picture.png FLOW_DIR=$(LP_FLOW) \
+		$(VIEWER) -gui -log $(LP_FLOW)/unit_picture.log flow/unit_picture.tcl
+	convert $(LP_FLOW)/unit_picture.png +dither -colors 32 $@
+runs/lp_clock_trees.png: lp-final flow/clock_picture.tcl
+	PICTURE_DEF=$(LP_FLOW)/final.def PICTURE_PNG=$(LP_FLOW)/clock_picture.png FLOW_DIR=$(LP_FLOW) \
+		$(VIEWER) -gui -log $(LP_FLOW)/clock_picture.log flow/clock_picture.tcl
+	convert $(LP_FLOW)/clock_picture.png +dither -colors 32 $@
+
+# EQUIVALENCE
+# The release's netlist (LP_EQUIVALENCE_NETLIST, the final one by default) against release 1.1's
+# function: the release's RTL with the 100 MHz package, in which every gate is off, with the
+# library's clock gates read as enables
+LP_EQUIVALENCE_DIR := $(LP_DIR)/equivalence_100
+LP_EQUIVALENCE_NETLIST ?= $(LP_FLOW)/final.v
+lp-equivalence-100: lp-tree
+	rm -rf $(LP_EQUIVALENCE_DIR) && mkdir -p $(LP_EQUIVALENCE_DIR)/synth
+	cp -r $(LP_FLOW)/synth/stages $(LP_EQUIVALENCE_DIR)/synth/stages
+	EQUIV_CLOCK_GATES=as_enables EQUIV_SCAN_OUT_OFF=$(if $(findstring synth.v,$(LP_EQUIVALENCE_NETLIST)),0,1) \
+		$(EQUIV_CHECK) $(LP_EQUIVALENCE_DIR) $(LP_EQUIVALENCE_NETLIST) $(TX_FIFO_DEPTH) \
+		$(subst rsw_grade_lp,rsw_grade_100,$(LP_RTL))
