@@ -25,7 +25,11 @@ for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
 # EQUIV_CLOCK_GATES=as_enables lets a library clock gate of the netlist stand for the enable of
-# the reference's registers, for a gated netlist against ungated RTL.
+# the reference's registers, for a gated netlist against ungated RTL, and EQUIV_CLONED_GATES=allow
+# lets registers take copies of a gate, as the layout makes for a wide bank. EQUIV_RESET (a map
+# of reset inputs to their active levels) compares both designs only after that reset, held for
+# EQUIV_RESET_CYCLES ticks, since a gate's latch may power up open where the reference's enable
+# is low.
 # With EQUIV_SCAN_OUT_OFF=1 (a netlist with stitched chains) the scan outputs, which the RTL
 # ties low, are taken off the reference and turned into wires in a copy of the netlist.
 remove_args=()
@@ -52,6 +56,8 @@ else
 fi
 cp -r "$flow_dir/synth/stages" "$work/in/stages"
 
+mode=replace
+[ -z "${EQUIV_RESET:-}" ] || mode=reset
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -60,14 +66,17 @@ input_paths:
 verilog_design1_top: 'berbera_rsw'
 verilog_design2_top: 'berbera_rsw'
 liberty_files: [${lib_list%, }]
-mode: replace
+mode: $mode
+${EQUIV_RESET:+reset: $EQUIV_RESET}
+${EQUIV_RESET:+reset_cycles: ${EQUIV_RESET_CYCLES:-4}}
 golden_x: free
 coarse_cells: true
 clock: ['clk_sys', 'clk_tx', 'clk_cfg', 'scan_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: ${EQUIV_CONSTANTS:-{scan_en: 0\}}
 hints: ['in/stages']
 ${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
+${EQUIV_CLONED_GATES:+cloned_gates: $EQUIV_CLONED_GATES}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 8
