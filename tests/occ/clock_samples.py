@@ -27,10 +27,42 @@ netlist, output = sys.argv[1], sys.argv[2]
 instance = re.compile(r"^\s*((?:sg13g2_s?dfrbpq?_\d)|(?:RM_IHPSG13_\w+))\s+(\\\S+|\w+)\s*\(")
 registers = []
 with open(netlist) as text:
-    for line in text:
-        match = instance.match(line)
-        if match:
-            registers.append((match.group(1), match.group(2).lstrip("\\")))
+    netlist_text = text.read()
+for line in netlist_text.splitlines():
+    match = instance.match(line)
+    if match:
+        registers.append((match.group(1), match.group(2).lstrip("\\")))
+
+# GATED CLOCKS
+# A register whose clock pin traces back through buffers to a bank's clock gate sees capture
+# pulses only while its enable is high.
+cell = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)")
+drivers = {}
+clock_nets = {}
+for match in cell.finditer(netlist_text):
+    master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+    pins = dict(connection.findall(body))
+    if master.startswith("sg13g2_buf_") and "X" in pins:
+        drivers[pins["X"]] = ("buffer", pins.get("A"))
+    elif "lgcp" in master and "GCLK" in pins:
+        drivers[pins["GCLK"]] = ("gate", pins.get("CLK"))
+    for pin in ("CLK", "A_CLK"):
+        if pin in pins:
+            clock_nets[name] = pins[pin]
+
+
+def behind_gate(name):
+    net = clock_nets.get(name)
+    for _ in range(64):
+        kind, source = drivers.get(net, (None, None))
+        if kind == "gate":
+            return True
+        if kind != "buffer":
+            return False
+        net = source
+    return False
+
 
 lines = []
 missing = []
@@ -42,13 +74,18 @@ for domain, patterns in SAMPLES.items():
             missing.append(pattern)
             continue
         pin = next(p for prefix, p in CLOCK_PIN.items() if found[0].startswith(prefix))
-        chosen.append((found[1], pin))
+        chosen.append((found[1], pin, behind_gate(found[1])))
     lines.append(f"localparam int {domain.upper()}_SAMPLES = {len(chosen)};")
     lines.append(f"wire [{domain.upper()}_SAMPLES-1:0] {domain}_clock_pins;")
-    for index, (name, pin) in enumerate(chosen):
+    for index, (name, pin, gated) in enumerate(chosen):
         lines.append(f"assign {domain}_clock_pins[{index}] = dut.\\{name} .{pin};")
-    names = ", ".join(f'"{name}"' for name, _ in chosen)
+    names = ", ".join(f'"{name}"' for name, _, _ in chosen)
     lines.append(f"string {domain}_sample_names [{domain.upper()}_SAMPLES] = '{{{names}}};")
+    flags = ", ".join("1'b1" if gated else "1'b0" for _, _, gated in chosen)
+    lines.append(f"bit {domain}_sample_gated [{domain.upper()}_SAMPLES] = '{{{flags}}};")
+    lines.append(f"localparam int {domain.upper()}_GATED = {sum(gated for _, _, gated in chosen)};")
+    if domain == "sys" and all(gated for _, _, gated in chosen):
+        missing.append("a clk_sys register outside every clock gate")
     lines.append("")
 
 if missing:
