@@ -193,6 +193,7 @@ ci:
 	$(MAKE) grade-floorplan-check || failed="$$failed grade-floorplan"; \
 	$(MAKE) lp-function || failed="$$failed lp-function"; \
 	$(MAKE) lp-tests || failed="$$failed lp-tests"; \
+	$(MAKE) lp-differential || failed="$$failed lp-differential"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

@@ -8,7 +8,8 @@ Findings D1 to D5 came from a reading of the routed design and its tests, and W1
 top-level reset test. W2 is closed in release 1.1 by functional ECO 1. Findings E1 to E4 come
 from a review of the release 1.1 specification change and RTL patch for the receive credit across
 a transmit reset. Findings G1 to G5 come from a review of the plan's 125 MHz speed grade for
-budgets, modes, limits and the drop-in claim. Tests named under tests/ with a patch of eco/ run
+budgets, modes, limits and the drop-in claim, and P1 to P4 from a review of the power recovery
+plan of release 1.3 for function under traffic, modes, resets and budgets. Tests named under tests/ with a patch of eco/ run
 on the patched copy that ``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
@@ -362,6 +363,55 @@ their name in tests/model.
      - closed for the trial: both netlists equal and equivalence proved; with the new bench,
        ``make signoff`` and ``make eco-signoff`` on a fresh clone ended SIGNOFF PASS (runs 23
        and 24), and release 1.0's final DEF is byte for byte run 12's
+
+   * - P1
+     - A 32-flop bank on the library's one-strength latch gate puts five times an average leaf's
+       load on a weaker driver, so its clock comes late with a slow edge. Holding the 0.6 ns skew
+       cap would then need a buffer after each gate or delay on the free leaves, and scan chains
+       that pass from a free flop into a late bank lose the difference in shift hold.
+     - medium
+     - Each gate stands two cells above the flops, where a free feeder stands, and drives leaf
+       buffers of its own bank placed beside it. The tree is built to stand-in sinks at the gates
+       and feeders. A bank spread wider than 120 um gets a copy of its gate for each part. The
+       gated tree is measured before the upper tree is made lighter.
+     - the project's clock figures over every sink through the gates, in every mode and corner,
+       failing on a flop that no tree reaches; shift hold at the fast corner in sign-off
+     - closed: see the release 1.3 record for the runs
+   * - P2
+     - Gates in shared RTL under the 100 MHz package would make ``make signoff`` synthesize the
+       gated design, so release 1.0's netlist would change, release 1.1's ECO script would run on a
+       database without the cells it edits, and the power goal would sit in release 1.0's
+       configuration.
+     - high
+     - The release has its own configuration ``berbera_rsw_lp`` with a locked limits file, design
+       description, build folder and make target. The gates stand behind ``CLOCK_GATING`` in the
+       grade package, off in the 100 MHz and 125 MHz packages.
+     - ``make release-netlists`` in CI (releases 1.0, 1.1 and 1.2 synthesized byte for byte as
+       released); release 1.0's final DEF rebuilt byte for byte after the flow changes
+     - closed: see the release 1.3 record for the runs
+   * - P3
+     - A lighter tree may raise ``clk_sys`` insertion by up to 0.97 ns within the cap. In a chip
+       closed against release 1.1, 0.5 ns later takes 0.5 ns of hold from the receiver inputs and
+       makes the link outputs 0.5 ns late against their 4.5 ns budget, and the ``clk_cfg``
+       alignment breaks.
+     - medium
+     - The port registers' mean clock arrival stays within 0.15 ns of release 1.1's at the slow
+       corner and 0.1 ns at the fast one, in every mode. The lighter tree's steps are undone
+       where they move that mean by more than 0.1 ns, ``clk_cfg`` follows the final ``clk_sys``
+       mean, and the Liberty and SDC differences are listed.
+     - ``make lp-port-arrivals`` against release 1.1's final layout at sign-off's RC corners;
+       ``make lp-views-compare``
+     - closed: see the release 1.3 record for the runs
+   * - P4
+     - The plan's buffer sizes were counted over all 1,184 clock buffers but stated for the 226
+       upper ones, its bank table covered 3,634 of 3,970 enable flops, and the 26.0 mW goal was
+       not set against a count of the banks that qualify.
+     - medium
+     - The banks are counted from synthesis's enables and the workload's activity on release
+       1.1's final layout, with the projected saving, before the goal is worked to.
+     - ``scripts/power_banks.py`` on release 1.1's sign-off (run 14) and on the release's;
+       sign-off's power goal
+     - closed: see the release 1.3 record for the figures
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,

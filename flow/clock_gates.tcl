@@ -185,3 +185,60 @@ proc replace_stand_ins {stand_ins} {
     }
     puts "stand-in sinks: [llength $stand_ins] replaced by their gates and feeders"
 }
+
+# LIGHTER TREE
+# Once the gated tree is measured, the tree builder's clk_sys buffers above the gates and free
+# feeders step down in size, first those of size 16 and then those of size 8, each step all
+# together. A step is kept only while no more pins miss their slew limit, the latest sink stays
+# lighter_tree_margin under the insertion cap, the spread over every sink stays as far under the
+# skew cap and the port registers' mean arrival moves by no more than lighter_tree_shift from
+# the gated tree's. The first step that misses is undone and ends the search.
+proc clk_sys_figures {} {
+    lassign [tree_members] members ports macros
+    set late [lmap pin [concat [dict get $members clk_sys] [dict get $macros clk_sys]] {
+        lindex [late_arrival $pin func_slow] 1 }]
+    set port_late [lmap pin [dict values [dict get [port_registers] clk_sys]] { lindex [late_arrival $pin func_slow] 1 }]
+    list [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+        [mean $port_late] [sta::max_slew_violation_count]
+}
+
+proc lighten_tree {} {
+    set buffers {}
+    foreach inst [$::block getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+            [tree_of [$inst findITerm A]] eq "clk_sys"} {
+            lappend buffers $inst
+        }
+    }
+    lassign [clk_sys_figures] insertion skew port_mean slews
+    puts [format "lighter tree: gated tree with %d buffers above the gates, insertion %.3f ns, skew %.3f ns, port mean %.3f ns, %d slew misses" \
+        [llength $buffers] $insertion $skew $port_mean $slews]
+    set insertion_cap [expr {[dict get $::insertion_limits clk_sys] - $::lighter_tree_margin}]
+    set skew_cap [expr {[dict get $::skew_limits clk_sys] - $::lighter_tree_margin}]
+    set step 0
+    foreach {from to} {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} {
+        incr step
+        set changed {}
+        foreach inst $buffers {
+            set master [[$inst getMaster] getName]
+            if {$master eq $from} {
+                lappend changed [list $inst $master]
+                $inst swapMaster [$::db findMaster $to]
+            }
+        }
+        estimate_parasitics -placement
+        lassign [clk_sys_figures] new_insertion new_skew new_mean new_slews
+        set kept [expr {$new_slews <= $slews && $new_insertion <= $insertion_cap && $new_skew <= $skew_cap &&
+            abs($new_mean - $port_mean) <= $::lighter_tree_shift}]
+        puts [format "lighter tree: step %d, %d buffers from $from to $to, insertion %.3f ns, skew %.3f ns, port mean %.3f ns, %d slew misses, %s" \
+            $step [llength $changed] $new_insertion $new_skew $new_mean $new_slews [expr {$kept ? "kept" : "undone"}]]
+        if {!$kept} {
+            foreach entry $changed {
+                lassign $entry inst master
+                $inst swapMaster [$::db findMaster $master]
+            }
+            estimate_parasitics -placement
+            break
+        }
+    }
+}

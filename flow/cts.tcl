@@ -156,6 +156,9 @@ source scripts/clock_figures.tcl
 if {[llength $gates]} {
     replace_stand_ins $stand_ins
     estimate_parasitics -placement
+    if {[info exists lighter_tree_margin]} {
+        lighten_tree
+    }
 }
 
 # SPINE TAP BALANCE

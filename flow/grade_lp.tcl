@@ -19,3 +19,9 @@ set gate_feeder_buffer sg13g2_buf_8
 set free_feeder_buffer sg13g2_buf_4
 set stand_in_flop sg13g2_dfrbpq_1
 set gated_bank_span 120.0              ;# um, half the perimeter of a gate's flops
+
+# The tree builder's buffers above the gates come down in size while the clock caps keep 0.2 ns
+# and the port registers' mean arrival moves by 0.1 ns at most, inside the 0.15 ns that the
+# chip's timing allows against release 1.1.
+set lighter_tree_margin 0.2
+set lighter_tree_shift 0.1

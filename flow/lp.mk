@@ -13,8 +13,8 @@ LP_MAKE = FLOW_GRADE=lp DESIGN=$(LP_DESIGN) $(MAKE) --no-print-directory FLOW_DI
 	SETTINGS="flow/settings.tcl flow/grade_lp.tcl" SIM_SYS_PERIOD=10 VIEWS_DIR=$(LP_DIR)/views
 LP_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 
-.PHONY: lp-tree lp-function lp-tests lp-floorplan-check lp-report lp-port-arrivals lp-signoff lp-project-checks \
-	lp-reset-test lp-power-breakdown lp-views lp-views-compare lp-views-commit lp-pictures lp-equivalence-100 $(addprefix lp-,$(LP_STAGES))
+.PHONY: lp-tree lp-function lp-tests lp-differential lp-floorplan-check lp-report lp-port-arrivals lp-signoff lp-project-checks \
+	lp-reset-test lp-power-breakdown lp-views lp-views-compare lp-views-commit lp-pictures lp-equivalence lp-equivalence-100 $(addprefix lp-,$(LP_STAGES))
 
 lp-tree:
 	$(call eco_copy,$(LP_SRC),$(ECO_PATCHES))
@@ -36,6 +36,14 @@ lp-tests: lp-tree
 	if [ -n "$$failed" ]; then echo "release 1.3 tests failed:$$failed"; exit 1; fi; \
 	echo "release 1.3 tests passed"
 
+# The release's RTL against release 1.1's function, the same copy with the 100 MHz package, under
+# one random stimulus. Every output port and the register banks must agree in every clk_sys cycle.
+DIFF_SEED ?= 1
+DIFF_CYCLES ?= 200000
+DIFF_BUILD ?= $(LP_DIR)/differential
+lp-differential: lp-tree
+	DESIGN=$(LP_DESIGN) DIFF_BUILD=$(DIFF_BUILD) DIFF_SEED=$(DIFF_SEED) DIFF_CYCLES=$(DIFF_CYCLES) tests/differential/run.sh
+
 # The release's outline, rows, pins and macro places against release 1.0's floorplan
 lp-floorplan-check: lp-floorplan $(FLOW_DIR)/floorplan.odb
 	python3 scripts/compare_floorplan.py $(FLOW_DIR)/floorplan.def $(LP_FLOW)/floorplan.def
@@ -52,7 +60,10 @@ lp-report: lp-$(REPORT_STAGE)
 # release's, each mode and corner in a session of its own at sign-off's RC corners. The release's
 # means must stay within 0.15 ns of release 1.1's at the slow corner and 0.1 ns at the fast one.
 LP_ARRIVALS := $(LP_DIR)/arrivals
-lp-port-arrivals: lp-final $(ECO_FLOW)/final.def
+# Release 1.1's layout is made by the ECO's own targets (lp-signoff builds it first), since the
+# release's settings would send its rules to the wrong RTL.
+lp-port-arrivals: lp-final
+	@test -f $(ECO_FLOW)/final.def || { echo "no final layout of release 1.1 in $(ECO_FLOW): make eco-final"; exit 1; }
 	@rm -rf $(LP_ARRIVALS) && mkdir -p $(LP_ARRIVALS)/release_1_1 $(LP_ARRIVALS)/release_1_3
 	@for layout in release_1_1:$(ECO_FLOW) release_1_3:$(LP_FLOW); do \
 		for mode in func shift capture; do for corner in slow fast; do \
@@ -70,13 +81,13 @@ lp-port-arrivals: lp-final $(ECO_FLOW)/final.def
 LP_PROJECT_CHECKS := clock_figures port_arrivals layout_check release_floorplan scan_flush clock_controllers \
 	four_state lp_reset_ports core_latency power_breakdown
 
-lp-signoff: lp-gds lp-views $(RELEASE_FLOW)/final.def $(ECO_FLOW)/final.def
+lp-signoff: lp-gds lp-views $(RELEASE_FLOW)/final.def eco-final
 	@failed=""; \
 	signoff run $(LP_CONFIG) -j $(THREADS) --out build/signoff/lp $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory lp-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make lp-signoff failed:$$failed"; exit 1; fi
 
-lp-project-checks: lp-gds $(RELEASE_FLOW)/final.def $(ECO_FLOW)/final.def
+lp-project-checks: lp-gds $(RELEASE_FLOW)/final.def eco-final
 	PROJECT_OUT=build/signoff/lp_project $(LP_MAKE) project-checks PROJECT_CHECKS="$(LP_PROJECT_CHECKS)"
 
 # The reset test with release 1.1's cases, from the release's copy, on a netlist
@@ -85,12 +96,15 @@ lp-reset-test:
 
 # POWER
 # Sign-off's workload power of the release by unit, bank and clock level, against release 1.1's
-LP_POWER := build/signoff/lp/power
-RELEASE_POWER := build/signoff/eco1/power
+# categories from run 14's sign-off, which scripts/power_banks.py wrote to
+# runs/excerpts/release_1_1_power_categories.csv
+LP_POWER := build/signoff/lp
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 lp-power-breakdown:
-	python3 scripts/power_banks.py --after --instances $(LP_POWER)/instances.tsv \
-		--activity build/signoff/lp/activity/activity.tcl --netlist $(LP_FLOW)/final.v \
-		--reference-instances $(RELEASE_POWER)/instances.tsv > $(LP_DIR)/power_breakdown.txt; \
+	python3 scripts/power_banks.py --after --netlist $(LP_FLOW)/final.v --power $(LP_POWER)/power/instances.tsv \
+		--activity $(LP_POWER)/activity/activity.tcl --report $(LP_POWER)/report.json --liberty $(POWER_LIBERTY) \
+		$(foreach macro,0 1 2,--liberty $(LP_POWER)/power/macro$(macro).lib) \
+		--reference runs/excerpts/release_1_1_power_categories.csv --csv $(LP_DIR)/power > $(LP_DIR)/power_breakdown.txt; \
 		status=$$?; cat $(LP_DIR)/power_breakdown.txt; exit $$status
 
 # HAND-OFF VIEWS
@@ -124,6 +138,16 @@ runs/lp_clock_trees.png: lp-final flow/clock_picture.tcl
 	convert $(LP_FLOW)/clock_picture.png +dither -colors 32 $@
 
 # EQUIVALENCE
+# The release's final netlist against its own RTL, the gates read as cells, where the layout's
+# copies of a wide bank's gate stand for the RTL's one
+LP_FINAL_EQUIVALENCE_DIR := $(LP_DIR)/equivalence
+lp-equivalence: lp-final
+	rm -rf $(LP_FINAL_EQUIVALENCE_DIR) && mkdir -p $(LP_FINAL_EQUIVALENCE_DIR)/synth
+	cp -r $(LP_FLOW)/synth/stages $(LP_FINAL_EQUIVALENCE_DIR)/synth/stages
+	EQUIV_CLONED_GATES=allow EQUIV_RESET="{rst_sys_n: 0, rst_tx_n: 0, rst_cfg_n: 0}" EQUIV_SCAN_OUT_OFF=1 \
+		$(EQUIV_CHECK) $(LP_FINAL_EQUIVALENCE_DIR) $(LP_FLOW)/final.v \
+		$(TX_FIFO_DEPTH) $(LP_RTL)
+
 # The release's netlist (LP_EQUIVALENCE_NETLIST, the final one by default) against release 1.1's
 # function: the release's RTL with the 100 MHz package, in which every gate is off, with the
 # library's clock gates read as enables
@@ -132,6 +156,7 @@ LP_EQUIVALENCE_NETLIST ?= $(LP_FLOW)/final.v
 lp-equivalence-100: lp-tree
 	rm -rf $(LP_EQUIVALENCE_DIR) && mkdir -p $(LP_EQUIVALENCE_DIR)/synth
 	cp -r $(LP_FLOW)/synth/stages $(LP_EQUIVALENCE_DIR)/synth/stages
-	EQUIV_CLOCK_GATES=as_enables EQUIV_SCAN_OUT_OFF=$(if $(findstring synth.v,$(LP_EQUIVALENCE_NETLIST)),0,1) \
+	EQUIV_CLOCK_GATES=as_enables EQUIV_CLONED_GATES=allow EQUIV_RESET="{rst_sys_n: 0, rst_tx_n: 0, rst_cfg_n: 0}" \
+		EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" EQUIV_SCAN_OUT_OFF=$(if $(findstring synth.v,$(LP_EQUIVALENCE_NETLIST)),0,1) \
 		$(EQUIV_CHECK) $(LP_EQUIVALENCE_DIR) $(LP_EQUIVALENCE_NETLIST) $(TX_FIFO_DEPTH) \
 		$(subst rsw_grade_lp,rsw_grade_100,$(LP_RTL))
