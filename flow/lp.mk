@@ -26,13 +26,19 @@ $(addprefix lp-,$(LP_STAGES)): lp-tree
 lp-function: lp-tree
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/lp_function
 
-# The unit and core tests on the release's RTL
+# The unit and core tests on the release's RTL, and release 1.1's credit test in the release's
+# copy, whose own design description names the 100 MHz package
 lp-tests: lp-tree
 	@failed=""; \
 	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/core tests/core/run.sh || failed="$$failed core"; \
 	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/ecc tests/core/run_ecc.sh || failed="$$failed ecc"; \
 	DESIGN=$(LP_DESIGN) BUILD=$(LP_DIR)/tb/elab tests/elab/run.sh || failed="$$failed elab"; \
 	SIM_SYS_PERIOD=10 DESIGN=$(LP_DESIGN) SIM_BUILD=$(LP_DIR)/tb/reset tests/reset/run.sh rtl || failed="$$failed reset"; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [f.replace("rsw_grade_100", "rsw_grade_lp") for f in d["files"]]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(LP_SRC)/design.json $(LP_DIR)/copy_design.json \
+		&& (cd $(LP_SRC) && DESIGN=$(abspath $(LP_DIR))/copy_design.json SIM_BUILD=$(abspath $(LP_DIR))/tb/credit \
+		tests/credit/run.sh) || failed="$$failed credit"; \
 	if [ -n "$$failed" ]; then echo "release 1.3 tests failed:$$failed"; exit 1; fi; \
 	echo "release 1.3 tests passed"
 

@@ -11,7 +11,7 @@ module rsw_switch_ecc_tb;
   logic rst_n = 1;
   int   edge_count;                 // rising edges since the reset was released
   int   errors;
-  int   clean_check;                // check that corrupts nothing, to see it fail
+  int   clean_check;                // check run without its upset or timer, to see it fail
 
   always #5 clk = ~clk;
 
@@ -428,6 +428,72 @@ module rsw_switch_ecc_tb;
     finish_check("4 double error in mid-packet ends the packet with an EEP");
   endtask
 
+  // CHECK 5, TRANSACTION TIMER OF A WAITING CONNECTION
+  // P is granted output 6 while it has no credit, so its timer expires before anything is written.
+  // The cut writes no EEP and the input drops the rest of P, so only Q reaches output 6.
+  task automatic check_timer_cut();
+    int p[$], q[$];
+
+    start_check();
+    held[5] = 1;
+    timer_limit = (clean_check == 5) ? 24'd0 : 24'd1;
+    repeat (10)
+      @(negedge clk);
+    packet(p, 62, 6, 12);
+    void'(send_packet(3, p));
+    wait_stored(3);
+    repeat (100)
+      @(negedge clk);
+
+    timer_limit = '0;
+    held[5] = 0;
+    packet(q, 62, 3, 13);
+    void'(send_packet(3, q));
+    wait_stored(3);
+    repeat (100)
+      @(negedge clk);
+
+    expected[5] = q;
+    finish_check("5 an expired transaction timer cuts a connection that wrote nothing");
+  endtask
+
+  // CHECK 6, TIMER OF ANOTHER CONNECTION
+  // A holds output 6 from input 5 with no timer, and B's timer on output 7 expires meanwhile.
+  // Only B's connection is cut, and input 3 then forwards C.
+  task automatic check_timer_owner();
+    int a[$], b[$], c[$];
+
+    start_check();
+    held[5] = 1;
+    held[6] = 1;
+    timer_limit = '0;
+    repeat (10)
+      @(negedge clk);
+    packet(a, 62, 5, 14);
+    void'(send_packet(5, a));
+    wait_stored(5);
+
+    timer_limit = (clean_check == 6) ? 24'd0 : 24'd1;
+    packet(b, 60, 5, 15);
+    void'(send_packet(3, b));
+    wait_stored(3);
+    repeat (100)
+      @(negedge clk);
+
+    timer_limit = '0;
+    held[5] = 0;
+    held[6] = 0;
+    packet(c, 60, 3, 16);
+    void'(send_packet(3, c));
+    wait_stored(3);
+    repeat (100)
+      @(negedge clk);
+
+    expected[5] = a;
+    expected[6] = c;
+    finish_check("6 an expired timer cuts only the connection of its own input");
+  endtask
+
   initial begin
     void'($value$plusargs("clean=%d", clean_check));
     #1;
@@ -459,6 +525,8 @@ module rsw_switch_ecc_tb;
     check_end_marker();
     check_header();
     check_mid_packet();
+    check_timer_cut();
+    check_timer_owner();
 
     if (errors == 0) begin
       $display("CORE PASS");
