@@ -607,6 +607,88 @@ in the clock periods, the bounds of the crossings and scan ports, which are a sh
 period, and the register that the port budgets take as the mean clock arrival
 (``runs/excerpts/grade125_views_compare.txt``).
 
+Release 1.3, low power at 100 MHz
+----------------------------------
+
+Release 1.3 is release 1.1's function at 100 MHz with 320 register banks of ``clk_sys`` behind
+clock gates, a drop-in replacement for release 1.1 that takes about 38% less power in the
+workload. Its gates are selected by its own package (Berbera-RSW specification, section Clock
+gating in release 1.3). ``make lp-views`` writes its hand-off set under ``build/lp/views/``, and
+the LEF, the Liberty models, the SDC of each mode and the scan order file are also kept in
+``views/berbera_rsw_lp/``.
+
+Moving from release 1.1 to release 1.3, the chip changes the following:
+
+* the timing models, which are the release's (``berbera_rsw_slow.lib`` and
+  ``berbera_rsw_fast.lib`` in ``views/berbera_rsw_lp/``). They keep every arc of release 1.1's,
+  632 at each corner, and most moved, the scan inputs and outputs most, because the chains are
+  stitched anew. At the slow corner the largest change of a functional input is a setup
+  constraint of ``s_axi_awaddr[5]``, 0.74 ns lower, and of an output ``link4_start``, 0.68 ns
+  earlier. The ``clk_sys`` pin's capacitance fell from 0.129 to 0.028 pF.
+* the SDC of each mode only in the registers that the port budgets take as the mean clock
+  arrival, which are named, not moved (``runs/excerpts/lp_views_compare.txt``).
+* the scan order file, since the chains hold the same flops in another order. A test
+  generator must model the gates (``sg13g2_slgcp_1``, test enable on ``scan_en``): every flop
+  shifts, and in capture a gated bank takes a capture pulse only while its functional enable is
+  high.
+* the chip's antenna check of the nets to our pins, which must read the release's LEF: it is
+  release 1.1's line for line but for 601 antenna figures on 115 pins.
+
+The pins, their places, the outline, the macro places, the supply straps, the clocks and every
+figure that the chip fixes stay as they are. The chip's timing was closed against release 1.1,
+so the mean clock arrival at the port registers (the first registers behind the data inputs and
+the last ones before the data outputs) stays close to release 1.1's, measured by
+``make lp-port-arrivals`` on both final layouts at sign-off's RC corners (run 35):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Tree, func
+     - Release 1.1, slow / fast
+     - Release 1.3, slow / fast
+     - Limit, slow / fast
+   * - ``clk_sys`` (162 registers)
+     - 2.056 / 0.853 ns
+     - 1.956 / 0.833 ns
+     - 0.15 / 0.1 ns
+   * - ``clk_tx`` (16 registers)
+     - 2.333 / 0.976 ns
+     - 2.352 / 0.990 ns
+     - 0.15 / 0.1 ns
+   * - ``clk_cfg`` (96 registers)
+     - 2.092 / 0.900 ns
+     - 2.012 / 0.866 ns
+     - 0.15 / 0.1 ns
+
+Shift and capture stay within the same limits. Its other figures, against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Power in the workload, typical corner
+     - 35.15 mW
+     - 21.94 mW
+   * - ``clk_sys`` insertion / skew over every sink, slow corner
+     - 2.105 / 0.304 ns
+     - 2.081 / 0.199 ns
+   * - ``clk_tx`` insertion / skew, slow corner
+     - 2.475 / 0.256 ns
+     - 2.386 / 0.073 ns
+   * - ``clk_cfg`` mean against ``clk_sys``, slow and fast
+     - +0.028, +0.044 ns
+     - +0.032, +0.027 ns
+   * - Static drop, worst rail
+     - 0.17%
+     - 0.08%
+
+Both columns of clock figures are the project's own on the routed layouts at sign-off's RC
+corners. The release's power and drop come from its sign-off (``runs/lp_release.rst``).
+
 Not checked by sign-off
 -----------------------
 

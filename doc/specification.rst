@@ -1013,9 +1013,9 @@ synthesized netlists must stay byte-equal to the released ones. Registers are de
 branches, so every flop keeps its name.
 
 A bank qualifies with 8 or more flops on one enable that is high in fewer than half of the
-workload's cycles (one character per link every ten ``clk_sys`` cycles). We judged the enables
-from the RTL. The busiest are the head entries, ``stored`` and ``char_out``, at about one cycle in
-five. Their activity on the workload has not been measured yet. These are not gated:
+workload's cycles (one character per link every ten ``clk_sys`` cycles). On the workload's
+activity at sign-off (run 34), every gate's enable is high in at most 14.4% of the cycles (the
+slices' head entries), and half of them in under 0.55%. These are not gated:
 
 * the transaction timers, the FCT and Gray counts, synchronizers, the clock controllers, reset
   synchronizers and the D/S flops
@@ -1184,6 +1184,22 @@ time that path as a clock-gating setup check, besides the recovery checks at the
 ``tc_out_time``, ``link_start`` and ``link_autostart`` drive ports and are behind gates. Their
 clock arrival counts in the mean arrival of the port registers, which must stay within 0.15 ns of
 release 1.1's at the slow corner and 0.1 ns at the fast one in every mode.
+
+Clock tree of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The library's gate has one drive strength, so a gate never drives flops. It stands two cells
+above them, where a buffer that feeds leaves stands, and drives leaf buffers (size 4) of its own
+bank, each for up to 8 flops placed beside them. The free ``clk_sys`` flops and the SRAM clock
+pins get leaves and feeders (size 4) of the same kind, so every ``clk_sys`` sink lies two cells
+below the tree. The tree builder then balances the tree above to a stand-in flop at each gate and
+feeder, whose clock net the gate or feeder takes afterwards. A bank whose flops spread over more
+than 120 um (half the perimeter of their box) gets a copy of its gate for each part, on the same
+enable and test enable, because one weak gate would drive long wires. The layout of run 35 holds
+474 gates, 320 of the RTL and 154 copies, with 672 gated leaves, and 234 free leaves under 118
+free feeders. The tree's buffers above the gates stay at the tree builder's sizes, because taking
+them a size down moved the port registers' mean arrival by more than 0.1 ns. ``clk_tx`` and
+``clk_cfg`` are built as in release 1.0.
 
 Floorplan and clocking
 ----------------------

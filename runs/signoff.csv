@@ -41,3 +41,17 @@ berbera_rsw_eco1,setup_slack_ns,1.85193
 berbera_rsw_eco1,synth_cells,27999
 berbera_rsw_eco1,timed_endpoints,54702
 berbera_rsw_eco1,wire_length_um,2.07856e+06
+berbera_rsw_lp,bench_output_load_pct,100
+berbera_rsw_lp,cell_area_um2,628358
+berbera_rsw_lp,core_area_um2,2.49155e+06
+berbera_rsw_lp,die_area_um2,2.56183e+06
+berbera_rsw_lp,excepted_endpoints,27428
+berbera_rsw_lp,exceptions,20
+berbera_rsw_lp,hold_slack_ns,0.111765
+berbera_rsw_lp,max_delays_ns,55
+berbera_rsw_lp,period_ns,10
+berbera_rsw_lp,power_mw,21.9364
+berbera_rsw_lp,setup_slack_ns,1.47503
+berbera_rsw_lp,synth_cells,23075
+berbera_rsw_lp,timed_endpoints,56121
+berbera_rsw_lp,wire_length_um,1.9644e+06
