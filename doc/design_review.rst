@@ -376,7 +376,8 @@ their name in tests/model.
        gated tree is measured before the upper tree is made lighter.
      - the project's clock figures over every sink through the gates, in every mode and corner,
        failing on a flop that no tree reaches; shift hold at the fast corner in sign-off
-     - closed: see the release 1.3 record for the runs
+     - closed: the clock figures of runs 36 and 37 (``clk_sys`` 0.199 ns over every sink at the
+       slow corner), shift hold +0.112 ns at the fast corner
    * - P2
      - Gates in shared RTL under the 100 MHz package would make ``make signoff`` synthesize the
        gated design, so release 1.0's netlist would change, release 1.1's ECO script would run on a
@@ -388,7 +389,8 @@ their name in tests/model.
        grade package, off in the 100 MHz and 125 MHz packages.
      - ``make release-netlists`` in CI (releases 1.0, 1.1 and 1.2 synthesized byte for byte as
        released); release 1.0's final DEF rebuilt byte for byte after the flow changes
-     - closed: see the release 1.3 record for the runs
+     - closed: CI compares the three netlists; run 37's clone rebuilt the final DEFs of releases
+       1.0, 1.1 and 1.2 byte for byte
    * - P3
      - A lighter tree may raise ``clk_sys`` insertion by up to 0.97 ns within the cap. In a chip
        closed against release 1.1, 0.5 ns later takes 0.5 ns of hold from the receiver inputs and
@@ -401,7 +403,8 @@ their name in tests/model.
        mean, and the Liberty and SDC differences are listed.
      - ``make lp-port-arrivals`` against release 1.1's final layout at sign-off's RC corners;
        ``make lp-views-compare``
-     - closed: see the release 1.3 record for the runs
+     - closed: runs 36 and 37, every mean within 0.100 ns (slow) and 0.039 ns (fast) of release
+       1.1's; the lighter tree's step was undone at 0.167 ns
    * - P4
      - The plan's buffer sizes were counted over all 1,184 clock buffers but stated for the 226
        upper ones, its bank table covered 3,634 of 3,970 enable flops, and the 26.0 mW goal was
@@ -411,7 +414,8 @@ their name in tests/model.
        1.1's final layout, with the projected saving, before the goal is worked to.
      - ``scripts/power_banks.py`` on release 1.1's sign-off (run 14) and on the release's;
        sign-off's power goal
-     - closed: see the release 1.3 record for the figures
+     - closed: the bank table of ``runs/lp_release.rst`` (281 banks, 2,723 flops, 23.29 mW
+       projected); 21.94 mW at sign-off in runs 36 and 37
 
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,

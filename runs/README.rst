@@ -54,6 +54,7 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 34   GDS [8]             1.457      0        0.113   1 edge, free tracks          0     1,344,364
 35   sign-off [8]        1.475 [3]  0        0.112   as run 34                    0     1,344,364
 36   sign-off PASS [8]   1.475 [3]  0        0.112   as run 34                    0     1,344,364
+37   sign-off PASS [8]   1.475 [3]  0        0.112   as run 34                    0     1,344,364
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -90,8 +91,9 @@ fresh clone of commit afa1504, which rebuilt run 30's final DEF byte for byte.
 [8] release 1.3, the low-power release at 100 MHz, in its own build folder (``lp_release.rst``).
 Run 33 is the eight builds of its clock-tree stage (the row gives build 6's figures), run 34 the
 flow to GDS on build 6 with sign-off's power check alone (21.94 mW), run 35 ``make lp-signoff``
-in the working tree before the views were committed, and run 36 the same target with
-``--record`` at commit 2edb207 on run 34's layout.
+in the working tree before the views were committed, run 36 the same target with ``--record`` at
+commit 2edb207 on run 34's layout, and run 37, the sign-off of release 1.3, the same target without
+``--record`` on a fresh clone of commit 880be57, which rebuilt run 36's final DEF byte for byte.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -107,8 +109,8 @@ Sign-off runs
 
 Each was ``signoff run signoff/berbera_rsw.toml -j 8 --out build/signoff/full``, runs 6 to 8
 and 11 with ``--record``, but runs 29, 31 and 32, which ran ``signoff/berbera_rsw_125.toml``, run
-29 with ``--only`` and runs 31 and 32 through ``make grade-signoff``, and runs 34 to 36, which
-ran ``signoff/berbera_rsw_lp.toml``, run 34 with ``--only power`` and runs 35 and 36 through
+29 with ``--only`` and runs 31 and 32 through ``make grade-signoff``, and runs 34 to 37, which
+ran ``signoff/berbera_rsw_lp.toml``, run 34 with ``--only power`` and runs 35 to 37 through
 ``make lp-signoff``. Runs 10, 12 and 15 ran it through ``make signoff``. Runs 13 and 14 ran
 ``signoff/berbera_rsw_eco1.toml`` with ``--out build/signoff/eco1``, run 13 with ``--record`` and
 run 14 through ``make eco-signoff``.
@@ -131,10 +133,11 @@ Run  Verdict         Checks that failed
 29   SIGNOFF FAIL    parasitics (18 nets); only timing, layout and parasitics checks run
 31   SIGNOFF PASS    none; the grade's eight project checks pass (``--record``)
 32   SIGNOFF PASS    none; the grade's eight project checks pass (fresh clone of afa1504)
-34   SIGNOFF PARTIAL power alone: 21.94 mW, release 1.3
+34   PARTIAL         power alone passed: 21.94 mW, release 1.3
 35   SIGNOFF FAIL    rebuilt (views not yet committed), record; two project checks failed,
                      both faults of the checks, mended for run 36
 36   SIGNOFF PASS    none; release 1.3's ten project checks pass (``--record``)
+37   SIGNOFF PASS    none; release 1.3's ten project checks pass (fresh clone of 880be57)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the

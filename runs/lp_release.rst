@@ -3,10 +3,12 @@ Release 1.3, power recovery at 100 MHz (runs 33 to 37)
 
 Release 1.3 is release 1.1's function at 100 MHz with 320 register banks of ``clk_sys`` behind
 clock gates, in release 1.0's outline, pins and macro places. Its goal is the power of sign-off's
-workload at 10 ns, at most 26.0 mW against release 1.1's 35.15 mW (run 14). We measured where
-the power goes before changing the RTL, gated the banks that qualify, built a tree in which every
-gate stands where a buffer that feeds leaves would, and signed the release off with
-``make lp-signoff``. Every run here is the release's flow in ``build/lp`` with its settings
+workload at 10 ns, at most 26.0 mW against release 1.1's 35.15 mW (run 14). We broke release
+1.1's power down by unit and bank on its final layout while the gated RTL was written from the
+plan's bank table, checked every gated bank against that count and the workload's activity,
+built a tree in which every gate stands where a buffer that feeds leaves would, and signed the
+release off with ``make lp-signoff``. The bank table was committed after the RTL (commits
+eda0ba4 and f3b388e), not before it. Every run here is the release's flow in ``build/lp`` with its settings
 (``flow/grade_lp.tcl``), from its own synthesis, eight threads.
 
 .. image:: lp_units.png
@@ -207,12 +209,27 @@ The saving beat the projection because the gates took 474 x 1.7 uW rather than 2
 the gated leaves hold still with their banks. The projection did not count the copies of the
 gates or the free leaves and feeders, which the tree needs.
 
+Run of record
+-------------
+
+Run 37 was ``make lp-signoff`` on a fresh clone of commit 880be57, eight threads, with its own
+empty build folder: the release's synthesis to GDS, its views, release 1.0's and 1.1's final
+layouts, the sign-off and the project checks. It ended **SIGNOFF PASS** for ``berbera_rsw_lp``
+with 31 checks passed (``rebuilt`` and ``record`` among them; frozen, levels and faults not
+applicable) and all ten project checks passing (``excerpts/signoff_run37.txt``). Its final DEF is
+byte for byte run 36's, so every figure above stands for run 37. In the same clone
+``make grade-gds`` then built release 1.2. The final DEFs of releases 1.0, 1.1 and 1.2 equal,
+byte for byte, those that the tree built before this release's changes to the shared flow
+scripts (release 1.0's is run 12's and release 1.2's run 30's), so ``make signoff``,
+``make eco-signoff`` and ``make grade-signoff`` still stand on runs 12, 14 and 32.
+
 What was proved and what was simulated
 --------------------------------------
 
 - The release's final netlist is equivalent to its own RTL (the equivalence tool, gates read as
   cells, the layout's copies of a gate allowed, after a reset of all three reset inputs,
-  ``make lp-equivalence``). Sign-off's own equivalence check passed on the synthesized netlist.
+  ``make lp-equivalence`` on run 35's final netlist, which runs 36 and 37 kept byte for byte).
+  Sign-off's own equivalence check passed on the synthesized netlist in runs 35 to 37.
 - The gated netlist was not proved equivalent to release 1.1's function. With the library's gates
   read as enables (``make lp-equivalence-100``), the tool left the 320 gates' latches unpaired and
   found a difference at ``link1_autostart`` within three to five frames, with test mode held or

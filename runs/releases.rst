@@ -1,12 +1,11 @@
 Releases
 ========
 
-Berbera-RSW has three releases, each signed off by a run of record: release 1.0 at 100 MHz
-(run 12), release 1.1, its functional ECO (run 14), and release 1.2, the 125 MHz grade (run 32).
-The README gives their main figures in one table. This record keeps each release's full figures,
-its clock figures per mode and corner, the 125 MHz grade's trial, the open items in full and the
-make targets of each release. Release 1.3, a low-power release at 100 MHz, is in progress and
-has no figures yet.
+Berbera-RSW has four releases, each signed off by a run of record: release 1.0 at 100 MHz
+(run 12), release 1.1, its functional ECO (run 14), release 1.2, the 125 MHz grade (run 32), and
+release 1.3, the 100 MHz block with clock gates (run 37). The README gives their main figures in
+one table. This record keeps each release's full figures, its clock figures per mode and corner,
+the 125 MHz grade's trial, the open items in full and the make targets of each release.
 
 .. image:: floorplan.png
 
@@ -20,7 +19,15 @@ is ``layout.png``.
 Status
 ------
 
-Release 1.2, the 125 MHz grade, is the current release: release 1.1's function with ``clk_sys``
+Release 1.3, the low-power release at 100 MHz, is release 1.1's function with 320 register banks
+of ``clk_sys`` behind clock gates, a drop-in replacement for release 1.1 in release 1.0's
+outline, pins and macro places. It is signed off by run 37, ``make lp-signoff`` on a fresh clone of
+commit 880be57, eight threads, which built the release from its synthesis to GDS and its hand-off
+views, ran the sign-off with ``signoff/berbera_rsw_lp.toml`` to **SIGNOFF PASS** with its power
+goal met (21.94 mW, at most 26.0) and then passed all ten of its project checks
+(``lp_release.rst``).
+
+Release 1.2, the 125 MHz grade, is the other current release: release 1.1's function with ``clk_sys``
 and ``clk_tx`` at 8 ns, as a drop-in replacement with release 1.0's outline, pins and macro places.
 It is signed off by run 32, ``make grade-signoff`` on a fresh clone of commit afa1504, eight
 threads, which built the grade from its synthesis to GDS and its hand-off views, ran the sign-off
@@ -33,6 +40,48 @@ those of their commits (``make release-netlists``), and after every flow change 
 closure release 1.0's final DEF rebuilt byte for byte run 12's, so runs 23 and 24 (``make signoff``
 and ``make eco-signoff`` on a fresh clone, SIGNOFF PASS with 30 and 32 checks) still stand for
 them. Release 1.1 is signed off by run 14 and release 1.0 by run 12.
+
+Release 1.3: low power at 100 MHz
+---------------------------------
+
+The release is built by the release's flow scripts with ``flow/grade_lp.tcl`` in ``build/lp``,
+from the ECO's copy of the RTL with the package ``rtl/rsw_grade_lp.sv``, which turns the gates on
+(``lp_release.rst``). Its figures, from run 37, which repeated run 36's:
+
+==============================================  =====================================
+Figure                                          Value
+==============================================  =====================================
+Power in the workload, typical corner           21.94 mW (goal at most 26.0 mW)
+Setup slack, slow corner                        +1.475 ns (func, capture), +3.766 (shift)
+Hold slack, fast corner                         +0.112 ns
+Static drop, VDD and VSS                        0.082% and 0.036%
+Synthesized cells                               23,075
+Utilization                                     53.96% routed
+Scan chains                                     16, 147 to 393 flops, one domain each
+Clock gates                                     474 (320 in the RTL, 154 layout copies)
+Mutants caught, all and control                 29 of 30, 17 of 20
+Coverage, lines and branches                    99.8%, 99.7%
+==============================================  =====================================
+
+Clock figures of run 36's layout, the project's own at sign-off's RC corners
+(``make clock-figures`` with the release's settings), latest arrival and skew over every sink in
+ns, registers alone in parentheses:
+
+========  ======  ========================  ===============  ===============
+Mode      Corner  ``clk_sys``               ``clk_tx``       ``clk_cfg``
+========  ======  ========================  ===============  ===============
+func      slow    2.081 / 0.199 (0.186)     2.386 / 0.073    2.018 / 0.015
+func      fast    0.879 / 0.077 (0.073)     1.002 / 0.031    0.870 / 0.008
+shift     slow    2.063 / 0.199 (0.186)     2.209 / 0.073    2.364 / 0.015
+shift     fast    0.854 / 0.077 (0.073)     0.903 / 0.031    1.005 / 0.008
+capture   slow    2.081 / 0.199 (0.186)     2.386 / 0.073    2.364 / 0.015
+capture   fast    0.879 / 0.077 (0.073)     1.002 / 0.031    1.005 / 0.008
+========  ======  ========================  ===============  ===============
+
+In shift every tree runs on ``scan_clk``, and in capture the ``clk_cfg`` tree does. ``clk_cfg``
+arrives +0.032 ns (slow) and +0.027 ns (fast) from ``clk_sys``'s mean in func, and the D and S
+flops of one port launch within 2 ps of each other. The port registers' mean arrival against
+release 1.1's is in the integration notes, section Release 1.3.
 
 Release 1.2: the 125 MHz grade
 ------------------------------
@@ -474,6 +523,13 @@ capture  fast    0.917 / 0.047               1.065 / 0.102              1.060 / 
 Open items and weaknesses
 -------------------------
 
+Release 1.3's are given in full in ``lp_release.rst``, section Not run or not checked: the gated
+netlist not proved equal to release 1.1's function by the equivalence tool, the lighter tree
+undone, the 0.05 ns left to the port registers' arrival limit, four surviving mutants (two
+argued equivalent), unknown gated clocks counted apart in the four-state clock-controller run,
+the differential run's ``scan_en`` held low, and glitch power. The rest apply to every release
+unless named.
+
 - Metal density: the kit's density rules fail on Metal2 to Metal5 and TopMetal1, which hold
   about half of their minimum, because the block has no metal fill (``density.rst``).
   Sign-off does not judge density, and fill is left to chip integration.
@@ -580,6 +636,33 @@ targets of the grade are these:
 - ``make grade-equivalence-100`` proves its RTL with the 100 MHz package equal to release 1.1's
   routed netlist.
 
-``make release-netlists`` rebuilds release 1.0's and 1.1's synthesis from their commits and
-compares them byte for byte with the tree's. ``make ci`` runs all of these but the layout beyond
-the floorplan, the report, the pictures and the equivalence run.
+Release 1.3 is built by the targets of ``flow/lp.mk`` in ``build/lp``. ``make lp-signoff`` builds
+it to GDS with its settings on its copy (``make lp-tree``), writes its hand-off views, builds
+release 1.1's final layout, runs the sign-off with ``signoff/berbera_rsw_lp.toml`` and then its
+ten project checks (``make lp-project-checks``: clock figures through the gates, the port
+registers' mean arrival against release 1.1's, layout check, outline, rows, pins and macros
+against release 1.0's final layout, scan flush, clock controllers and four-state outputs through
+the gates, the reset test with release 1.1's cases, core latency, and the power by category, unit
+and bank against release 1.1's), and fails if any fails. The other targets of the release are
+these:
+
+- ``make lp-gds`` (and the other ``lp-`` stages) runs the flow alone;
+- ``make lp-report REPORT_STAGE=cts`` or ``final`` writes a stage's timing report;
+- ``make lp-views``, ``make lp-views-compare`` and ``make lp-views-commit`` write, compare and keep
+  the hand-off views as for the grade;
+- ``make lp-pictures`` draws the final layout and its clock trees with the gates marked;
+- ``make lp-floorplan-check`` compares its floorplan with release 1.0's;
+- ``make lp-function`` runs the sign-off command's function checks;
+- ``make lp-tests`` runs the core, ECC, elaboration and reset tests on its RTL and release 1.1's
+  credit test in its copy;
+- ``make lp-differential`` compares its RTL with release 1.1's function under one random
+  stimulus (``DIFF_SEED``, ``DIFF_CYCLES``);
+- ``make lp-port-arrivals`` and ``make lp-power-breakdown`` run two of its project checks alone;
+- ``make lp-equivalence`` proves its final netlist equal to its RTL, and
+  ``make lp-equivalence-100`` tries it against release 1.1's function, which the equivalence
+  tool did not prove (``lp_release.rst``).
+
+``make release-netlists`` rebuilds release 1.0's, 1.1's and 1.2's synthesis from their commits and
+compares them byte for byte with the tree's. Of these targets, ``make ci`` runs
+``release-netlists``, ``grade-function``, ``grade-tests``, ``grade-floorplan-check``,
+``lp-function``, ``lp-tests`` and ``lp-differential``.

@@ -8,7 +8,8 @@ through a 64x64 slot table, and an 8x8 wormhole crossbar feeds eight data-strobe
 on `clk_tx`. Registers are reached over AXI4-Lite on `clk_cfg`. The block is built flat on IHP
 SG13G2 at 100 MHz in three modes (functional, scan shift, at-speed capture), with a transmit
 FIFO depth of 16, 28,056 synthesized cells and ten SRAMs. A 125 MHz grade of the same function,
-with the same pins and outline, is release 1.2.
+with the same pins and outline, is release 1.2, and release 1.3 is the 100 MHz block with 320
+register banks behind clock gates, at 38% less power.
 
 ![Floorplan by unit](runs/floorplan.png)
 
@@ -22,36 +23,39 @@ constraints in `constraints/`, the layout flow in `flow/` and the records of the
 
 ## Targets and results
 
-Release 1.2, the 125 MHz grade, is the current release. Releases 1.0 and 1.1 stay as they were
-released, and release 1.3, a low-power release at 100 MHz, is in progress and not signed off.
-Each column names the run that measured its figures. The limits are those of every
+Releases 1.2, the 125 MHz grade, and 1.3, the 100 MHz block at low power, are the current
+releases, each a drop-in replacement for release 1.1. Releases 1.0 and 1.1 stay as they were
+released. Each column names the run that measured its figures. The limits are those of every
 release, with the exceptions given in the limit column. Release 1.3 keeps the targets of
-releases 1.0 and 1.1 and adds a power goal, and its column stays empty until it is signed off.
+releases 1.0 and 1.1 and adds a power goal of its own configuration.
 
-| Target | Limit | 1.0, run 12 | 1.1, run 14 | 1.2, run 32 | 1.3 (low power, 100 MHz), in progress, not signed off |
+| Target | Limit | 1.0, run 12 | 1.1, run 14 | 1.2, run 32 | 1.3, run 37 |
 |---|---|---|---|---|---|
-| Clock periods, `clk_sys` / `clk_tx` / `clk_cfg` | 10 / 10 / 20 ns, 8 / 8 / 16 ns in 1.2 | 10 / 10 / 20 ns | 10 / 10 / 20 ns | 8 / 8 / 16 ns | |
-| Setup slack, slow corner | >= 0 ns | +1.852 ns (func, capture), +4.819 ns (shift) | +1.852 ns (func, capture), +4.819 ns (shift) | +0.089 ns (func, capture), +3.483 ns (shift) | |
-| Hold slack, every mode and corner | >= 0 ns | +0.110 ns (fast corner) | +0.110 ns (fast corner) | +0.069 ns (capture, fast corner) | |
-| `clk_sys` insertion / skew, func, slow | 3.0 / 0.6 ns | 2.025 / 0.106 ns | 2.025 / 0.106 ns | 2.239 / 0.545 ns (every sink) | |
-| `clk_tx` insertion / skew, func, slow | 2.7 / 0.5 ns | 2.386 / 0.247 ns | 2.386 / 0.247 ns | 2.175 / 0.039 ns | |
-| `clk_cfg` mean against `clk_sys`, slow / fast | 0.3 ns | +0.092 / +0.013 ns | +0.092 / +0.012 ns | -0.032 / -0.016 ns | |
-| D/S launch offset of one port | 100 ps | 1 ps at most | 1 ps at most | under 1 ps | |
-| Header to first character in a transmit FIFO | 12 cycles | 9 (idle slice), 10 (behind an end marker) | 9, 10 | 9, 10 | |
-| Output load in the sustained workload | >= 95% | 100% | 100% | 100% | |
-| Power in the workload | none, at most 26.0 mW in 1.3 | 35.1 mW | 35.15 mW | 47.4 mW at 125 MHz | |
-| Static IR drop per rail | 3% | 0.17% | 0.17% | 0.30% (VDD), 0.07% (VSS) | |
-| Die area | 2,540,000 to 2,580,000 um2, release 1.0's in 1.2 | 2,561,829 um2 | 2,561,829 um2 | 2,561,829 um2 | |
-| Utilization | 52% at the floorplan, set for 1.0 | 51.97% at the floorplan, 54.5% routed | not recorded | 53.0% after detailed placement, 55.0% routed | |
-| Synthesized cells | 31,000 instances planned, 62,000 in the locked limits | 28,056 | not recorded | 28,098 | |
-| Scan chains | 16, <= 400 flops, one domain each | 16, at most 393 flops | as 1.0 | 16, 147 to 394 flops | |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | |
-| Coverage, lines / branches | 90% | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% | |
-| DRC, LVS, antennas, router markers | none | none | none | none | |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | |
+| Clock periods, `clk_sys` / `clk_tx` / `clk_cfg` | 10 / 10 / 20 ns, 8 / 8 / 16 ns in 1.2 | 10 / 10 / 20 ns | 10 / 10 / 20 ns | 8 / 8 / 16 ns | 10 / 10 / 20 ns |
+| Setup slack, slow corner | >= 0 ns | +1.852 ns (func, capture), +4.819 ns (shift) | +1.852 ns (func, capture), +4.819 ns (shift) | +0.089 ns (func, capture), +3.483 ns (shift) | +1.475 ns (func, capture), +3.766 ns (shift) |
+| Hold slack, every mode and corner | >= 0 ns | +0.110 ns (fast corner) | +0.110 ns (fast corner) | +0.069 ns (capture, fast corner) | +0.112 ns (fast corner) |
+| `clk_sys` insertion / skew, func, slow | 3.0 / 0.6 ns | 2.025 / 0.106 ns | 2.025 / 0.106 ns | 2.239 / 0.545 ns (every sink) | 2.081 / 0.199 ns (every sink) |
+| `clk_tx` insertion / skew, func, slow | 2.7 / 0.5 ns | 2.386 / 0.247 ns | 2.386 / 0.247 ns | 2.175 / 0.039 ns | 2.386 / 0.073 ns |
+| `clk_cfg` mean against `clk_sys`, slow / fast | 0.3 ns | +0.092 / +0.013 ns | +0.092 / +0.012 ns | -0.032 / -0.016 ns | +0.032 / +0.027 ns |
+| D/S launch offset of one port | 100 ps | 1 ps at most | 1 ps at most | under 1 ps | 2 ps at most |
+| Header to first character in a transmit FIFO | 12 cycles | 9 (idle slice), 10 (behind an end marker) | 9, 10 | 9, 10 | 9, 10 |
+| Output load in the sustained workload | >= 95% | 100% | 100% | 100% | 100% |
+| Power in the workload | none, at most 26.0 mW in 1.3 | 35.1 mW | 35.15 mW | 47.4 mW at 125 MHz | **21.94 mW** |
+| Static IR drop per rail | 3% | 0.17% | 0.17% | 0.30% (VDD), 0.07% (VSS) | 0.082% (VDD), 0.036% (VSS) |
+| Die area | 2,540,000 to 2,580,000 um2, release 1.0's in 1.2 and 1.3 | 2,561,829 um2 | 2,561,829 um2 | 2,561,829 um2 | 2,561,829 um2 |
+| Utilization | 52% at the floorplan, set for 1.0 | 51.97% at the floorplan, 54.5% routed | not recorded | 53.0% after detailed placement, 55.0% routed | 54% routed |
+| Synthesized cells | 31,000 instances planned, 62,000 in the locked limits | 28,056 | not recorded | 28,098 | 23,075 |
+| Scan chains | 16, <= 400 flops, one domain each | 16, at most 393 flops | as 1.0 | 16, 147 to 394 flops | 16, 147 to 393 flops |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 [1] |
+| Coverage, lines / branches | 90% | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% |
+| DRC, LVS, antennas, router markers | none | none | none | none | none |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The `clk_sys` skew of releases 1.0 and 1.1 is taken over the registers. Release 1.2's counts the
 buffer SRAMs' clock pins too, which lead on purpose, and over the registers alone it is 0.114 ns.
+Release 1.3's counts every sink, gated flops and SRAM clock pins included, at sign-off's RC
+corners, and its power goal is 26.0 mW against release 1.1's 35.15 mW. [1] Two of release 1.3's
+survivors are caught by project tests and two are argued equivalent (`runs/lp_mutants.rst`).
 Counted over every sink on release 1.0's layout, it is 0.293 ns at the slow corner. Sign-off
 does not judge metal density. Every other figure, the clock figures of each mode and corner and
 the source of each figure are in `runs/releases.rst`.
@@ -62,7 +66,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 checks, the model's pytest cases, the core, SEC-DED, elaboration and reset tests, the flow
 through detailed placement with equivalence, the early sign-off, the floorplan check, scan
 stitching and the netlist simulations. It then runs the function checks and tests of releases
-1.1 and 1.2, the comparison of the released netlists and the grade's floorplan comparison.
+1.1, 1.2 and 1.3, the comparison of the released netlists of releases 1.0 to 1.2, the grade's
+floorplan comparison and the differential simulation of release 1.3's gated RTL against release
+1.1's function. It took 15 minutes in a fresh clone at commit 880be57.
 
 | Target | Release | What it does |
 |---|---|---|
@@ -71,9 +77,9 @@ stitching and the netlist simulations. It then runs the function checks and test
 | `make signoff` | 1.0 | rebuilds what has changed, runs the whole sign-off and then the project's own checks (`scripts/project_checks.sh`) |
 | `make eco-signoff` | 1.1 | applies the ECO to release 1.0's final database and signs it off with `signoff/berbera_rsw_eco1.toml` and the project's checks |
 | `make grade-signoff` | 1.2 | builds the grade to GDS and its hand-off views, signs it off with `signoff/berbera_rsw_125.toml` and runs its eight project checks |
-| `make lp-signoff` | 1.3 | the low-power release's sign-off, in progress |
-| `make release-netlists` | 1.0, 1.1 | rebuilds their synthesis from their commits and compares it byte for byte |
-| `make views`, `make eco-views`, `make grade-views` | 1.0, 1.1, 1.2 | write each release's hand-off set |
+| `make lp-signoff` | 1.3 | builds the release to GDS and its hand-off views, signs it off with `signoff/berbera_rsw_lp.toml` and runs its ten project checks |
+| `make release-netlists` | 1.0, 1.1, 1.2 | rebuilds their synthesis from their commits and compares it byte for byte |
+| `make views`, `make eco-views`, `make grade-views`, `make lp-views` | 1.0 to 1.3 | write each release's hand-off set |
 
 `make signoff` fails if the sign-off or a project check fails that `signoff/pending` does not
 list, and `make grade-signoff` if any fails. Release 1.0's stages save their databases under
@@ -91,11 +97,14 @@ tool runs each step.
 
 The figures above are those of the sign-off runs of record. Run 12 is `make signoff` on a fresh
 clone of commit 8a7fb9a (release 1.0), run 14 `make eco-signoff` on a fresh clone of commit
-a786e31 (release 1.1) and run 32 `make grade-signoff` on a fresh clone of commit afa1504
-(release 1.2). Run 31, in the working tree at commit 40bdc47, gave release 1.2 the same figures.
+a786e31 (release 1.1), run 32 `make grade-signoff` on a fresh clone of commit afa1504
+(release 1.2) and run 37 `make lp-signoff` on a fresh clone of commit 880be57 (release 1.3),
+which repeated run 36's figures in the working tree. Run 31, in the working tree at commit 40bdc47, gave release 1.2 the same figures.
 Runs 23 and 24 signed off releases 1.0 and 1.1 again on commit 4223156 with the same figures
 but power, and after the closure's flow changes release 1.0's final DEF still rebuilt run 12's
-byte for byte. The figures here are as recorded at commit 5f53d1e.
+byte for byte. In run 37's clone, after release 1.3's flow changes, the final DEFs of releases
+1.0, 1.1 and 1.2 rebuilt byte for byte those that the tree built before them (release 1.0's is
+run 12's and release 1.2's run 30's), and release 1.3's final DEF equalled run 36's.
 
 Closed:
 
@@ -106,10 +115,20 @@ Closed:
 - Release 1.2 with the grade's routed closure and single-cycle buffer read (design review, G1
   and G2), its sign-off with its project checks and its hand-off views in
   `views/berbera_rsw_125/`.
+- Release 1.3 with 320 gated banks, 21.94 mW against the goal of 26.0 mW, its sign-off with ten
+  project checks (the clock figures through the gates, the port registers' arrival against
+  release 1.1's, the power by bank) and its hand-off views in `views/berbera_rsw_lp/`
+  (design review, P1 to P4; `runs/lp_release.rst`).
 
-Open, each given in full in `runs/releases.rst`, section Open items and weaknesses:
+Open, each given in full in `runs/releases.rst`, section Open items and weaknesses, and for
+release 1.3 in `runs/lp_release.rst`:
 
-- Release 1.3 is in progress and not signed off.
+- Release 1.3's gated netlist is proved equal to its own RTL, but the equivalence tool did not
+  prove it equal to release 1.1's function with the gates read as enables. That step rests on a
+  differential random simulation of the gated against the ungated RTL and on the bench.
+- Release 1.3's lighter tree was tried and undone, since it moved the port registers' arrival
+  by 0.167 ns, and its `clk_sys` port registers keep 0.05 ns to the 0.15 ns limit at the slow
+  corner. Two of its four surviving mutants are argued equivalent rather than caught.
 - The block has no metal fill, so the kit's density rules fail on Metal2 to Metal5 and
   TopMetal1. Fill is left to chip integration.
 - A front-end that keeps a link up through a whole `clk_tx` reset leaves the granted credit too
