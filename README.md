@@ -82,7 +82,7 @@ floorplan comparison and the differential simulation of release 1.3's gated RTL 
 | `make views`, `make eco-views`, `make grade-views`, `make lp-views` | 1.0 to 1.3 | write each release's hand-off set |
 
 `make signoff` fails if the sign-off or a project check fails that `signoff/pending` does not
-list, and `make grade-signoff` if any fails. Release 1.0's stages save their databases under
+list, and `make grade-signoff` and `make lp-signoff` if any fails. Release 1.0's stages save their databases under
 `build/flow/` and run again only when the hash of their inputs changes. The other targets of
 each release are described in `runs/releases.rst`, section Building and testing.
 
@@ -98,8 +98,8 @@ tool runs each step.
 The figures above are those of the sign-off runs of record. Run 12 is `make signoff` on a fresh
 clone of commit 8a7fb9a (release 1.0), run 14 `make eco-signoff` on a fresh clone of commit
 a786e31 (release 1.1), run 32 `make grade-signoff` on a fresh clone of commit afa1504
-(release 1.2) and run 37 `make lp-signoff` on a fresh clone of commit 880be57 (release 1.3),
-which repeated run 36's figures in the working tree. Run 31, in the working tree at commit 40bdc47, gave release 1.2 the same figures.
+(release 1.2) and run 37 `make lp-signoff` on a fresh clone of commit 880be57 (release 1.3).
+Runs 31 and 36, in the working tree, gave releases 1.2 and 1.3 the same figures.
 Runs 23 and 24 signed off releases 1.0 and 1.1 again on commit 4223156 with the same figures
 but power, and after the closure's flow changes release 1.0's final DEF still rebuilt run 12's
 byte for byte. In run 37's clone, after release 1.3's flow changes, the final DEFs of releases
@@ -141,8 +141,8 @@ release 1.3 in `runs/lp_release.rst`:
 - Releases 1.0 and 1.1 do not hold the transmitters in columns, and their `clk_tx` insertion
   has the least margin (2.386 ns against 2.7 ns). Their flow and project clock figures time
   nominal wires, so they are not comparable to release 1.2's to the picosecond.
-- Release 1.2's LEF differs from release 1.1's in its pins' antenna figures, so the chip's
-  antenna check must be run again.
+- The LEFs of releases 1.2 and 1.3 differ from release 1.1's in their pins' antenna figures, so
+  the chip's antenna check must be run again with the LEF of the release used.
 - The scan chains have little room to grow, and the tester must keep the capture window and
   reset rules of the integration notes, section Test protocol.
 - The hand-off SPEF gives about 3% more capacitance than sign-off's, and the LEF and power-aware
