@@ -145,6 +145,13 @@ and the clock-controller simulation expected both capture pulses at flops behind
 enable was low. Both were mended (a gated flop must see every shift edge and at most the two
 capture pulses) and seen to fail on a bad input (a gate with its scan enable tied low).
 
+The release's new checks were each seen to fail once. The clock figures, which trace through
+the gates, failed with ``MISS 1 flops reached by no tree`` on a copy of the final DEF in which the
+clock pin of ``u_regs.timer_limit[0]`` was taken off its gated leaf. The port-arrival comparison
+failed on release 1.1's logs with one mean moved by 0.2 ns and with one line of means removed.
+The power breakdown failed on a truncated instance file, on a netlist without a named clock root
+and, in its gated mode, on a netlist without gates.
+
 Run 36 was ``make lp-signoff SIGNOFF_ARGS=--record`` on run 35's layout in the working tree at
 commit 2edb207: **SIGNOFF PASS** for ``berbera_rsw_lp`` (30 checks passed; frozen, levels, faults
 and record not applicable, the figures written to ``signoff.csv``), and all ten project checks
