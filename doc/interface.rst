@@ -574,6 +574,13 @@ Fields
    * - Register
      - Bits
      - Field
+   * - ``ID``
+     - 31:8
+     - 0x52_5357, ``RSW`` in ASCII
+   * -
+     - 7:0
+     - revision, 0x01. Release 1.4 takes it from tie cells that a metal-only ECO can change
+       (Berbera-RSW specification, section Revision cells in release 1.4)
    * - ``CONTROL``
      - 0
      - ``slot_enable``: 0 permits every input-output pair and ignores the slot table, 1 takes

@@ -1201,6 +1201,42 @@ free feeders. The tree's buffers above the gates stay at the tree builder's size
 them a size down moved the port registers' mean arrival by more than 0.1 ns. ``clk_tx`` and
 ``clk_cfg`` are built as in release 1.0.
 
+Revision cells in release 1.4
+-----------------------------
+
+Release 1.4, the compact derivative, has release 1.3's function, and ``ID`` reads the same value.
+Its low byte, the revision, comes from eight tie cells in ``rsw_revision`` instead of a constant
+in the read logic. Each bit's cell (``u_tie``) drives the read mux, and a tie cell of the other
+polarity (``u_other``) stands beside it with its output open. A metal-only ECO can then give a
+later revision its own ``ID`` by moving the read wire of a bit from ``u_tie`` to ``u_other``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Revision bit
+     - ``u_tie``
+     - ``u_other``
+   * - 0
+     - ``sg13g2_tiehi``
+     - ``sg13g2_tielo``
+   * - 1 to 7
+     - ``sg13g2_tielo``
+     - ``sg13g2_tiehi``
+
+The switch is ``REVISION_CELLS`` in the grade package, 1 only in rtl/rsw_grade_compact.sv. With it
+at 0, ``rsw_regs`` reads the constant as before, and releases 1.0 to 1.3 synthesize byte-equal to
+the released netlists (``make release-netlists``). Both cells of every bit carry ``keep``, because
+synthesis drops a cell whose output nothing reads. The synthesized netlist names them
+``u_regs.g_revision.u_revision.g_bit[K].g_pair.u_tie`` and ``...g_pair.u_other`` for bit K, and
+each ``u_tie`` reaches only ``u_regs.response_data[K]``. The layout must keep all sixteen cells
+and place each pair beside the register read logic.
+
+``make compact-equivalence-13`` proves the synthesized netlist equal to release 1.3's function,
+the same RTL with rtl/rsw_grade_lp.sv and without ``rsw_revision``. On a copy of the netlist with
+bit 1's read wire moved to its ``u_other``, the check found a difference at ``s_axi_rdata[1]`` and
+the reset test read 0x5253_5703.
+
 Floorplan and clocking
 ----------------------
 

@@ -5,5 +5,6 @@ package rsw_grade;
   localparam logic [5:0] DIVIDER_MAX        = 6'd62;   // 2.02 Mbit/s
   localparam int         TIMER_UNIT_CYCLES  = 20;      // 160 ns
   localparam bit         CLOCK_GATING       = 1'b0;    // register banks not clock gated
+  localparam bit         REVISION_CELLS     = 1'b0;    // ID revision held in the read logic
 
 endpackage

@@ -76,6 +76,7 @@ module rsw_regs (
   logic        register_write;
   logic        table_access;
   logic [31:0] register_read_data;
+  logic [7:0]  id_revision;
   logic [31:0] slot_staging;
   logic [7:0]  tc_error_count;
 
@@ -101,6 +102,18 @@ module rsw_regs (
     .data_in  (request),
     .data_out (request_synced)
   );
+
+  // ID REVISION
+  // The derivative reads the revision byte from tie cells, so a metal-only ECO can change it.
+  if (rsw_grade::REVISION_CELLS) begin : g_revision
+    rsw_revision #(
+      .VALUE (ID_VALUE[7:0])
+    ) u_revision (
+      .revision (id_revision)
+    );
+  end else begin : g_fixed_revision
+    assign id_revision = ID_VALUE[7:0];
+  end
 
   // ADDRESS DECODE
   assign select_id            = (access_address[11:2] == 10'h000);
@@ -629,7 +642,7 @@ module rsw_regs (
   always_comb begin
     register_read_data = 32'd0;
     if (select_id) begin
-      register_read_data = ID_VALUE;
+      register_read_data = {ID_VALUE[31:8], id_revision};
     end else if (select_control) begin
       register_read_data = {31'd0, slot_enable};
     end else if (select_timer_limit) begin
