@@ -204,3 +204,4 @@ include flow/views.mk
 include eco/eco.mk
 include flow/grade_125.mk
 include flow/lp.mk
+include flow/compact.mk

@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Spare cells join after global placement, so a release that plans them counts them here.
+if {[info exists spare_group]} {
+    set spare_area 0.0
+    foreach {name count} $spare_group {
+        set master [$db findMaster $name]
+        set spare_area [expr {$spare_area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set spare_area [expr {$spare_area * $spare_group_count}]
+    puts [format "spare cells %.0f um2 in %d groups" $spare_area $spare_group_count]
+    set cell_area [expr {$cell_area + $spare_area}]
+}
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
@@ -40,6 +51,13 @@ if {[info exists release_core]} {
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+# The starting utilization is kept for the floorplan check, which sees the cells only later,
+# with buffers added and spares placed.
+set figures [open $flow_dir/floorplan_figures.txt w]
+puts $figures [format "cell_area %.3f\nmacro_area %.3f\ncore %.2f %.2f\nutilization %.3f" $cell_area $macro_area \
+    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $figures
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
@@ -58,59 +76,63 @@ proc snap {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
 
-set column [expr {$core_width / 8.0}]
-set buffer_master [$db findMaster RM_IHPSG13_1P_1024x16_c2_bm_bist]
-set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
-set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-set lower_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo}] $row_height]}]
-set upper_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo + $buffer_height + $pin_channel + $row_height - 0.01}] $row_height]}]
-set strip_top [expr {$upper_y + $buffer_height + $macro_halo}]
+if {[info exists macro_layout]} {
+    source flow/macro_layout.tcl
+} else {
+    set column [expr {$core_width / 8.0}]
+    set buffer_master [$db findMaster RM_IHPSG13_1P_1024x16_c2_bm_bist]
+    set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+    set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+    set lower_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo}] $row_height]}]
+    set upper_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo + $buffer_height + $pin_channel + $row_height - 0.01}] $row_height]}]
+    set strip_top [expr {$upper_y + $buffer_height + $macro_halo}]
 
-set route_master [$db findMaster RM_IHPSG13_1P_256x16_c2_bm_bist]
-set slots_master [$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
-set route_width [expr {double([$route_master getWidth]) / $dbu}]
-set slots_width [expr {double([$slots_master getWidth]) / $dbu}]
-set north_height [expr {double([$route_master getHeight]) / $dbu + $macro_halo}]
-if {$strip_top + $north_height > $margin_y + $core_height} {
-    error [format "the strips reach %.1f um and the tables need %.1f um more, above the core's %.1f um" \
-        $strip_top $north_height [expr {$margin_y + $core_height}]]
-}
-set route_x [expr {$margin_x + [snap [expr {($core_width - $route_width - $table_gap - $slots_width) / 2}] $site_width]}]
-set slots_x [expr {$route_x + [snap [expr {$route_width + $table_gap + $site_width - 0.01}] $site_width]}]
-
-set placed 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    switch $master {
-        RM_IHPSG13_1P_1024x16_c2_bm_bist {
-            if {![regexp {u_slice\\?\[(\d+)\\?\]} $name -> port]} {
-                error "receive buffer $name names no port slice"
-            }
-            set pair [expr {($port - 1) / 2}]
-            set x [expr {$margin_x + [snap [expr {$column * (2 * $pair + 1) - $buffer_width / 2}] $site_width]}]
-            set y [expr {$port % 2 ? $lower_y : $upper_y}]
-        }
-        RM_IHPSG13_1P_256x16_c2_bm_bist {
-            set x $route_x
-            set y [expr {$margin_y + [snap [expr {$core_height - $height}] $row_height]}]
-        }
-        RM_IHPSG13_1P_64x64_c2_bm_bist {
-            set x $slots_x
-            set y [expr {$margin_y + [snap [expr {$core_height - $height}] $row_height]}]
-        }
-        default {
-            continue
-        }
+    set route_master [$db findMaster RM_IHPSG13_1P_256x16_c2_bm_bist]
+    set slots_master [$db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+    set route_width [expr {double([$route_master getWidth]) / $dbu}]
+    set slots_width [expr {double([$slots_master getWidth]) / $dbu}]
+    set north_height [expr {double([$route_master getHeight]) / $dbu + $macro_halo}]
+    if {$strip_top + $north_height > $margin_y + $core_height} {
+        error [format "the strips reach %.1f um and the tables need %.1f um more, above the core's %.1f um" \
+            $strip_top $north_height [expr {$margin_y + $core_height}]]
     }
-    # R0 puts the pins on the south edge
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    $inst setPlacementStatus FIRM
-    incr placed
-}
-if {$placed != 10} {
-    error "placed $placed SRAMs, expected 10"
+    set route_x [expr {$margin_x + [snap [expr {($core_width - $route_width - $table_gap - $slots_width) / 2}] $site_width]}]
+    set slots_x [expr {$route_x + [snap [expr {$route_width + $table_gap + $site_width - 0.01}] $site_width]}]
+
+    set placed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        switch $master {
+            RM_IHPSG13_1P_1024x16_c2_bm_bist {
+                if {![regexp {u_slice\\?\[(\d+)\\?\]} $name -> port]} {
+                    error "receive buffer $name names no port slice"
+                }
+                set pair [expr {($port - 1) / 2}]
+                set x [expr {$margin_x + [snap [expr {$column * (2 * $pair + 1) - $buffer_width / 2}] $site_width]}]
+                set y [expr {$port % 2 ? $lower_y : $upper_y}]
+            }
+            RM_IHPSG13_1P_256x16_c2_bm_bist {
+                set x $route_x
+                set y [expr {$margin_y + [snap [expr {$core_height - $height}] $row_height]}]
+            }
+            RM_IHPSG13_1P_64x64_c2_bm_bist {
+                set x $slots_x
+                set y [expr {$margin_y + [snap [expr {$core_height - $height}] $row_height]}]
+            }
+            default {
+                continue
+            }
+        }
+        # R0 puts the pins on the south edge
+        place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+        $inst setPlacementStatus FIRM
+        incr placed
+    }
+    if {$placed != 10} {
+        error "placed $placed SRAMs, expected 10"
+    }
 }
 
 # MACRO LEGALITY

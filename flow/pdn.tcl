@@ -31,10 +31,39 @@ add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 # SRAM GRID
 # Each SRAM's VDD!, VDDARRAY! and VSS! pins run upright on Metal4. VDDARRAY! covers only the
 # upper 19 um of the slot table, so the straps over the macros are closer than over the logic.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo $macro_halo
+# A release may turn some masters, each with all its instances.
+set upright {}
+set turned {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        dict set turned $master 1
+    } else {
+        dict set upright $master 1
+    }
+}
+foreach master [dict keys $turned] {
+    if {[dict exists $upright $master]} {
+        error "$master stands both turned and upright"
+    }
+}
+if {[dict size $turned] == 0} {
+    define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo $macro_halo
+} else {
+    define_pdn_grid -name sram -macro -cells [dict keys $upright] -halo $macro_halo
+}
 add_pdn_stripe -grid sram -layer Metal5 -width 1.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# TURNED SRAMS
+# A turned SRAM's Metal4 bars run east-west, parallel to the Metal5 straps, so the TopMetal1
+# straps above reach them through stacked vias wherever they cross.
+if {[dict size $turned]} {
+    define_pdn_grid -name turned_sram -macro -cells [dict keys $turned] -halo $macro_halo
+    add_pdn_connect -grid turned_sram -layers {Metal4 TopMetal1}
+}
 
 pdngen
 

@@ -26,8 +26,30 @@ set roots [dict create \
     u_occ_tx [list $centre_x [expr {[$core yMin] + round($south_band * $dbu / 2)}]]]
 set site [expr {round($site_width * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
+
+# A root that falls on a macro or its halo moves sideways to the nearer side of it.
+proc clear_of_macros {x y width} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$y < [$box yMin] - $halo || $y > [$box yMax] + $halo} continue
+        if {$x + $width < [$box xMin] - $halo || $x > [$box xMax] + $halo} continue
+        set west [expr {[$box xMin] - $halo - $width}]
+        set east [expr {[$box xMax] + $halo}]
+        return [expr {$x - $west < $east - $x ? $west : $east}]
+    }
+    return $x
+}
+
 dict for {controller place} $roots {
     lassign $place x y
+    set width $site
+    foreach cell {u_clock_gate.u_cell u_clock_mux.u_cell} {
+        incr width [expr {[[[$block findInst $controller.$cell] getMaster] getWidth] + $site}]
+    }
+    set x [clear_of_macros $x $y $width]
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
     set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
     set orient [expr {(($y - [$core yMin]) / $row) % 2 ? "MX" : "R0"}]
@@ -41,13 +63,36 @@ dict for {controller place} $roots {
     }
 }
 
+# SYNCHRONIZERS
+# A release that sets keep_synchronizers holds each first stage's output net as synthesis left
+# it, so that no repair puts a buffer between the stages and scan stitching finds the pair.
+if {[info exists keep_synchronizers]} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {![string match $sync_first_stage [$inst getName]]} continue
+        [[$inst findITerm Q] getNet] setDoNotTouch 1
+        incr held
+    }
+    puts "synchronizer first stages held: $held"
+}
+
 # TRANSMITTER COLUMNS
 # A grade that sets transmitter_column_height holds each port's transmitter in its column of
 # the south band, under its pins, from the core's edge to that height. Synthesis keeps only the
 # registers' names, so the gates between them join the transmitter too: a gate does when every
 # register and held gate on its nets belongs to that transmitter. Held registers alone were
 # packed against the column's top edge, with their logic just above it.
+# A release that sets column_members (pairs of a pattern that captures an index, and the offset
+# from that index to the column's) also holds other units' registers in the columns.
 proc port_of_name {name} {
+    if {[info exists ::column_members]} {
+        foreach {pattern offset} $::column_members {
+            if {[regexp $pattern [string map {\\ {}} $name] -> index]} {
+                return [expr {$index + $offset}]
+            }
+        }
+        return ""
+    }
     if {[regexp {^g_port\[(\d)\]\.u_tx\.} [string map {\\ {}} $name] -> port]} {
         return $port
     }
@@ -118,6 +163,11 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# SPARE CELLS
+if {[info exists spare_group]} {
+    source flow/spares.tcl
+}
 
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def

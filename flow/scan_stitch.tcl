@@ -8,6 +8,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Nets held since placement let go while the chains join them, and are held again after.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+        $net setDoNotTouch 0
+    }
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,9 +46,11 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Spare flops stay off the chains, their scan pins tied.
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
     set domain [clock_source [$inst findITerm CLK]]
     if {$domain eq ""} {
         error "no pad clock reaches [$inst getName]"
@@ -179,6 +190,11 @@ foreach entry $order {
     [$buffer findITerm A] connect $pin_net
     set previous [odb::dbNet_create $block scan_in_buffered_$index]
     [$buffer findITerm X] connect $previous
+    # Repair may otherwise move the buffer towards its chain and leave a long wire from the pin
+    # to its input, which breaks the antenna rule.
+    if {[info exists hold_scan_in_buffers]} {
+        $buffer setDoNotTouch 1
+    }
 
     foreach inst $chain {
         set scan_data [$inst findITerm SCD]
@@ -302,6 +318,18 @@ if {$port_loads > 8} {
 detailed_placement
 check_placement
 global_connect
+
+if {[info exists hold_scan_in_buffers]} {
+    foreach inst [$block getInsts] {
+        if {[string match scan_in_buffer_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 write_db $flow_dir/scan_stitch.odb
 write_def $flow_dir/scan_stitch.def

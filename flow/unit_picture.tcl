@@ -186,6 +186,10 @@ foreach inst $labelled {
 }
 foreach inst $open_cells {
     set id [$inst getId]
+    if {[info exists spare_prefix] && [string match $spare_prefix* [plain_name $inst]]} {
+        incr logic_count(spare)
+        continue
+    }
     if {![regexp $anonymous [plain_name $inst]]} {
         incr logic_count(repair)
         continue
@@ -202,7 +206,7 @@ foreach unit [unit_names] {
         error "no instance of the $unit in $layout"
     }
 }
-foreach unit [concat [unit_names] other repair] {
+foreach unit [concat [unit_names] other repair spare] {
     puts [format "unit picture: %-27s %6d named %6d by connectivity" $unit \
         [expr {[info exists named_count($unit)] ? $named_count($unit) : 0}] \
         [expr {[info exists logic_count($unit)] ? $logic_count($unit) : 0}]]
@@ -261,6 +265,26 @@ foreach controller {u_occ_sys u_occ_tx} {
     set box [$gate getBBox]
     add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color white -size 20 "\u25ef"
+}
+
+# A cross marks each group of spare cells at its flop.
+if {[info exists spare_prefix]} {
+    set groups 0
+    foreach inst [$block getInsts] {
+        if {![string match $spare_prefix* [plain_name $inst]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color white -size 16 "\u271a"
+        incr groups
+    }
+    if {$groups == 0} {
+        error "no spare flops in $layout"
+    }
+    set x [expr {$die_left + 8 * $microns_per_pixel + ($index % 3) * $column_width}]
+    set y [expr {$die_bottom - (28 + 17 * ($index / 3)) * $microns_per_pixel}]
+    add_label -position [list $x $y] -anchor "left center" -color white -size $text_size "\u271a"
+    add_label -position [list [expr {$x + 18 * $microns_per_pixel}] $y] -anchor "left center" -color white \
+        -size $text_size "spare cell groups ($groups)"
 }
 
 # PICTURE

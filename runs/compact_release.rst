@@ -11,7 +11,7 @@ patches, with the package ``rtl/rsw_grade_compact.sv``, the design description
 Floorplan budget
 ----------------
 
-We computed the budget before the first layout run with ``scripts/floorplan_budget.py`` on
+We computed the budget with ``scripts/floorplan_budget.py`` on
 release 1.3's synthesized netlist (run 37) and the planned spare cells (``make compact-budget``
 gives the same figures from the derivative's own netlist). Flops count at their scan twins'
 area, as in the floorplan stage.
@@ -67,8 +67,63 @@ tables, needs 1,201.7 um against 1,137.78 um. Two ways pay for the height:
   side for the route unit, scheduler, registers and AXI slave.
 
 The budget leaves both open for the routed logic but favours the side tables, whose channels
-hold the slices at about half density. Both were taken to placement and global route.
+hold the slices at about half density. Both were taken to placement and global route. The
+figures above were committed while those two runs went, before any of their results was read.
+
+Choice at global route
+----------------------
+
+Runs 38 and 39 took release 1.3's synthesized netlist, with the spare cells, through the
+derivative's flow to global route on eight threads, run 38 with the tables at the side
+(``flow/grade_compact.tcl``) and run 39 with turned buffers (``flow/grade_compact_turned.tcl``).
+The grid stage of run 39 reached every turned buffer's bars from the TopMetal1 straps.
+
+==============================  ==================================  ==================================
+At global route                 Run 38, side tables                 Run 39, turned buffers
+==============================  ==================================  ==================================
+Setup, slow corner (ns)         +0.943                              -0.914 (TNS -1.543)
+Hold, fast corner (ns)          +0.070                              -0.008
+Setup, placement estimates      +1.097                              +1.281
+Congestion                      1,606 edges over, free tracks left  9% of the die over, 173 edges short
+Worst demand                    within capacity                     158% near (1238, 346) um
+``clk_sys`` insertion, skew     2.303, 0.239 ns                     2.477, 0.301 ns
+==============================  ==================================  ==================================
+
+With placement estimates both meet timing by more than 1 ns, so run 39's miss at global route
+comes from detours round its congestion. That sits at the mouths of the 72.6 um strip channels
+over the south band, where each slice's logic, pressed out of its channel, meets the crossbar's
+paths. Run 38's worst paths are the buffer reads (+1.097 ns, slice 5) and the time-code outputs,
+as in release 1.3. We chose the side tables. Run 39's turned buffers stay in the settings file
+of the trial and are not built further.
 
 The crossbar's 64 character paths, from each of the eight slices to each of the eight outputs,
 run east-west along the south band below every SRAM, as in release 1.0. Each port's 20 receiver, link and data-strobe
 pins lie within its column, 160 on the south edge, 9.00 um apart over 80% of the column.
+
+Columns of the south band
+-------------------------
+
+Run 40 took the derivative's own netlist (23,083 cells, ``make compact-synth``) through the side
+tables to GDS. Global route met setup by only 0.016 ns with global-route parasitics, and the
+layout picture showed why: the transmitters filled the band's columns, and the crossbar outputs
+had gathered east of the strips beside the route unit, so that slice 2's head reached
+``u_crossbar.take[7]`` across the die through weak gates (a ``nand4_1`` with a 2.48 ns slew).
+The routed layout still met timing by 0.671 ns, but its view check stopped: the spare tie nets
+bore their cells' names, which the parasitics reader took for those cells' pins. The spare stage
+now names each tie net after its cell with ``_out``.
+
+Run 41 held each port's crossbar output and slice input register in its column with its
+transmitter, as the plan places them, and kept each synchronizer's first-stage net as synthesis
+left it (placement had put a buffer between the stages of ``u_axi.u_busy_sync``, which scan
+stitching refuses).
+
+=============================  ==================  ==================
+At global route                Run 40              Run 41, columns
+=============================  ==================  ==================
+Setup, slow corner (ns)        +0.016              +0.619
+Hold, fast corner (ns)         -0.033              +0.008
+Gcell edges over adjusted      423                 98
+``clk_sys`` insertion, skew    2.458, 0.256 ns     2.369, 0.219 ns
+=============================  ==================  ==================
+
+The columns stay.

@@ -75,6 +75,7 @@ proc tree_members {} {
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        if {[info exists ::spare_prefix] && [string match $::spare_prefix* [$inst getName]]} continue
         set tree [tree_of $clock_pin]
         if {$tree ne ""} {
             dict set trees [plain [$inst getName]] $tree
@@ -104,6 +105,45 @@ proc tree_members {} {
         }
     }
     list $members $ports $macros $untraced
+}
+
+# SPARE CELLS
+# Spare cells are left out of the trees above and checked here instead: every input on a tie
+# cell, so a spare flop's clock is on no tree, and every output open but a tie cell's, which
+# drives spare inputs alone.
+proc spare_faults {} {
+    set faults {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::spare_prefix* [$inst getName]]} continue
+        incr count
+        set name [plain [$inst getName]]
+        set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ||
+                    [llength [$net getBTerms]]} {
+                    lappend faults "spare $name/$pin is not tied"
+                }
+                if {$pin eq "CLK" && [tree_of $iterm] ne ""} {
+                    lappend faults "spare $name is clocked by the [tree_of $iterm] tree"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm && (!$tie || ![string match $::spare_prefix* [[$load getInst] getName]])} {
+                        lappend faults "spare $name/$pin drives [plain [[$load getInst] getName]]"
+                    }
+                }
+                if {[llength [$net getBTerms]]} {
+                    lappend faults "spare $name/$pin drives a port"
+                }
+            }
+        }
+    }
+    list $count $faults
 }
 
 # PORT REGISTERS
@@ -228,6 +268,14 @@ proc report_clock_figures {{scenes {}}} {
     }
     if {[llength $untraced]} {
         lappend misses "[llength $untraced] flops reached by no tree, such as [lindex $untraced 0]"
+    }
+    if {[info exists ::spare_prefix]} {
+        lassign [spare_faults] count faults
+        puts "spare cells: $count, off every tree with inputs tied and outputs open: [expr {[llength $faults] ? "no" : "yes"}]"
+        if {!$count} {
+            lappend misses "no spare cells"
+        }
+        lappend misses {*}$faults
     }
     foreach miss $misses {
         puts "MISS $miss"

@@ -616,6 +616,7 @@ def main():
     parser.add_argument("--csv", help="folder for CSV tables")
     parser.add_argument("--json", help="file for a summary in JSON")
     parser.add_argument("--reference", help="categories.csv of another layout, compared row by row")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, counted apart")
     arguments = parser.parse_args()
     output = sys.stdout
 
@@ -652,7 +653,8 @@ def main():
 
     # CLOCK TREES
     node_tree, level, sink_tree, sink_driver, sinks, others = trace_clocks(design, roots)
-    flops = sorted(name for name in instances if design.kind(name) == "flop")
+    spares = {name for name in instances if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
+    flops = sorted(name for name in instances if design.kind(name) == "flop" and name not in spares)
     if not flops:
         raise InputError("no flops in the netlist")
     for tree, (name, _) in roots.items():
@@ -668,7 +670,9 @@ def main():
     category = {}
     for name in instances:
         kind = design.kind(name)
-        if kind == "flop":
+        if name in spares:
+            category[name] = ("spare cells", "", "")
+        elif kind == "flop":
             tree = sink_tree.get(name, "untraced")
             category[name] = ("flops", unit_of(name), tree)
         elif kind == "memory":
@@ -701,7 +705,7 @@ def main():
         return entry
 
     order = ["flops", "clock buffers", "bank clock gates", "clock controllers' gates and muxes",
-             "combinational logic", "SRAMs", "fill, decap, antenna and tie cells"]
+             "combinational logic", "SRAMs", "fill, decap, antenna and tie cells", "spare cells"]
     header = ["category", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "share %"]
     rows, csv_rows = [], []
     for group in order:

@@ -32,6 +32,11 @@ run_check() {
         power_breakdown)     make "${make_args[@]}" lp-power-breakdown ;;
         release_floorplan)   make "${make_args[@]}" release-floorplan-check ;;
         core_latency)        make "${make_args[@]}" core-test ;;
+        compact_floorplan)   make "${make_args[@]}" compact-floorplan-check ;;
+        compact_reset_ports) make "${make_args[@]}" compact-reset-test RESET_DESIGN="$flow/final.v" ;;
+        compact_power_breakdown) make "${make_args[@]}" compact-power-breakdown ;;
+        revision_cells)      make "${make_args[@]}" compact-revision-test REVISION_NETLIST="$flow/final.v" ;;
+        spare_cells)         make "${make_args[@]}" compact-spares SPARES_DB="$flow/final.odb" ;;
         *)                   echo "no check named $1"; return 2 ;;
     esac
 }
