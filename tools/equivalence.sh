@@ -30,6 +30,8 @@ done
 # of reset inputs to their active levels) compares both designs only after that reset, held for
 # EQUIV_RESET_CYCLES ticks, since a gate's latch may power up open where the reference's enable
 # is low.
+# EQUIV_RACE=hold takes a clear that ends on a clock edge as holding its registers through that
+# edge, as sign-off's removal checks make it; by default the tool leaves that order open.
 # With EQUIV_SCAN_OUT_OFF=1 (a netlist with stitched chains) the scan outputs, which the RTL
 # ties low, are taken off the reference and turned into wires in a copy of the netlist.
 remove_args=()
@@ -77,6 +79,7 @@ constants: ${EQUIV_CONSTANTS:-{scan_en: 0\}}
 hints: ['in/stages']
 ${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
 ${EQUIV_CLONED_GATES:+cloned_gates: $EQUIV_CLONED_GATES}
+${EQUIV_RACE:+race: $EQUIV_RACE}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 8
