@@ -73,6 +73,21 @@ compact-equivalence-13: compact-synth
 	EQUIV_SCAN_OUT_OFF=0 $(EQUIV_CHECK) $(COMPACT_EQUIVALENCE_13_DIR) $(COMPACT_FLOW)/synth.v $(TX_FIFO_DEPTH) \
 		$(COMPACT_RTL_13)
 
+# The derivative's synthesized netlist against release 1.1's function, the same copy with the
+# 100 MHz package and without the revision cells, with the library's gates read as enables. Each
+# gated bank's enable holds its reset, so its latch is open on the edge that ends the reset, and
+# the registers keep their reset values only if the clear holds through that edge. Sign-off's
+# removal checks time every gated flop's reset, so the proof takes that order as settled.
+COMPACT_EQUIVALENCE_11_DIR := $(COMPACT_DIR)/equivalence_11
+COMPACT_RTL_11 = $(filter-out %/rsw_revision.sv,$(subst rsw_grade_compact,rsw_grade_100,$(COMPACT_RTL)))
+.PHONY: compact-equivalence-11
+compact-equivalence-11: compact-synth
+	rm -rf $(COMPACT_EQUIVALENCE_11_DIR) && mkdir -p $(COMPACT_EQUIVALENCE_11_DIR)/synth
+	cp -r $(COMPACT_FLOW)/synth/stages $(COMPACT_EQUIVALENCE_11_DIR)/synth/stages
+	EQUIV_CLOCK_GATES=as_enables EQUIV_RACE=hold EQUIV_RESET="{rst_sys_n: 0, rst_tx_n: 0, rst_cfg_n: 0}" \
+		EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" EQUIV_SCAN_OUT_OFF=0 \
+		$(EQUIV_CHECK) $(COMPACT_EQUIVALENCE_11_DIR) $(COMPACT_FLOW)/synth.v $(TX_FIFO_DEPTH) $(COMPACT_RTL_11)
+
 # The derivative's final netlist against its own RTL, the gates read as cells, where the layout's
 # copies of a wide bank's gate stand for the RTL's one
 COMPACT_FINAL_EQUIVALENCE_DIR := $(COMPACT_DIR)/equivalence
