@@ -35,15 +35,15 @@ endef
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH))
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
-	$(call stamp,$< $(SETTINGS) flow/floorplan.tcl)
+	$(call stamp,$< $(SETTINGS) flow/floorplan.tcl flow/macro_layout.tcl)
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/scan_swap.tcl)
 $(FLOW_DIR)/grid.stamp: $(FLOW_DIR)/scan.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/pdn.tcl)
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/grid.odb FORCE
-	$(call stamp,$< $(SETTINGS) flow/place.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/place.tcl flow/spares.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/detail.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$< $(SETTINGS) flow/detail.tcl $(CONSTRAINTS))
+	$(call stamp,$< $(SETTINGS) flow/detail.tcl flow/spares.tcl $(CONSTRAINTS))
 $(FLOW_DIR)/scan_stitch.stamp: $(FLOW_DIR)/detail.odb FORCE
 	$(call stamp,$< $(SETTINGS) flow/scan_stitch.tcl)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE

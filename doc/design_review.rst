@@ -420,3 +420,54 @@ their name in tests/model.
 The budget review also recomputed the ``clk_sys`` insertion at about 2.7 ns against the cap of
 3.0 ns, because a clock gate and a mux take 0.55 to 0.65 ns. This is a risk rather than a fault,
 and the specification's clock-tree section says so.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+Rows C1 to C3 below come from the review of the compact derivative plan, and are distinct from
+the routing review's C1 to C3 in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 18 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A metal-only ECO that moves revision bits to their other tie cells makes ``ID`` read
+       another value, but the locked testbench compares ``ID`` with 0x5253_5701 under a full
+       mask, so the bench and gate-level simulation fail on the ECO's RTL and netlist.
+     - high
+     - In release 1.4 ``ID`` stays 0x5253_5701 and the locked bench is unchanged. The ECO that
+       first changes the revision is a functional change whose testbench takes the revision from
+       its design description, with the testbench lock renewed for that job.
+     - The locked bench and gate-level simulation on release 1.4; ``make compact-revision-test``
+       (each bit's wires moved to its other cell on a netlist copy, ``ID`` read back); the
+       revision cells' places and polarities from ``make compact-spares``
+     - COMPACT_C1_STATUS
+   * - C2
+     - A spare scan flop with its clock and scan enable tied is a flop that no tree reaches and a
+       scan flop whose enable is not ``scan_en``, so the clock figures and the layout check fail
+       on it, and the floorplan check faults a utilization away from 52% and turned tables.
+     - medium
+     - Both checks take the spare cells out by their name prefix and check them instead (off
+       every tree and chain, inputs tied, outputs open). The floorplan stage and check take the
+       derivative's own utilization, orientation and committed figures.
+     - ``make compact-spares`` (seen to fail on a spare wired into the design), the clock figures
+       and layout check in ``make compact-signoff``, ``make compact-floorplan-check``
+     - COMPACT_C2_STATUS
+   * - C3
+     - At the narrower columns the south band grows, so release 1.0's stack of band, two buffer
+       rows and north tables needs about 1,241 um against 1,138, and the slot table fits no
+       channel beside the strips.
+     - medium
+     - The floorplan budget is computed and committed before the first run, from the column
+       contents by instance, and names what pays for the height: the tables stand turned at the
+       east side, which holds the band at 330 um.
+     - ``runs/compact_release.rst``, Floorplan budget; runs 38 and 39 at global route
+     - COMPACT_C3_STATUS
+

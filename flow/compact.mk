@@ -9,7 +9,7 @@ COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_DESIGN := design_compact.json
 COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
-COMPACT_MAKE = FLOW_GRADE=compact DESIGN=$(COMPACT_DESIGN) $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) \
+COMPACT_MAKE = FLOW_GRADE=compact DESIGN=$(COMPACT_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) \
 	RTL="$(COMPACT_RTL)" SETTINGS="flow/settings.tcl flow/grade_compact.tcl" SIM_SYS_PERIOD=10 VIEWS_DIR=$(COMPACT_DIR)/views
 COMPACT_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 

@@ -9,6 +9,14 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# SPARE CELLS
+if {[info exists spare_group]} {
+    set block [ord::get_db_block]
+    set spare_procs_only 1
+    source flow/spares.tcl
+    fix_spares
+}
+
 # PLACED TIMING
 # Slow corner, clocks still ideal, wires estimated from placement.
 estimate_parasitics -placement

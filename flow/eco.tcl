@@ -122,6 +122,13 @@ if {[info exists buffer_clock_lead]} {
     }
 }
 
+# ROUTED SLEW
+# A release that sets routed_slew_margin repairs slew and capacitance on the extracted wires too,
+# with that margin in percent, where a long net into an SRAM input came out over its limit.
+if {[info exists routed_slew_margin]} {
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -7,7 +7,6 @@
 # release 1.0 no longer fits the height, so both tables stand turned at the east side and the
 # south band keeps its 330 um at about 44% in its fullest column.
 set core_utilization 0.65
-set utilization_window 1.0
 set macro_layout side_tables
 set south_band 330.0
 set table_channel 40.0                 ;# slot table's pins, between the tables
@@ -28,6 +27,11 @@ set transmitter_column_height 320.0
 set transmitter_column_inset 5.0
 set transmitter_logic_depth 4
 set transmitter_net_pins 8
+
+# ROUTED ECO
+# Slew and capacitance are repaired again on the extracted wires, with 10% in hand: a net into
+# a receive buffer's data input came out 0.015 ns over the SRAM's limit (run 42).
+set routed_slew_margin 10
 
 # SPARE CELLS
 # Groups of unused cells for metal-only ECOs, about 1% of the standard-cell area, shared among
@@ -68,4 +72,7 @@ set gated_leaf_buffer sg13g2_buf_4
 set gate_feeder_buffer sg13g2_buf_8
 set free_feeder_buffer sg13g2_buf_4
 set stand_in_flop sg13g2_dfrbpq_1
-set gated_bank_span 120.0              ;# um, half the perimeter of a gate's flops
+# Banks spread further in the narrower channels and columns than in release 1.3's floorplan, so
+# at its 120 um a bank took twice the gate copies (322), and the tree above them cost 1.1 mW
+# (runs 43 and 47). Each gate keeps its own leaf buffers over a wider part.
+set gated_bank_span 300.0              ;# um, half the perimeter of a gate's flops

@@ -33,13 +33,12 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # Utilization is judged where the core was sized, before scan, trees, repair and fill.
-# A redesigned floorplan is judged on its own setting and window, and its macro places against
-# its committed figures.
+# A redesigned floorplan is judged on its own setting, and its macro places against its
+# committed figures.
 set judge_utilization [expr {![info exists ::env(CHECK_UTILIZATION)] || $::env(CHECK_UTILIZATION)}]
 set own_floorplan [info exists macro_layout]
 set planned [expr {$own_floorplan ? $core_utilization : 0.52}]
-set window [expr {[info exists utilization_window] ? $utilization_window : 3.0}]
-if {$judge_utilization && (abs($core_utilization - $planned) > 1e-9 || abs($utilization - 100 * $planned) > $window)} {
+if {$judge_utilization && (abs($core_utilization - $planned) > 1e-9 || abs($utilization - 100 * $planned) > 3.0)} {
     fault [format "utilization %.1f%% with a setting of %.2f, against %.0f%%" $utilization $core_utilization [expr {100 * $planned}]]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]

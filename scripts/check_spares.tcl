@@ -8,10 +8,8 @@ source flow/spares.tcl
 set layout [expr {[info exists ::env(SPARES_DB)] ? $::env(SPARES_DB) : "$flow_dir/final.odb"}]
 read_db $layout
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set site [expr {round($site_width * $dbu)}]
 set revision_reach 20.0                ;# um from u_tie to the nearest cell that it drives
 set cone_depth 12                      ;# gates from u_tie to the register it reaches

@@ -1,4 +1,5 @@
-include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml"]
+include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml",
+           "signoff/berbera_rsw.power.toml"]
 design = "design.json"
 
 [vars]

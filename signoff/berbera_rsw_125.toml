@@ -1,4 +1,5 @@
-include = ["signoff/berbera_rsw_125.limits.toml", "signoff/berbera_rsw.common.toml"]
+include = ["signoff/berbera_rsw_125.limits.toml", "signoff/berbera_rsw.common.toml",
+           "signoff/berbera_rsw.power.toml"]
 design = "design_125.json"
 
 [vars]

@@ -1,4 +1,5 @@
-include = ["signoff/berbera_rsw_compact.limits.toml", "signoff/berbera_rsw.common.toml"]
+include = ["signoff/berbera_rsw_compact.limits.toml", "signoff/berbera_rsw.common.toml",
+           "signoff/berbera_rsw_compact.power.toml"]
 design = "design_compact.json"
 
 # POWER

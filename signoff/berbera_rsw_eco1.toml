@@ -1,4 +1,5 @@
-include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml"]
+include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml",
+           "signoff/berbera_rsw.power.toml"]
 design = "build/eco1/design.json"
 
 # The patched RTL's synthesis, so that equiv and rtl judge the patched design

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 from collections import defaultdict
@@ -58,6 +59,16 @@ for chain, positions in chains.items():
     last = positions.get(len(positions) - 1, "")
     if ".stage1" in last:
         faults.append(f"chain {chain} ends on the synchronizer stage {last}")
+
+# Spare flops of a release that has them (SCAN_SPARE_PREFIX) stay off every chain.
+spare_prefix = os.environ.get("SCAN_SPARE_PREFIX", "")
+if spare_prefix:
+    spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+    if not spares:
+        faults.append(f"no spare flop named {spare_prefix}* in the netlist")
+    for name in sorted(spares & on_chains):
+        faults.append(f"spare flop {name} is on a chain")
+    scan_flops -= spares
 
 missing = sorted(scan_flops - on_chains)
 if missing:
