@@ -194,6 +194,12 @@ ci:
 	$(MAKE) lp-function || failed="$$failed lp-function"; \
 	$(MAKE) lp-tests || failed="$$failed lp-tests"; \
 	$(MAKE) lp-differential || failed="$$failed lp-differential"; \
+	$(MAKE) compact-function || failed="$$failed compact-function"; \
+	$(MAKE) compact-tests || failed="$$failed compact-tests"; \
+	$(MAKE) compact-differential || failed="$$failed compact-differential"; \
+	$(MAKE) compact-equivalence-13 compact-equivalence-11 || failed="$$failed compact-equivalence"; \
+	$(MAKE) compact-revision-test || failed="$$failed compact-revision"; \
+	$(MAKE) compact-floorplan-check || failed="$$failed compact-floorplan"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
