@@ -127,3 +127,108 @@ Gcell edges over adjusted      423                 98
 =============================  ==================  ==================
 
 The columns stay.
+
+Spare cells and revision cells
+------------------------------
+
+The spare stage (``flow/spares.tcl``) runs after global placement. It finds each unit's cells
+from the register names and the small nets around them, shares the 30 groups among the 21 units
+in proportion to their cells (at least one each), and places each group in two rows at the cell
+nearest the middle of its share of the unit. A group holds one scan flop with reset
+(``sg13g2_sdfrbpq_1``), two each of NAND2, NOR2 and inverters, one each of MUX2, AND2, OR2, XOR2
+and ``sg13g2_buf_2``, and two tie cells of each polarity, 192.3 um2, the sizes that synthesis
+mostly uses. Every input is tied, at most eight to a tie cell. A spare flop is held in reset
+with clock, scan enable and data low. The combinational spares, tie cells and tie nets are kept
+from repair. The flops are not, since the tree builder stops on a kept flop, and the detailed
+placement stage fixes every spare once it is legal, because the repair after the clock tree
+places every cell again and had moved 473 of 480 spares by more than 20 um.
+
+=========================  =====  ======  ==========
+Unit                       Cells  Groups  Area (um2)
+=========================  =====  ======  ==========
+registers                  2,697  4       769
+crossbar                   2,060  3       577
+route unit                 2,103  3       577
+scheduler                  1,611  2       385
+transmitter of port 3      905    2       385
+other transmitters         ~890   1 each  192 each
+slices                     ~760   1 each  192 each
+AXI slave                  464    1       192
+=========================  =====  ======  ==========
+
+Cells are counted by the stage on the release's netlist. The transmitters' shares are within 2%
+of each other, so which one takes the second group can change with the netlist. The layout
+keeps the plan as a property, and ``make compact-spares`` (``scripts/check_spares.tcl``) checks
+every final layout against it: each kind and unit present, every spare placed and fixed, inputs
+on its own group's tie cells, outputs open, no flop clock on a clock net and no spare on a scan
+chain. It prints every group by kind, unit and place. The clock figures, the layout check and
+the scan flush take the spares out by their prefix and check them the same way.
+
+The revision cells stand beside the register read logic: the stage fixes each pair next to the
+gate that its ``u_tie`` drives, with ``u_other`` abutting it on the east, and keeps both. The
+check finds all 16 with the right masters for revision 0x01, each ``u_tie`` driving logic that
+reaches ``u_regs.response_data[K]``, and each ``u_other`` open and within one site.
+
+The spare check was seen to fail on a copy of a final layout with five faults put in by script
+(13 faults reported, exit 2), among them::
+
+  FAIL spare spare_regs_0_nand2_1_0/Y drives u_axi.s_axi_rdata[0]$_DFFE_PN0P_/D
+  FAIL spare spare_tx0_0_sdfrbpq_1_0/CLK is on clock net clknet_leaf_3_u_occ_sys_u_clock_mux_clk_out
+  FAIL spare spare_axi_0_xor2_1_0/B is floating
+  FAIL revision bit 3: u_other lies 5.04 um across and 0.00 um up from u_tie
+  FAIL revision bit 5: u_tie drives no read logic
+
+On the same copy the layout check failed on the three spare faults and the clock figures with
+``MISS spare spare_tx0_0_sdfrbpq_1_0 is clocked by the clk_sys tree``.
+
+``make compact-revision-test`` (``tests/revision``) checks the revision cells on a netlist and
+then moves the read wires of chosen bits from ``u_tie`` to ``u_other`` in copies of it, as a
+metal-only ECO would, and reads ``ID`` in a small gate-level testbench. On the synthesized
+netlist every case passed: no bit moved (52535701), each bit alone (for bit 1, 52535703) and all
+eight (525357fe). It failed, as it must, on a netlist with bit 1 already moved
+(``bit 1: u_tie's net _17388_ has no reader``), on release 1.3's netlist (``bit 0 has no u_tie
+cell``) and with revision 0x03 asked of the release's netlist. It runs in CI on the synthesized
+netlist and in the sign-off target on the final one.
+
+Power
+-----
+
+Run 42, the first sign-off of the derivative, measured 23.057 mW against the goal of 22.4 mW.
+``scripts/power_banks.py`` put it beside release 1.3's categories (run 36's sign-off,
+``excerpts/release_1_3_power_categories.csv``): flops were equal, but the clock buffers took
+0.51 mW more and the bank gates 0.27 mW more. The banks spread further in the narrower channels
+and the columns, so at release 1.3's span of 120 um they took 322 gate copies against 154, and
+each copy is one more sink for the tree above. Combinational logic took 0.38 mW more, mostly in
+the slices' SRAM address drivers, which repair made up to ``sg13g2_inv_16`` on the longer nets
+along the channels.
+
+Runs 43 to 47 routed each change and ran sign-off's power check alone:
+
+===  ===========================================================  ======  ========  ===========
+Run  Change                                                       Copies  Power mW  clk_sys skew
+===  ===========================================================  ======  ========  ===========
+43   scan_in buffers held at their pins (below), span 120 um      322     23.419    0.196 ns
+44   span 200 um                                                  175     22.709
+45   span 120 um, crossbar outputs not held in the columns        212     22.649
+46   span 200 um and the lighter tree (31 buffers 16 to 8)        175     22.465    0.336 ns
+47   span 300 um, lighter tree undone on its skew cap             138     22.082    0.315 ns
+===  ===========================================================  ======  ========  ===========
+
+Skew is the flow's own at the routed stage. Run 45 shows that the columns cost power through
+the copies, not through their wires, so the columns stay and the span went to 300 um. The
+lighter tree of release 1.3 was tried without its port-arrival rule, which does not apply to a
+new base. At 300 um its first step took the skew to 0.588 ns, over the 0.4 ns it allows, and was
+undone, so the derivative does not set it.
+
+Closure
+-------
+
+Run 42's sign-off also failed on two antennas and one slew. The buffers that the scan stitching
+puts beside the ``scan_in`` pins had been moved up to 680 um towards their chains by the repair
+after the clock tree, which left a long Metal5 wire from the pin to the buffer's input
+(``scan_in[11]`` at a ratio of 556 against 200). The stitching now fixes them beside their pins.
+The data input ``A_DIN[9]`` of slice 7's buffer came out 0.015 ns over its slew limit, so the
+routed ECO repairs slew and capacitance again on the extracted wires with 10% in hand. The
+sign-off's drop check read the power sources of release 1.0's outline, so each outline now has
+its own list of sources (``signoff/berbera_rsw.power.toml`` and
+``signoff/berbera_rsw_compact.power.toml``, written by ``scripts/power_sources.py``).

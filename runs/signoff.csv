@@ -27,6 +27,20 @@ berbera_rsw_125,setup_slack_ns,0.089271
 berbera_rsw_125,synth_cells,28098
 berbera_rsw_125,timed_endpoints,54774
 berbera_rsw_125,wire_length_um,2.69893e+06
+berbera_rsw_compact,bench_output_load_pct,100
+berbera_rsw_compact,cell_area_um2,636671
+berbera_rsw_compact,core_area_um2,1.94478e+06
+berbera_rsw_compact,die_area_um2,2.00695e+06
+berbera_rsw_compact,excepted_endpoints,27364
+berbera_rsw_compact,exceptions,20
+berbera_rsw_compact,hold_slack_ns,0.075207
+berbera_rsw_compact,max_delays_ns,55
+berbera_rsw_compact,period_ns,10
+berbera_rsw_compact,power_mw,22.283
+berbera_rsw_compact,setup_slack_ns,0.59368
+berbera_rsw_compact,synth_cells,23073
+berbera_rsw_compact,timed_endpoints,56073
+berbera_rsw_compact,wire_length_um,2.6971e+06
 berbera_rsw_eco1,bench_output_load_pct,100
 berbera_rsw_eco1,cell_area_um2,640788
 berbera_rsw_eco1,core_area_um2,2.49155e+06
