@@ -204,11 +204,12 @@ compact-revision-test:
 	REVISION_BUILD=$(REVISION_BUILD) tests/revision/run.sh $(REVISION_NETLIST)
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.3, rebuilt by this tree's flow scripts, against those of
-# runs 12, 14, 30 and 36 (sha256sum of each in runs/release_layouts.sha256)
+# The final DEFs of releases 1.0 to 1.4, rebuilt by this tree's flow scripts, against those of
+# runs 12, 14, 30, 36 and 48 (sha256sum of each in runs/release_layouts.sha256). Release 1.4's is
+# the start of its first metal-only ECO.
 .PHONY: release-layouts
 release-layouts:
-	$(MAKE) --no-print-directory final eco-final grade-final lp-final
+	$(MAKE) --no-print-directory final eco-final grade-final lp-final compact-final
 	sha256sum -c runs/release_layouts.sha256
 
 # PORT CONTROL
