@@ -9,7 +9,8 @@ top-level reset test. W2 is closed in release 1.1 by functional ECO 1. Findings 
 from a review of the release 1.1 specification change and RTL patch for the receive credit across
 a transmit reset. Findings G1 to G5 come from a review of the plan's 125 MHz speed grade for
 budgets, modes, limits and the drop-in claim, and P1 to P4 from a review of the power recovery
-plan of release 1.3 for function under traffic, modes, resets and budgets. Tests named under tests/ with a patch of eco/ run
+plan of release 1.3 for function under traffic, modes, resets and budgets. The compact
+derivative's review gave its own rows C1 to C3, in a table of their own at the end. Tests named under tests/ with a patch of eco/ run
 on the patched copy that ``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
@@ -448,7 +449,9 @@ the routing review's C1 to C3 in the table above.
      - The locked bench and gate-level simulation on release 1.4; ``make compact-revision-test``
        (each bit's wires moved to its other cell on a netlist copy, ``ID`` read back); the
        revision cells' places and polarities from ``make compact-spares``
-     - COMPACT_C1_STATUS
+     - closed: runs 48 and 49, the locked bench and gatesim passed
+       unchanged; the revision test passed on the synthesized and final netlists and failed on a
+       netlist with bit 1 already moved
    * - C2
      - A spare scan flop with its clock and scan enable tied is a flop that no tree reaches and a
        scan flop whose enable is not ``scan_en``, so the clock figures and the layout check fail
@@ -459,7 +462,9 @@ the routing review's C1 to C3 in the table above.
        derivative's own utilization, orientation and committed figures.
      - ``make compact-spares`` (seen to fail on a spare wired into the design), the clock figures
        and layout check in ``make compact-signoff``, ``make compact-floorplan-check``
-     - COMPACT_C2_STATUS
+     - closed: runs 48 and 49, the clock figures, layout check,
+       scan flush and spare check passed with 480 spares; the spare check failed on a copy with
+       a spare's output wired into the design; starting utilization 65.10%
    * - C3
      - At the narrower columns the south band grows, so release 1.0's stack of band, two buffer
        rows and north tables needs about 1,241 um against 1,138, and the slot table fits no
@@ -469,5 +474,7 @@ the routing review's C1 to C3 in the table above.
        contents by instance, and names what pays for the height: the tables stand turned at the
        east side, which holds the band at 330 um.
      - ``runs/compact_release.rst``, Floorplan budget; runs 38 and 39 at global route
-     - COMPACT_C3_STATUS
+     - closed: the budget (commit c311f05) was committed while runs
+       38 and 39 ran, before their results were read; run 38 routed globally with free tracks
+       everywhere, run 39 left 9% of the die over capacity
 

@@ -689,6 +689,91 @@ Shift and capture stay within the same limits. Its other figures, against releas
 Both columns of clock figures are the project's own on the routed layouts at sign-off's RC
 corners. The release's power and drop come from its sign-off (``runs/lp_release.rst``).
 
+Release 1.4, the compact derivative
+-----------------------------------
+
+Release 1.4 is release 1.3's block, with the same function, clocks, modes, port names and
+budgets, in a smaller outline for a chip with less room, and with spare cells and revision cells
+for metal-only ECOs. It is not a drop-in replacement for the earlier releases: the chip takes its
+new LEF, and its clock trees are matched to the block's new clock figures. ``make compact-views``
+writes its hand-off set under ``build/compact/views/``, and the LEF, the Liberty models, the SDC
+of each mode and the scan order file are also kept in ``views/berbera_rsw_compact/``. The
+figures below are those of its sign-off runs 48 and 49 (``runs/compact_release.rst``).
+
+Outline and pins. The die is 1729.44 x 1160.46 um (2,006,946 um2) around a core of
+1709.28 x 1137.78 um, with the ten SRAMs inside and the supply pins on TopMetal1 straps at the
+same 100 um pitch and offsets as release 1.0's. The receive buffers stand in two rows of four
+above the south band, and the routing and slot tables stand turned against the east edge with
+their pins facing west. The pin order of each edge is release 1.0's. On the south edge each port
+takes a column of 213.66 um, ports 1 to 8 from west to east, with its 20 pins on Metal2 about
+9.0 um apart over the middle 80% of the column (port 1 from x = 31.68 to 202.56). On the west
+edge, on Metal3, the AXI4-Lite and time-code pins lie from y = 1102.50 down to 673.26, the
+clocks from 626.64 to 533.82, and the resets and test pins from 487.20 to 57.96.
+
+Clock arrivals. The chip balances its trees to the mean clock arrival at the port registers (the
+first registers behind the data inputs and the last ones before the data outputs), measured on
+the final layout at sign-off's RC corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Tree
+     - func, slow / fast
+     - shift, slow / fast
+     - capture, slow / fast
+   * - ``clk_sys`` (162 registers)
+     - 2.162 / 0.908 ns
+     - 2.025 / 0.846 ns
+     - 2.162 / 0.908 ns
+   * - ``clk_tx`` (16 registers)
+     - 2.013 / 0.843 ns
+     - 1.852 / 0.768 ns
+     - 2.013 / 0.843 ns
+   * - ``clk_cfg`` (96 registers, 95 on ``scan_clk``)
+     - 2.166 / 0.927 ns
+     - 2.457 / 1.041 ns
+     - 2.457 / 1.041 ns
+
+``clk_sys`` reaches every sink in 2.364 ns at most with 0.349 ns of skew, and ``clk_tx`` in
+2.028 ns with 0.031 ns, at the slow corner in func, against caps of 3.0 and 2.7 ns.
+
+Liberty and SDC. The timing models keep release 1.3's 632 arcs at each corner, and 606 of them
+moved by more than 0.5 ps at the slow corner. The AXI4-Lite arcs moved most, by up to 1.3 ns,
+because the AXI slave and registers lie beside the tables at the east side: at the slow corner
+``s_axi_rdata`` comes up to 4.32 ns after ``clk_cfg``, 1.19 ns later than in release 1.3, within
+its budget. The SDC of each mode is release 1.3's line for line, but for the registers that the
+port budgets take as the mean clock arrival (``runs/excerpts/compact_views_compare.txt``).
+
+Power. The block takes 22.28 mW in the workload at the typical corner (release 1.3, 21.94 mW),
+and its static drop is 0.107% on VDD and 0.057% on VSS with the chip's TopMetal2 straps at
+100 um as the sources.
+
+Spare cells. 480 spare cells in 30 groups are spread over the units in proportion to their
+cells. A group holds one scan flop with reset (``sg13g2_sdfrbpq_1``), two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_mux2_1``,
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, and two tie cells of
+each polarity, 5,770 um2 in all. Their names start with ``spare_`` and name the unit, group, cell and copy
+(``spare_tx2_1_nand2_1_0`` is the first NAND2 of the second group of port 3's transmitter, the
+transmitters being counted from 0). Every input is tied, a flop's reset, clock, scan enable and data
+low, and every output is open. The spare flops are on no clock tree and no scan chain, and the
+test generator must take them as constant. ``make compact-spares`` lists every group by kind,
+unit and place.
+
+Revision cells. ``ID`` reads 0x5253_5701. Its low byte comes from eight tie cells,
+``u_regs.g_revision.u_revision.g_bit[K].g_pair.u_tie``, each with a tie cell of the other
+polarity (``...g_pair.u_other``) abutting it on the east, beside the register read logic.
+
+Metal-only ECOs. The layout of run 49 (its final database, DEF and GDS, rebuilt from the
+committed files by ``make compact-gds``) is the start of the first metal-only ECO, and sign-off's
+``frozen`` check judges that ECO against it. A logic change takes the spare cells of the nearest
+group: the ECO moves a spare's inputs from its tie cells to the new nets and joins its output,
+and a spare flop takes a clock from the nearest leaf of its bank and, if it must scan, a place
+in the chain file. A new revision moves the read wire of each changed bit from ``u_tie`` to
+``u_other``, by wires alone. Because the locked testbench expects 0x5253_5701, the ECO that
+first changes the revision is a functional change: its testbench takes the revision from its
+design description, and the testbench lock is renewed for that job.
+
 Not checked by sign-off
 -----------------------
 

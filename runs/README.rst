@@ -55,6 +55,18 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 35   sign-off [8]        1.475 [3]  0        0.112   as run 34                    0     1,344,364
 36   sign-off PASS [8]   1.475 [3]  0        0.112   as run 34                    0     1,344,364
 37   sign-off PASS [8]   1.475 [3]  0        0.112   as run 34                    0     1,344,364
+38   global route [9]    0.943      0        0.070   1,606 edges, free tracks     n/a   not recorded
+39   global route [9]    -0.914     -1.543   -0.008  9% of the die over capacity  n/a   not recorded
+40   GDS [9]             0.671      0        0.112   423 edges, free tracks       0     not recorded
+41   global route [9]    0.619      0        0.008   98 edges, free tracks        n/a   not recorded
+42   sign-off [9]        0.889 [3]  0        0.072   not recorded                 0     1,360,676
+43   GDS [9]             0.918      0        0.072   176 edges, free tracks       0     not recorded
+44   GDS [9]             1.102      0        0.074   111 edges, free tracks       0     not recorded
+45   GDS [9]             0.700      0        0.051   423 edges, free tracks       0     not recorded
+46   GDS [9]             0.501      0        0.074   67 edges, free tracks        0     not recorded
+47   GDS [9]             0.790      0        0.072   144 edges, free tracks       0     not recorded
+48   sign-off PASS [9]   0.594 [3]  0        0.075   91 edges, free tracks        0     1,352,677
+49   sign-off PASS [9]   0.594 [3]  0        0.075   91 edges, free tracks        0     1,352,677
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -94,6 +106,13 @@ flow to GDS on build 6 with sign-off's power check alone (21.94 mW), run 35 ``ma
 in the working tree before the views were committed, run 36 the same target with ``--record`` at
 commit 2edb207 on run 34's layout, and run 37, the sign-off of release 1.3, the same target without
 ``--record`` on a fresh clone of commit 880be57, which rebuilt run 36's final DEF byte for byte.
+[9] release 1.4, the compact derivative, in its own build folder (``compact_release.rst``). Runs
+38 and 39 compared the side tables with turned buffers at global route on release 1.3's
+netlist. Run 40 took the derivative's netlist to GDS, and run 41 held the crossbar outputs in
+the port columns. Run 42 was the first sign-off. Runs 43 to 47 each routed one change and ran
+sign-off's power check alone (23.42, 22.71, 22.65, 22.47 and 22.08 mW). Run 48 is
+``make compact-signoff`` with ``--record`` in the working tree, and run 49, the sign-off of
+release 1.4, the same target on a fresh clone of commit 8f8e4ba.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -138,6 +157,12 @@ Run  Verdict         Checks that failed
                      both faults of the checks, mended for run 36
 36   SIGNOFF PASS    none; release 1.3's ten project checks pass (``--record``)
 37   SIGNOFF PASS    none; release 1.3's ten project checks pass (fresh clone of 880be57)
+42   SIGNOFF FAIL    antenna (two scan_in nets), ir (release 1.0's power sources),
+                     electrical (one slew), rebuilt (views not yet committed), goals
+                     (23.057 mW), record
+43   PARTIAL         power alone, 23.419 mW; runs 44 to 47 likewise (22.709 to 22.082 mW)
+48   SIGNOFF PASS    none; release 1.4's eleven project checks pass (``--record``)
+49   SIGNOFF PASS    none; release 1.4's eleven project checks pass (fresh clone of 8f8e4ba)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -183,6 +208,8 @@ Records
   transmitter columns and the buffer clock lead, runs 16 to 22
 * ``grade125_closure.rst``: the 125 MHz grade's closure and sign-off, release 1.2, runs 25 to 32
 * ``lp_release.rst``: release 1.3, the power recovery at 100 MHz with clock gates, runs 33 to 37
+* ``compact_release.rst``: release 1.4, the compact derivative with spare and revision cells,
+  runs 38 to 49
 * ``lp_mutants.rst``: the mutants that survived the testbench on release 1.3's RTL
 * ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
   125 MHz grade's trial as it stood before release 1.2, and the open items in full

@@ -232,3 +232,178 @@ routed ECO repairs slew and capacitance again on the extracted wires with 10% in
 sign-off's drop check read the power sources of release 1.0's outline, so each outline now has
 its own list of sources (``signoff/berbera_rsw.power.toml`` and
 ``signoff/berbera_rsw_compact.power.toml``, written by ``scripts/power_sources.py``).
+
+Sign-off
+--------
+
+Run 48 built the release from its synthesis in the working tree (commit 5ee5922 with the
+record's figures then uncommitted) and ran ``make compact-signoff SIGNOFF_ARGS=--record`` on
+eight threads. Sign-off ended **SIGNOFF PASS** for ``berbera_rsw_compact`` with 30 checks
+passed (frozen, levels and faults not applicable, record written), and all eleven project checks
+passed (``excerpts/signoff_run48.txt``)::
+
+  PASS  antenna      1 of 1 items passed, 92 s
+  PASS  electrical   28 of 28 items passed, 264 s
+  PASS  slack        57 of 57 items passed, 265 s
+  PASS  ir           2 of 2 items passed, 690 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... die_area_um2=2.0069e+06 ... power_mw=22.283 period_ns=10 setup_slack_ns=0.59368 hold_slack_ns=0.075207
+  SIGNOFF PASS berbera_rsw_compact: 30 passed; not applicable: frozen, levels, faults, record
+
+Run 49 is the sign-off of release 1.4: the same target without ``--record`` on a fresh clone of
+commit 8f8e4ba, eight threads, 34 minutes from synthesis to the last project check. It rebuilt
+run 48's final DEF byte for byte (sha256 8d29580c...) and a GDS equal to run 48's cell for cell,
+ended **SIGNOFF PASS** with 31 checks passed (record among them; frozen, levels and faults not
+applicable) and the same figures, and passed all eleven project checks
+(``excerpts/signoff_run49.txt``). In the same clone
+``make release-layouts`` then rebuilt the final DEFs of releases 1.0 to 1.3, with this tree's
+changes to the shared flow scripts, byte for byte as runs 12, 14, 30 and 36 left them, so
+``make signoff``, ``make eco-signoff``, ``make grade-signoff`` and ``make lp-signoff`` still stand
+on those runs.
+
+Against release 1.3
+-------------------
+
+.. image:: compact_units.png
+
+The final layout of run 48 by unit, routing hidden, with a cross on each group of spare cells
+at its flop (``make compact-pictures``). The transmitters (yellow) fill the south band's
+columns under their pins with the crossbar outputs (red) at the band's top edge, the slices
+(cyan) stand in the channels beside their buffers, and the route unit and scheduler (magenta)
+with the registers and AXI slave (green) gather beside the turned tables at the east side.
+
+.. image:: compact_clock_trees.png
+
+The clock trees of run 48, with the gated branches (magenta) below each bank's gate.
+
+===============================================  =====================  =====================
+Figure                                           Release 1.3, run 37    Release 1.4, run 48
+===============================================  =====================  =====================
+Die                                              2,561,829 um2          2,006,946 um2
+Starting utilization, routed utilization         50.6%, 54.0%           65.10%, 69.6%
+Synthesized cells (sign-off's count)             23,075                 23,073
+Wire length                                      1.964 m                2.697 m
+Clock buffers (power breakdown)                  1,343                  1,288
+Bank gates with copies                           474                    458
+``clk_sys`` insertion, skew (func, slow)         2.081, 0.199 ns        2.364, 0.349 ns
+``clk_tx`` insertion, skew (func, slow)          2.386, 0.073 ns        2.028, 0.031 ns
+``clk_cfg`` mean against ``clk_sys`` (slow)      +0.032 ns              +0.008 ns
+Setup, hold at sign-off                          +1.475, +0.112 ns      +0.594, +0.075 ns
+Power in the workload                            21.94 mW               22.28 mW
+Static drop VDD, VSS                             0.082%, 0.036%         0.107%, 0.057%
+Spare cells                                      none                   480 in 30 groups
+===============================================  =====================  =====================
+
+The clock figures are the project's own over every sink at sign-off's RC corners. The smaller
+die did not shorten the wires: the routed length rose by 37%. The crossbar's 8:1 selects now
+sit in the columns, so each slice's head reaches across the band, the slices' logic stretches
+along the 90 um channels, and the AXI slave and registers settled beside the tables at the east
+side, away from their pins on the west edge. The combinational logic took 0.39 mW more than in
+release 1.3, while the clock tree, with fewer gate copies than run 42, cost what release 1.3's
+did. The goal holds with 0.12 mW to spare.
+
+Clock figures of run 48 in every mode and corner (``make clock-figures`` in the sign-off target):
+
+=======  ======  =====================  =====================  =================  ===========
+Mode     Corner  ``clk_sys``            ``clk_tx``             ``clk_cfg`` mean   D/S offset
+=======  ======  =====================  =====================  =================  ===========
+func     slow    2.364 / 0.349 ns       2.028 / 0.031 ns       +0.008 ns          5 ps
+func     fast    0.969 / 0.111 ns       0.849 / 0.014 ns       +0.022 ns          2 ps
+shift    slow    2.227 / 0.349 ns       1.867 / 0.031 ns       ``scan_clk``       5 ps
+shift    fast    0.906 / 0.111 ns       0.775 / 0.014 ns       ``scan_clk``       2 ps
+capture  slow    2.364 / 0.349 ns       2.028 / 0.031 ns       ``scan_clk``       5 ps
+capture  fast    0.969 / 0.111 ns       0.849 / 0.014 ns       ``scan_clk``       2 ps
+=======  ======  =====================  =====================  =================  ===========
+
+Insertion and skew are over every sink, against caps of 3.0 / 0.6 ns (``clk_sys``) and 2.7 /
+0.5 ns (``clk_tx``). The port registers' mean arrivals are in the integration notes, section
+Release 1.4.
+
+Function and equivalence
+------------------------
+
+The locked testbench passed unchanged on the release's RTL (sign-off's bench) and final netlist
+(gatesim) in run 48, and reads ``ID`` as 0x5253_5701. Sign-off's function checks gave coverage of
+99.80% of lines and 99.74% of branches and caught 29 of 30 mutants and 17 of 20 controls. The
+four survivors are release 1.3's (``lp_mutants.rst``): mutants 3 and 107 are argued equivalent,
+109 fails checks 5 and 6 of the ECC core test, and 99, port 6's ``link_start`` stuck at 0, showed
+that the locked bench checks ``link{p}_start`` on port 7 alone. The new port-control test
+(``tests/port_control``, in ``make compact-tests``) writes four patterns to each port's
+``PORT_CONTROL`` and checks every port's pins and read-back, and fails on mutant 99 with four
+mismatches. Sign-off still counts mutant 99 as a survivor, because the test is no sign-off bench.
+
+``make compact-tests`` (core latency and SEC-DED, elaboration, the reset test with release 1.1's
+cases, the credit cases and the port-control test) passed on the RTL, and the reset test passed
+on the final netlist in the sign-off target. ``make compact-differential`` compared the RTL with
+release 1.1's function at every output and register bank in every ``clk_sys`` cycle for seeds 1
+to 3 of 200,000 cycles each, with no difference. A copy whose revision bit 1 reads the other
+cell parted at cycle 10,298.
+
+The equivalence tool proved the synthesized netlist equal to release 1.3's function
+(``make compact-equivalence-13``, 2,200 compare points) and equal to release 1.1's function with
+the library's gates read as enables after a reset (``make compact-equivalence-11``). The second
+proof takes a clear that ends on a clock edge as holding its registers through that edge, which
+the next section explains. Without that it fails at ``link1_autostart``, as for release 1.3. A
+netlist copy with bit 1's read wire moved to ``u_other`` failed the first proof at
+``s_axi_rdata[1]``. ``make compact-equivalence``, the final netlist against its own RTL, was
+written but not run.
+
+Release 1.3's open proof
+------------------------
+
+We reran release 1.3's comparison with release 1.1's function on its synthesized and final
+netlists in a scratch folder, after a reset and from any power-up, and read the waves of each
+difference (``tools/excerpts/lp_equivalence_trace.txt``).
+
+- Every difference falls on the ``clk_sys`` edge on which the reset synchronizer ends the
+  internal reset. Each gated bank's enable holds ``!rst_n``, so its latch is still open on that
+  edge. Release 1.1's registers see a low enable there and keep their reset values whichever
+  way the edge and the end of the clear are ordered, but a gated register takes its data if the
+  edge counts after the clear has ended.
+- The equivalence tool leaves that order open by default and took the late clear.
+  ``link_autostart`` then took ``access_data[1]`` in place of its reset value, and the changed
+  autostart and divider bits later reached the D/S outputs, which were the differences listed
+  after a reset. A reset of 16 ticks moved the difference to the release edge again.
+- With the clear taken as holding through the edge, both netlists were equivalent to release
+  1.1's function after a reset and from any power-up, with ``test_mode`` held low or free, and
+  the 320 latches still unpaired, so the pairing was not the cause. A scratch copy of the gated
+  RTL without ``!rst_n`` in the enables was equivalent with the order left open.
+- The part has that order. Sign-off's removal checks in the func mode cover all 3,251 flops
+  behind the bank gates of release 1.3, the least slack 0.648 ns at the fast corner. Replaying
+  the witnesses' inputs on both RTL variants with the reset pins released 0, 2, 5 and 7 ns after
+  an edge gave identical outputs and banks for 40 cycles, and only a gate output made 0.2 ns late
+  in a scratch copy reproduced the witness.
+
+We find no functional difference, so release 1.3 keeps no defect from this, and the derivative
+keeps the same RTL. Release 1.3 and 1.4 rely on the removal timing of their gated banks where
+release 1.1 did not. Not run: the tool's timed mode, which refused the clock controllers' muxes,
+``scan_en`` free, and a gate-level replay with delays.
+
+Hand-off views
+--------------
+
+``make compact-views`` wrote the GDS, LEF, Liberty at both corners, netlist and power-aware
+netlist, SPEF at both corners, SDC of each mode and scan order under ``build/compact/views``, and
+read each back. The LEF, Liberty, SDC and scan order are committed in
+``views/berbera_rsw_compact`` with ``[[rebuilt]]`` entries, which run 48 passed. Against release
+1.3's views (``make compact-views-compare``, ``excerpts/compact_views_compare.txt``):
+
+- LEF: the outline (1,729.44 x 1,160.46 um), every pin place, the supply straps and 2,101
+  antenna figures on 292 pins differ.
+- Liberty: the same 632 arcs at each corner, 606 moved by more than 0.5 ps at the slow corner.
+  The AXI4-Lite arcs moved most, by up to 1.3 ns at the slow corner, since the AXI slave now
+  lies at the east side: ``s_axi_rdata[18]`` comes 1.19 ns later (4.32 ns) and the
+  ``clk_cfg`` minimum period rose to 9.26 ns of its 20 ns.
+- SDC: every mode equal line for line, but for the registers that the port budgets take as the
+  mean clock arrival.
+
+Not run or not checked
+----------------------
+
+- ``make compact-equivalence`` on the final netlist, and a fresh synthesis of a revision change.
+- Sign-off's ``frozen`` check does not apply to a new base; it will judge the first metal-only
+  ECO against this layout.
+- The port-control test is no bench of sign-off, so mutant 99 counts there as a survivor.
+- The turned-buffer floorplan was taken to global route only.
+- The AXI slave and registers were not held near their west-edge pins, which costs the AXI
+  arcs above; the block still meets every budget.

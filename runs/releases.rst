@@ -1,9 +1,10 @@
 Releases
 ========
 
-Berbera-RSW has four releases, each signed off by a run of record: release 1.0 at 100 MHz
-(run 12), release 1.1, its functional ECO (run 14), release 1.2, the 125 MHz grade (run 32), and
-release 1.3, the 100 MHz block with clock gates (run 37). The README gives their main figures in
+Berbera-RSW has five releases, each signed off by a run of record: release 1.0 at 100 MHz
+(run 12), release 1.1, its functional ECO (run 14), release 1.2, the 125 MHz grade (run 32),
+release 1.3, the 100 MHz block with clock gates (run 37), and release 1.4, release 1.3's block in
+a smaller outline with spare and revision cells (run 49). The README gives their main figures in
 one table. This record keeps each release's full figures, its clock figures per mode and corner,
 the 125 MHz grade's trial, the open items in full and the make targets of each release.
 
@@ -18,6 +19,15 @@ is ``layout.png``.
 
 Status
 ------
+
+Release 1.4, the compact derivative, is release 1.3's block in a die of 2,006,946 um2 for a chip
+with less room, with 480 spare cells and eight revision cells for metal-only ECOs. It is not a
+drop-in replacement: its outline, pins, LEF and clock arrivals are its own. It is signed off by
+run 49, ``make compact-signoff`` on a fresh clone of commit 8f8e4ba, eight threads, which built the
+release from its synthesis to GDS and its hand-off views, ran the sign-off with
+``signoff/berbera_rsw_compact.toml`` to **SIGNOFF PASS** with its goals met (die area, output
+load, power at 22.28 mW against 22.4) and then passed all eleven of its project checks. Its
+budget, floorplan trials, closure and figures are in ``compact_release.rst``.
 
 Release 1.3, the low-power release at 100 MHz, is release 1.1's function with 320 register banks
 of ``clk_sys`` behind clock gates, a drop-in replacement for release 1.1 in release 1.0's
