@@ -12,9 +12,11 @@ Floorplan budget
 ----------------
 
 We computed the budget with ``scripts/floorplan_budget.py`` on
-release 1.3's synthesized netlist (run 37) and the planned spare cells (``make compact-budget``
-gives the same figures from the derivative's own netlist). Flops count at their scan twins'
-area, as in the floorplan stage.
+release 1.3's synthesized netlist (run 37) and the planned spare cells, since the derivative's
+netlist came later. Flops count at their scan twins' area, as in the floorplan stage.
+``make compact-budget`` on the derivative's own netlist (23,073 cells, 544,251 um2) later gave
+the same core and die, its largest column at 30,709 um2 (43.6% at 330 um) and the slices at 106%
+of the turned buffers' channels and 54% of the side tables' channels.
 
 ================================  ===================
 Standard cells, scan twins        544,197 um2 (23,075 cells)
@@ -127,6 +129,12 @@ Gcell edges over adjusted      423                 98
 =============================  ==================  ==================
 
 The columns stay.
+
+The floorplan check compares each floorplan run with the committed figures
+``flow/compact_floorplan.json`` (outline, rows, every pin and macro place, starting utilization
+65.10%) and judges the starting utilization against 64 to 66%. It failed, as it must, on a copy
+of the figures with the routing table's orientation changed, and with the window set to 66 to
+67%.
 
 Spare cells and revision cells
 ------------------------------
@@ -345,8 +353,10 @@ the library's gates read as enables after a reset (``make compact-equivalence-11
 proof takes a clear that ends on a clock edge as holding its registers through that edge, which
 the next section explains. Without that it fails at ``link1_autostart``, as for release 1.3. A
 netlist copy with bit 1's read wire moved to ``u_other`` failed the first proof at
-``s_axi_rdata[1]``. ``make compact-equivalence``, the final netlist against its own RTL, was
-written but not run.
+``s_axi_rdata[1]``. ``make compact-equivalence`` proved run 48's final netlist equal to the
+release's own RTL after a reset of all three reset inputs, with ``scan_en`` low and the layout's
+gate copies allowed. The spare cells, which load only tie nets, were left out of the comparison
+with the other cells that load no logic.
 
 Release 1.3's open proof
 ------------------------
@@ -400,7 +410,8 @@ read each back. The LEF, Liberty, SDC and scan order are committed in
 Not run or not checked
 ----------------------
 
-- ``make compact-equivalence`` on the final netlist, and a fresh synthesis of a revision change.
+- A fresh synthesis of a revision change, and the final netlist's equivalence in the sign-off
+  target (``make compact-equivalence`` ran once, on run 48's netlist).
 - Sign-off's ``frozen`` check does not apply to a new base; it will judge the first metal-only
   ECO against this layout.
 - The port-control test is no bench of sign-off, so mutant 99 counts there as a survivor.

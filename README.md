@@ -136,7 +136,7 @@ releases 1.3 and 1.4 in `runs/lp_release.rst` and `runs/compact_release.rst`:
 
 - The gated netlists of releases 1.3 and 1.4 are equal to release 1.1's function only with the
   reset release at the gated banks taken as settled, which rests on sign-off's removal timing;
-  release 1.1 did not need it. Release 1.4's final netlist was not run against its own RTL.
+  release 1.1 did not need it.
 - Release 1.4's wires are 37% longer than release 1.3's, its AXI slave lies at the east side,
   away from its pins, and its power keeps 0.12 mW to the goal. The turned-buffer floorplan was
   taken to global route only. Mutant 99 is caught by the port-control test but stays a survivor
