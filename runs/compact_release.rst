@@ -187,7 +187,9 @@ The spare check was seen to fail on a copy of a final layout with five faults pu
   FAIL revision bit 5: u_tie drives no read logic
 
 On the same copy the layout check failed on the three spare faults and the clock figures with
-``MISS spare spare_tx0_0_sdfrbpq_1_0 is clocked by the clk_sys tree``.
+``MISS spare spare_tx0_0_sdfrbpq_1_0 is clocked by the clk_sys tree``. The scan flush's chain
+reader, given run 48's chain file with a spare flop appended to chain 0, stopped with
+``FAULT spare flop spare_tx0_0_sdfrbpq_1_0 is on a chain``.
 
 ``make compact-revision-test`` (``tests/revision``) checks the revision cells on a netlist and
 then moves the read wires of chosen bits from ``u_tie`` to ``u_other`` in copies of it, as a
