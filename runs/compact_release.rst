@@ -246,9 +246,9 @@ its own list of sources (``signoff/berbera_rsw.power.toml`` and
 Sign-off
 --------
 
-Run 48 built the release from its synthesis in the working tree (commit 5ee5922 with the
-record's figures then uncommitted) and ran ``make compact-signoff SIGNOFF_ARGS=--record`` on
-eight threads. Sign-off ended **SIGNOFF PASS** for ``berbera_rsw_compact`` with 30 checks
+Run 48 rebuilt the release's layout from the floorplan stage in the working tree, on the files
+of commit 5ee5922 and the synthesis that their RTL had given since commit 636c11c, and ran
+``make compact-signoff SIGNOFF_ARGS=--record`` on eight threads. Sign-off ended **SIGNOFF PASS** for ``berbera_rsw_compact`` with 30 checks
 passed (frozen, levels and faults not applicable, record written), and all eleven project checks
 passed (``excerpts/signoff_run48.txt``)::
 
