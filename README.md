@@ -73,7 +73,7 @@ stitching and the netlist simulations. It then runs the function checks and test
 1.1 to 1.4, the comparison of the released netlists of releases 1.0 to 1.3, the grade's floorplan
 comparison, the differential simulations of the gated RTL of releases 1.3 and 1.4 against release
 1.1's function, release 1.4's two equivalence proofs, its revision-cell test and its floorplan
-check. It took 19 minutes in a fresh clone with an empty HOME at commit 8f8e4ba.
+check. It took 19 minutes in fresh clones with an empty HOME at commits 8f8e4ba and b32b71f.
 
 | Target | Release | What it does |
 |---|---|---|
