@@ -322,8 +322,10 @@ with ``rx{p}_valid`` in any other state is dropped and counted in ``PORT_DROPPED
 character that arrives in Run while the EEP closing a dropped link's packet still waits for buffer
 room. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one granted credit
 (``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end must send no
-more N-chars than the credit granted in FCTs. A character lost to a longer run or to a full buffer
-is not counted anywhere.
+more N-chars than the credit granted in FCTs. Releases 1.0 to 1.4 count a character lost to a
+longer run or to a full buffer nowhere. Release 1.5 counts it in ``PORT_DROPPED(p)``, once and at
+the same edge as a character received outside Run (Berbera-RSW specification, section Dropped
+characters in release 1.5).
 
 An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
@@ -506,7 +508,7 @@ cycle).
    * - 0x000
      - ``ID``
      - RO
-     - 0x5253_5701
+     - 0x5253_5701, 0x5253_5702 in release 1.5
      - identification
    * - 0x004
      - ``CONTROL``
@@ -579,8 +581,9 @@ Fields
      - 0x52_5357, ``RSW`` in ASCII
    * -
      - 7:0
-     - revision, 0x01. Release 1.4 takes it from tie cells that a metal-only ECO can change
-       (Berbera-RSW specification, section Revision cells in release 1.4)
+     - revision, 0x01 up to release 1.4 and 0x02 in release 1.5. Releases 1.4 and 1.5 take it from
+       tie cells that a metal-only ECO can change (Berbera-RSW specification, section Revision
+       cells in release 1.4)
    * - ``CONTROL``
      - 0
      - ``slot_enable``: 0 permits every input-output pair and ignores the slot table, 1 takes
@@ -634,7 +637,8 @@ Fields
      - credit errors
    * - ``PORT_DROPPED(p)``
      - 15:0
-     - characters received outside Run or while a closing EEP waits for buffer room, FCTs received
+     - characters received outside Run or while a closing EEP waits for buffer room, and in
+       release 1.5 also those lost in Run for want of room, each counted once, and FCTs received
        below Connecting or while the ``clk_tx`` logic of the port is in reset
    * - ``ROUTE(a)``
      - 7:0
@@ -763,6 +767,10 @@ Where requests meet
      - The write goes first, so the read returns the new value.
    * - Counter clear and a counted event in the same cycle
      - The clear goes first, and the field reads the events of that cycle.
+   * - Character and FCT of port p dropped in the same cycle
+     - Both are counted, and ``PORT_DROPPED(p)`` rises by 2 at one edge. In release 1.5 the
+       character may be one lost in Run for want of room, which meets a dropped FCT only while the
+       front-end holds Run through a ``clk_tx`` reset.
    * - FCT received (``rx{p}_fct`` in cycle n) and an N-char written into the transmit FIFO of
        port p in cycle n+1
      - The credit becomes the old credit plus 8 less 1. The FCT is checked against the credit

@@ -169,11 +169,18 @@ for an output therefore keeps its place. The granted credit never exceeds 56 or 
 so a far end that keeps to its credit cannot overflow the buffer. A link entering Connecting
 gets its 56 credits as seven requests in seven consecutive cycles.
 
-A character that comes in a cycle without a write slot while four are queued is lost, and so is
-one that finds the slice holding 1024 words. Neither happens while the front-end keeps to its
-rates (interface specification, Receiver interface) and to the granted credit, and such a
-character is not counted. Losing one can merge two packets or turn a cargo character into a
-header.
+A character that is in the input register in a cycle without a write slot while four are
+queued is lost, and so is one that finds the slice holding 1024 words. Neither happens while the
+front-end keeps to its rates (interface specification, Receiver interface) and to the granted
+credit, so a loss means a faulty front-end or a far end beyond its credit. Losing one can merge
+two packets or turn a cargo character into a header. Releases 1.0 to 1.4 do not count such a
+character, and release 1.5 counts it in ``PORT_DROPPED`` (section Dropped characters in release
+1.5).
+
+A run of characters on consecutive cycles into an empty queue is taken up to its eighth
+character. Then the ninth is lost if the first was in the input register in a cycle without a
+write slot, and otherwise the tenth, and after that every second character is lost while the run
+lasts. A run of 2m characters (m of 4 or more) therefore loses m-4 of them on either phase.
 
 Header lookup and the route register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,6 +1244,49 @@ the same RTL with rtl/rsw_grade_lp.sv and without ``rsw_revision``. On a copy of
 bit 1's read wire moved to its ``u_other``, the check found a difference at ``s_axi_rdata[1]`` and
 the reset test read 0x5253_5703.
 
+Dropped characters in release 1.5
+---------------------------------
+
+Release 1.5 is release 1.4 with its first metal-only ECO, wired from spare cells on release 1.4's
+final layout. Its slices count every character that they do not store, and ``ID`` reads
+0x5253_5702, with the read wires of revision bits 0 and 1 moved to their ``u_other`` cells. The
+loss itself, the granted credit, the framing of packets and every other register are as in
+release 1.4.
+
+A character with ``rx{p}_valid`` in cycle 0 is in the input register in cycle 1, where it is
+stored if the registered state is Run, no closing EEP is owed and the slice has room (a write
+slot or fewer than four queued, and fewer than 1024 words held). Otherwise it is dropped, and
+the slice registers its drop event at edge 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Character in the input register
+     - Releases 1.0 to 1.4
+     - Release 1.5
+   * - state not Run
+     - dropped and counted
+     - dropped and counted
+   * - Run, closing EEP owed
+     - dropped and counted
+     - dropped and counted
+   * - Run, no write slot and four queued
+     - lost, not counted
+     - lost and counted
+   * - Run, 1024 words held
+     - lost, not counted
+     - lost and counted
+
+The event is one bit, so a character that meets more than one of these conditions counts once.
+``PORT_DROPPED(p)`` adds it at edge 3. An FCT dropped with ``rx{p}_fct`` in cycle 0 (below
+Connecting, or in a ``clk_tx`` reset as the interface specification gives) is added at edge 3 as
+well, so a character and an FCT dropped in one cycle add 2 at one edge. In Run an FCT is dropped
+only in a ``clk_tx`` reset, so a lost character meets a dropped FCT only at a front-end that holds
+Run while ``link{p}_disable`` is high. A clearing write takes effect at one ``clk_sys`` edge, at
+which the field is loaded with the drops added at that edge (0, 1 or 2). Drops added at earlier
+edges are cleared, and those added later count on from that value.
+
 Floorplan and clocking
 ----------------------
 
@@ -1583,8 +1633,9 @@ Verification
 The reference model (model/rsw_model.py) follows this document at character level. It takes the
 characters and link states of each port, the routing table, slot words, time-codes and
 ``slot_enable``, and gives the N-chars written into each transmit FIFO, the discard and error counts
-and the forwarded time-codes. It takes the release (1.0 or 1.1) and the grade (100 or 125, 100 by
-default), and gives each link's bit period and rate from the grade's figures. It does not model
+and the forwarded time-codes. It takes the release (1.0, 1.1 or 1.5, where 1.1 stands for releases
+1.1 to 1.4, whose function is the same) and the grade (100 or 125, 100 by default, and release 1.5
+at 100 only), and gives each link's bit period and rate from the grade's figures. It does not model
 cycle timing, so it settles the order and content of each stream for a given order of events. Where
 a group has more than one port, the port a packet takes depends on timing, and the testbench checks
 that it is a port of the group that was free, or arranges traffic so that the choice is fixed. Its
@@ -1601,7 +1652,7 @@ The model leaves out what only timing decides:
   ``clk_sys`` cycles pass after the grant than the limit allows at the grade (uL+2), with the
   limit taken at the grant.
 * Characters lost to a run beyond the input queue are not modelled, and characters beyond the
-  1024 words held are.
+  1024 words held are, counted in ``PORT_DROPPED`` in release 1.5 only.
 
 The top-level testbench checks the block against this document at its pins. Its runs and the design
 review findings they cover are listed in the design review. The sustained workload

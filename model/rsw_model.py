@@ -17,7 +17,11 @@ PORTS = range(1, 9)
 BUFFER_WORDS = 1024
 CREDIT_LIMIT = 56
 IDENTIFICATION = 0x52535701
-RELEASES = ("1.0", "1.1")
+IDENTIFICATION_1_5 = 0x52535702
+
+# Releases 1.2 to 1.4 have release 1.1's function. Release 1.5 is release 1.4 with metal-only ECO 1,
+# which counts the characters lost in Run and reads revision 0x02.
+RELEASES = ("1.0", "1.1", "1.5")
 
 
 # SPEED GRADES
@@ -154,6 +158,8 @@ class RoutingSwitch:
         if grade != 100 and release != "1.1":
             raise ValueError(f"the {grade} MHz grade has release 1.1's function")
         self.release = release
+        self.counts_lost = release == "1.5"
+        self.identification = IDENTIFICATION_1_5 if release == "1.5" else IDENTIFICATION
         self.grade = grade
         self.figures = GRADES[grade]
         self.transmit_reset = False
@@ -220,11 +226,14 @@ class RoutingSwitch:
             slice_.granted = max(slice_.granted - 1, 0)
             slice_.far_credit -= 1
 
-        # Outside Run a character is counted, beyond 1024 words held it is lost without a count
+        # Outside Run a character is counted. Beyond 1024 words held it is lost, and counted only
+        # from release 1.5.
         if state != RUN:
             slice_.dropped += 1
         elif self._held(slice_) < BUFFER_WORDS:
             self._store(slice_, char)
+        elif self.counts_lost:
+            slice_.dropped += 1
         self._grant_credit()
 
     def send_packet(self, port, chars):
@@ -321,7 +330,7 @@ class RoutingSwitch:
     def read_register(self, address):
         address &= 0xFFC
         if address == 0x000:
-            return IDENTIFICATION
+            return self.identification
         if address == 0x004:
             return int(self.slot_enable)
         if address == 0x008:

@@ -457,6 +457,34 @@ def test_fct_requests_follow_free_places():
     assert switch.read_register(0x104) == READY
 
 
+@pytest.mark.parametrize("release, dropped", [("1.0", 0), ("1.1", 0), ("1.5", 1)])
+def test_character_beyond_1024_words_by_release(release, dropped):
+    """A character that finds 1024 words held is lost, and release 1.5 counts it in PORT_DROPPED."""
+    switch = RoutingSwitch(release)
+    switch.set_link_state(1, RUN)
+    switch.send_packet(1, [4] + [7] * 1023)
+    assert len(switch.inputs[1].words) == 1024
+    assert switch.read_register(0x10C) == 0
+    switch.receive(1, 7)
+    assert len(switch.inputs[1].words) == 1024
+    assert switch.read_register(0x10C) == dropped
+
+
+def test_release_1_5_counts_each_loss_once():
+    """In release 1.5 a character outside Run that also finds the buffer full counts once, and a
+    clearing write leaves only later losses."""
+    switch = RoutingSwitch("1.5")
+    switch.set_link_state(2, RUN)
+    switch.send_packet(2, [4] + [7] * 1026)
+    assert switch.read_register(0x11C) == 3
+    switch.set_link_state(2, ERROR_RESET)
+    switch.send_packet(2, [7, 7])
+    assert switch.read_register(0x11C) == 5
+    switch.write_register(0x11C, 0)
+    switch.fct(2)
+    assert switch.read_register(0x11C) == 1
+
+
 # SEC-DED
 
 def test_secded_corrects_one_bit_and_detects_two():
@@ -621,6 +649,13 @@ def test_register_reset_values():
     assert switch.read_register(0x008) == 0xFFFFFF
 
 
+@pytest.mark.parametrize("release, identification", [("1.0", 0x52535701), ("1.1", 0x52535701), ("1.5", 0x52535702)])
+def test_identification_by_release(release, identification):
+    """ID reads revision 0x01 up to release 1.4, whose function the model's release 1.1 stands for,
+    and 0x02 in release 1.5."""
+    assert RoutingSwitch(release).read_register(0x000) == identification
+
+
 def test_slot_word_commits_whole():
     """SLOT_LOW only stages; SLOT_HIGH writes both halves at once, so a time-code loads a whole word."""
     switch = running_switch()
@@ -752,9 +787,19 @@ def test_grade_defaults_to_100():
         RoutingSwitch("1.0", 125)
     with pytest.raises(ValueError):
         RoutingSwitch(grade=150)
+    with pytest.raises(ValueError):
+        RoutingSwitch("1.5", 125)
 
 
 # CASE FILES
+
+@pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
+def test_case_file_in_release_1_5(path):
+    """Release 1.5 gives every case file's streams and counts, since no case loses a character in Run."""
+    case = json.loads(path.read_text())
+    switch = play_case(case, release="1.5")
+    assert case_outcome(switch, case["expect"]) == case["expect"]
+
 
 @pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
 def test_case_file(path):
