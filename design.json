@@ -81,7 +81,8 @@
       "FUNCTIONAL",
       "GRADE_START_DIVIDER=10",
       "GRADE_DIVIDER_MAX=50",
-      "GRADE_TIMER_UNIT=16"
+      "GRADE_TIMER_UNIT=16",
+      "EXPECTED_ID=32'h52535701"
     ],
     "timescale": "1ns/1ps",
     "seconds": 6,

@@ -22,6 +22,18 @@ gated_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.a
 gated_grade=$(grep '/rsw_grade_[^/]*\.sv$' <<< "$gated_files")
 [ "$(wc -l <<< "$gated_grade")" -eq 1 ] && [ -n "$gated_grade" ] || fail "no single grade package in $DESIGN"
 reference_grade=${DIFF_REFERENCE_GRADE:-$(dirname "$gated_grade")/rsw_grade_100.sv}
+
+# A gated package with an ID revision of its own (release 1.5) hands it to the reference, whose
+# package is written with it into the build folder, so that ID reads the same in both runs.
+revision=$(sed -n 's/^ *localparam logic \[7:0\] ID_REVISION *= *\([^;]*\);.*/\1/p' "$gated_grade")
+if [ -n "$revision" ]; then
+    grep -q 'ID_REVISION *=' "$reference_grade" || fail "$reference_grade has no ID_REVISION to take $revision"
+    mkdir -p "$build"
+    sed "s/\(ID_REVISION *= *\)[^;]*;/\1$revision;/" "$reference_grade" > "$build/rsw_grade_reference.sv" \
+        || fail "reference package with revision $revision"
+    reference_grade=$build/rsw_grade_reference.sv
+    echo "$test_name: reference package takes ID revision $revision from $gated_grade"
+fi
 reference_files=$(sed "s|^$gated_grade\$|$reference_grade|" <<< "$gated_files")
 for pair in ${DIFF_REPLACE:-}; do
     original=${pair%%=*}

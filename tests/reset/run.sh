@@ -12,12 +12,12 @@ cd "$(dirname "$0")/../.."
 test_name="reset ($mode)"
 source tests/netlist/common.sh
 
-# Grade figures from the bench defines of the design description
-grade=$(python3 -c 'import json, sys
-print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"] if d.startswith("GRADE_")))' "$DESIGN") \
-    || fail "grade figures of $DESIGN"
-[ -n "$grade" ] || fail "no grade figures in $DESIGN"
-write_defines $grade
+# Grade figures and the expected ID from the bench defines of the design description
+defines=$(python3 -c 'import json, sys
+print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"] if d.startswith(("GRADE_", "EXPECTED_ID="))))' \
+    "$DESIGN") || fail "bench defines of $DESIGN"
+[[ " $defines" == *" GRADE_"* && " $defines" == *" EXPECTED_ID="* ]] || fail "no grade figures or expected ID in $DESIGN"
+write_defines $defines
 
 if [ "$mode" = rtl ]; then
     prepare_rtl_run

@@ -55,7 +55,7 @@ module tb;
   localparam logic [11:0] TIMER_LIMIT_ADDRESS = 12'h008;
   localparam logic [11:0] TIME_ADDRESS        = 12'h00c;
   localparam logic [11:0] TC_ERRORS_ADDRESS   = 12'h010;
-  localparam logic [31:0] ID_VALUE            = 32'h5253_5701;
+  localparam logic [31:0] ID_VALUE            = `EXPECTED_ID;   // from the design description
 
   function automatic logic [11:0] port_status(int p);
     return 12'h104 + 12'(16 * (p - 1));
