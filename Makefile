@@ -211,3 +211,4 @@ include eco/eco.mk
 include flow/grade_125.mk
 include flow/lp.mk
 include flow/compact.mk
+include tests/eco_checks/checks.mk

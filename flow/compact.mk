@@ -185,23 +185,26 @@ runs/compact_clock_trees.png: compact-final flow/clock_picture.tcl
 
 # SPARE CELLS
 # The spare and revision cells of a final layout (SPARES_DB, the release's own by default)
-# against the plan in the release's settings
+# against the plan in the release's settings. A metal-only ECO's layout names its list of used
+# spares (SPARES_USED) and the revision that its design description reads (REVISION_VALUE).
 SPARES_DB ?= $(COMPACT_FLOW)/final.odb
 .PHONY: compact-spares
 compact-spares:
 	@test -f $(SPARES_DB) || { echo "no layout $(SPARES_DB)"; exit 1; }
 	FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=compact SPARES_DB=$(SPARES_DB) FLOW_SCRIPT=scripts/check_spares.tcl \
+		$(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(if $(REVISION_VALUE),REVISION_VALUE=$(REVISION_VALUE)) \
 		$(PNR) -log $(basename $(SPARES_DB))_spares.log $(PNR_STAGE)
 
 # REVISION CELLS
 # The ID read on copies of a netlist (REVISION_NETLIST, the release's synthesized one by default)
-# in which the read wires of some revision bits are moved to their other cells. The netlist is not
+# in which the read wires of some revision bits are moved to their other cells. REVISION names
+# the revision that the netlist's design description reads, 0x01 by default. The netlist is not
 # built here.
 REVISION_NETLIST ?= $(COMPACT_FLOW)/synth.v
 REVISION_BUILD ?= $(COMPACT_DIR)/revision
 .PHONY: compact-revision-test
 compact-revision-test:
-	REVISION_BUILD=$(REVISION_BUILD) tests/revision/run.sh $(REVISION_NETLIST)
+	REVISION_BUILD=$(REVISION_BUILD) $(if $(REVISION),REVISION=$(REVISION)) tests/revision/run.sh $(REVISION_NETLIST)
 
 # RELEASED LAYOUTS
 # The final DEFs of releases 1.0 to 1.4, rebuilt by this tree's flow scripts, against those of

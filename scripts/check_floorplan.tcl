@@ -229,13 +229,34 @@ proc check_spare {inst} {
     }
 }
 
+# A spare that an ECO put to use is named in its list (SPARES_USED, lines of instance, pin and
+# net). It must be no flop; its wiring is the spare check's.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        if {[catch {llength $line} fields] || $fields != 3} {
+            error "spare list $::env(SPARES_USED): cannot read '$line'"
+        }
+        dict set used_spares [lindex $line 0] 1
+    }
+    close $file
+}
+
 set scan_flops 0
 set plain_flops {}
 set spare_count 0
 set spare_faults 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[is_spare $inst]} {
+    if {[is_spare $inst] && [dict exists $used_spares [$inst getName]]} {
+        if {[$inst findITerm CLK] ne "NULL"} {
+            spare_fault "used spare [$inst getName] is a flop"
+        }
+        incr spare_count
+    } elseif {[is_spare $inst]} {
         check_spare $inst
         incr spare_count
     } elseif {[string match sg13g2_sdf* $master]} {

@@ -134,11 +134,107 @@ foreach unit $units {
     }
 }
 
+# USED SPARES
+# A metal-only ECO lists the spares that it wired in (SPARES_USED), one line per signal pin of
+# each: instance, pin and net as the database names them, with # starting a comment. Every signal
+# pin of a listed spare must be on its listed net, and no listed net may be a spare tie net. An
+# input must have a driver, and an output must drive its net alone and reach a load or a port.
+proc spare_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_spare [$iterm getInst]] && [is_tie [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set used {}
+if {$used_file ne ""} {
+    if {![file isfile $used_file] || ![file readable $used_file]} {
+        fault "spare list $used_file cannot be read"
+    } else {
+        set channel [open $used_file]
+        set lines [split [read $channel] \n]
+        close $channel
+        set number 0
+        foreach line $lines {
+            incr number
+            if {[regexp {^\s*(#.*)?$} $line]} continue
+            if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name pin net_name]} {
+                fault "spare list line $number is not instance, pin and net: $line"
+                continue
+            }
+            if {[dict exists $used $name $pin]} {
+                fault "spare list line $number names $name $pin again"
+                continue
+            }
+            dict set used $name $pin $net_name
+        }
+    }
+}
+
+set used_insts {}
+set used_rows {}
+dict for {name pins} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fault "used spare $name is not in the layout"
+        continue
+    }
+    if {$inst ni $spares} {
+        fault "used spare $name is no spare cell"
+        continue
+    }
+    dict set used_insts $inst 1
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set here [expr {$net eq "NULL" ? "(open)" : [$net getName]}]
+        lappend connections $pin=$here
+        if {![dict exists $pins $pin]} {
+            fault "used spare $name/$pin is on $here, but the list lacks the pin"
+            continue
+        }
+        set listed [dict get $pins $pin]
+        dict unset pins $pin
+        if {$here ne $listed} {
+            fault "used spare $name/$pin is on $here, listed on $listed"
+            continue
+        }
+        if {[spare_tie_net $net]} {
+            fault "used spare $name/$pin is listed on spare tie net $listed"
+            continue
+        }
+        set drivers [lmap other [$net getITerms] { if {[$other isOutputSignal] && $other ne $iterm} { set other } else continue }]
+        set loads [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+        if {[$iterm isInputSignal] && ![llength $drivers] && ![llength [$net getBTerms]]} {
+            fault "used spare $name/$pin is on $listed, which nothing drives"
+        }
+        if {[$iterm isOutputSignal] && [llength $drivers]} {
+            fault "used spare $name/$pin shares $listed with [plain_name [[[lindex $drivers 0] getInst] getName]]"
+        }
+        if {[$iterm isOutputSignal] && ![llength $loads] && ![llength [$net getBTerms]]} {
+            fault "used spare $name/$pin drives $listed, which reaches no load or port"
+        }
+    }
+    dict for {pin listed} $pins {
+        fault "spare list names $name/$pin on $listed, which is no signal pin of [[$inst getMaster] getName]"
+    }
+    set box [$inst getBBox]
+    lappend used_rows [list $name [string map {sg13g2_ {}} [[$inst getMaster] getName]] \
+        [string range [dict get $group_of $inst] [string length $spare_prefix] end] \
+        [microns [$box xMin]] [microns [$box yMin]] $connections]
+}
+
 # WIRING
-# Every input hangs on a tie cell of its own group and no port, within the tie fanout. Every
-# output is open but a tie cell's, which drives its group's inputs alone. A flop's clock is then
-# on no tree, and its scan enable and scan data on no chain, with Q driving nothing. Combinational
-# spares and tie nets keep dont_touch; flops must not have it.
+# Every input of an unused spare hangs on a tie cell of its own group and no port, within the
+# tie fanout. Every output is open but a tie cell's, which drives its group's inputs alone. A
+# flop's clock is then on no tree, and its scan enable and scan data on no chain, with Q driving
+# nothing. Combinational spares, used ones too, and tie nets keep dont_touch; flops must not
+# have it.
 foreach inst $spares {
     set name [plain_name [$inst getName]]
     set group_prefix [dict get $group_of $inst]
@@ -153,6 +249,7 @@ foreach inst $spares {
     if {!$flop && ![$inst isDoNotTouch]} {
         fault "spare $name lacks dont_touch"
     }
+    if {[dict exists $used_insts $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
@@ -220,9 +317,13 @@ dict for {unit groups} $found {
 }
 
 # REVISION CELLS
-# Eight bits, each a u_tie of the bit's value in revision_value and a u_other of the other
-# polarity. u_tie drives logic that reaches a register within cone_depth gates and stands within
-# revision_reach of it. u_other is open and touches u_tie or lies within one site of it.
+# Eight bits, each placed as a u_tie of the bit's value in revision_value and a u_other of the
+# other polarity. A metal-only ECO changes a bit by moving its read wires to the other cell, so
+# each pair is judged by the cell that drives: exactly one of the two drives logic, its polarity
+# is the bit's value in the described revision (REVISION_VALUE, revision_value by default), and
+# the other is open. The driver and its net keep dont_touch, and the driver reaches a register
+# within cone_depth gates and stands within revision_reach of the nearest cell that it drives.
+# u_other touches u_tie or lies within one site of it.
 proc cone_register {net depth} {
     set seen {}
     set nets [list $net]
@@ -256,6 +357,16 @@ foreach inst [$block getInsts] {
         dict set revision {*}$role $inst
     }
 }
+set described $revision_value
+if {[info exists ::env(REVISION_VALUE)] && $::env(REVISION_VALUE) ne ""} {
+    set described $::env(REVISION_VALUE)
+}
+if {![regexp {^(0[xX])?([0-9a-fA-F]{1,2})$} $described -> prefix digits]} {
+    error "revision $described is no byte in hex"
+}
+set described [format 0x%02x [scan $digits %x]]
+set base [format 0x%02x $revision_value]
+
 set revision_rows {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set value [expr {($revision_value >> $bit) & 1}]
@@ -269,7 +380,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set other [dict get $revision $bit other]
     foreach {inst master} [list $tie $tie_master $other $other_master] {
         if {[[$inst getMaster] getName] ne $master} {
-            fault "revision cell [plain_name [$inst getName]] is [[$inst getMaster] getName], against $master"
+            fault "revision cell [plain_name [$inst getName]] is [[$inst getMaster] getName], against $master for revision $base"
         }
         if {![$inst isPlaced]} {
             fault "revision cell [plain_name [$inst getName]] is not placed"
@@ -278,37 +389,56 @@ for {set bit 0} {$bit < 8} {incr bit} {
             fault "revision cell [plain_name [$inst getName]] lacks dont_touch"
         }
     }
-    set net [output_net $tie]
+
+    # Driver of the read logic
+    set driving {}
+    foreach {role inst} [list u_tie $tie u_other $other] {
+        set net [output_net $inst]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            lappend driving $role $inst
+        }
+    }
+    set role -
+    set net NULL
     set loads {}
-    if {$net ne "NULL"} {
+    set register NULL
+    set reach ""
+    if {[llength $driving] == 0} {
+        fault "revision bit $bit: neither u_tie nor u_other drives read logic"
+    } elseif {[llength $driving] > 2} {
+        fault "revision bit $bit: u_tie drives [[output_net $tie] getName] and u_other drives [[output_net $other] getName]"
+    } else {
+        lassign $driving role driver
+        set net [output_net $driver]
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads [$iterm getInst]
             }
         }
+        set wanted [expr {($described >> $bit) & 1}]
+        if {[[$driver getMaster] getName] ne [expr {$wanted ? "sg13g2_tiehi" : "sg13g2_tielo"}]} {
+            fault "revision bit $bit: $role ([string map {sg13g2_ {}} [[$driver getMaster] getName]]) drives the read logic, but bit $bit of revision $described is $wanted"
+        }
+        if {![$net isDoNotTouch]} {
+            fault "revision bit $bit: $role's net [$net getName] lacks dont_touch"
+        }
     }
-    set register NULL
-    set reach ""
-    if {![llength $loads] || [llength [$net getBTerms]]} {
-        fault "revision bit $bit: u_tie drives no read logic"
-    } else {
+    if {$net ne "NULL" && (![llength $loads] || [llength [$net getBTerms]])} {
+        fault "revision bit $bit: $role drives no read logic"
+    } elseif {$net ne "NULL"} {
         set register [cone_register $net $cone_depth]
         if {$register eq "NULL"} {
-            fault "revision bit $bit: u_tie reaches no register within $cone_depth gates"
+            fault "revision bit $bit: $role reaches no register within $cone_depth gates"
         }
-        set reach [tcl::mathfunc::min {*}[lmap load $loads { microns [tcl::mathop::+ {*}[gap $tie $load]] }]]
+        set reach [tcl::mathfunc::min {*}[lmap load $loads { microns [tcl::mathop::+ {*}[gap $driver $load]] }]]
         if {$reach > $revision_reach} {
-            fault [format "revision bit %d: u_tie stands %.1f um from the logic it drives" $bit $reach]
+            fault [format "revision bit %d: %s stands %.1f um from the logic it drives" $bit $role $reach]
         }
         foreach load $loads {
             if {[is_spare $load] || [is_tie $load]} {
-                fault "revision bit $bit: u_tie drives [plain_name [$load getName]]"
+                fault "revision bit $bit: $role drives [plain_name [$load getName]]"
             }
         }
-    }
-    set other_net [output_net $other]
-    if {$other_net ne "NULL" && ([llength [$other_net getITerms]] > 1 || [llength [$other_net getBTerms]])} {
-        fault "revision bit $bit: u_other drives [$other_net getName]"
     }
     lassign [gap $tie $other] dx dy
     if {$dy > 0 || $dx > $site} {
@@ -317,7 +447,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set box [$tie getBBox]
     lappend revision_rows [list $bit [string map {sg13g2_ {}} [[$tie getMaster] getName]] \
         [string map {sg13g2_ {}} [[$other getMaster] getName]] [microns [$box xMin]] [microns [$box yMin]] \
-        [microns $dx] [llength $loads] $reach [expr {$register eq "NULL" ? "-" : [plain_name [$register getName]]}]]
+        [microns $dx] $role [llength $loads] $reach [expr {$register eq "NULL" ? "-" : [plain_name [$register getName]]}]]
 }
 
 # TABLES
@@ -340,10 +470,23 @@ foreach row [lsort -dictionary -index 0 [lsort -integer -index 1 $places]] {
     puts [format "%-10s %5d %9.1f %9.1f %6d" {*}$row]
 }
 puts ""
-puts [format "%-3s %-6s %-6s %9s %9s %8s %5s %9s  %s" bit u_tie u_other "x (um)" "y (um)" "gap (um)" loads "reach" "register reached"]
+if {[llength $used_rows] || $used_file ne ""} {
+    puts "used spares of $used_file"
+    puts [format "%-32s %-10s %-11s %9s %9s  %s" instance kind group "x (um)" "y (um)" "pins and nets"]
+    foreach row [lsort -dictionary -index 0 $used_rows] {
+        lassign $row name kind group x y connections
+        puts [format "%-32s %-10s %-11s %9.1f %9.1f  %s" $name $kind $group $x $y [join $connections " "]]
+    }
+    if {![llength $used_rows]} {
+        puts "none"
+    }
+    puts ""
+}
+puts "revision cells placed for revision $base, read as revision $described"
+puts [format "%-3s %-6s %-6s %9s %9s %8s %-7s %5s %9s  %s" bit u_tie u_other "x (um)" "y (um)" "gap (um)" driver loads "reach" "register reached"]
 foreach row $revision_rows {
-    lassign $row bit tie other x y dx loads reach register
-    puts [format "%-3d %-6s %-6s %9.2f %9.2f %8.2f %5d %9s  %s" $bit $tie $other $x $y $dx $loads \
+    lassign $row bit tie other x y dx role loads reach register
+    puts [format "%-3d %-6s %-6s %9.2f %9.2f %8.2f %-7s %5d %9s  %s" $bit $tie $other $x $y $dx $role $loads \
         [expr {$reach eq "" ? "-" : [format %.1f $reach]}] $register]
 }
 if {![llength $revision_rows]} {
@@ -356,4 +499,4 @@ if {[llength $faults]} {
     }
     error "[llength $faults] spare and revision cell faults"
 }
-puts "spare cells: [llength $spares] in $spare_group_count groups, revision cells: 16, every check passed"
+puts "spare cells: [llength $spares] in $spare_group_count groups ([dict size $used_insts] used), revision cells: 16 reading $described, every check passed"

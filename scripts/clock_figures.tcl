@@ -111,13 +111,43 @@ proc tree_members {} {
 # Spare cells are left out of the trees above and checked here instead: every input on a tie
 # cell, so a spare flop's clock is on no tree, and every output open but a tie cell's, which
 # drives spare inputs alone.
+# A spare that an ECO put to use is named in its list (SPARES_USED, lines of instance, pin and
+# net); such a spare is checked only to be off every tree.
+proc used_spares {} {
+    set used {}
+    if {![info exists ::env(SPARES_USED)] || $::env(SPARES_USED) eq ""} {
+        return $used
+    }
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        if {[catch {llength $line} fields] || $fields != 3} {
+            close $file
+            error "spare list $::env(SPARES_USED): cannot read '$line'"
+        }
+        dict set used [lindex $line 0] 1
+    }
+    close $file
+    return $used
+}
+
 proc spare_faults {} {
     set faults {}
     set count 0
+    set used [used_spares]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $::spare_prefix* [$inst getName]]} continue
         incr count
         set name [plain [$inst getName]]
+        if {[dict exists $used [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [tree_of $iterm] ne ""} {
+                    lappend faults "used spare $name/[[$iterm getMTerm] getName] is on the [tree_of $iterm] tree"
+                }
+            }
+            continue
+        }
         set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

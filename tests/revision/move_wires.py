@@ -36,6 +36,8 @@ def main():
     text = open(netlist).read()
 
     # CELLS AND POLARITIES
+    # The two cells of a bit are of opposite polarities. Which one is u_tie depends on the
+    # revision that the netlist was synthesized for, so the cells are judged by their readers.
     cells = {}
     for match in CELL.finditer(text):
         key = (int(match["bit"]), match["role"])
@@ -43,27 +45,37 @@ def main():
             fail(f"bit {key[0]} has two cells named {key[1]}")
         cells[key] = match
     for bit in range(8):
-        value = (revision >> bit) & 1
-        for role, wanted in (("u_tie", value), ("u_other", 1 - value)):
-            match = cells.get((bit, role))
-            if match is None:
+        for role in ("u_tie", "u_other"):
+            if (bit, role) not in cells:
                 fail(f"bit {bit} has no {role} cell in {netlist}")
-            if match["cell"] != ("sg13g2_tiehi" if wanted else "sg13g2_tielo"):
-                fail(f"bit {bit}: {role} is {match['cell']}, revision {revision:#04x} needs the other polarity")
+        if cells[(bit, "u_tie")]["cell"] == cells[(bit, "u_other")]["cell"]:
+            fail(f"bit {bit}: u_tie and u_other are both {cells[(bit, 'u_tie')]['cell']}")
 
     # READ WIRES
-    # Each u_tie drives a net that the read logic takes, and each u_other's output is open or
-    # drives a net that nothing reads.
+    # Exactly one cell of each bit drives a net that the read logic takes, and its polarity is
+    # the bit's value in the revision. The other cell's output is open or drives a net that
+    # nothing reads.
+    drivers = {}
     for bit in range(8):
-        tie_net = cells[(bit, "u_tie")]["net"].strip()
-        other_net = cells[(bit, "u_other")]["net"].strip()
-        if not tie_net or net_uses(text, tie_net) < 2:
-            fail(f"bit {bit}: u_tie's net {tie_net or '(open)'} has no reader")
-        if other_net and net_uses(text, other_net) != 1:
-            fail(f"bit {bit}: u_other's net {other_net} is read by other cells")
+        value = (revision >> bit) & 1
+        reading = []
+        for role in ("u_tie", "u_other"):
+            net = cells[(bit, role)]["net"].strip()
+            if net and net_uses(text, net) > 1:
+                reading.append(role)
+        if not reading:
+            fail(f"bit {bit}: neither u_tie nor u_other has a reader")
+        if len(reading) > 1:
+            fail(f"bit {bit}: u_tie's net and u_other's net both have readers")
+        role = reading[0]
+        cell = cells[(bit, role)]["cell"]
+        if cell != ("sg13g2_tiehi" if value else "sg13g2_tielo"):
+            fail(f"bit {bit}: {role} ({cell}) drives the read logic, but bit {bit} of revision {revision:#04x} is {value}")
+        drivers[bit] = role
 
     # MOVE
-    # The two cells of a bit swap their output nets, so u_tie keeps the open one.
+    # The two cells of a bit swap their output nets, so the read wires go to the cell that did
+    # not drive them, and it hands over its open net.
     edits = []
     for bit in moved:
         tie, other = cells[(bit, "u_tie")], cells[(bit, "u_other")]
@@ -76,7 +88,9 @@ def main():
     changed = revision
     for bit in moved:
         changed ^= 1 << bit
-    print(f"move_wires: bits {bits} moved, revision {revision:#04x} now reads {changed:#04x}")
+    from_other = [str(bit) for bit in range(8) if drivers[bit] == "u_other"]
+    before = f"u_other in bits {','.join(from_other)}" if from_other else "u_tie in every bit"
+    print(f"move_wires: bits {bits} moved, revision {revision:#04x} now reads {changed:#04x} (read from {before} before)")
 
 
 if __name__ == "__main__":

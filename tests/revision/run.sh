@@ -7,10 +7,12 @@ build=$(realpath -m "${REVISION_BUILD:-build/revision_test}")
 test_name=revision
 source tests/netlist/common.sh
 
-# The released revision, and the bits whose read wires each case moves
+# The revision that the design description reads (release 1.4's by default), and the bits whose
+# read wires each case moves to the other cell of their pair
 ID_HIGH=0x525357
-REVISION=0x01
+REVISION=${REVISION:-0x01}
 CASES=${REVISION_CASES:-"none 0 1 2 3 4 5 6 7 0,1,2,3,4,5,6,7"}
+[[ $REVISION =~ ^0[xX][0-9a-fA-F]{1,2}$ ]] || fail "revision $REVISION is no byte in hex (0x02)"
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 
 # The netlist is copied once, because the layout may write it again while the cases run.
@@ -46,7 +48,7 @@ for bits in $CASES; do
     ( run_case "$bits" ) || failed="$failed $bits"
 done
 if [ -n "$failed" ]; then
-    echo "revision: FAIL (cases with bits$failed moved)"
+    echo "revision: FAIL (revision $REVISION, cases with bits$failed moved)"
     exit 1
 fi
-echo "revision: PASS ($netlist, cases: $CASES)"
+echo "revision: PASS ($netlist read as revision $REVISION, cases: $CASES)"
