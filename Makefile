@@ -212,3 +212,4 @@ include flow/grade_125.mk
 include flow/lp.mk
 include flow/compact.mk
 include tests/eco_checks/checks.mk
+include eco/compact/eco.mk

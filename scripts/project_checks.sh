@@ -37,6 +37,10 @@ run_check() {
         compact_power_breakdown) make "${make_args[@]}" compact-power-breakdown ;;
         revision_cells)      make "${make_args[@]}" compact-revision-test REVISION_NETLIST="$flow/final.v" ;;
         spare_cells)         make "${make_args[@]}" compact-spares SPARES_DB="$flow/final.odb" ;;
+        compact_eco_floorplan)   make "${make_args[@]}" compact-eco-floorplan-check ;;
+        compact_eco_reset_ports) make "${make_args[@]}" compact-eco-reset-test RESET_DESIGN="$flow/final.v" ;;
+        compact_eco_power_breakdown) make "${make_args[@]}" compact-eco-power-breakdown ;;
+        compact_eco_drop_count)  make "${make_args[@]}" compact-eco-count-test COUNT_NETLIST="$flow/final.v" ;;
         *)                   echo "no check named $1"; return 2 ;;
     esac
 }
