@@ -68,3 +68,21 @@ max = 22.4
 figure = "die_area_um2"
 min = 2006945
 max = 2006947
+
+# VIEWS
+# The release's committed hand-off views, against those that make compact-eco-views builds
+[[rebuilt]]
+committed = "views/berbera_rsw_compact_eco1/*.lef"
+built = "build/compact_eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_compact_eco1/*.lib"
+built = "build/compact_eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_compact_eco1/*.sdc"
+built = "build/compact_eco1/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/berbera_rsw_compact_eco1/*_scan_chains.txt"
+built = "build/compact_eco1/views/*_scan_chains.txt"

@@ -75,9 +75,10 @@ $(COMPACT_ECO_FLOW)/final.def: $(COMPACT_ECO_FLOW)/final.stamp
 $(COMPACT_ECO_FLOW)/final.odb $(COMPACT_ECO_FLOW)/final.v: $(COMPACT_ECO_FLOW)/final.def
 	@test -f $@
 
-# No flop is added, so the chains and their order file are release 1.4's.
-$(COMPACT_ECO_FLOW)/scan_chains.txt: $(COMPACT_RELEASE_FLOW)/scan_chains.txt
-	cp $< $@
+# No flop is added, so the chains and their order file are release 1.4's, copied whenever their
+# content differs.
+$(COMPACT_ECO_FLOW)/scan_chains.txt: FORCE
+	@cmp -s $(COMPACT_RELEASE_FLOW)/scan_chains.txt $@ || cp $(COMPACT_RELEASE_FLOW)/scan_chains.txt $@
 
 $(COMPACT_ECO_FLOW)/gds.stamp: FORCE
 	$(call stamp,$(COMPACT_ECO_FLOW)/final.def flow/settings.tcl scripts/merge_gds.py)
@@ -113,15 +114,14 @@ compact-eco-signoff: compact-eco-gds compact-eco-views compact-eco-tree
 
 compact-eco-project-checks: compact-eco-gds
 	@test "$(COMPACT_ECO_REVISION)" != none || { echo "no single EXPECTED_ID in $(COMPACT_ECO_DESIGN)"; exit 1; }
-	PROJECT_OUT=build/signoff/compact_eco1_project PROJECT_MAKE_OLD="$(abspath $(COMPACT_ECO_LAYOUT))" \
+	PROJECT_OUT=build/signoff/compact_eco1_project PROJECT_MAKE_OLD="$(COMPACT_ECO_LAYOUT)" \
 		$(COMPACT_ECO_CHECK_ENV) $(COMPACT_ECO_MAKE) $(addprefix -o ,$(COMPACT_ECO_LAYOUT)) project-checks \
 		PROJECT_CHECKS="$(COMPACT_ECO_PROJECT_CHECKS)"
 
-# The floorplan figures of the ECO's final layout against release 1.4's committed ones, with
-# release 1.4's starting utilization
-compact-eco-floorplan-check:
-	python3 scripts/compare_floorplan.py --figures $(COMPACT_FIGURES) $(COMPACT_ECO_FLOW)/final.def \
-		--utilization $(COMPACT_FLOW)/floorplan_figures.txt --window 64 66
+# Release 1.4's floorplan against its committed figures, and the ECO's final layout against
+# release 1.4's: outline, rows, pins with the supply pins of the grid, and macro places
+compact-eco-floorplan-check: compact-floorplan-check
+	python3 scripts/compare_floorplan.py $(COMPACT_RELEASE_FLOW)/final.def $(COMPACT_ECO_FLOW)/final.def
 
 # Sign-off's workload power of the ECO by unit, bank and clock level, against release 1.4's
 # categories from its sign-off's power check, which scripts/power_banks.py wrote to
