@@ -38,7 +38,7 @@ module berbera_rsw_tb;
   localparam int TIMER_LIMIT   = 'h008;
   localparam int TIME_REGISTER = 'h00c;
   localparam int TC_ERRORS     = 'h010;
-  localparam int ID_VALUE      = 'h5253_5701;
+  localparam int ID_VALUE      = `EXPECTED_ID;   // bench define of the design description
 
   function automatic int port_control(int p);
     return 'h100 + 'h10 * (p - 1);
@@ -2303,21 +2303,25 @@ module berbera_rsw_tb;
       kept = send_packet(6, '{7}, 10);
       wait_for_packets('{kept}, 3000, "output 7 after credit returned");
 
-      // expiry behind a slow source, on every input
-      for (int p = 1; p <= 8; p++) begin
-        slow_packets[p] = make_packet(p, '{p % 8 + 1}, 8, -1, MAY_TRUNCATE);
-        queue_chars(slow_packets[p], 0, 4);
+      // expiry behind a slow source, on every input and towards every output
+      for (int shift = 1; shift <= 8; shift++) begin
+        list.delete();
+        for (int p = 1; p <= 8; p++) begin
+          slow_packets[p] = make_packet(p, '{(p - 1 + shift) % 8 + 1}, 8, -1, MAY_TRUNCATE);
+          queue_chars(slow_packets[p], 0, 4);
+        end
+        wait_cycles(limit_cycles + 476);
+        for (int p = 1; p <= 8; p++) begin
+          queue_chars(slow_packets[p], 4, slow_packets[p].sent.size() - 4);
+          list.push_back(send_packet(p, '{(p - 1 + shift) % 8 + 1}, 6));
+        end
+        wait_for_packets(list, 3000, "inputs after a slow packet");
+        for (int p = 1; p <= 8; p++)
+          if (!slow_packets[p].truncated || slow_packets[p].delivered_length != 3)
+            fail($sformatf("slow packet of input %0d to output %0d: %0d characters then %s, expected 3 then EEP", p,
+                           (p - 1 + shift) % 8 + 1, slow_packets[p].delivered_length,
+                           slow_packets[p].truncated ? "EEP" : "EOP"));
       end
-      wait_cycles(limit_cycles + 476);
-      for (int p = 1; p <= 8; p++) begin
-        queue_chars(slow_packets[p], 4, slow_packets[p].sent.size() - 4);
-        list.push_back(send_packet(p, '{p % 8 + 1}, 6));
-      end
-      wait_for_packets(list, 3000, "inputs after a slow packet");
-      for (int p = 1; p <= 8; p++)
-        if (!slow_packets[p].truncated || slow_packets[p].delivered_length != 3)
-          fail($sformatf("slow packet of input %0d: %0d characters then %s, expected 3 then EEP", p,
-                         slow_packets[p].delivered_length, slow_packets[p].truncated ? "EEP" : "EOP"));
 
       // an output that owes an EEP is passed over by a group pick
       for (int j = 1; j <= 7; j++)
@@ -3214,18 +3218,30 @@ module berbera_rsw_tb;
       set_port_control(6, 'h102);
       set_port_control(7, 'h102);
       set_port_control(8, 'h102);
-      set_port_control(7, 'h101);
-      wait_cycles(8);
-      if (link_start[7] !== 1'b1 || link_autostart[7] !== 1'b0)
-        fail($sformatf("link7_start %b, link7_autostart %b after PORT_CONTROL 101", link_start[7], link_autostart[7]));
-      set_port_control(7, 'h102);
-      set_port_control(6, 'h106);
-      wait_cycles(8);
-      if (link_disable[6] !== 1'b1)
-        fail("PORT_CONTROL.disable did not raise link6_disable");
+
+      // start and autostart pins, one port at a time
+      for (int p = 1; p <= 8; p++) begin
+        set_port_control(p, 'h101);
+        wait_cycles(8);
+        if (link_start !== 8'(1 << (p - 1)) || link_autostart !== ~8'(1 << (p - 1)))
+          fail($sformatf("link_start %b, link_autostart %b after PORT_CONTROL %0d 101, expected %b %b", link_start,
+                         link_autostart, p, 8'(1 << (p - 1)), ~8'(1 << (p - 1))));
+        reg_check(port_control(p), 'h101, 'h3f07, $sformatf(" (PORT_CONTROL %0d)", p));
+        set_port_control(p, 'h102);
+      end
+
+      // disable pins, raised one port at a time and cleared together
+      for (int p = 1; p <= 8; p++) begin
+        set_port_control(p, 'h106);
+        wait_cycles(8);
+        if (link_disable !== 8'((1 << p) - 1))
+          fail($sformatf("link_disable %b after PORT_CONTROL %0d 106, expected %b", link_disable, p, 8'((1 << p) - 1)));
+        reg_check(port_control(p), 'h106, 'h3f07, $sformatf(" (PORT_CONTROL %0d)", p));
+      end
       wait_cycles(100);
-      check_port_status('h20);
-      set_port_control(6, 'h102);
+      check_port_status();
+      for (int p = 1; p <= 8; p++)
+        set_port_control(p, 'h102);
       wait_links_up();
       wait_delivered();
       wait_cycles(300);
