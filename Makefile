@@ -200,6 +200,10 @@ ci:
 	$(MAKE) compact-equivalence-13 compact-equivalence-11 || failed="$$failed compact-equivalence"; \
 	$(MAKE) compact-revision-test || failed="$$failed compact-revision"; \
 	$(MAKE) compact-floorplan-check || failed="$$failed compact-floorplan"; \
+	$(MAKE) compact-eco-function || failed="$$failed compact-eco-function"; \
+	$(MAKE) compact-eco-tests || failed="$$failed compact-eco-tests"; \
+	$(MAKE) compact-eco-release-count-test || failed="$$failed compact-eco-release-count"; \
+	$(MAKE) compact-eco-differential || failed="$$failed compact-eco-differential"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

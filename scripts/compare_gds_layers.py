@@ -28,7 +28,9 @@ def layer_names(path):
                 continue
             name, kinds, number, datatype = fields
             if number.isdigit() and datatype.isdigit():
-                names.setdefault((int(number), int(datatype)), f"{name} {kinds.split(',')[0].lower()}")
+                # Datatype 0 is the drawn layer, which the mask is made from.
+                label = name if datatype == "0" else f"{name} {kinds.split(',')[0].lower()}"
+                names.setdefault((int(number), int(datatype)), label)
     return names
 
 
