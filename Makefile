@@ -174,10 +174,18 @@ check-layout: $(FLOW_DIR)/final.def
 	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_UTILIZATION=0 CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 		FLOW_SCRIPT=scripts/check_floorplan.tcl $(PNR) -log $(FLOW_DIR)/check_layout.log $(PNR_STAGE)
 
-# Every step runs, so one failure does not hide the others.
+# Every step runs, so one failure does not hide the others. The sign-off command's function
+# checks of the six releases run three at a time, each on its own copy of the tree and in its
+# own folder, with their output kept together by release.
+.PHONY: ci-function ci-functions
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-functions: ci-function eco-ci grade-function lp-function compact-function compact-eco-function
+
 ci:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function || failed="$$failed function"; \
+	$(MAKE) -k -j 3 --output-sync=target ci-functions || failed="$$failed function-checks"; \
 	$(MAKE) tests || failed="$$failed tests"; \
 	$(MAKE) detail || failed="$$failed flow"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
@@ -185,22 +193,17 @@ ci:
 	$(MAKE) stitch || failed="$$failed stitch"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) netlist-sims SIM_NETLIST=$(FLOW_DIR)/scan_stitch.v SCAN_NETLIST=$(FLOW_DIR)/scan_stitch.v || failed="$$failed netlist-sims"; \
-	$(MAKE) eco-ci || failed="$$failed eco-function"; \
 	$(MAKE) eco-tests || failed="$$failed eco-tests"; \
 	$(MAKE) release-netlists || failed="$$failed release-netlists"; \
-	$(MAKE) grade-function || failed="$$failed grade-function"; \
 	$(MAKE) grade-tests || failed="$$failed grade-tests"; \
 	$(MAKE) grade-floorplan-check || failed="$$failed grade-floorplan"; \
-	$(MAKE) lp-function || failed="$$failed lp-function"; \
 	$(MAKE) lp-tests || failed="$$failed lp-tests"; \
 	$(MAKE) lp-differential || failed="$$failed lp-differential"; \
-	$(MAKE) compact-function || failed="$$failed compact-function"; \
 	$(MAKE) compact-tests || failed="$$failed compact-tests"; \
 	$(MAKE) compact-differential || failed="$$failed compact-differential"; \
 	$(MAKE) compact-equivalence-13 compact-equivalence-11 || failed="$$failed compact-equivalence"; \
 	$(MAKE) compact-revision-test || failed="$$failed compact-revision"; \
 	$(MAKE) compact-floorplan-check || failed="$$failed compact-floorplan"; \
-	$(MAKE) compact-eco-function || failed="$$failed compact-eco-function"; \
 	$(MAKE) compact-eco-tests || failed="$$failed compact-eco-tests"; \
 	$(MAKE) compact-eco-release-count-test || failed="$$failed compact-eco-release-count"; \
 	$(MAKE) compact-eco-differential || failed="$$failed compact-eco-differential"; \

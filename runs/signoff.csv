@@ -41,6 +41,20 @@ berbera_rsw_compact,setup_slack_ns,0.59368
 berbera_rsw_compact,synth_cells,23073
 berbera_rsw_compact,timed_endpoints,56073
 berbera_rsw_compact,wire_length_um,2.6971e+06
+berbera_rsw_compact_eco1,bench_output_load_pct,100
+berbera_rsw_compact_eco1,cell_area_um2,636671
+berbera_rsw_compact_eco1,core_area_um2,1.94478e+06
+berbera_rsw_compact_eco1,die_area_um2,2.00695e+06
+berbera_rsw_compact_eco1,excepted_endpoints,27364
+berbera_rsw_compact_eco1,exceptions,20
+berbera_rsw_compact_eco1,hold_slack_ns,0.075207
+berbera_rsw_compact_eco1,max_delays_ns,55
+berbera_rsw_compact_eco1,period_ns,10
+berbera_rsw_compact_eco1,power_mw,22.2948
+berbera_rsw_compact_eco1,setup_slack_ns,0.593957
+berbera_rsw_compact_eco1,synth_cells,23091
+berbera_rsw_compact_eco1,timed_endpoints,56073
+berbera_rsw_compact_eco1,wire_length_um,2.7061e+06
 berbera_rsw_eco1,bench_output_load_pct,100
 berbera_rsw_eco1,cell_area_um2,640788
 berbera_rsw_eco1,core_area_um2,2.49155e+06

@@ -131,7 +131,8 @@ compact-eco-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(COMPACT_ECO_FLOW)/final.v --power $(COMPACT_ECO_POWER)/power/instances.tsv \
 		--activity $(COMPACT_ECO_POWER)/activity/activity.tcl --report $(COMPACT_ECO_POWER)/report.json --liberty $(POWER_LIBERTY) \
 		$(foreach macro,0 1 2,--liberty $(COMPACT_ECO_POWER)/power/macro$(macro).lib) \
-		--reference runs/excerpts/release_1_4_power_categories.csv --spare-prefix spare_ --csv $(COMPACT_ECO_DIR)/power \
+		--reference runs/excerpts/release_1_4_power_categories.csv --spare-prefix spare_ --goal-mw 22.4 \
+		--csv $(COMPACT_ECO_DIR)/power \
 		> $(COMPACT_ECO_DIR)/power_breakdown.txt; status=$$?; cat $(COMPACT_ECO_DIR)/power_breakdown.txt; exit $$status
 
 # EQUIVALENCE
