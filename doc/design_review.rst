@@ -10,7 +10,8 @@ from a review of the release 1.1 specification change and RTL patch for the rece
 a transmit reset. Findings G1 to G5 come from a review of the plan's 125 MHz speed grade for
 budgets, modes, limits and the drop-in claim, and P1 to P4 from a review of the power recovery
 plan of release 1.3 for function under traffic, modes, resets and budgets. The compact
-derivative's review gave its own rows C1 to C3, in a table of their own at the end. Tests named under tests/ with a patch of eco/ run
+derivative's review gave its own rows C1 to C3, in a table of their own near the end, and the
+review of its first metal-only ECO (release 1.5) gave M1 to M3 after them. Tests named under tests/ with a patch of eco/ run
 on the patched copy that ``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
@@ -478,3 +479,66 @@ the routing review's C1 to C3 in the table above.
        38 and 39 ran, before their results were read; run 38 routed globally with free tracks
        everywhere, run 39 left 9% of the die over capacity
 
+Metal-only ECO 1 on the compact derivative (release 1.5)
+--------------------------------------------------------
+
+Rows M1 to M3 come from the review of release 1.5, which counts every character lost in Run in
+``PORT_DROPPED`` and reads revision 0x02. Its RTL and tests run on the copy that
+``make compact-eco-tree`` makes, and release 1.4's on the copy of ``make compact-tree``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 18 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - Release 1.4's spare and revision checks and the wire-moving test expect each bit's
+       ``u_tie`` to have the polarity of that revision bit and to drive the read logic. With
+       revision 0x02 they report bits 0 and 1 as wrong, and with 0x01 on the ECO's layout they
+       report a ``u_tie`` without a reader.
+     - medium
+     - Each pair is judged by its driver. Exactly one cell of the pair drives the read logic, its
+       polarity is that bit of the revision in the design description, and the other cell's
+       output is open.
+     - The spare check with the ECO's list of used spares and revision 0x02, and the revision
+       test with revision 0x02, in the ECO's sign-off target; ``make compact-eco-check-faults``
+       (release 1.4's layout and a copy with bit 1 moved alone must fail)
+     - closed: the spare check with the list and revision 0x02 and the revision test passed on
+       the ECO's layout and netlist in runs 51 and 52; ``compact-eco-check-faults`` failed each
+       faulty copy (release 1.4's layout, bit 1 moved alone, a used spare left tied, an unused one
+       wired in) and passed the good ones
+   * - M2
+     - Other tests still expect release 1.4's values. The reset test compares ``ID`` with
+       0x5253_5701 in its background loop and after each reset, the differential run's reference
+       compiles the 100 MHz package, whose revision is 0x01, and the model reads 0 in
+       ``PORT_DROPPED`` after a character beyond 1024 words and 0x5253_5701 in ``ID``.
+     - medium
+     - The reset test takes the expected ``ID`` from the bench defines of its design description,
+       the differential reference takes the revision of the gated package, and the model takes
+       release 1.5 with its count and ``ID``. Releases 1.0 to 1.4 keep their own values.
+     - The reset test on the ECO's final netlist (``make compact-eco-reset-test``) and RTL
+       (``make compact-eco-tests``); ``make compact-eco-differential``; model tests
+       test_character_beyond_1024_words_by_release, test_identification_by_release and
+       test_case_file_in_release_1_5
+     - closed: the reset test passed on the ECO's final netlist in runs 51 and 52 and on the RTL
+       in ``make compact-eco-tests``; the differential run passed for seeds 1 to 3 and in CI; the
+       model cases pass
+   * - M3
+     - The case of a loss in the same cycle as an FCT drop can pass on release 1.4. An FCT is
+       dropped below Connecting or while the transmit reset is seen, and below Connecting the
+       character is counted as outside Run in both releases, so the case reads 2 on both.
+     - low
+     - The case holds ``rx{p}_state`` at Run while ``rst_tx_n`` is low, during a run beyond the
+       queue, where release 1.4 reads 1 and release 1.5 reads 2. Every case of the count test must
+       fail on release 1.4's RTL by itself.
+     - The drop count test (tests/drop_count: cases burst, full_buffer, clear and fct_drop),
+       ``make compact-eco-count-test`` on the RTL and with ``COUNT_NETLIST`` on a netlist;
+       ``make compact-eco-release-count-test``; the sign-off's fault with release 1.4's drop term
+     - closed: the test passed on the RTL and on the final netlist in runs 51 and 52, each case
+       failed alone on its count on release 1.4's RTL (in CI), and sign-off's fault with release
+       1.4's drop term passed in runs 51 and 52

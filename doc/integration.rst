@@ -774,6 +774,54 @@ in the chain file. A new revision moves the read wire of each changed bit from `
 first changes the revision is a functional change: its testbench takes the revision from its
 design description, and the testbench lock is renewed for that job.
 
+Release 1.5, metal-only ECO 1
+-----------------------------
+
+Release 1.5 is release 1.4 with its first metal-only ECO, for a chip that keeps release 1.4's
+base layers and renews only metal and via masks. Its outline, pins, pin order, cells, their
+places, clock trees and scan chains are release 1.4's. ``make compact-eco-views`` writes its
+hand-off set under ``build/compact_eco1/views/``, and the LEF, the Liberty models, the SDC of each
+mode and the scan order file are also kept in ``views/berbera_rsw_compact_eco1/``. The figures
+below are those of its sign-off runs 51 and 52 (``runs/compact_eco1.rst``).
+
+Masks. Metal2, Metal3, Metal4 and Metal5 and the cuts Via1, Via2, Via3 and Via4 differ from
+release 1.4's GDS (``make compact-eco-masks``), so the chip renews those eight masks. Every base
+layer, Metal1, TopVia1 and TopMetal1 are release 1.4's; the block draws nothing on TopVia2 and
+TopMetal2.
+
+Views. The LEF is release 1.4's line for line, antenna figures included, and the SDC of each
+mode is too, but for the registers that the port budgets take as the mean clock arrival. The
+Liberty models keep their 632 arcs; 177 moved by more than 0.5 ps at the slow corner and 65 at
+the fast one, by up to 28 ps on ``scan_out[12]``, ``scan_out[8]`` and ``tc_out_time[6]``, since the
+router changed a few nets beside the patch (``runs/excerpts/compact_eco1_views_compare.txt``). The
+chip times with release 1.5's Liberty. The clock arrivals at the port registers are release
+1.4's (``clk_cfg`` against ``clk_sys`` +0.007 ns at the slow corner, 1 ps from release 1.4's).
+
+Identification. ``ID`` reads 0x5253_5702: its revision byte moves from 0x01 to 0x02, by the read
+wires of bits 0 and 1 moved to the other cell of their pairs. Software tells release 1.5 from
+release 1.4 by that byte alone.
+
+Dropped characters as software sees them. ``PORT_DROPPED(p)`` bits 15:0 also count, from this
+release, each character that comes in Run and finds no room in the slice: one that comes in a
+cycle without a write slot while four characters are queued, or one that finds 1024 words held.
+Neither happens while the front-end keeps to its rates and to the granted credit, so a count
+that rises while the link is in Run means a faulty front-end or a far end beyond its credit,
+and the packet that lost the character may have merged with the next or had a cargo character
+taken as a header. The count shows two ``clk_sys`` edges after the character is in the input
+register, as for a character received outside Run; a character and an FCT dropped in one cycle
+add 2 at one edge, and a clearing write keeps the drops of its own edge (Berbera-RSW
+specification, section Dropped characters in release 1.5). The loss itself, the credit and the
+framing of packets are release 1.4's, and software of release 1.4 runs unchanged but may read
+higher counts.
+
+Power. The block takes 22.29 mW in the workload (release 1.4, 22.28 mW), and its static drop is
+release 1.4's.
+
+Spare cells. Eight of the 480 spares are used, one ``sg13g2_mux2_1`` of each slice's own group
+(``spare_slice<p>_0_mux2_1_0``); the others are tied and open as in release 1.4, and the list of
+used spares is the ECO stage's ``reports/eco_spares.txt``. The next metal-only ECO starts from
+release 1.5's final database, DEF and GDS (``make compact-eco-gds``).
+
 Not checked by sign-off
 -----------------------
 

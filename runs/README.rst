@@ -67,6 +67,9 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 47   GDS [9]             0.790      0        0.072   144 edges, free tracks       0     not recorded
 48   sign-off PASS [9]   0.594 [3]  0        0.075   91 edges, free tracks        0     1,352,677
 49   sign-off PASS [9]   0.594 [3]  0        0.075   91 edges, free tracks        0     1,352,677
+50   ECO sign-off [10]   0.594 [3]  0        0.075   ECO routing only             0     1,352,677
+51   sign-off PASS [10]  0.594 [3]  0        0.075   ECO routing only             0     1,352,677
+52   sign-off PASS [10]  0.594 [3]  0        0.075   ECO routing only             0     1,352,677
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -113,6 +116,11 @@ the port columns. Run 42 was the first sign-off. Runs 43 to 47 each routed one c
 sign-off's power check alone (23.42, 22.71, 22.65, 22.47 and 22.08 mW). Run 48 is
 ``make compact-signoff`` with ``--record`` in the working tree, and run 49, the sign-off of
 release 1.4, the same target on a fresh clone of commit 8f8e4ba.
+[10] release 1.5, metal-only ECO 1 on release 1.4's final database (run 48's final DEF, rebuilt
+byte for byte), in its own build folder (``compact_eco1.rst``). Run 50 is the ECO stage and sign-off's logic, layout, timing and deck
+checks on its layout. Run 51 is ``make compact-eco-signoff`` with ``--record`` in the working
+tree at commit 2ea1362, and run 52, the sign-off of release 1.5, the same target on a fresh
+clone. Runs 51 and 52 are marked ``[10]`` too.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -132,7 +140,9 @@ and 11 with ``--record``, but runs 29, 31 and 32, which ran ``signoff/berbera_rs
 ran ``signoff/berbera_rsw_lp.toml``, run 34 with ``--only power`` and runs 35 to 37 through
 ``make lp-signoff``. Runs 10, 12 and 15 ran it through ``make signoff``. Runs 13 and 14 ran
 ``signoff/berbera_rsw_eco1.toml`` with ``--out build/signoff/eco1``, run 13 with ``--record`` and
-run 14 through ``make eco-signoff``.
+run 14 through ``make eco-signoff``. Runs 50 to 52 ran ``signoff/berbera_rsw_compact_eco1.toml``,
+run 50 with ``--only logic,layout,timing,decks`` and runs 51 and 52 through
+``make compact-eco-signoff``.
 
 ===  ==============  =============================================================
 Run  Verdict         Checks that failed
@@ -163,6 +173,10 @@ Run  Verdict         Checks that failed
 43   PARTIAL         power alone, 23.419 mW; runs 44 to 47 likewise (22.709 to 22.082 mW)
 48   SIGNOFF PASS    none; release 1.4's eleven project checks pass (``--record``)
 49   SIGNOFF PASS    none; release 1.4's eleven project checks pass (fresh clone of 8f8e4ba)
+50   PARTIAL         none; logic, layout, timing and deck checks alone (23 passed, ``frozen``
+                     among them), release 1.5
+51   SIGNOFF PASS    none; release 1.5's twelve project checks pass (``--record``)
+52   SIGNOFF PASS    none; release 1.5's twelve project checks pass (fresh clone of 3551ecb)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -210,6 +224,7 @@ Records
 * ``lp_release.rst``: release 1.3, the power recovery at 100 MHz with clock gates, runs 33 to 37
 * ``compact_release.rst``: release 1.4, the compact derivative with spare and revision cells,
   runs 38 to 49
+* ``compact_eco1.rst``: release 1.5, metal-only ECO 1 on release 1.4, runs 50 to 52
 * ``lp_mutants.rst``: the mutants that survived the testbench on release 1.3's RTL
 * ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
   125 MHz grade's trial as it stood before release 1.2, and the open items in full

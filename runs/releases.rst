@@ -1,10 +1,11 @@
 Releases
 ========
 
-Berbera-RSW has five releases, each signed off by a run of record: release 1.0 at 100 MHz
+Berbera-RSW has six releases, each signed off by a run of record: release 1.0 at 100 MHz
 (run 12), release 1.1, its functional ECO (run 14), release 1.2, the 125 MHz grade (run 32),
-release 1.3, the 100 MHz block with clock gates (run 37), and release 1.4, release 1.3's block in
-a smaller outline with spare and revision cells (run 49). The README gives their main figures in
+release 1.3, the 100 MHz block with clock gates (run 37), release 1.4, release 1.3's block in
+a smaller outline with spare and revision cells (run 49), and release 1.5, release 1.4 with its
+first metal-only ECO (run 52). The README gives their main figures in
 one table. This record keeps each release's full figures, its clock figures per mode and corner,
 the 125 MHz grade's trial, the open items in full and the make targets of each release.
 
@@ -19,6 +20,16 @@ is ``layout.png``.
 
 Status
 ------
+
+Release 1.5 is release 1.4 with metal-only ECO 1: every character lost in Run for want of room
+is counted in ``PORT_DROPPED(p)``, and ``ID`` reads 0x5253_5702. One spare mux per port and two
+moved revision wires make it on release 1.4's final database, with no cell added, removed or
+moved; eight masks (Metal2 to Metal5, Via1 to Via4) differ from release 1.4's. It is signed off
+by run 52, ``make compact-eco-signoff`` on a fresh clone, which built release 1.4's layout, the
+patched synthesis, the ECO, GDS and views, ran the sign-off with
+``signoff/berbera_rsw_compact_eco1.toml`` to **SIGNOFF PASS** with ``frozen`` passing and its
+goals met, and then passed its twelve project checks. Its patch, masks and figures are in
+``compact_eco1.rst``.
 
 Release 1.4, the compact derivative, is release 1.3's block in a die of 2,006,946 um2 for a chip
 with less room, with 480 spare cells and eight revision cells for metal-only ECOs. It is not a
@@ -671,6 +682,20 @@ these:
 - ``make lp-equivalence`` proves its final netlist equal to its RTL, and
   ``make lp-equivalence-100`` tries it against release 1.1's function, which the equivalence
   tool did not prove (``lp_release.rst``).
+
+Release 1.5 is built by the targets of ``eco/compact/eco.mk`` and ``eco/compact/tests.mk`` in
+``build/compact_eco1``. ``make compact-eco-signoff`` builds release 1.4's final layout, the
+patched copy (``make compact-eco-tree``) and its synthesis, the patch (``make compact-eco-patch``),
+the ECO on release 1.4's final database (``make compact-eco-layout``), the final stage, GDS and
+views, runs the sign-off and then release 1.4's project checks on the ECO with its list of used
+spares, revision 0x02 and the drop count test (``make compact-eco-project-checks``). The other
+targets are ``compact-eco-function``, ``compact-eco-tests``, ``compact-eco-differential``,
+``compact-eco-count-test`` (``COUNT_NETLIST`` for a netlist), ``compact-eco-release-count-test``
+(release 1.4's RTL, which must fail each case), ``compact-eco-reset-test``,
+``compact-eco-equivalence``, ``compact-eco-views-compare``, ``compact-eco-views-commit``,
+``compact-eco-masks``, ``compact-eco-picture`` and ``compact-eco-check-faults`` (faulty copies of
+release 1.4's layout for the spare and revision check). ``make ci`` runs its function checks, its
+tests, the release count test and the differential run.
 
 ``make release-netlists`` rebuilds release 1.0's, 1.1's and 1.2's synthesis from their commits and
 compares them byte for byte with the tree's. Of these targets, ``make ci`` runs
