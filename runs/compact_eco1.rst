@@ -89,6 +89,12 @@ follows. In run 50:
   (its figure ``nets_rerouted`` is 59). Listed with Metal1 the check failed: 32 new Via1 cuts
   have Metal1 enclosures in the DEF.
 
+.. image:: compact_eco1.png
+
+Release 1.5's final layout (``make compact-eco-picture``, run 50's DEF): the eight used spares
+ringed in yellow with their nets, and the two revision cells that now drive bits 0 and 1 in
+cyan with their read nets.
+
 Masks
 -----
 
