@@ -83,7 +83,8 @@ comparison, the differential simulations of the gated RTL of releases 1.3 to 1.5
 1.1's function, release 1.4's two equivalence proofs, its revision-cell test and its floorplan
 check, release 1.5's drop count test on its RTL and release 1.4's RTL against the same cases,
 which must fail each, and runs the six releases' function checks three at a time. It took
-24 minutes in a fresh clone with an empty HOME at commit 3551ecb, beside a sign-off run.
+19 minutes in a fresh clone with an empty HOME at commit 879f5d7 (24 at 3551ecb, beside a
+sign-off run).
 
 | Target | Release | What it does |
 |---|---|---|
