@@ -11,7 +11,8 @@ a transmit reset. Findings G1 to G5 come from a review of the plan's 125 MHz spe
 budgets, modes, limits and the drop-in claim, and P1 to P4 from a review of the power recovery
 plan of release 1.3 for function under traffic, modes, resets and budgets. The compact
 derivative's review gave its own rows C1 to C3, in a table of their own near the end, and the
-review of its first metal-only ECO (release 1.5) gave M1 to M3 after them. Tests named under tests/ with a patch of eco/ run
+review of its first metal-only ECO (release 1.5) gave M1 to M3 after them, and the review of the
+deep-buffer derivative plan (release 1.6) gave B1 to B4 at the end. Tests named under tests/ with a patch of eco/ run
 on the patched copy that ``make eco-tree`` makes. The table
 keeps the failing case, its severity, the fix, the test or run that covers it and its status on
 the RTL as it stands. Testbench runs are named by their ``+test=`` argument, and model tests by
@@ -542,3 +543,80 @@ Rows M1 to M3 come from the review of release 1.5, which counts every character 
      - closed: the test passed on the RTL and on the final netlist in runs 51 and 52, each case
        failed alone on its count on release 1.4's RTL (in CI), and sign-off's fault with release
        1.4's drop term passed in runs 51 and 52
+
+Deep-buffer derivative (release 1.6)
+------------------------------------
+
+Rows B1 to B4 come from the review of the deep-buffer derivative plan, which gives each port a
+receive buffer of 4096 words read in two cycles and reads ``ID`` 0x5253_5710. Its RTL and tests
+run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rtl/deep.patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 18 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - B1
+     - A buffer read does not fit one 10 ns cycle. The 4096x16 gives its data about 8.95 ns
+       after its clock at the slow corner, and with 5% derate, 0.3 ns of uncertainty, a buffer
+       of 0.11 ns at the pin and the read register's 0.31 ns setup the path is 0.12 ns short
+       before any skew. Release 1.4's buffer reads had +1.097 ns at placement, and the longer
+       access takes about 1.9 ns of it, which leaves about -0.8 ns. A clock lead that recovers
+       this breaks the 0.6 ns skew cap, of which release 1.4's registers already use 0.349 ns.
+     - high
+     - The slice reads in two cycles. The read register takes ``A_DOUT`` at the second edge
+       after the read, and the write slot between keeps ``A_REN`` low, so the macro holds its
+       output. Func has a multicycle path of two on the buffer outputs, ``test_mode`` holds the
+       buffers out of access in shift and capture, and no early buffer clock is used. The
+       specification counts the latency again (10 cycles at an idle slice, 11 behind an end
+       marker, against 12).
+     - The testbench buffer model's assertion under ``GRADE_TWO_CYCLE_READ`` in every function
+       check of release 1.6, which must be seen to fire on an RTL copy that reads in the write
+       slot. The assertion in ``rsw_slice`` that the read register is enabled only at the
+       second edge after a read. The core latency test at 10 and 11 cycles. The buffer read
+       paths at sign-off (``make deep-signoff``).
+     - open
+   * - B2
+     - The scan chains overflow. Release 1.4's thirteen ``clk_sys`` chains hold 393 flops each,
+       5,109 against a limit of 13 x 400 = 5,200. The slices' wider pointers, addresses and
+       counts add 96 flops and the route unit's tags 22, which makes 5,227, so stitching leaves
+       flops off the chains or needs a seventeenth scan port.
+     - medium
+     - The derivative's chains may hold up to 420 flops, in its layout settings and in its
+       layout check. The two-cycle read adds one flop per slice, about 5,235 flops or 403 a
+       chain.
+     - Scan stitching at 420 flops and the layout check on the derivative's layout, and the
+       scan flush on its final netlist.
+     - open
+   * - B3
+     - The differential run against release 1.5 cannot match exactly. With 1,000 words held and
+       24 credits granted, release 1.5 withholds FCTs, since the sum is above its bound of 1016,
+       while the derivative still sends them. At the 1,025th character a port's write pointer reads 0 in
+       release 1.5 and 1,024 in the derivative, and every character leaves one cycle later.
+     - medium
+     - The workload keeps every buffer at most 960 words full, so both send the same FCTs. The
+       run compares the characters that each output sends, in order, and the registers as
+       software reads them, with pointers and addresses on their low ten bits. It does not
+       compare cycle by cycle, and it keeps time-codes and timer limits away from packets in
+       flight.
+     - The differential run on the derivative (``make deep-differential``).
+     - open
+   * - B4
+     - A packet of 4 KiB does not fit. A header, 4,096 data characters and an end marker make
+       4,098 characters, while the buffer has 4,096 places and the credit rule guarantees only
+       4,089, so 2 to 9 characters stay on the link and hold up the source. A test of 4,000
+       characters never reaches the limit.
+     - medium
+     - The payload's packets carry up to 4,000 data characters. The specification and the
+       interface specification state that whole packets of up to 4,089 characters, header and
+       end marker included, are taken, and the tests send 4,089 and 4,098 characters.
+     - The 4,089- and 4,098-character cases on the derivative's RTL (``make deep-tests``) and
+       on its final netlist (``make deep-netlist-tests``). Model tests
+       test_release_1_6_takes_whole_packets_of_4089_characters and
+       test_full_buffer_by_release.
+     - open

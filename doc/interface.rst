@@ -323,9 +323,9 @@ character that arrives in Run while the EEP closing a dropped link's packet stil
 room. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one granted credit
 (``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end must send no
 more N-chars than the credit granted in FCTs. Releases 1.0 to 1.4 count a character lost to a
-longer run or to a full buffer nowhere. Release 1.5 counts it in ``PORT_DROPPED(p)``, once and at
-the same edge as a character received outside Run (Berbera-RSW specification, section Dropped
-characters in release 1.5).
+longer run or to a full buffer nowhere. Releases 1.5 and 1.6 count it in ``PORT_DROPPED(p)``, once
+and at the same edge as a character received outside Run (Berbera-RSW specification, section
+Dropped characters in release 1.5).
 
 An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
@@ -339,6 +339,65 @@ edge after the fall is still added to the credit, which the reset clears one edg
 When ``rx{p}_state`` leaves 5 while a packet is partly received, the packet is closed with an EEP
 and the next character stored in Run is a header. The front-end is expected to follow the
 SpaceWire link state machine, in which Run is left only to ErrorReset.
+
+Buffer depth by release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6, the deep-buffer derivative, has 4096 places in each receive buffer, and every earlier
+release has 1024. The slice grants credit only while at least eight places are free, so a far end
+that keeps to its credit always gets a whole packet of up to seven places less than the depth into
+a buffer whose output waits. A packet is counted from its header to its end marker, both included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 18 18
+
+   * - Release
+     - Block
+     - Buffer places
+     - Whole packet taken, up to
+     - ``ID``
+   * - 1.0
+     - first release
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.1
+     - functional ECO 1
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.2
+     - 125 MHz grade
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.3
+     - clock-gated block
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.4
+     - compact derivative
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.5
+     - metal-only ECO 1 on release 1.4
+     - 1024
+     - 1,017 characters
+     - 0x5253_5702
+   * - 1.6
+     - deep-buffer derivative
+     - 4096
+     - 4,089 characters
+     - 0x5253_5710
+
+Software and the payload should therefore keep packets for a release 1.6 port to 4,089
+characters, which a packet of up to 4,000 data characters meets with room to spare. A longer
+packet is still forwarded whole, but while its output waits the characters beyond the buffer stay
+on the link and hold up the source. In release 1.6 ``PORT_DROPPED(p)`` counts a character that
+finds 4096 words held, as release 1.5 counts one that finds 1024.
 
 Link controls
 ~~~~~~~~~~~~~
@@ -508,7 +567,7 @@ cycle).
    * - 0x000
      - ``ID``
      - RO
-     - 0x5253_5701, 0x5253_5702 in release 1.5
+     - 0x5253_5701, 0x5253_5702 in release 1.5, 0x5253_5710 in release 1.6
      - identification
    * - 0x004
      - ``CONTROL``
@@ -581,9 +640,9 @@ Fields
      - 0x52_5357, ``RSW`` in ASCII
    * -
      - 7:0
-     - revision, 0x01 up to release 1.4 and 0x02 in release 1.5. Releases 1.4 and 1.5 take it from
-       tie cells that a metal-only ECO can change (Berbera-RSW specification, section Revision
-       cells in release 1.4)
+     - revision, 0x01 up to release 1.4, 0x02 in release 1.5 and 0x10 in release 1.6. Releases
+       1.4 to 1.6 take it from tie cells that a metal-only ECO can change (Berbera-RSW
+       specification, section Revision cells in release 1.4)
    * - ``CONTROL``
      - 0
      - ``slot_enable``: 0 permits every input-output pair and ignores the slot table, 1 takes
@@ -637,7 +696,7 @@ Fields
      - credit errors
    * - ``PORT_DROPPED(p)``
      - 15:0
-     - characters received outside Run or while a closing EEP waits for buffer room, and in
+     - characters received outside Run or while a closing EEP waits for buffer room, and from
        release 1.5 also those lost in Run for want of room, each counted once, and FCTs received
        below Connecting or while the ``clk_tx`` logic of the port is in reset
    * - ``ROUTE(a)``
@@ -768,7 +827,7 @@ Where requests meet
    * - Counter clear and a counted event in the same cycle
      - The clear goes first, and the field reads the events of that cycle.
    * - Character and FCT of port p dropped in the same cycle
-     - Both are counted, and ``PORT_DROPPED(p)`` rises by 2 at one edge. In release 1.5 the
+     - Both are counted, and ``PORT_DROPPED(p)`` rises by 2 at one edge. From release 1.5 the
        character may be one lost in Run for want of room, which meets a dropped FCT only while the
        front-end holds Run through a ``clk_tx`` reset.
    * - FCT received (``rx{p}_fct`` in cycle n) and an N-char written into the transmit FIFO of

@@ -8,6 +8,8 @@ logical address, passes an 8x8 wormhole crossbar when the current time slot perm
 input-output pair, and leaves through one of eight transmitters on ``clk_tx`` as a data-strobe
 pair. Registers are reached over AXI4-Lite on ``clk_cfg``. The 125 MHz grade, in trial and not
 released, is release 1.1 with ``clk_sys`` and ``clk_tx`` at 125 MHz (section Speed grades).
+Release 1.6, the deep-buffer derivative, has receive buffers of 4096 words read in two cycles
+(section Deep-buffer derivative in release 1.6).
 
 The synthesized netlist has about 28,100 cells and ten SRAM macros (section Size). The ports and
 registers are specified in the interface specification, and the block's pins, clocks, power and test
@@ -1287,6 +1289,338 @@ Run while ``link{p}_disable`` is high. A clearing write takes effect at one ``cl
 which the field is loaded with the drops added at that edge (0, 1 or 2). Drops added at earlier
 edges are cleared, and those added later count on from that value.
 
+Deep-buffer derivative in release 1.6
+-------------------------------------
+
+Release 1.6 gives each port a receive buffer of 4096 words, so that a packet of up to 4,000 data
+characters is taken whole from its link while its output waits. Everything else is release 1.5's
+function at 100 MHz, with release 1.3's gated banks, release 1.4's spare and revision cells and
+release 1.5's count of characters lost in Run. The grade package rtl/rsw_grade_deep.sv sets
+``BUFFER_DEPTH`` to 4096 and ``TWO_CYCLE_READ`` to 1. Every other package keeps 1024 places and
+the one-cycle read, so releases 1.0 to 1.5 are built as before.
+
+``ID`` reads 0x5253_5710. The revision byte 0x10 comes from release 1.4's revision cells (section
+Revision cells in release 1.4), built from the package's ``ID_REVISION``, so bit 4's ``u_tie`` is
+an ``sg13g2_tiehi`` and every other bit's is an ``sg13g2_tielo``. A later metal-only ECO can move
+the revision as release 1.5 did.
+
+Buffer, widths and credit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_slice[1..8].u_buffer`` is ``RM_IHPSG13_1P_4096x16_c3_bm_bist`` (416.64 x 618.3 um,
+257,608.5 um2) behind the wrapper ``rsw_sram_4096x16``, and the word is release 1.0's (section
+Receive side). The wrapper has the ports and ties of ``rsw_sram_1024x16`` and a ``test_mode``
+input, which holds ``A_MEN`` low, and with it ``A_WEN`` and ``A_REN``. In scan shift and capture
+the buffers are therefore out of access and ``A_DOUT`` does not change. The macro area becomes
+2,139,484 um2.
+
+The slice's addresses and counts grow with the depth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Register
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - write pointer, read pointer, push address, head address, arrival address
+     - 10 bits
+     - 12 bits
+   * - words held (``stored``)
+     - 11 bits
+     - 13 bits
+   * - route unit's tags (route register and lookup pipeline)
+     - 10 bits
+     - 12 bits
+
+Every rule that names 1024 names 4096 in release 1.6. The slice requests an FCT while the granted
+credit is 48 or less and the words held plus the granted credit are at most 4088, and a character
+that finds 4096 words held is refused and counted in ``PORT_DROPPED(p)`` as in release 1.5. The
+granted credit still never exceeds 56.
+
+Because the slice stops granting credit with fewer than eight places free, a far end that keeps to
+its credit can send 4089 to 4096 characters into a buffer whose output is held. A whole packet of
+up to 4,089 characters, header and end marker included, is therefore always taken. A packet of
+4,098 characters (a header, 4,096 data characters and an end marker) leaves 2 to 9 of them on the
+link until its output is released.
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+At the slow corner a 4096x16 gives its data 8.89 to 9.03 ns after its clock edge, depending on
+the clock slew and the load, so a read does not fit one cycle. In ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - One cycle
+     - Two cycles
+   * - clock period
+     - 10.0
+     - 20.0
+   * - setup uncertainty
+     - -0.30
+     - -0.30
+   * - access time with 5% derate (9.03 x 1.05)
+     - -9.48
+     - -9.48
+   * - setup of the read register
+     - -0.31
+     - -0.31
+   * - left for wire, skew and the capturing clock
+     - -0.09
+     - 9.91
+
+An early buffer clock cannot pay for the shortfall inside the 0.6 ns skew cap, so none is used
+and the slice reads in two cycles. A read is issued in a read slot at edge r, with ``A_MEN`` and ``A_REN`` high. The
+next cycle is the write slot, where ``A_REN`` is low, so the macro holds ``A_DOUT`` whether a
+character is written or not. A flop (``read_held``) enables the read register only in the cycle
+before edge r+2, so the register takes ``A_DOUT`` at edge r+2, and the decoded word enters the head
+queue at edge r+3. Every word therefore reaches the head one cycle later than in release 1.5. The
+word held between the two edges counts among the three words read and not yet left the head, and
+one word still leaves the buffer every two cycles.
+
+In func the paths from ``A_DOUT`` to the read registers are a multicycle path of two, with hold at
+the launch edge. Two assertions back it in simulation. The testbench's model of the buffer SRAM,
+compiled with ``GRADE_TWO_CYCLE_READ``, fails on any access with ``A_REN`` high in the cycle after
+a read, and ``rsw_slice`` fails when its read register is enabled at any edge but the second after
+a read with no read between. In capture these paths are not timed, because ``test_mode`` holds the
+buffers out of access, and in shift they meet the 40 ns period.
+
+Latency in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The route path is release 1.5's, and the character path is one stage longer. For the header of an
+idle slice, counted as in section Pipeline and latency:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Edge
+     - Route path
+     - Character path, written at edge 2
+     - Character path, written at edge 3
+   * - 1
+     - input register, header marked
+     - input register
+     - input register
+   * - 2
+     - arrival register with the buffer address
+     - SRAM write
+     - input queue
+   * - 3
+     - routing-table address register (lookup served in cycle 2)
+     - SRAM read
+     - SRAM write
+   * - 4
+     - routing-table read
+     - write slot, ``A_DOUT`` held
+     - SRAM read
+   * - 5
+     - table data register at the SRAM pins
+     - read register
+     - write slot, ``A_DOUT`` held
+   * - 6
+     - route register, tagged
+     - head queue entry 0 (decoded)
+     - read register
+   * - 7
+     -
+     - pick register
+     - head queue entry 0 (decoded)
+   * - 8
+     -
+     - grant register
+     - pick register
+   * - 9
+     -
+     - ``tx_write`` with the header
+     - grant register
+   * - 10
+     -
+     -
+     - ``tx_write`` with the header
+
+The route register at edge 6 is still the later path when the header is written at edge 2, which
+gives 9 cycles as before. Written at edge 3, the header reaches the head at edge 7 and takes 10
+cycles. Behind an end marker, with the end marker's ``rx{p}_valid`` in cycle -1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Writes on even edges
+     - Writes on odd edges
+   * - 0
+     - end marker in the input register
+     - end marker in the input register
+   * - 1
+     - header in the input register, end marker queued
+     - header in the input register, end marker written
+   * - 2
+     - end marker written, header queued, arrival register
+     - header queued, arrival register
+   * - 3
+     - end marker read
+     - header written
+   * - 4
+     - header written
+     - header read
+   * - 5
+     - header read
+     - write slot, ``A_DOUT`` held
+   * - 6
+     - write slot, ``A_DOUT`` held, route register
+     - header read register, route register
+   * - 7
+     - header read register
+     - header in head queue entry 0
+   * - 8
+     - header in head queue entry 0
+     - pick register
+   * - 9
+     - pick register
+     - grant register
+   * - 10
+     - grant register
+     - ``tx_write``
+   * - 11
+     - ``tx_write``
+     -
+
+The worst cases are 10 cycles at an idle slice and 11 behind an end marker, one more than release
+1.5's 9 and 10, against the 12 allowed. That leaves one cycle for a repeater register, and the
+crossbar budget below needs none.
+
+For a path-addressed packet the header reaches the head at edge 6 or 7, sends the strip command
+at edge 7 or 8 and leaves the head at edge 8 or 9. The count again starts from the later of the
+header and the first cargo character:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - First cargo character
+     - From the header
+     - From the cargo
+   * - in cycle 1
+     - 11 or 12
+     - 10 or 11
+   * - in cycle 2
+     - 11 or 12
+     - 9 or 10
+   * - in cycle 3 or later
+     -
+     - 9 or 10
+
+From cycle 2 on, the cargo character reaches the head on its own character path (edge 6 or 7
+after its ``rx{p}_valid``) no earlier than the header leaves. A header looked up from the head
+still writes at edge h+9, so an idle slice that loses the table takes 15 or 16 cycles.
+
+Crossbar cycle
+~~~~~~~~~~~~~~
+
+The character buses run up to about 2.4 mm along the south band, between the columns of ports 1
+and 8, and an upper slice's decoded character first comes about 700 um down its channel. The
+cycle from a slice's head register (the SEC-DED decode register, head queue entry 0) through the
+crossbar select into the transmit FIFO write register carries both legs.
+
+We assume 0.56 ns for each mm of wire. That is the flow's own estimate of a signal wire
+(2.07 ohm/um and 0.173 fF/um, with the capacitance times 1.12 at the slow corner as sign-off takes
+it), repeated by ``sg13g2_buf_8`` every 600 um, the spacing that gives the least delay per mm with
+that buffer in the slow library (stages of 0.34 ns with 0.22 ns slews). The east-west tracks are
+Metal3 and Metal5, whose own figures give 0.52 and 0.24 ns/mm, so the assumption errs on the slow
+side. At the slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - 100 MHz
+   * - clock period
+     - 10.00
+   * - setup uncertainty
+     - -0.30
+   * - head register, clock to output (``sg13g2_dfrbp_1`` at 20 fF)
+     - -0.55
+   * - select, end marker and load enable, about seven gates of 0.25 ns
+     - -1.75
+   * - wire, 2.4 mm along the band and 0.7 mm down a channel at 0.56 ns/mm
+     - -1.74
+   * - 5% derate on the data path
+     - -0.20
+   * - setup of the write register's clock gate (``sg13g2_slgcp_1``)
+     - -0.20
+   * - that gate clocked one leaf buffer ahead of the registers
+     - -0.30
+   * - left for skew and detours
+     - 4.96
+
+The same select also makes the take pulse, which runs back from the output column to the input's
+take register in the crossbar. With that register beside its slice the path crosses the band
+twice, about 6.2 mm in all, and keeps about 3.3 ns at the same figures. The crossbar therefore
+needs no repeater register. These figures are estimates made before the first layout run.
+
+Floorplan budget
+~~~~~~~~~~~~~~~~
+
+The derivative has its own outline, sized at a starting utilization of 55% by release 1.0's
+measure (section Core size):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Item
+     - Figure
+     - Basis
+   * - standard cells with scan flops, spare and revision cells, release 1.4's 544,197 and
+       5,770 um2 and about 8,000 um2 for the wider registers
+     - about 558,000 um2
+     - estimate
+   * - macros, eight 4096x16 buffers and the two tables
+     - 2,139,484 um2
+     - macro views
+   * - core at 55%, (558,000 + 2,139,484) / 0.55
+     - about 4,904,000 um2
+     - estimate
+   * - core at 3:2
+     - about 2,712 x 1,808 um
+     - estimate
+   * - die, with the margins of release 1.0 (10.08 um east and west, 11.34 um north and south)
+     - about 2,732 x 1,831 um, 5,003,000 um2
+     - estimate
+   * - die range of the configuration's goal, 56% to 54% on this estimate
+     - 4,915,000 to 5,095,000 um2
+     - limits
+
+The buffers stand unturned with their pins south, two to a strip with the 50 um pin channel
+between them, in four strips above the port pairs (1, 2), (3, 4), (5, 6) and (7, 8). A strip is
+2 x 618.3 + 50 + four 10 um halos = 1,327 um tall and 416.64 um wide, which leaves five channels
+of about 209 um across the core, 193 um clear of the halos. Turned buffers, 618.3 um wide, would
+leave no channel in the width. The south band holds the eight port columns of about 339 um, and
+release 1.4's largest column (30,709 um2) needs about 193 um of it at 47%. The routing and slot
+tables stand against the north edge, 118.78 um tall with a 10 um halo, with the route unit and
+scheduler beneath them, and the registers and AXI slave are placed near the west pins. Band,
+strips and tables take about 1,649 um of the 1,808 um core height. Like the table above, these
+are estimates made before the first layout run.
+
+Scan chains and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps 16 chains of one domain each. Release 1.4's thirteen ``clk_sys`` chains hold 393 flops
+each (5,109). The wider registers add 96 flops in the slices and 22 in the route unit, and the
+two-cycle read adds ``read_held`` in each slice, about 5,235 flops or 403 a chain. The derivative's
+chains may therefore hold up to 420 flops (``scan_chain_limit`` in flow/grade_deep.tcl), and its
+layout check takes the same limit. A load then takes up to 16.8 us at 25 MHz.
+
+The configuration's power goal is at most 26.0 mW in the sustained workload.
+
 Floorplan and clocking
 ----------------------
 
@@ -1633,9 +1967,10 @@ Verification
 The reference model (model/rsw_model.py) follows this document at character level. It takes the
 characters and link states of each port, the routing table, slot words, time-codes and
 ``slot_enable``, and gives the N-chars written into each transmit FIFO, the discard and error counts
-and the forwarded time-codes. It takes the release (1.0, 1.1 or 1.5, where 1.1 stands for releases
-1.1 to 1.4, whose function is the same) and the grade (100 or 125, 100 by default, and release 1.5
-at 100 only), and gives each link's bit period and rate from the grade's figures. It does not model
+and the forwarded time-codes. It takes the release (1.0, 1.1, 1.5 or 1.6, where 1.1 stands for
+releases 1.1 to 1.4, whose function is the same) and the grade (100 or 125, 100 by default, and
+releases 1.5 and 1.6 at 100 only), and gives each link's bit period and rate from the grade's
+figures. Its buffer holds 1024 words, or 4096 in release 1.6. It does not model
 cycle timing, so it settles the order and content of each stream for a given order of events. Where
 a group has more than one port, the port a packet takes depends on timing, and the testbench checks
 that it is a port of the group that was free, or arranges traffic so that the choice is fixed. Its
@@ -1651,8 +1986,8 @@ The model leaves out what only timing decides:
 * A transaction timer expires when the test calls for it, or when the test lets more
   ``clk_sys`` cycles pass after the grant than the limit allows at the grade (uL+2), with the
   limit taken at the grant.
-* Characters lost to a run beyond the input queue are not modelled, and characters beyond the
-  1024 words held are, counted in ``PORT_DROPPED`` in release 1.5 only.
+* Characters lost to a run beyond the input queue are not modelled, and characters that find the
+  buffer full are, counted in ``PORT_DROPPED`` from release 1.5.
 
 The top-level testbench checks the block against this document at its pins. Its runs and the design
 review findings they cover are listed in the design review. The sustained workload

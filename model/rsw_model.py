@@ -14,14 +14,14 @@ RUN = 5
 STATE_NAMES = ("ErrorReset", "ErrorWait", "Ready", "Started", "Connecting", "Run")
 
 PORTS = range(1, 9)
-BUFFER_WORDS = 1024
 CREDIT_LIMIT = 56
-IDENTIFICATION = 0x52535701
-IDENTIFICATION_1_5 = 0x52535702
 
 # Releases 1.2 to 1.4 have release 1.1's function. Release 1.5 is release 1.4 with metal-only ECO 1,
-# which counts the characters lost in Run and reads revision 0x02.
-RELEASES = ("1.0", "1.1", "1.5")
+# which counts the characters lost in Run and reads revision 0x02. Release 1.6, the deep-buffer
+# derivative, is release 1.5's function with 4096-place buffers and revision 0x10.
+RELEASES = ("1.0", "1.1", "1.5", "1.6")
+BUFFER_WORDS = {"1.0": 1024, "1.1": 1024, "1.5": 1024, "1.6": 4096}
+IDENTIFICATION = {"1.0": 0x52535701, "1.1": 0x52535701, "1.5": 0x52535702, "1.6": 0x52535710}
 
 
 # SPEED GRADES
@@ -158,8 +158,9 @@ class RoutingSwitch:
         if grade != 100 and release != "1.1":
             raise ValueError(f"the {grade} MHz grade has release 1.1's function")
         self.release = release
-        self.counts_lost = release == "1.5"
-        self.identification = IDENTIFICATION_1_5 if release == "1.5" else IDENTIFICATION
+        self.buffer_words = BUFFER_WORDS[release]
+        self.counts_lost = release in ("1.5", "1.6")
+        self.identification = IDENTIFICATION[release]
         self.grade = grade
         self.figures = GRADES[grade]
         self.transmit_reset = False
@@ -226,11 +227,11 @@ class RoutingSwitch:
             slice_.granted = max(slice_.granted - 1, 0)
             slice_.far_credit -= 1
 
-        # Outside Run a character is counted. Beyond 1024 words held it is lost, and counted only
-        # from release 1.5.
+        # Outside Run a character is counted. In a full buffer it is lost, and counted only from
+        # release 1.5.
         if state != RUN:
             slice_.dropped += 1
-        elif self._held(slice_) < BUFFER_WORDS:
+        elif self._held(slice_) < self.buffer_words:
             self._store(slice_, char)
         elif self.counts_lost:
             slice_.dropped += 1
@@ -436,7 +437,7 @@ class RoutingSwitch:
             slice_.route_register = (address, decode_header(char, self.route_table))
         slice_.header_next = is_end_marker(char)
         slice_.words.append([address, encode_word(char)])
-        slice_.write_address = (address + 1) % BUFFER_WORDS
+        slice_.write_address = (address + 1) % self.buffer_words
 
     def _peek(self, slice_):
         return decode_word(slice_.words[0][1])[0]
@@ -631,7 +632,7 @@ class RoutingSwitch:
             slice_ = self.inputs[port]
             if self.link_state[port] < CONNECTING:
                 continue
-            free = BUFFER_WORDS - self._held(slice_)
+            free = self.buffer_words - self._held(slice_)
             while free - slice_.granted >= 8 and slice_.granted <= 48:
                 slice_.granted += 8
                 slice_.fct_requests += 1

@@ -20,6 +20,17 @@ def running_switch(ports=PORTS, fcts=7, grade=100):
     return switch
 
 
+def send_within_credit(switch, port, chars):
+    """Sends characters from the far end of the link while it holds credit, and returns how many went."""
+    sent = 0
+    for char in chars:
+        if switch.inputs[port].far_credit == 0:
+            break
+        switch.receive(port, char)
+        sent += 1
+    return sent
+
+
 def port_errors(switch, port):
     word = switch.read_register(0x108 + 0x10 * (port - 1))
     return [word >> shift & 0xFF for shift in (0, 8, 16, 24)]
@@ -485,6 +496,81 @@ def test_release_1_5_counts_each_loss_once():
     assert switch.read_register(0x11C) == 1
 
 
+@pytest.mark.parametrize("release, depth", [("1.0", 1024), ("1.1", 1024), ("1.5", 1024), ("1.6", 4096)])
+def test_full_buffer_by_release(release, depth):
+    """Behind an output without credit, a far end that keeps to its credit fills the buffer to between
+    depth - 7 and depth words, and the slice grants nothing more."""
+    switch = RoutingSwitch(release)
+    for port in (1, 3):
+        switch.set_link_state(port, RUN)
+    switch.write_route(40, route_word([3]))
+    sent = send_within_credit(switch, 1, [40] + [7] * depth)
+    switch.run()
+    assert depth - 7 <= sent <= depth
+    assert len(switch.inputs[1].words) + 1 == sent
+    assert switch.inputs[1].granted == 0
+    assert switch.inputs[1].fct_requests == depth // 8
+    assert switch.stream(3) == []
+
+
+@pytest.mark.parametrize("length, waiting", [(4089, 0), (4098, 2)])
+def test_release_1_6_takes_whole_packets_of_4089_characters(length, waiting):
+    """In release 1.6 a packet of 4,089 characters is taken whole behind an output without credit,
+    and one of 4,098 leaves 2 characters on the link. Both are delivered whole once the output has
+    credit."""
+    switch = RoutingSwitch("1.6")
+    for port in (1, 3):
+        switch.set_link_state(port, RUN)
+    switch.write_route(40, route_word([3]))
+    packet = [40] + [index & 0xFF for index in range(length - 2)] + [EOP]
+    sent = send_within_credit(switch, 1, packet)
+    switch.run()
+    assert length - sent == waiting
+    assert switch.stream(3) == []
+
+    for _ in range(100):
+        switch.fct(3, (56 - switch.outputs[3].credit) // 8)
+        switch.run()
+        sent += send_within_credit(switch, 1, packet[sent:])
+        switch.run()
+    assert switch.stream(3) == packet
+    assert switch.read_register(0x10C) == 0
+
+
+def test_release_1_6_counts_a_character_beyond_4096_words():
+    """In release 1.6 the 1025th word is stored, and a character that finds 4096 words held is lost
+    and counted in PORT_DROPPED."""
+    switch = RoutingSwitch("1.6")
+    switch.set_link_state(1, RUN)
+    switch.send_packet(1, [4] + [7] * 1024)
+    assert len(switch.inputs[1].words) == 1025
+    switch.send_packet(1, [7] * 3071)
+    assert len(switch.inputs[1].words) == 4096
+    assert switch.read_register(0x10C) == 0
+    switch.receive(1, 7)
+    assert len(switch.inputs[1].words) == 4096
+    assert switch.read_register(0x10C) == 1
+
+
+def test_release_1_6_addresses_wrap_at_4096():
+    """Release 1.6 corrects upsets at addresses with bits 10 and 11 set, and its write address wraps
+    to 0 after 4095."""
+    switch = RoutingSwitch("1.6")
+    for port in (1, 3):
+        switch.set_link_state(port, RUN)
+    switch.write_route(40, route_word([3]))
+    packet = [40] + [index & 0xFF for index in range(4094)] + [EOP]
+    switch.send_packet(1, packet)
+    switch.inject_error(1, 0xC00, 1 << 2)
+    switch.inject_error(1, 4095, 1 << 11)
+    for _ in range(80):
+        switch.fct(3, (56 - switch.outputs[3].credit) // 8)
+        switch.run()
+    assert switch.stream(3) == packet
+    assert port_errors(switch, 1)[:3] == [0, 2, 0]
+    assert switch.inputs[1].write_address == 0
+
+
 # SEC-DED
 
 def test_secded_corrects_one_bit_and_detects_two():
@@ -649,10 +735,12 @@ def test_register_reset_values():
     assert switch.read_register(0x008) == 0xFFFFFF
 
 
-@pytest.mark.parametrize("release, identification", [("1.0", 0x52535701), ("1.1", 0x52535701), ("1.5", 0x52535702)])
+@pytest.mark.parametrize("release, identification", [
+    ("1.0", 0x52535701), ("1.1", 0x52535701), ("1.5", 0x52535702), ("1.6", 0x52535710),
+])
 def test_identification_by_release(release, identification):
     """ID reads revision 0x01 up to release 1.4, whose function the model's release 1.1 stands for,
-    and 0x02 in release 1.5."""
+    0x02 in release 1.5 and 0x10 in release 1.6."""
     assert RoutingSwitch(release).read_register(0x000) == identification
 
 
@@ -789,6 +877,8 @@ def test_grade_defaults_to_100():
         RoutingSwitch(grade=150)
     with pytest.raises(ValueError):
         RoutingSwitch("1.5", 125)
+    with pytest.raises(ValueError):
+        RoutingSwitch("1.6", 125)
 
 
 # CASE FILES
@@ -798,6 +888,14 @@ def test_case_file_in_release_1_5(path):
     """Release 1.5 gives every case file's streams and counts, since no case loses a character in Run."""
     case = json.loads(path.read_text())
     switch = play_case(case, release="1.5")
+    assert case_outcome(switch, case["expect"]) == case["expect"]
+
+
+@pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
+def test_case_file_in_release_1_6(path):
+    """Release 1.6 gives every case file's streams and counts, since no case holds more than 1024 words."""
+    case = json.loads(path.read_text())
+    switch = play_case(case, release="1.6")
     assert case_outcome(switch, case["expect"]) == case["expect"]
 
 
