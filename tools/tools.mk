@@ -2,6 +2,10 @@ THREADS := 8
 
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+# A mode file that sources the release's constraints from a folder above its own is read by
+# the synthesis only where env DESIGN_DIR allows it (else SDC-002, and the netlist is built
+# without constraints). Release 1.2's synthesis ran that way and is kept as released.
+SYNTH_CONSTRAINED := DESIGN_DIR=$(CURDIR)/constraints $(SYNTH)
 
 # A stage runs as FLOW_SCRIPT=flow/NAME.tcl $(PNR) -log FILE tools/stage.tcl. --no-guess stops
 # on a constraint that matches nothing. scan_clk has no clock in the functional mode. From the
