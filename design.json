@@ -82,7 +82,10 @@
       "GRADE_START_DIVIDER=10",
       "GRADE_DIVIDER_MAX=50",
       "GRADE_TIMER_UNIT=16",
-      "EXPECTED_ID=32'h52535701"
+      "EXPECTED_ID=32'h52535701",
+      "BUFFER_DEPTH=1024",
+      "IDLE_LATENCY_MIN=9",
+      "IDLE_LATENCY_MAX=9"
     ],
     "timescale": "1ns/1ps",
     "seconds": 6,

@@ -21,7 +21,14 @@ module berbera_rsw_tb;
   localparam logic [15:0] FLIP_TRIPLE  = 16'h2101;   // odd parity, syndrome 14
 
   // SWITCHING LATENCY
-  localparam int IDLE_LATENCY = 9;      // cycles from a header to its FIFO write, idle slice
+  // Cycles from a header to its FIFO write on an idle slice, at the write-slot phases that give
+  // the least and the most. The design description gives both, and a missing one stops the build.
+  localparam int IDLE_LATENCY_MIN = `IDLE_LATENCY_MIN;
+  localparam int IDLE_LATENCY_MAX = `IDLE_LATENCY_MAX;
+
+  // RECEIVE BUFFER
+  // The design description gives the depth as a define, and a missing one stops the build.
+  localparam int BUFFER_DEPTH = `BUFFER_DEPTH;   // words in each receive buffer SRAM
 
   // GRADE
   // The design description gives these as defines, and a missing one stops the build.
@@ -998,7 +1005,7 @@ module berbera_rsw_tb;
         count++;
     if (wire_item[p] != null && wire_item[p].kind == 2)
       count++;
-    return count % 1024;
+    return count % BUFFER_DEPTH;
   endfunction
 
   function automatic Packet send_upset_packet(int source, int header[$], int length, int indices[$],
@@ -2260,6 +2267,8 @@ module berbera_rsw_tb;
       int credit;
       int base;
       int limit_cycles = 64 * TIMER_UNIT;
+      int full_length = BUFFER_DEPTH + 76;
+      int full_cycles = 10 * (full_length + 100);
 
       start_bench();
       timer_limit_packets();
@@ -2377,20 +2386,24 @@ module berbera_rsw_tb;
       reg_write(TIMER_LIMIT, 0);
 
       // a receive buffer filled to its last places
+      // The packet is longer than the buffer and the credit of output 3 together. The fill
+      // waits ten clk_sys cycles, one data character on the wire, for each of its characters
+      // and a hundred more.
       withhold_fct[3] = 1;
       wait_cycles(60);
       credit = granted_to_switch[3];
       base = nchars_to_switch[1];
-      kept = send_packet(1, '{3}, 1100);
-      wait_cycles(12000);
+      kept = send_packet(1, '{3}, full_length);
+      wait_cycles(full_cycles);
       // the slice stops granting credit with fewer than 8 places left, and the
       // header and the characters sent with credit have left the buffer
       base = nchars_to_switch[1] - base - credit - 1;
       $display("%t receive buffer holds %0d characters when the slice stops granting credit", $realtime, base);
-      if (base < 1017 || base > 1024)
-        fail($sformatf("receive buffer took %0d characters, expected 1017 to 1024", base));
+      if (base < BUFFER_DEPTH - 7 || base > BUFFER_DEPTH)
+        fail($sformatf("receive buffer took %0d characters, expected %0d to %0d", base, BUFFER_DEPTH - 7,
+                       BUFFER_DEPTH));
       withhold_fct[3] = 0;
-      wait_for_packets('{kept}, 30000, "packet through a full buffer");
+      wait_for_packets('{kept}, 5 * full_cycles / 2, "packet through a full buffer");
 
       withhold_fct[3] = 1;
       wait_cycles(50);
@@ -2554,6 +2567,7 @@ module berbera_rsw_tb;
       Packet list[$];
       int headers [$] = '{33, 34, 35, 36, 37, 38, 39, 40, 0, 9, 31, 1, 2, 3, 4, 5, 6, 7, 8};
       int base;
+      int lap = BUFFER_DEPTH / 4;           // packets of four words in one lap of the buffer
 
       start_bench();
       set_route(33, 'h08);
@@ -2569,10 +2583,10 @@ module berbera_rsw_tb;
       // Each packet takes four buffer words from address 0, so the headers of the second lap
       // land on the addresses of the first. The laps go to different outputs, and a result kept
       // under a wrong tag sends a second-lap packet to a first-lap output.
-      for (int k = 0; k < 300; k++)
+      for (int k = 0; k < lap + 44; k++)
         for (int p = 1; p <= 8; p++)
-          list.push_back(send_packet(p, '{(p - 1 + ((k < 256) ? 1 + k % 3 : 4 + k % 2)) % 8 + 1}, 2));
-      wait_for_packets(list, 80000, "headers across the buffer wrap");
+          list.push_back(send_packet(p, '{(p - 1 + ((k < lap) ? 1 + k % 3 : 4 + k % 2)) % 8 + 1}, 2));
+      wait_for_packets(list, 200 * (lap + 44) + 20000, "headers across the buffer wrap");
 
       // end markers in the header position
       list.delete();
@@ -2876,9 +2890,10 @@ module berbera_rsw_tb;
     // An FCT on port j in cycle n is checked against the credit of cycle n + 1, which a write
     // into the transmit FIFO of j in cycle n has already lowered. With 49 credits on j, the FCT
     // is therefore a credit error exactly when the packet's first write comes after cycle n.
-    // Probes with the FCT in cycles 8 and 9 pin the header's write to cycle 9.
+    // Probes with the FCT in the cycle before the least latency and in the cycle of the most pin
+    // the header's write between them, to cycle 9 exactly where both are 9.
     task automatic probe_latency(int source, int target, int fct_cycle);
-      bit overflow = fct_cycle < IDLE_LATENCY;    // the FCT still finds 49 credits
+      bit overflow = fct_cycle < IDLE_LATENCY_MIN;    // the FCT still finds 49 credits
       Packet filler;
       Packet probe;
       Delivery item;
@@ -2915,10 +2930,10 @@ module berbera_rsw_tb;
       if (overflow && (credit_error_seen[target] != errors + 1
                        || last_credit_error_cycle[target] != start + fct_cycle + 3))
         fail($sformatf("input %0d: no credit error for an FCT in cycle %0d, so the header reached FIFO %0d before cycle %0d",
-                       source, fct_cycle, target, IDLE_LATENCY));
+                       source, fct_cycle, target, IDLE_LATENCY_MIN));
       if (!overflow && credit_error_seen[target] != errors)
         fail($sformatf("input %0d: credit error for an FCT in cycle %0d, so the header reached FIFO %0d after cycle %0d",
-                       source, fct_cycle, target, IDLE_LATENCY));
+                       source, fct_cycle, target, IDLE_LATENCY_MAX));
       check_port_status(1 << (target - 1));
       withhold_fct[target] = 0;
     endtask
@@ -2929,8 +2944,8 @@ module berbera_rsw_tb;
       for (int source = 1; source <= 8; source++) begin
         int target = source % 8 + 1;
         Packet refill;
-        probe_latency(source, target, IDLE_LATENCY - 1);
-        probe_latency(source, target, IDLE_LATENCY);
+        probe_latency(source, target, IDLE_LATENCY_MIN - 1);
+        probe_latency(source, target, IDLE_LATENCY_MAX);
         // FCTs come in eights, so take the credit down to 48 and let the far end refill it to 56
         refill = send_packet(source, '{target}, granted_to_switch[target] - 49);
         wait_for_packets('{refill}, 3000, "credit refill after the latency probes");
