@@ -13,10 +13,17 @@ module rsw_switch_ecc_tb;
   int   errors;
   int   clean_check;                // check run without its upset or timer, to see it fail
 
+`ifdef BUFFER_DEPTH
+  localparam int BUFFER_WORDS = `BUFFER_DEPTH;
+`else
+  localparam int BUFFER_WORDS = 1024;
+`endif
+
   always #5 clk = ~clk;
 
   // DUT
   logic             scan_en = 0;
+  logic             test_mode = 0;
   logic [7:0][8:0]  rx_char = '0;
   logic [7:0]       rx_valid = '0;
   logic [7:0][2:0]  rx_state = {8{3'd5}};
@@ -145,7 +152,7 @@ module rsw_switch_ecc_tb;
   // The slice writes its buffer in arrival order from address 0 after reset.
   function automatic int send_packet(int port, int characters[$]);
     int at = (next_at[port - 1] > edge_count + 4) ? next_at[port - 1] : edge_count + 4;
-    int address = stored[port - 1] % 1024;
+    int address = stored[port - 1] % BUFFER_WORDS;
     foreach (characters[k]) begin
       planned_t entry;
       entry.port = port;
@@ -204,8 +211,13 @@ module rsw_switch_ecc_tb;
     return word;
   endfunction
 
-  // The memory array sits in the kit's behavioural model, one level below the macro.
+  // The memory array sits in the kit's behavioural model, one level below the macro. A buffer
+  // of another depth than 1024 stands in a generate block of the slice (BUFFER_BLOCK).
+`ifdef BUFFER_BLOCK
+  `define BUFFER(p) dut.u_slice[p].`BUFFER_BLOCK.u_buffer.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+`else
   `define BUFFER(p) dut.u_slice[p].u_buffer.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+`endif
 
   function automatic logic [15:0] read_word(int port, int address);
     case (port)

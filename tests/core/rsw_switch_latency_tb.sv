@@ -13,10 +13,24 @@ module rsw_switch_latency_tb;
   int   max_latency = 12;
   int   write_gap = 2;
 
+  // WORST CASES
+  // Over both write-slot phases a port takes the worst case on one and a cycle less on the
+  // other. With the two-cycle buffer read the character path has one more stage. A count of 0
+  // is not checked.
+`ifdef GRADE_TWO_CYCLE_READ
+  int   idle_worst = 10;
+  int   end_marker_worst = 11;
+`else
+  int   idle_worst = 0;
+  int   end_marker_worst = 0;
+`endif
+  int   logical_latency [int][2][$];   // by port, then idle slice or behind an end marker
+
   always #5 clk = ~clk;
 
   // DUT
   logic             scan_en = 0;
+  logic             test_mode = 0;
   logic [7:0][8:0]  rx_char = '0;
   logic [7:0]       rx_valid = '0;
   logic [7:0][2:0]  rx_state = {8{3'd5}};
@@ -216,10 +230,26 @@ module rsw_switch_latency_tb;
     end
     latency = written - first_char;
     $display("latency %2d cycles  %s", latency, what);
+    if (!path)
+      logical_latency[port][behind_end_marker].push_back(latency);
     if (latency > max_latency)
       fail($sformatf("%s: latency %0d cycles, at most %0d allowed", what, latency, max_latency));
     check_written(target, start, expected, what);
   endtask
+
+  function automatic void check_worst(int port, bit behind_end_marker, int worst);
+    int seen[$] = logical_latency[port][behind_end_marker];
+    int most[$] = seen.max();
+    int least[$] = seen.min();
+    string what = behind_end_marker ? "behind an end marker" : "on an idle slice";
+    if (worst == 0)
+      return;
+    if (seen.size() != 2 || most[0] != worst || least[0] != worst - 1)
+      fail($sformatf("port %0d, logical header %s: %0d and %0d cycles on the two phases, expected %0d and %0d",
+                     port, what, seen[0], seen[1], worst - 1, worst));
+    else
+      $display("worst case %2d cycles  port %0d, logical header %s", worst, port, what);
+  endfunction
 
   task automatic measure_rate();
     int start;
@@ -264,6 +294,8 @@ module rsw_switch_latency_tb;
   initial begin
     void'($value$plusargs("max_latency=%d", max_latency));
     void'($value$plusargs("write_gap=%d", write_gap));
+    void'($value$plusargs("idle_worst=%d", idle_worst));
+    void'($value$plusargs("end_marker_worst=%d", end_marker_worst));
     #1;
     rst_n = 0;
     repeat (4)
@@ -290,6 +322,10 @@ module rsw_switch_latency_tb;
       measure(3, 6, 41, parity, 1, 0);
       measure(2, 5, 5, parity, 0, 1);
       measure(3, 6, 6, parity, 0, 1);
+    end
+    for (int port = 2; port <= 3; port++) begin
+      check_worst(port, 0, idle_worst);
+      check_worst(port, 1, end_marker_worst);
     end
     measure_rate();
 

@@ -9,13 +9,22 @@ mkdir -p "$BUILD"
 # RTL of the design description (DESIGN), which selects the grade package
 RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}") || exit 1
 
+# The buffer depth and the two-cycle read reach the testbench from the bench defines.
+DEFINES=$(python3 -c 'import json, sys
+defines = json.load(open(sys.argv[1]))["bench"]["defines"]
+depth = [d.split("=", 1)[1] for d in defines if d.startswith("BUFFER_DEPTH=")]
+flags = ["-D" + d for d in defines if d == "GRADE_TWO_CYCLE_READ" or d.startswith("BUFFER_DEPTH=")]
+flags += ["-DBUFFER_BLOCK=g_buffer_" + depth[0]] if depth and depth[0] != "1024" else []
+print(" ".join(flags))' "${DESIGN:-design.json}") || exit 1
+
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-$VERILATOR --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+$VERILATOR --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $DEFINES \
   --top-module rsw_switch_ecc_tb --Mdir "$BUILD/obj" -o ecc_sim \
   tests/core/rsw_switch_ecc_tb.sv $RTL \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_4096x16_c3_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ]; then

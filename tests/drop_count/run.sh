@@ -17,7 +17,11 @@ source tests/netlist/common.sh
 # Every way out ends on one verdict line, which the sign-off's fault run looks for.
 trap 'status=$?; if [ $status -eq 0 ]; then echo "DROP COUNT PASS ($mode, $cases)"; else echo "DROP COUNT FAIL ($mode, $cases)"; fi' EXIT
 
-write_defines
+# The buffer depth from the bench defines of the design description, 1024 where none is given
+depth=$(python3 -c 'import json, sys
+print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"] if d.startswith("BUFFER_DEPTH=")))' \
+    "$DESIGN") || fail "bench defines of $DESIGN"
+write_defines $depth
 if [ "$mode" = rtl ]; then
     prepare_rtl_run
 else

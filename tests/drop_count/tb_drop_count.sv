@@ -11,7 +11,11 @@ module tb;
   localparam logic [8:0] EOP          = 9'h100;
   localparam int         ERROR_RESET  = 0;
   localparam int         RUN          = 5;
+`ifdef BUFFER_DEPTH
+  localparam int         BUFFER_WORDS = `BUFFER_DEPTH;
+`else
   localparam int         BUFFER_WORDS = 1024;
+`endif
 
   // CLOCKS
   initial begin
@@ -236,22 +240,22 @@ module tb;
     next_edge = first + 2 * (BUFFER_WORDS + extra) + 2;
   endtask
 
-  // A far end beyond its credit. After the path address, 1024 characters fill the buffer and 3
-  // more are lost in Run. Two more come with the link in ErrorReset, each dropped once although
-  // it also finds no room.
+  // A far end beyond its credit. After the path address, BUFFER_WORDS characters fill the buffer
+  // and 3 more are lost in Run. Two more come with the link in ErrorReset, each dropped once
+  // although it also finds no room.
   task automatic case_full_buffer(output string summary);
     int p = 5;
     int next_edge;
     fill_buffer(p, 6, 3, next_edge);
     wait_edge(next_edge + 20);
-    expect_dropped(p, 3, "1027 characters after the path address in Run");
+    expect_dropped(p, 3, $sformatf("%0d characters after the path address in Run", BUFFER_WORDS + 3));
     set_link(p, ERROR_RESET);
     plan_character(p, sys_edge + 10, 9'h055);
     plan_character(p, sys_edge + 12, 9'h056);
     wait_edge(sys_edge + 40);
     expect_dropped(p, 5, "2 more characters in ErrorReset with the buffer full");
     expect_others_zero(8'(1 << (p - 1)));
-    summary = "port 5 counted 3 characters beyond 1024 words in Run and 2 in ErrorReset";
+    summary = $sformatf("port 5 counted 3 characters beyond %0d words in Run and 2 in ErrorReset", BUFFER_WORDS);
   endtask
 
   // A count loaded at edge j+2 for an FCT sampled at edge j survives a clear carried out at

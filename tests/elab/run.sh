@@ -12,6 +12,7 @@ RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+  $SRAM/RM_IHPSG13_1P_4096x16_c3_bm_bist.v
   $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
 

@@ -12,9 +12,11 @@ cd "$(dirname "$0")/../.."
 test_name="reset ($mode)"
 source tests/netlist/common.sh
 
-# Grade figures and the expected ID from the bench defines of the design description
+# Grade figures, the expected ID and the buffer depth from the bench defines of the design
+# description
 defines=$(python3 -c 'import json, sys
-print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"] if d.startswith(("GRADE_", "EXPECTED_ID="))))' \
+print(" ".join(d for d in json.load(open(sys.argv[1]))["bench"]["defines"]
+               if d.startswith(("GRADE_", "EXPECTED_ID=", "BUFFER_DEPTH="))))' \
     "$DESIGN") || fail "bench defines of $DESIGN"
 [[ " $defines" == *" GRADE_"* && " $defines" == *" EXPECTED_ID="* ]] || fail "no grade figures or expected ID in $DESIGN"
 write_defines $defines
