@@ -6,7 +6,7 @@ switch [file rootname [file tail $::env(FLOW_SCRIPT)]] {
     place {
         check_run timed
     }
-    timing_report {
+    timing_report - check_exceptions {
         check_run clocked
     }
     detail {
