@@ -33,7 +33,7 @@ define stamp
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH))
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) tools/tools.mk,$(TX_FIFO_DEPTH) $(SYNTH))
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
 	$(call stamp,$< $(SETTINGS) flow/floorplan.tcl flow/macro_layout.tcl)
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/floorplan.odb FORCE
@@ -174,18 +174,23 @@ check-layout: $(FLOW_DIR)/final.def
 	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_UTILIZATION=0 CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 		FLOW_SCRIPT=scripts/check_floorplan.tcl $(PNR) -log $(FLOW_DIR)/check_layout.log $(PNR_STAGE)
 
-# Every step runs, so one failure does not hide the others. The sign-off command's function
-# checks of the six releases run three at a time, each on its own copy of the tree and in its
-# own folder, with their output kept together by release.
-.PHONY: ci-function ci-functions
+# Every step runs, so one failure does not hide the others. Three lanes run side by side: the
+# sign-off command's function checks of the seven releases, three at a time, each on its own copy
+# of the tree and in its own folder; release 1.0's flow and the earlier releases' tests; and
+# release 1.6's early layout, tests and differential run. The copies are made first, once.
+.PHONY: ci-function ci-functions ci-trees ci-function-lane ci-release-lane ci-deep-lane
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-functions: ci-function eco-ci grade-function lp-function compact-function compact-eco-function
+ci-functions: ci-function eco-ci grade-function lp-function compact-function compact-eco-function deep-function
 
-ci:
+ci-trees: eco-tree grade-tree lp-tree compact-tree compact-eco-tree deep-tree
+
+ci-function-lane:
+	@$(MAKE) -k -j 3 --output-sync=target ci-functions || { echo "CI lane failed: function checks"; exit 1; }
+
+ci-release-lane:
 	@failed=""; \
-	$(MAKE) -k -j 3 --output-sync=target ci-functions || failed="$$failed function-checks"; \
 	$(MAKE) tests || failed="$$failed tests"; \
 	$(MAKE) detail || failed="$$failed flow"; \
 	$(MAKE) equivalence || failed="$$failed equivalence"; \
@@ -207,6 +212,21 @@ ci:
 	$(MAKE) compact-eco-tests || failed="$$failed compact-eco-tests"; \
 	$(MAKE) compact-eco-release-count-test || failed="$$failed compact-eco-release-count"; \
 	$(MAKE) compact-eco-differential || failed="$$failed compact-eco-differential"; \
+	if [ -n "$$failed" ]; then echo "CI lane failed:$$failed"; exit 1; fi
+
+ci-deep-lane:
+	@failed=""; \
+	$(MAKE) deep-early || failed="$$failed deep-early"; \
+	$(MAKE) deep-floorplan-check || failed="$$failed deep-floorplan"; \
+	$(MAKE) deep-tests || failed="$$failed deep-tests"; \
+	$(MAKE) deep-assertion-faults || failed="$$failed deep-assertion-faults"; \
+	$(MAKE) deep-differential || failed="$$failed deep-differential"; \
+	if [ -n "$$failed" ]; then echo "CI lane failed:$$failed"; exit 1; fi
+
+ci:
+	@failed=""; \
+	$(MAKE) ci-trees || failed="$$failed trees"; \
+	$(MAKE) -k -j 3 --output-sync=target ci-function-lane ci-release-lane ci-deep-lane || failed="$$failed lanes"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
@@ -220,3 +240,4 @@ include flow/lp.mk
 include flow/compact.mk
 include tests/eco_checks/checks.mk
 include eco/compact/eco.mk
+include flow/deep.mk

@@ -22,12 +22,13 @@ ECO_PROJECT_CHECKS := clock_figures layout_check_routed scan_flush clock_control
 # COPIES
 # Each copy is made again from the working tree's files and patched beside the old one, which
 # then takes only the files whose content differs, so that a run reading the copy never sees
-# it half made. The copy's own build folder stays.
+# it half made. The copy's own build folder stays. The folder beside it is the shell's own, so
+# that two runs that make the same copy at once do not share it.
 define eco_copy
-	@rm -rf $(1).new && mkdir -p $(1).new
-	@git ls-files -co --exclude-standard -z | xargs -0 cp --parents -t $(1).new
-	@for patch in $(2); do patch -s -p1 -d $(1).new < $$patch || exit 1; done
-	@mkdir -p $(1) && rsync -a --checksum --delete --exclude /build $(1).new/ $(1)/ && rm -rf $(1).new
+	@new=$(1).new.$$$$; rm -rf $$new && mkdir -p $$new && \
+	git ls-files -co --exclude-standard -z | xargs -0 cp --parents -t $$new && \
+	for patch in $(2); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
+	mkdir -p $(1) && rsync -a --checksum --delete --exclude /build $$new/ $(1)/ && rm -rf $$new
 	@echo "$(1): $(words $(2)) patches applied"
 endef
 

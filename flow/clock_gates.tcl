@@ -65,6 +65,19 @@ proc split_span {iterms span} {
     concat [split_span [lrange $sorted 0 [expr {$half - 1}]] $span] [split_span [lrange $sorted $half end] $span]
 }
 
+# A release that sets leaf_span first splits a leaf level's sinks by span, so that no leaf
+# drives a long wire in a sparse part of the core, and then by fanout.
+proc leaf_groups {iterms} {
+    if {![info exists ::leaf_span]} {
+        return [split_groups $iterms $::clock_fanout]
+    }
+    set groups {}
+    foreach part [split_span $iterms $::leaf_span] {
+        lappend groups {*}[split_groups $part $::clock_fanout]
+    }
+    return $groups
+}
+
 # GATED LEAVES
 # A gate has one weak drive strength, so it drives leaf buffers of its own bank and never the
 # flops. Its leaves group the bank's flops by place, and the gate stands among its leaves. A
@@ -98,7 +111,7 @@ proc build_gated_leaves {gates} {
             }
             incr copy
             set leaves {}
-            foreach group [split_groups $part $::clock_fanout] {
+            foreach group [leaf_groups $part] {
                 lassign [centre_of [lmap iterm $group { $iterm getInst }]] x y
                 set leaf [add_buffer [cell_base $driver]_leaf_[llength $leaves] $::gated_leaf_buffer $x $y]
                 [$leaf findITerm A] connect $part_net
@@ -136,7 +149,27 @@ proc build_free_feeders {root} {
         }
     }
     set leaf_inputs {}
-    foreach group [split_groups $sinks $::clock_fanout] {
+
+    # A release that sets sram_own_leaves gives each SRAM clock pin a leaf of its own just below
+    # the pin, since the macro's centre, by which the groups go, lies far from its pin.
+    if {[info exists ::sram_own_leaves]} {
+        set flops {}
+        foreach iterm $sinks {
+            if {[[$iterm getMTerm] getName] ne "A_CLK"} {
+                lappend flops $iterm
+                continue
+            }
+            set pin [$iterm getBBox]
+            set macro [[$iterm getInst] getBBox]
+            set y [expr {[$macro yMin] - round(($::macro_halo + $::row_height) * $::dbu)}]
+            set leaf [add_buffer free_leaf_[llength $leaf_inputs] $::gated_leaf_buffer [$pin xMin] $y]
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm X] getNet]
+            lappend leaf_inputs [$leaf findITerm A]
+        }
+        set sinks $flops
+    }
+    foreach group [leaf_groups $sinks] {
         lassign [centre_of [lmap iterm $group { $iterm getInst }]] x y
         set leaf [add_buffer free_leaf_[llength $leaf_inputs] $::gated_leaf_buffer $x $y]
         foreach iterm $group {

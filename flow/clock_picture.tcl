@@ -48,7 +48,7 @@ proc tree_nets {root} {
 
 set buffer_nets {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x16_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] eq $buffer_master} {
         lappend buffer_nets [[$inst findITerm A_CLK] getNet]
     }
 }
@@ -85,7 +85,7 @@ foreach net $buffer_nets {
 # The buffers' clock pins are too small to see, so a ring marks each.
 set dbu [[ord::get_db] getDbuPerMicron]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x16_c2_bm_bist" || [llength $gates]} continue
+    if {[[$inst getMaster] getName] ne $buffer_master || [llength $gates]} continue
     set box [[$inst findITerm A_CLK] getBBox]
     add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]] \
         -anchor "center" -color magenta -size 20 "\u25cb"

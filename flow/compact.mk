@@ -207,12 +207,12 @@ compact-revision-test:
 	REVISION_BUILD=$(REVISION_BUILD) $(if $(REVISION),REVISION=$(REVISION)) tests/revision/run.sh $(REVISION_NETLIST)
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.5, rebuilt by this tree's flow scripts, against those of
-# runs 12, 14, 30, 36, 48 and 50 (sha256sum of each in runs/release_layouts.sha256). Release
-# 1.4's is the start of its first metal-only ECO, release 1.5.
+# The final DEFs of releases 1.0 to 1.6, rebuilt by this tree's flow scripts, against those of
+# runs 12, 14, 30, 36, 48, 50 and 60 (sha256sum of each in runs/release_layouts.sha256). Release
+# 1.4's is the start of its first metal-only ECO, release 1.5, and release 1.6's of its own.
 .PHONY: release-layouts
 release-layouts:
-	$(MAKE) --no-print-directory final eco-final grade-final lp-final compact-final compact-eco-final
+	$(MAKE) --no-print-directory final eco-final grade-final lp-final compact-final compact-eco-final deep-final
 	sha256sum -c runs/release_layouts.sha256
 
 # PORT CONTROL

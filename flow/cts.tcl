@@ -46,6 +46,13 @@ foreach group [$block getGroups] {
     }
 }
 
+# The clock pins' nets that placement held are free again for the trunks.
+if {[info exists keep_clock_pad_nets]} {
+    foreach port {clk_sys clk_tx clk_cfg scan_clk} {
+        [[$block findBTerm $port] getNet] setDoNotTouch 0
+    }
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, not logic. The clock inputs get their
 # trunks below, scan_en got its tree at stitching, and test_mode is constant in every mode.
@@ -83,6 +90,21 @@ detailed_placement
 # 1 to 4 and 5 to 8, four at the pairs, and one tap at the centre of each port's column.
 set column [expr {[$core dx] / 8.0}]
 set spine_y [expr {[$core yMin] + $south_band * $dbu / 2}]
+# A release that sets spine_root_buffer drives the spine from a buffer beside the mux, whose
+# weak output would otherwise drive the first branches' wires itself.
+if {[info exists spine_root_buffer]} {
+    set mux [$block findInst u_occ_tx.u_clock_mux.u_cell]
+    set box [$mux getBBox]
+    set buffer [add_buffer clk_tx_spine_root $spine_root_buffer [$box xMax] [$box yMin]]
+    foreach iterm [$tx_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect [[$buffer findITerm X] getNet]
+        }
+    }
+    [$buffer findITerm A] connect $tx_root
+    set tx_root [[$buffer findITerm X] getNet]
+}
 set level [list [list $tx_root 4.0 4.0]]
 set depth 0
 while {[llength $level] < 8} {
@@ -146,9 +168,137 @@ set tree_nets [concat [list $sys_root $cfg_root] $taps]
 foreach port {clk_sys clk_tx clk_cfg scan_clk} {
     lappend tree_nets [[$block findBTerm $port] getNet]
 }
+# PAD TRUNKS
+# A release that sets pad_trunk_spacing builds the clock pins' nets itself: from each pin, one
+# chain of pad_trunk_buffer cells to each group of loads, east along the pin's row and then north
+# or south, a buffer at most that far from the last and none on a macro or its halo. The tree
+# builder's own trunks ended in small cells (0.85 ns from clk_sys to its controller, and 1.2 ns
+# from scan_clk, run 57), and these nets then stay out of its list.
+proc macro_at {x y} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+            return $box
+        }
+    }
+    return ""
+}
+
+proc trunk_points {x0 y0 x1 y1} {
+    set step [expr {round($::pad_trunk_spacing * $::dbu)}]
+    set halo [expr {round(($::macro_halo + 2 * $::row_height) * $::dbu)}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set points {}
+    set done 0
+    while {$done < $length} {
+        set reach [expr {min($done + $step, $length)}]
+        while {1} {
+            if {$reach <= abs($x1 - $x0)} {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $reach}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($reach - abs($x1 - $x0))}]
+            }
+            set box [macro_at $x $y]
+            if {$box eq ""} break
+            # Back off to the near side of the macro along the route
+            set back [expr {$reach <= abs($x1 - $x0) ? ($x1 > $x0 ? $x - [$box xMin] : [$box xMax] - $x) :
+                ($y1 > $y0 ? $y - [$box yMin] : [$box yMax] - $y)}]
+            set reach [expr {$reach - $back - $halo}]
+            if {$reach <= $done} {
+                error [format "no room for a trunk buffer between %.0f and %.0f um along the route" \
+                    [expr {$done / $::dbu}] [expr {$length / double($::dbu)}]]
+            }
+        }
+        lappend points [list $x $y]
+        set done $reach
+    }
+    return $points
+}
+
+if {[info exists pad_trunk_spacing]} {
+    set trunk_nets {}
+    foreach port $pad_trunk_ports {
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set pin [$bterm getBBox]
+        set px [$pin xMax]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        # Loads within 200 um of each other form one group
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre_of [list [$iterm getInst]]] x y
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] gx gy members
+                if {abs($gx - $x) + abs($gy - $y) < 200 * $dbu} {
+                    lset groups $index [list $gx $gy [concat $members [list $iterm]]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $x $y [list $iterm]]
+            }
+        }
+        set branch 0
+        foreach group $groups {
+            lassign $group gx gy members
+            set upstream $net
+            set count 0
+            # The last buffer stands at the loads, unless the one before it is already within a
+            # quarter of the spacing of them.
+            set points [concat [list [list [expr {$px + round($::row_height * $dbu)}] $py]] [trunk_points $px $py $gx $gy]]
+            if {[llength $points] > 1} {
+                lassign [lindex $points end-1] lx ly
+                if {abs($lx - $gx) + abs($ly - $gy) < $::pad_trunk_spacing * $dbu / 4} {
+                    set points [lrange $points 0 end-1]
+                }
+            }
+            foreach point $points {
+                lassign $point x y
+                set buffer [add_buffer ${port}_trunk_${branch}_$count $pad_trunk_buffer $x $y]
+                [$buffer findITerm A] connect $upstream
+                set upstream [[$buffer findITerm X] getNet]
+                incr count
+            }
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+            lappend trunk_nets $net
+            puts [format "pad trunk %s %d: %d buffers to %d loads at (%.0f, %.0f)" $port $branch $count [llength $members] \
+                [expr {$gx / $dbu}] [expr {$gy / $dbu}]]
+            incr branch
+        }
+    }
+    detailed_placement
+    set kept {}
+    foreach net $tree_nets {
+        if {[lsearch -exact $trunk_nets $net] < 0} {
+            lappend kept $net
+        }
+    }
+    set tree_nets $kept
+}
+
+# A release that sets clock_cluster_diameter keeps each of the tree's lowest buffers that close
+# to the gates, feeders and flops that it drives, and one that sets clock_load_ratio eases the
+# tree's slew aim by that ratio over 0.6.
+set cluster_options {}
+if {[info exists clock_cluster_diameter]} {
+    lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
+if {[info exists clock_load_ratio]} {
+    lappend cluster_options -load_ratio $clock_load_ratio
+}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_fanout -max_skew $clock_skew_target -apply_ndr none
+    -sink_clustering_size $clock_fanout -max_skew $clock_skew_target -apply_ndr none {*}$cluster_options
 estimate_parasitics -placement
 
 

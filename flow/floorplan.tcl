@@ -80,9 +80,9 @@ if {[info exists macro_layout]} {
     source flow/macro_layout.tcl
 } else {
     set column [expr {$core_width / 8.0}]
-    set buffer_master [$db findMaster RM_IHPSG13_1P_1024x16_c2_bm_bist]
-    set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
-    set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+    set buffer_cell [$db findMaster $buffer_master]
+    set buffer_width [expr {double([$buffer_cell getWidth]) / $dbu}]
+    set buffer_height [expr {double([$buffer_cell getHeight]) / $dbu}]
     set lower_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo}] $row_height]}]
     set upper_y [expr {$margin_y + [snap [expr {$south_band + $macro_halo + $buffer_height + $pin_channel + $row_height - 0.01}] $row_height]}]
     set strip_top [expr {$upper_y + $buffer_height + $macro_halo}]
@@ -104,8 +104,11 @@ if {[info exists macro_layout]} {
         set master [[$inst getMaster] getName]
         set name [$inst getName]
         set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        if {$master eq $buffer_master} {
+            set master buffer
+        }
         switch $master {
-            RM_IHPSG13_1P_1024x16_c2_bm_bist {
+            buffer {
                 if {![regexp {u_slice\\?\[(\d+)\\?\]} $name -> port]} {
                     error "receive buffer $name names no port slice"
                 }

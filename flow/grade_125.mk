@@ -40,30 +40,40 @@ grade-tests: grade-tree
 
 # RELEASED NETLISTS
 # Release 1.0's synthesis from rtl/, release 1.1's from the patched copy, release 1.2's from the
-# grade's copy and release 1.3's from the low-power copy must equal, byte for byte, the ones that
-# the released commits build.
+# grade's copy, release 1.3's from the low-power copy, release 1.4's from the compact copy and
+# release 1.5's from the ECO's copy must equal, byte for byte, the ones that the released commits
+# build.
 RELEASE_1_0 := 8a7fb9a
 RELEASE_1_1 := a786e31
 RELEASE_1_2 := afa1504
 RELEASE_1_3 := 880be57
+RELEASE_1_4 := 8f8e4ba
+RELEASE_1_5 := 3551ecb
 RELEASES_DIR := build/releases
 
-release-netlists: synth eco-synth grade-synth lp-synth
+release-netlists: synth eco-synth grade-synth lp-synth compact-synth compact-eco-synth
 	@rm -rf $(RELEASES_DIR) && mkdir -p $(RELEASES_DIR)
 	git clone -q --no-checkout . $(RELEASES_DIR)/1.0 && git -C $(RELEASES_DIR)/1.0 checkout -q $(RELEASE_1_0)
 	git clone -q --no-checkout . $(RELEASES_DIR)/1.1 && git -C $(RELEASES_DIR)/1.1 checkout -q $(RELEASE_1_1)
 	git clone -q --no-checkout . $(RELEASES_DIR)/1.2 && git -C $(RELEASES_DIR)/1.2 checkout -q $(RELEASE_1_2)
 	git clone -q --no-checkout . $(RELEASES_DIR)/1.3 && git -C $(RELEASES_DIR)/1.3 checkout -q $(RELEASE_1_3)
+	git clone -q --no-checkout . $(RELEASES_DIR)/1.4 && git -C $(RELEASES_DIR)/1.4 checkout -q $(RELEASE_1_4)
+	git clone -q --no-checkout . $(RELEASES_DIR)/1.5 && git -C $(RELEASES_DIR)/1.5 checkout -q $(RELEASE_1_5)
 	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0 FLOW_DIR=build/flow synth > $(RELEASES_DIR)/1.0.log 2>&1
 	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.1 FLOW_DIR=build/flow eco-synth > $(RELEASES_DIR)/1.1.log 2>&1
 	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.2 FLOW_DIR=build/flow grade-synth > $(RELEASES_DIR)/1.2.log 2>&1
 	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.3 FLOW_DIR=build/flow lp-synth > $(RELEASES_DIR)/1.3.log 2>&1
+	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.4 FLOW_DIR=build/flow compact-synth > $(RELEASES_DIR)/1.4.log 2>&1
+	$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.5 FLOW_DIR=build/flow compact-eco-synth > $(RELEASES_DIR)/1.5.log 2>&1
 	cmp $(RELEASES_DIR)/1.0/build/flow/synth.v $(FLOW_DIR)/synth.v
 	cmp $(RELEASES_DIR)/1.1/build/eco1/flow/synth.v $(ECO_FLOW)/synth.v
 	cmp $(RELEASES_DIR)/1.2/build/grade125/flow/synth.v $(GRADE_FLOW)/synth.v
 	cmp $(RELEASES_DIR)/1.3/build/lp/flow/synth.v $(LP_FLOW)/synth.v
-	@sha256sum $(FLOW_DIR)/synth.v $(ECO_FLOW)/synth.v $(GRADE_FLOW)/synth.v $(LP_FLOW)/synth.v
-	@echo "release 1.0 to 1.3 netlists equal those of commits $(RELEASE_1_0), $(RELEASE_1_1), $(RELEASE_1_2) and $(RELEASE_1_3)"
+	cmp $(RELEASES_DIR)/1.4/build/compact/flow/synth.v $(COMPACT_FLOW)/synth.v
+	cmp $(RELEASES_DIR)/1.5/build/compact_eco1/flow/synth.v $(COMPACT_ECO_FLOW)/synth.v
+	@sha256sum $(FLOW_DIR)/synth.v $(ECO_FLOW)/synth.v $(GRADE_FLOW)/synth.v $(LP_FLOW)/synth.v $(COMPACT_FLOW)/synth.v \
+		$(COMPACT_ECO_FLOW)/synth.v
+	@echo "release 1.0 to 1.5 netlists equal those of commits $(RELEASE_1_0), $(RELEASE_1_1), $(RELEASE_1_2), $(RELEASE_1_3), $(RELEASE_1_4) and $(RELEASE_1_5)"
 
 # Timing and clock figures of the grade at one stage (REPORT_STAGE, the clock tree by default)
 REPORT_STAGE ?= cts

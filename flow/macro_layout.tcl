@@ -32,7 +32,7 @@ proc turned {orient} {
 }
 
 set column [expr {$core_width / 8.0}]
-lassign [master_size RM_IHPSG13_1P_1024x16_c2_bm_bist] buffer_width buffer_height
+lassign [master_size $buffer_master] buffer_width buffer_height
 lassign [master_size RM_IHPSG13_1P_256x16_c2_bm_bist] route_width route_height
 lassign [master_size RM_IHPSG13_1P_64x64_c2_bm_bist] slots_width slots_height
 set places {}
@@ -75,7 +75,7 @@ switch $macro_layout {
         # TURNED BUFFERS
         # Each buffer stands turned with its pins facing east, two rows of four above the south
         # band, and the tables keep release 1.0's places against the north edge.
-        set buffer_orient [facing RM_IHPSG13_1P_1024x16_c2_bm_bist east]
+        set buffer_orient [facing $buffer_master east]
         set channel [expr {($core_width - 4 * $buffer_height) / 5.0}]
         set lower_y [snap [expr {$south_band + $macro_halo}] $row_height]
         set upper_y [snap [expr {$lower_y + $buffer_width + $buffer_row_gap + $row_height - 0.01}] $row_height]
@@ -95,6 +95,31 @@ switch $macro_layout {
         puts [format "strip channels %.1f um, strips from %.2f to %.2f um, %.1f um of logic under the tables" \
             $channel $lower_y [expr {$upper_y + $buffer_width}] $logic_band]
     }
+    strips {
+        # FOUR EVEN STRIPS
+        # Two upright buffers to a strip, pins south, with the pin channel between them, and five
+        # channels of one width across the core. The tables stand against the north edge with
+        # the route unit and scheduler beneath them.
+        set channel [expr {($core_width - 4 * $buffer_width) / 5.0}]
+        set lower_y [snap [expr {$south_band + $macro_halo}] $row_height]
+        set upper_y [snap [expr {$lower_y + $buffer_height + $pin_channel + $row_height - 0.01}] $row_height]
+        for {set pair 0} {$pair < 4} {incr pair} {
+            set x [snap [expr {$channel + $pair * ($buffer_width + $channel)}] $site_width]
+            dict set places buffer[expr {2 * $pair + 1}] [list $x $lower_y R0]
+            dict set places buffer[expr {2 * $pair + 2}] [list $x $upper_y R0]
+        }
+        set route_x [snap [expr {($core_width - $route_width - $table_gap - $slots_width) / 2}] $site_width]
+        set slots_x [snap [expr {$route_x + $route_width + $table_gap + $site_width - 0.01}] $site_width]
+        dict set places route [list $route_x [snap [expr {$core_height - $route_height}] $row_height] R0]
+        dict set places slots [list $slots_x [snap [expr {$core_height - $slots_height}] $row_height] R0]
+        set strip_top [expr {$upper_y + $buffer_height + $macro_halo}]
+        set logic_band [expr {$core_height - $route_height - $macro_halo - $strip_top}]
+        if {$logic_band < 0} {
+            error "the strips reach the tables"
+        }
+        puts [format "strip channels %.1f um, strips from %.2f to %.2f um, %.1f um of logic under the tables" \
+            $channel $lower_y [expr {$upper_y + $buffer_height}] $logic_band]
+    }
     default {
         error "no macro layout named $macro_layout"
     }
@@ -103,8 +128,12 @@ switch $macro_layout {
 set placed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    switch [[$inst getMaster] getName] {
-        RM_IHPSG13_1P_1024x16_c2_bm_bist {
+    set master [[$inst getMaster] getName]
+    if {$master eq $buffer_master} {
+        set master buffer
+    }
+    switch $master {
+        buffer {
             if {![regexp {u_slice\\?\[(\d+)\\?\]} $name -> port]} {
                 error "receive buffer $name names no port slice"
             }

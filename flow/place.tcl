@@ -155,6 +155,50 @@ if {[info exists transmitter_column_height]} {
     }
 }
 
+# WEST UNITS
+# A release that names west_units holds those units, named cells and the gates that the spare
+# cells' count gives them, in a region along the west edge beside the AXI pins. The revision
+# cells stay out, since they go beside the gates that read them.
+if {[info exists west_units]} {
+    set spare_procs_only 1
+    source flow/spares.tcl
+    unset spare_procs_only
+    set members {}
+    dict for {unit cells} [unit_cells] {
+        if {$unit in $west_units} {
+            foreach inst $cells {
+                dict set members $inst 1
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![is_tie $inst] && [unit_of_name [$inst getName]] in $west_units} {
+            dict set members $inst 1
+        }
+    }
+    lassign $west_region width low high
+    set region [odb::dbRegion_create $block west_units]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] [expr {[$core yMin] + round($low * $dbu)}] \
+        [expr {[$core xMin] + round($width * $dbu)}] [expr {[$core yMin] + round($high * $dbu)}]
+    set group [odb::dbGroup_create $region west_units]
+    foreach inst [dict keys $members] {
+        $group addInst $inst
+    }
+    puts "west units: [dict size $members] cells held beside the west pins"
+}
+
+# CLOCK PAD NETS
+# Before the trees, scan_clk is data in the functional mode that placement times, and its repair
+# put a buf_1 on the net to both controllers (1.05 ns of slew in shift, run 55). A release that
+# sets keep_clock_pad_nets holds the clock pins' nets as they are until the tree builder buffers
+# them as trunks.
+if {[info exists keep_clock_pad_nets]} {
+    foreach port {clk_sys clk_tx clk_cfg scan_clk} {
+        [[$block findBTerm $port] getNet] setDoNotTouch 1
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
 # Buffers from timing-driven placement join the supply nets too

@@ -4,7 +4,8 @@
 # platform has none (the 256x16 SRAM).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set buffer_master RM_IHPSG13_1P_1024x16_c2_bm_bist
+set sram_masters [list $buffer_master RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist]
 
 proc kit_view {kind name} {
     if {[file exists $::platform/$kind/$name]} {

@@ -14,8 +14,9 @@ read_spef $views_dir/berbera_rsw_$corner.spef
 # MODEL CONSTRAINTS
 # The functional hand-off constraints, less three kinds of command. write_timing_model counts
 # a driving cell into every arc, and it times the ports by its own input and output delays.
-# It cannot hold an exception given with -to, and those of the functional mode bound only the
-# crossings between clocks and the scan outputs, which give no port arc.
+# It cannot hold an exception given with -to or -through, and those of the functional mode
+# bound only the crossings between clocks, the scan outputs and, in release 1.6, the buffers'
+# reads, none of which gives a port arc.
 proc sdc_commands {path} {
     set file [open $path]
     set commands {}
@@ -36,7 +37,7 @@ set dropped {}
 foreach command [sdc_commands $views_dir/berbera_rsw_func.sdc] {
     regexp {^\s*(\S*)} $command -> name
     if {$name in {set_driving_cell set_input_delay set_output_delay}
-        || ($name in {set_max_delay set_min_delay set_false_path set_multicycle_path} && [regexp {\s-to\s} $command])} {
+        || ($name in {set_max_delay set_min_delay set_false_path set_multicycle_path} && [regexp {\s-(to|through)\s} $command])} {
         dict incr dropped $name
     } else {
         append kept $command

@@ -78,8 +78,12 @@ foreach inst $macros {
         }
     }
     if {$own_floorplan} continue
-    switch [[$inst getMaster] getName] {
-        RM_IHPSG13_1P_1024x16_c2_bm_bist {
+    set master [[$inst getMaster] getName]
+    if {$master eq $buffer_master} {
+        set master buffer
+    }
+    switch $master {
+        buffer {
             regexp {u_slice\\?\[(\d+)\\?\]} $name -> port
             set column [expr {[$core dx] / 8.0}]
             set centre [expr {([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]}]

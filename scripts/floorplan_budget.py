@@ -45,6 +45,8 @@ COLUMN_RULES = [
     (re.compile(r"^u_switch\.u_slice\[(\d)\]\.input_"), lambda m: int(m.group(1))),
     (re.compile(r"^u_switch\.u_crossbar\.g_output\[(\d)\]\."), lambda m: int(m.group(1)) + 1),
 ]
+COLUMN_LABELS = {rule.pattern: label for (rule, _), label in
+                 zip(COLUMN_RULES, ("transmitter", "slice input register", "crossbar output"))}
 UNIT_RULES = [
     (re.compile(r"^u_switch\.u_slice\[(\d)\]\."), lambda m: f"slice {m.group(1)}"),
     (re.compile(r"^u_switch\.u_route\."), lambda m: "route unit"),
@@ -117,6 +119,8 @@ def main():
     parser.add_argument("--row-gap", type=float, default=20.0)
     parser.add_argument("--table-channel", type=float, default=40.0)
     parser.add_argument("--table-offset", type=float, default=75.0)
+    parser.add_argument("--buffer", default="RM_IHPSG13_1P_1024x16_c2_bm_bist")
+    parser.add_argument("--column-density", type=float, default=0.47)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -167,6 +171,19 @@ def main():
         print(f"{owner:20} {counts[owner]:6d} {areas[owner]:10.0f}")
 
     column_width = core_width / 8
+    members = collections.defaultdict(collections.Counter)
+    for index, (master, name, _) in enumerate(cells):
+        owner = unit.get(index, "")
+        if not owner.startswith("column") or name.startswith("_"):
+            continue
+        for rule, _ in COLUMN_RULES:
+            match = rule.match(name)
+            if match:
+                members[owner][COLUMN_LABELS[rule.pattern]] += area(master)
+    print()
+    print("COLUMN CONTENTS (named instances, um2; gates joined by their nets are in the column's total above)")
+    for owner in sorted(members):
+        print(f"{owner:10} " + ", ".join(f"{group} {value:.0f}" for group, value in sorted(members[owner].items())))
     columns = [areas[f"column {port}"] for port in range(1, 9)]
     print()
     print(f"PORT COLUMNS ({column_width:.1f} um wide)")
@@ -180,7 +197,7 @@ def main():
 
     # STACK
     # Heights from the south edge of the core to the north edge, and widths across it.
-    buffer_w, buffer_h = sizes["RM_IHPSG13_1P_1024x16_c2_bm_bist"]
+    buffer_w, buffer_h = sizes[args.buffer]
     route_w, route_h = sizes["RM_IHPSG13_1P_256x16_c2_bm_bist"]
     slots_w, slots_h = sizes["RM_IHPSG13_1P_64x64_c2_bm_bist"]
     halo, band = args.halo, args.south_band
@@ -192,6 +209,27 @@ def main():
     release = band + 2 * halo + 2 * buffer_h + args.pin_channel + route_h + halo
     print(f"release 1.0's stack: band + two buffer rows with pin channel + north tables = {release:.1f} um"
           f" against {core_height:.2f} um")
+
+    # Upright buffers in four strips spread evenly, tables north
+    strip_height = 2 * buffer_h + args.pin_channel + 4 * halo
+    channels = (core_width - 4 * buffer_w) / 5
+    clear = channels - 2 * halo
+    band_needed = worst / column_width / args.column_density
+    tables_h = max(route_h, slots_h) + halo
+    north_band = core_height - band - strip_height - tables_h
+    strip_logic = clear * (2 * buffer_h + args.pin_channel + 2 * halo) * 5
+    print()
+    print("upright buffers in four strips, tables north")
+    print(f"  strip of two buffers with the pin channel and four halos {strip_height:.1f} um")
+    print(f"  south band needed by the largest column at {100 * args.column_density:.0f}%: {band_needed:.1f} um")
+    print(f"  stack: band {band:.1f} + strips {strip_height:.1f} + tables {tables_h:.1f} ="
+          f" {band + strip_height + tables_h:.1f} um of {core_height:.2f} um")
+    print(f"  logic band under the tables {north_band:.1f} um, {north_band * core_width:.0f} um2 for {north:.0f} um2"
+          f" of route unit, scheduler, registers and AXI ({100 * north / max(north_band * core_width, 1):.0f}%)")
+    print(f"  five strip channels of {channels:.1f} um, {clear:.1f} um clear of halos, {strip_logic:.0f} um2"
+          f" beside the buffers for {slices:.0f} um2 of slice logic ({100 * slices / strip_logic:.0f}%)")
+    print(f"  strip x from the core's west edge: " + ", ".join(
+        f"{channels + pair * (buffer_w + channels):.1f}" for pair in range(4)))
 
     # Turned buffers: two rows of four, tables north
     rows = 2 * buffer_w + args.row_gap + 2 * halo

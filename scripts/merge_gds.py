@@ -8,6 +8,7 @@ import klayout.db as db
 
 SRAMS = [
     "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_1P_4096x16_c3_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
 ]
@@ -15,18 +16,21 @@ SRAMS = [
 
 def main():
     def_file, gds_file = sys.argv[1:3]
+    with open(def_file) as text:
+        placed = text.read()
+    srams = [sram for sram in SRAMS if f" {sram} " in placed]
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 
     # Same views as the layout stages: the platform's, or the kit's where the platform has none
     lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
-    for sram in SRAMS:
+    for sram in srams:
         lef = os.path.join(platform, "lef", sram + ".lef")
         lefs.append(lef if os.path.exists(lef) else os.path.join(kit, "sg13g2_sram", "lef", sram + ".lef"))
 
     # Cell layouts: the SRAMs come from the PDK itself
     sources = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
-    sources += [os.path.join(kit, "sg13g2_sram", "gds", sram + ".gds") for sram in SRAMS]
+    sources += [os.path.join(kit, "sg13g2_sram", "gds", sram + ".gds") for sram in srams]
     cell_layouts = []
     for path in sources:
         layout = db.Layout()

@@ -41,6 +41,13 @@ run_check() {
         compact_eco_reset_ports) make "${make_args[@]}" compact-eco-reset-test RESET_DESIGN="$flow/final.v" ;;
         compact_eco_power_breakdown) make "${make_args[@]}" compact-eco-power-breakdown ;;
         compact_eco_drop_count)  make "${make_args[@]}" compact-eco-count-test COUNT_NETLIST="$flow/final.v" ;;
+        deep_floorplan)      make "${make_args[@]}" deep-floorplan-check ;;
+        deep_reset_ports)    make "${make_args[@]}" deep-reset-test RESET_DESIGN="$flow/final.v" ;;
+        deep_power_breakdown) make "${make_args[@]}" deep-power-breakdown ;;
+        deep_spare_cells)    make "${make_args[@]}" deep-spares ;;
+        deep_revision_cells) make "${make_args[@]}" deep-revision-test ;;
+        deep_exceptions)     make "${make_args[@]}" deep-exceptions ;;
+        deep_netlist_cases)  make "${make_args[@]}" deep-netlist-tests NETLIST="$flow/final.v" ;;
         *)                   echo "no check named $1"; return 2 ;;
     esac
 }

@@ -52,19 +52,33 @@ foreach mode $modes {
 # Each receive buffer's worst read path, and its clock pin's lead over its read registers
 puts "\nbuffer reads at the slow corner (slack ns in func and capture, clock lead ns)"
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x16_c2_bm_bist"} continue
+    if {[[$inst getMaster] getName] ne $buffer_master} continue
     set name [plain [$inst getName]]
     set pin [get_pins [string map {[ \\[ ] \\]} $name]/A_CLK]
     set line [format "%-36s" $name]
     foreach mode {func capture} {
         set path [worst_path ${mode}_slow -from $pin -path_delay max]
-        append line [format " %8.3f" [get_property $path slack]]
+        if {[llength $path]} {
+            append line [format " %8.3f" [get_property $path slack]]
+        } else {
+            append line [format " %8s" untimed]
+        }
     }
     set ends [lmap path [find_timing_paths -from $pin -path_delay max -scene func_slow -group_path_count 16 -endpoint_path_count 1] {
         get_property $path endpoint }]
     set clocks [lmap end $ends { get_pins -of_objects [get_cells -of_objects $end] -filter "name == CLK" }]
     set mean [expr {[tcl::mathop::+ {*}[lmap clock $clocks { lindex [late_arrival $clock func_slow] 1 }]] / [llength $clocks]}]
     puts [format "%s   lead %.3f" $line [expr {$mean - [lindex [late_arrival $pin func_slow] 1]}]]
+}
+
+# CROSSBAR CYCLE
+# From the head registers of every slice through the crossbar select into each output's
+# character register, which stands in the output's column
+puts "\ncrossbar cycle at the slow corner in func, by output (slack ns, start -> end)"
+for {set port 0} {$port < 8} {incr port} {
+    set path [worst_path func_slow -from [get_cells {u_switch.u_slice*.entry_*}] \
+        -to [get_cells u_switch.u_crossbar.g_output\\\[$port\\\].char_out*] -path_delay max]
+    puts [format "output %d  %s" [expr {$port + 1}] [describe $path]]
 }
 
 # OTHER PATHS
