@@ -208,7 +208,7 @@ compact-revision-test:
 
 # RELEASED LAYOUTS
 # The final DEFs of releases 1.0 to 1.6, rebuilt by this tree's flow scripts, against those of
-# runs 12, 14, 30, 36, 48, 50 and 60 (sha256sum of each in runs/release_layouts.sha256). Release
+# runs 12, 14, 30, 36, 48, 50 and 62 (sha256sum of each in runs/release_layouts.sha256). Release
 # 1.4's is the start of its first metal-only ECO, release 1.5, and release 1.6's of its own.
 .PHONY: release-layouts
 release-layouts:

@@ -168,6 +168,27 @@ set tree_nets [concat [list $sys_root $cfg_root] $taps]
 foreach port {clk_sys clk_tx clk_cfg scan_clk} {
     lappend tree_nets [[$block findBTerm $port] getNet]
 }
+# CONTROLLER SELECTS
+# A release that sets select_buffer drives the net of the controllers' mux selects from a buffer
+# beside its gate.
+if {[info exists select_buffer]} {
+    set net [[[$block findInst u_occ_sys.u_clock_mux.u_cell] findITerm S] getNet]
+    set driver [$net getFirstOutput]
+    set box [[$driver getInst] getBBox]
+    set buffer [add_buffer controller_select_buffer $select_buffer [$box xMax] [$box yMin]]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm X] getNet] setSigType SIGNAL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect [[$buffer findITerm X] getNet]
+        }
+    }
+    [$buffer findITerm A] connect $net
+    detailed_placement
+    puts "controller selects: [llength [[[$buffer findITerm X] getNet] getITerms]] pins behind $select_buffer"
+}
+
 # PAD TRUNKS
 # A release that sets pad_trunk_spacing builds the clock pins' nets itself: from each pin, one
 # chain of pad_trunk_buffer cells to each group of loads, east along the pin's row and then north

@@ -97,6 +97,10 @@ set clock_load_ratio 1.0
 set pad_trunk_spacing 700.0
 set pad_trunk_buffer sg13g2_buf_16
 set pad_trunk_ports {clk_sys clk_tx scan_clk}
+# The controllers' mux selects share one net from a NOR2B_1 beside u_occ_sys, which reached
+# u_occ_tx's mux 810 um away with 2.69 ns of slew against 2.51 (run 61), and repair leaves it
+# alone since the muxes are kept cells. A buffer beside the gate drives it.
+set select_buffer sg13g2_buf_8
 set sram_own_leaves 1
 set spine_root_buffer sg13g2_buf_16
 
