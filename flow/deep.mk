@@ -13,7 +13,8 @@ DEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEE
 DEEP_MAKE = FLOW_GRADE=deep DESIGN=$(DEEP_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(DEEP_FLOW) \
 	SYNTH="$(SYNTH_CONSTRAINED)" \
 	RTL="$(DEEP_RTL)" SETTINGS="flow/settings.tcl flow/grade_deep.tcl" SYNTH_SDC=constraints/deep/func.sdc \
-	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/deep/*.sdc)" SIM_SYS_PERIOD=10 VIEWS_DIR=$(DEEP_DIR)/views
+	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/deep/*.sdc)" SIM_SYS_PERIOD=10 VIEWS_DIR=$(DEEP_DIR)/views \
+	SCAN_CHAIN_LIMIT=420
 DEEP_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 
 .PHONY: deep-tree deep-function deep-report $(addprefix deep-,$(DEEP_STAGES))
@@ -96,7 +97,7 @@ DEEP_POWER := build/signoff/deep
 deep-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(DEEP_FLOW)/final.v --power $(DEEP_POWER)/power/instances.tsv \
 		--activity $(DEEP_POWER)/activity/activity.tcl --report $(DEEP_POWER)/report.json --liberty $(POWER_LIBERTY) \
-		$(foreach macro,0 1 2,--liberty $(DEEP_POWER)/power/macro$(macro).lib) \
+		$(foreach lib,$(wildcard $(DEEP_POWER)/power/macro*.lib),--liberty $(lib)) \
 		--reference runs/excerpts/release_1_4_power_categories.csv --spare-prefix spare_ --goal-mw 26.0 \
 		--csv $(DEEP_DIR)/power > $(DEEP_DIR)/power_breakdown.txt; status=$$?; cat $(DEEP_DIR)/power_breakdown.txt; exit $$status
 

@@ -7,8 +7,8 @@ import sys
 PORTS = range(1, 9)      # u_slice[1..8]
 GENERATE = range(0, 8)   # g_port[0..7]
 SAMPLES = {
-    "sys": [rf"u_switch\.u_slice\[{p}\]\.(?!u_buffer)" for p in PORTS]
-    + [rf"u_switch\.u_slice\[{p}\]\.u_buffer\.u_macro$" for p in PORTS]
+    "sys": [rf"u_switch\.u_slice\[{p}\]\.(?!(?:g_buffer_\d+\.)?u_buffer)" for p in PORTS]
+    + [rf"u_switch\.u_slice\[{p}\]\.(?:g_buffer_\d+\.)?u_buffer\.u_macro$" for p in PORTS]
     + [r"u_switch\.u_route\.u_table\.u_macro$", r"u_switch\.u_scheduler\.u_slots\.u_macro$",
        r"u_switch\.u_route\.", r"u_switch\.u_scheduler\.", r"u_switch\.u_crossbar\.", r"u_regs\.",
        r"u_sys_reset_sync\.stage2"]

@@ -4,7 +4,7 @@ import sys
 from collections import defaultdict
 
 SCAN_PORTS = 16
-CHAIN_LIMIT = 400
+CHAIN_LIMIT = int(os.environ.get("SCAN_CHAIN_LIMIT", "400"))   # release 1.6 sets 420
 SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\(")
 
 netlist, chain_file, output = sys.argv[1:4]
