@@ -104,6 +104,11 @@ set select_buffer sg13g2_buf_8
 set sram_own_leaves 1
 set spine_root_buffer sg13g2_buf_16
 
+# HAND-OFF VIEWS
+# The buffers' read arcs stay out of the timing model, whose constraints cannot hold their
+# multicycle path: as single-cycle paths they gave clk_sys a minimum period of 11.46 ns.
+set model_disabled_arcs {*.g_buffer_4096.u_buffer.u_macro A_CLK A_DOUT[*]}
+
 # ROUTED ECO
 # Slew and capacitance are repaired again on the extracted wires, with 10% in hand.
 set routed_slew_margin 10

@@ -50,6 +50,23 @@ puts -nonewline $file $kept
 close $file
 read_sdc $model_sdc
 
+# A release that names model_disabled_arcs takes those cell arcs out of the model. The
+# functional mode times the paths behind them over two cycles by an exception that the model
+# cannot hold, so held as single-cycle paths they would set the clock's minimum period.
+if {[info exists model_disabled_arcs]} {
+    set disabled 0
+    foreach {cells from to} $model_disabled_arcs {
+        foreach cell [get_cells $cells] {
+            set name [get_full_name $cell]
+            foreach pin [get_pins [string map {[ \\[ ] \\]} $name]/$to] {
+                set_disable_timing [get_timing_edges -from [get_pins [string map {[ \\[ ] \\]} $name]/$from] -to $pin]
+                incr disabled
+            }
+        }
+    }
+    puts "arcs left out of the model: $disabled"
+}
+
 set written $views_dir/work/berbera_rsw_$corner.lib
 write_timing_model -library_name berbera_rsw_$corner $written
 
