@@ -580,7 +580,10 @@ run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rt
        slot. The assertion in ``rsw_slice`` that the read register is enabled only at the
        second edge after a read. The core latency test at 10 and 11 cycles. The buffer read
        paths at sign-off (``make deep-signoff``).
-     - open
+     - closed: both assertions fire on faulty copies (``make deep-assertion-faults``) and the
+       model's runs in every function check of release 1.6; the core test sees 10 and 11; the buffer
+       reads keep +8.5 ns or more over two cycles in func and are untimed in capture at sign-off
+       (run 65, ``make deep-exceptions``)
    * - B2
      - The scan chains overflow. Release 1.4's thirteen ``clk_sys`` chains hold 393 flops each,
        5,109 against a limit of 13 x 400 = 5,200. The slices' wider pointers, addresses and
@@ -592,7 +595,8 @@ run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rt
        chain.
      - Scan stitching at 420 flops and the layout check on the derivative's layout, and the
        scan flush on its final netlist.
-     - open
+     - closed: 16 chains, the 13 of ``clk_sys`` with 399 to 403 flops, passed stitching, the layout
+       check and the scan flush on the final netlist (run 65)
    * - B3
      - The differential run against release 1.5 cannot match exactly. With 1,000 words held and
        24 credits granted, release 1.5 withholds FCTs, since the sum is above its bound of 1016,
@@ -605,7 +609,7 @@ run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rt
        compare cycle by cycle, and it keeps time-codes and timer limits away from packets in
        flight.
      - The differential run on the derivative (``make deep-differential``).
-     - open
+     - closed: seeds 1 to 3 of 200,000 cycles agree (``make deep-differential``, in CI)
    * - B4
      - A packet of 4 KiB does not fit. A header, 4,096 data characters and an end marker make
        4,098 characters, while the buffer has 4,096 places and the credit rule guarantees only
@@ -619,4 +623,5 @@ run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rt
        on its final netlist (``make deep-netlist-tests``). Model tests
        test_release_1_6_takes_whole_packets_of_4089_characters and
        test_full_buffer_by_release.
-     - open
+     - closed: both cases pass on the RTL (``make deep-tests``, in CI) and the final netlist (run
+       65's ``deep_netlist_cases``)

@@ -822,6 +822,88 @@ Spare cells. Eight of the 480 spares are used, one ``sg13g2_mux2_1`` of each sli
 used spares is the ECO stage's ``reports/eco_spares.txt``. The next metal-only ECO starts from
 release 1.5's final database, DEF and GDS (``make compact-eco-gds``).
 
+Release 1.6, the deep-buffer derivative
+---------------------------------------
+
+Release 1.6 is release 1.5's function with a receive buffer of 4096 characters in each port,
+for a payload-data chip whose instruments send packets of up to 4,000 data characters. Its
+clocks, modes, port names, registers and budgets are release 1.5's. It is not a drop-in
+replacement: the chip takes its new LEF and clock figures. ``make deep-views`` writes its
+hand-off set under ``build/deep/views/``, and the LEF, the Liberty models, the SDC of each mode
+and the scan order file are also kept in ``views/berbera_rsw_deep/``. The figures below are
+those of its sign-off run 65 (``runs/deep_release.rst``).
+
+Outline and pins. The die is 2735.04 x 1833.30 um (5,014,149 um2) around a core of
+2714.88 x 1810.62 um. The eight buffers (416.64 x 618.3 um each) stand upright in four strips
+of two above the south band, over port pairs (1, 2), (3, 4), (5, 6) and (7, 8), and the routing
+and slot tables stand against the north edge. The supply pins are TopMetal1 straps at release
+1.0's 100 um pitch and offsets. The pin order of each edge is release 1.4's. On the south edge
+each port takes a column of 339.36 um, ports 1 to 8 from west to east, with its 20 pins on
+Metal2 about 14.3 um apart over the middle 80% of the column (port 1 from x = 44.16 to
+315.36). On the west edge, on Metal3, the AXI4-Lite and time-code pins lie from y = 1741.74
+down to 1063.44, the clocks from 989.94 to 843.36, and the resets and test pins from 769.86
+to 91.56.
+
+Clock arrivals. The mean clock arrival at the port registers, on the final layout at sign-off's
+RC corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Tree
+     - func, slow / fast
+     - shift, slow / fast
+     - capture, slow / fast
+   * - ``clk_sys`` (162 registers)
+     - 2.648 / 1.120 ns
+     - 2.530 / 1.073 ns
+     - 2.648 / 1.120 ns
+   * - ``clk_tx`` (16 registers)
+     - 2.182 / 0.970 ns
+     - 2.056 / 0.919 ns
+     - 2.182 / 0.970 ns
+   * - ``clk_cfg`` (96 registers, 95 on ``scan_clk``)
+     - 2.660 / 1.139 ns
+     - 2.707 / 1.163 ns
+     - 2.707 / 1.163 ns
+
+``clk_sys`` reaches every sink in 2.935 ns at most with 0.542 ns of skew, and
+``clk_tx`` in 2.207 ns with 0.055 ns, at the slow corner in func, against caps of 3.0 and
+2.7 ns. ``clk_cfg``'s mean lies +0.029 ns (slow) and +0.025 ns (fast) from ``clk_sys``'s, and each
+port's D/S flops launch within 3 ps of each other.
+
+Liberty and SDC. The timing models keep release 1.4's 632 arcs at each corner, and 598 of them
+moved by more than 0.5 ps at the slow corner. The AXI4-Lite inputs moved most: at the slow
+corner ``s_axi_awvalid`` needs 5.79 ns of setup before ``clk_cfg`` (2.40 ns more than in release
+1.4) within its 9 ns budget. ``clk_sys``'s minimum period in the models is 9.388 ns at the slow
+corner; the buffers' two-cycle reads are left out of the models, which cannot hold their
+multicycle path. The SDC of each mode is release 1.4's line for line, but for the library names,
+the buffers' pin names, the registers that the port budgets take as the mean clock arrival and,
+in func and capture, the buffer reads' exceptions (``runs/excerpts/deep_views_compare.txt``).
+
+Identification and buffer depth. ``ID`` reads 0x5253_5710, its revision byte 0x10 from the
+revision cells, which a later metal-only ECO can move as release 1.5's did. Each slice holds
+4096 words, and the slice stops granting credit with fewer than eight places free, so a whole
+packet of up to 4,089 characters, header and end marker included, is taken from its link while
+its output waits. A packet of 4,098 characters (a header, 4,096 data characters and an end
+marker) leaves 2 to 9 characters on the link until the output is released, which then holds up
+the source. The payload keeps its packets to 4,000 data characters. ``PORT_DROPPED(p)`` counts a
+character that finds 4096 words held, as release 1.5 counts one at 1024. Software sees no other
+difference: no register shows a buffer pointer or address.
+
+Latency. A header reaches its transmit FIFO 9 or 10 cycles after it arrives at an idle slice,
+by the write slot it meets, and 10 or 11 cycles behind an end marker, against 12 (release 1.5:
+9 and 10).
+
+Power. The block takes 24.24 mW in the workload (release 1.5, 22.29 mW), and its static
+drop is 0.075% on VDD and 0.087% on VSS with the chip's TopMetal2 straps at 100 um as the
+sources.
+
+Spare cells. 480 spare cells in 30 groups, as in release 1.4, none used. The layout of run
+65 (its final database, DEF and GDS, rebuilt from the committed files by
+``make deep-gds``) is the start of the derivative's first metal-only ECO.
+
 Not checked by sign-off
 -----------------------
 

@@ -1566,6 +1566,10 @@ take register in the crossbar. With that register beside its slice the path cros
 twice, about 6.2 mm in all, and keeps about 3.3 ns at the same figures. The crossbar therefore
 needs no repeater register. These figures are estimates made before the first layout run.
 
+On the routed layout of release 1.6 (run 65) the character cycle keeps 3.25 to 5.03 ns at the
+slow corner, as estimated, but the take path keeps only 0.61 ns and is the block's worst path,
+because the select's gates spread along the band and the take crosses it through them.
+
 Floorplan budget
 ~~~~~~~~~~~~~~~~
 

@@ -70,6 +70,19 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 50   ECO sign-off [10]   0.594 [3]  0        0.075   ECO routing only             0     1,352,677
 51   sign-off PASS [10]  0.594 [3]  0        0.075   ECO routing only             0     1,352,677
 52   sign-off PASS [10]  0.594 [3]  0        0.075   ECO routing only             0     1,352,677
+53   clock tree [11]     0.434      0        0.074   n/a                          n/a   not recorded
+54   clock tree [11]     1.128      0        0.074   n/a                          n/a   not recorded
+55   clock tree [11]     1.880      0        0.074   n/a                          n/a   not recorded
+56   clock tree [11]     0.029      0        0.072   n/a                          n/a   not recorded
+57   clock tree [11]     1.477      0        0.074   n/a                          n/a   not recorded
+58   clock tree [11]     1.431      0        0.073   n/a                          n/a   not recorded
+59   sign-off [11]       0.466      0        0.073   691 edges, free tracks       0     not recorded
+60   GDS [11]            0.755      0        0.073   691 edges, free tracks       0     not recorded
+61   sign-off [11]       0.755      0        0.073   691 edges, free tracks       0     not recorded
+62   GDS [11]            0.612      0        0.073   696 edges, free tracks       0     not recorded
+63   sign-off [11]       0.612      0        0.073   696 edges, free tracks       0     not recorded
+64   stopped [11]        n/a        n/a      n/a     n/a                          n/a   n/a
+65   sign-off PASS [11]  0.915 [3]  0        0.073   696 edges, free tracks       0     2,802,041
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -121,6 +134,14 @@ byte for byte), in its own build folder (``compact_eco1.rst``). Run 50 is the EC
 checks on its layout. Run 51 is ``make compact-eco-signoff`` with ``--record`` in the working
 tree at commit 2ea1362, and run 52, the sign-off of release 1.5, the same target on a fresh
 clone. Runs 51 and 52 are marked ``[10]`` too.
+[11] release 1.6, the deep-buffer derivative, in its own build folder (``deep_release.rst``).
+Runs 53 to 58 each built the flow to the clock tree with one set of clock-tree and placement
+settings, run 59 went to GDS and sign-off's layout and timing checks, and run 60 to GDS with each
+SRAM output's load below its pin. Run 61 is ``make deep-signoff`` on a fresh clone of commit
+9eb7af7 (run 60's layout), run 62 the working tree with a buffer on the controllers' selects, run
+63 ``make deep-signoff`` on a fresh clone of 6e2b870, and run 64 a fresh clone stopped in its
+flow. Run 65, the sign-off of release 1.6, is ``make deep-signoff SIGNOFF_ARGS=--record`` on a
+fresh clone of commit 9609889, which rebuilt run 62's final DEF byte for byte.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -177,6 +198,14 @@ Run  Verdict         Checks that failed
                      among them), release 1.5
 51   SIGNOFF PASS    none; release 1.5's twelve project checks pass (``--record``)
 52   SIGNOFF PASS    none; release 1.5's twelve project checks pass (fresh clone of 3551ecb)
+59   PARTIAL         electrical (five A_DOUT pins of port 5's buffer over 64 fF); every
+                     layout, timing and deck check else passed, function and power not run
+61   SIGNOFF FAIL    electrical (slew at the controllers' mux selects); stopped after ``ir``,
+                     before DRC ended, with 26 checks passed
+63   SIGNOFF FAIL    ten layout and timing checks ended in error when a stop meant for
+                     another run also hit some of their processes; the others passed, DRC
+                     among them; two project checks failed as in run 62 (not counted)
+65   SIGNOFF PASS    none; release 1.6's thirteen project checks pass (fresh clone of 9609889)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -225,9 +254,11 @@ Records
 * ``compact_release.rst``: release 1.4, the compact derivative with spare and revision cells,
   runs 38 to 49
 * ``compact_eco1.rst``: release 1.5, metal-only ECO 1 on release 1.4, runs 50 to 52
+* ``deep_release.rst``: release 1.6, the deep-buffer derivative with 4096x16 buffers read in two
+  cycles, its budget (``deep_budget.txt``), first clock tree and closure, runs 53 to 61
 * ``lp_mutants.rst``: the mutants that survived the testbench on release 1.3's RTL
 * ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
   125 MHz grade's trial as it stood before release 1.2, and the open items in full
 
 ``excerpts/`` holds the lines of the reports quoted there, and ``layout.png`` is the routed
-layout of the latest run.
+layout of release 1.6 (run 62's final DEF, which run 65 rebuilt byte for byte).

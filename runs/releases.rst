@@ -1,12 +1,12 @@
 Releases
 ========
 
-Berbera-RSW has six releases, each signed off by a run of record: release 1.0 at 100 MHz
+Berbera-RSW has seven releases, each signed off by a run of record: release 1.0 at 100 MHz
 (run 12), release 1.1, its functional ECO (run 14), release 1.2, the 125 MHz grade (run 32),
 release 1.3, the 100 MHz block with clock gates (run 37), release 1.4, release 1.3's block in
-a smaller outline with spare and revision cells (run 49), and release 1.5, release 1.4 with its
-first metal-only ECO (run 52). The README gives their main figures in
-one table. This record keeps each release's full figures, its clock figures per mode and corner,
+a smaller outline with spare and revision cells (run 49), release 1.5, release 1.4 with its
+first metal-only ECO (run 52), and release 1.6, the deep-buffer derivative (run 65). The
+README gives the main figures of releases 1.4 to 1.6, and the section below those of 1.0 to 1.5. This record keeps each release's full figures, its clock figures per mode and corner,
 the 125 MHz grade's trial, the open items in full and the make targets of each release.
 
 .. image:: floorplan.png
@@ -15,11 +15,214 @@ The routed layout with its standard cells coloured by unit and the routing hidde
 (``make unit-picture``, run 12). Characters enter at the port pins on the south edge, pass through
 the slices (cyan) and their SRAM buffers in the four strips, are switched by the crossbar (red)
 in the middle channel and leave through the transmitters (yellow). Six transmitters lie in the
-south band, and those of ports 3 and 6 lie in the channels between the strips. The routed view
-is ``layout.png``.
+south band, and those of ports 3 and 6 lie in the channels between the strips. ``layout.png``
+is the routed view of the latest release, 1.6.
+
+Main figures of releases 1.0 to 1.5
+-----------------------------------
+
+The README's table of release 1.5's time, kept here as it stood. Each column names the run that
+measured its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.0, run 12
+     - 1.1, run 14
+     - 1.2, run 32
+     - 1.3, run 37
+     - 1.4, run 49
+     - 1.5, run 52
+   * - Clock periods, ``clk_sys`` / ``clk_tx`` / ``clk_cfg``
+     - 10 / 10 / 20 ns, 8 / 8 / 16 ns in 1.2
+     - 10 / 10 / 20 ns
+     - 10 / 10 / 20 ns
+     - 8 / 8 / 16 ns
+     - 10 / 10 / 20 ns
+     - 10 / 10 / 20 ns
+     - 10 / 10 / 20 ns
+   * - Setup slack, slow corner
+     - >= 0 ns, >= +0.55 ns in 1.5
+     - +1.852 ns (func, capture), +4.819 ns (shift)
+     - +1.852 ns (func, capture), +4.819 ns (shift)
+     - +0.089 ns (func, capture), +3.483 ns (shift)
+     - +1.475 ns (func, capture), +3.766 ns (shift)
+     - +0.594 ns (func, capture)
+     - +0.594 ns (func, capture)
+   * - Hold slack, every mode and corner
+     - >= 0 ns, >= +0.07 ns in 1.5
+     - +0.110 ns (fast corner)
+     - +0.110 ns (fast corner)
+     - +0.069 ns (capture, fast corner)
+     - +0.112 ns (fast corner)
+     - +0.075 ns (fast corner)
+     - +0.075 ns (fast corner)
+   * - ``clk_sys`` insertion / skew, func, slow
+     - 3.0 / 0.6 ns
+     - 2.025 / 0.106 ns
+     - 2.025 / 0.106 ns
+     - 2.239 / 0.545 ns (every sink)
+     - 2.081 / 0.199 ns (every sink)
+     - 2.364 / 0.349 ns (every sink)
+     - 2.364 / 0.348 ns (every sink)
+   * - ``clk_tx`` insertion / skew, func, slow
+     - 2.7 / 0.5 ns
+     - 2.386 / 0.247 ns
+     - 2.386 / 0.247 ns
+     - 2.175 / 0.039 ns
+     - 2.386 / 0.073 ns
+     - 2.028 / 0.031 ns
+     - 2.028 / 0.031 ns
+   * - ``clk_cfg`` mean against ``clk_sys``, slow / fast
+     - 0.3 ns
+     - +0.092 / +0.013 ns
+     - +0.092 / +0.012 ns
+     - -0.032 / -0.016 ns
+     - +0.032 / +0.027 ns
+     - +0.008 / +0.022 ns
+     - +0.007 / +0.022 ns
+   * - D/S launch offset of one port
+     - 100 ps
+     - 1 ps at most
+     - 1 ps at most
+     - under 1 ps
+     - 2 ps at most
+     - 5 ps at most
+     - 5 ps at most
+   * - Header to first character in a transmit FIFO
+     - 12 cycles
+     - 9 (idle slice), 10 (behind an end marker)
+     - 9, 10
+     - 9, 10
+     - 9, 10
+     - 9, 10
+     - 9, 10
+   * - Output load in the sustained workload
+     - >= 95%
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+   * - Power in the workload
+     - none, at most 26.0 mW in 1.3 and 22.4 mW in 1.4 and 1.5
+     - 35.1 mW
+     - 35.15 mW
+     - 47.4 mW at 125 MHz
+     - **21.94 mW**
+     - **22.28 mW**
+     - **22.29 mW**
+   * - Static IR drop per rail
+     - 3%
+     - 0.17%
+     - 0.17%
+     - 0.30% (VDD), 0.07% (VSS)
+     - 0.082% (VDD), 0.036% (VSS)
+     - 0.107% (VDD), 0.057% (VSS)
+     - 0.107% (VDD), 0.057% (VSS)
+   * - Die area
+     - 2,540,000 to 2,580,000 um2, release 1.0's in 1.2 and 1.3, 1,975,000 to 2,035,000 um2 in 1.4, release 1.4's in 1.5
+     - 2,561,829 um2
+     - 2,561,829 um2
+     - 2,561,829 um2
+     - 2,561,829 um2
+     - **2,006,946 um2**
+     - **2,006,946 um2**, release 1.4's
+   * - Utilization
+     - 52% at the floorplan, set for 1.0, 64 to 66% in 1.4
+     - 51.97% at the floorplan, 54.5% routed
+     - not recorded
+     - 53.0% after detailed placement, 55.0% routed
+     - 54% routed
+     - 65.10% at the floorplan, 69.6% routed
+     - as 1.4, 69.6% routed
+   * - Synthesized cells
+     - 31,000 instances planned, 62,000 in the locked limits
+     - 28,056
+     - not recorded
+     - 28,098
+     - 23,075
+     - 23,073, and 480 spare cells
+     - 23,091, and 480 spare cells, 8 of them used
+   * - Scan chains
+     - 16, <= 400 flops, one domain each
+     - 16, at most 393 flops
+     - as 1.0
+     - 16, 147 to 394 flops
+     - 16, 147 to 393 flops
+     - 16, 147 to 393 flops (372 until release 1.6's record, in error)
+     - as 1.4
+   * - Mutants caught
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 17 of 20 [1]
+     - 29 of 30, 17 of 20 [1]
+     - 29 of 30, 19 of 20 [1]
+   * - Coverage, lines / branches
+     - 90%
+     - 99.8% / 99.7%
+     - 99.8% / 99.7%
+     - 99.8% / 99.7%
+     - 99.8% / 99.7%
+     - 99.8% / 99.7%
+     - 99.8% / 99.7%
+   * - DRC, LVS, antennas, router markers
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - Cells added / removed / moved by the ECO
+     - at most 16 / 0 / 0 in 1.1, 0 / 0 / 0 in 1.5
+     - -
+     - 8 / 0 / 0
+     - -
+     - -
+     - -
+     - 0 / 0 / 0
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The ``clk_sys`` skew of releases 1.0 and 1.1 is taken over the registers (over every sink on
+release 1.0's layout it is 0.293 ns at the slow corner). Release 1.2's counts the buffer SRAMs'
+clock pins too, which lead on purpose, and over the registers alone it is 0.114 ns.
+Release 1.3's counts every sink, gated flops and SRAM clock pins included, at sign-off's RC
+corners, and its power goal is 26.0 mW against release 1.1's 35.15 mW. Release 1.4's figures
+are taken the same way, its power goal is release 1.3's 21.94 mW plus 2%, and its own die
+range is locked. Release 1.5 keeps release 1.4's power goal and die, and its own goals bound
+the slacks and the cells added, removed and moved. Runs 37 and 49 counted 17 of 20: two of
+the four survivors (mutants 99 and 109) were caught by project tests and two are argued
+equivalent (``lp_mutants.rst``, ``compact_release.rst``). The bench of commit 2ea1362
+checks the link pins of every port and the timer expiry on every output, and sign-off's function
+checks of releases 1.3 and 1.4 then catch 19 of 20, as release 1.5's do; mutants 3 and 107
+remain. Sign-off does not judge metal density. Every other figure, the clock figures of each
+mode and corner and the source of each figure are in this record.
 
 Status
 ------
+
+Release 1.6, the deep-buffer derivative, is release 1.5's function with a 4096x16 receive buffer
+in each port, read in two cycles, so that a whole packet of up to 4,089 characters is taken from
+its link, in a die of 5,014,149 um2 (54.98% at the floorplan). It is not a drop-in replacement:
+its outline, pins, LEF and clock figures are its own, and ``ID`` reads 0x5253_5710. It is signed
+off by run 65, ``make deep-signoff`` on a fresh clone of commit 9609889, eight threads, which
+built the release from its synthesis to GDS and its hand-off views, ran the sign-off with
+``signoff/berbera_rsw_deep.toml`` to **SIGNOFF PASS** with 30 checks passed and every goal met
+(power 24.24 mW against 26.0, die area, output load), and then its thirteen project checks (all
+passed). Its budget, first clock tree, closure and figures are in ``deep_release.rst``.
 
 Release 1.5 is release 1.4 with metal-only ECO 1: every character lost in Run for want of room
 is counted in ``PORT_DROPPED(p)``, and ``ID`` reads 0x5253_5702. One spare mux per port and two
@@ -697,7 +900,23 @@ targets are ``compact-eco-function``, ``compact-eco-tests``, ``compact-eco-diffe
 release 1.4's layout for the spare and revision check). ``make ci`` runs its function checks, its
 tests, the release count test and the differential run.
 
-``make release-netlists`` rebuilds release 1.0's, 1.1's and 1.2's synthesis from their commits and
+Release 1.6 is built by the targets of ``flow/deep.mk`` and ``tests/deep/tests.mk`` in
+``build/deep``. ``make deep-signoff`` builds its copy (``make deep-tree``, release 1.5's patches
+and ``rtl/deep.patch``), its synthesis, layout, GDS and views, runs the sign-off with
+``signoff/berbera_rsw_deep.toml`` and then thirteen project checks (``make deep-project-checks``:
+clock figures, layout check, its own floorplan figures, scan flush at 420 flops, clock
+controllers, four-state outputs, the reset test on the final netlist, core latency at 10 and 11,
+power by unit against release 1.4's, spare cells, revision cells at 0x10, the buffer-read
+exceptions and the new cases on the final netlist). The other targets are ``deep-budget``,
+``deep-report REPORT_STAGE=...``, ``deep-floorplan-check`` and ``deep-floorplan-figures``,
+``deep-function``, ``deep-tests``, ``deep-cases``, ``deep-netlist-tests NETLIST=...``,
+``deep-differential``, ``deep-assertion-faults``, ``deep-case-faults``,
+``deep-differential-fault``, ``deep-exceptions`` and ``deep-exceptions-fault``, ``deep-early``,
+``deep-views``, ``deep-views-compare``, ``deep-views-commit``, ``deep-pictures`` and
+``deep-equivalence``. ``make ci`` runs its function checks, early sign-off, floorplan check,
+tests, assertion faults and differential run.
+
+``make release-netlists`` rebuilds the synthesis of releases 1.0 to 1.5 from their commits and
 compares them byte for byte with the tree's. Of these targets, ``make ci`` runs
 ``release-netlists``, ``grade-function``, ``grade-tests``, ``grade-floorplan-check``,
 ``lp-function``, ``lp-tests`` and ``lp-differential``.

@@ -55,6 +55,21 @@ berbera_rsw_compact_eco1,setup_slack_ns,0.593957
 berbera_rsw_compact_eco1,synth_cells,23091
 berbera_rsw_compact_eco1,timed_endpoints,56073
 berbera_rsw_compact_eco1,wire_length_um,2.7061e+06
+berbera_rsw_deep,bench_output_load_pct,100
+berbera_rsw_deep,cell_area_um2,662557
+berbera_rsw_deep,core_area_um2,4.91562e+06
+berbera_rsw_deep,die_area_um2,5.01415e+06
+berbera_rsw_deep,excepted_endpoints,28736
+berbera_rsw_deep,exceptions,23
+berbera_rsw_deep,hold_slack_ns,0.072832
+berbera_rsw_deep,max_delays_ns,55
+berbera_rsw_deep,multicycles,3
+berbera_rsw_deep,period_ns,10
+berbera_rsw_deep,power_mw,24.2391
+berbera_rsw_deep,setup_slack_ns,0.915045
+berbera_rsw_deep,synth_cells,23694
+berbera_rsw_deep,timed_endpoints,57078
+berbera_rsw_deep,wire_length_um,3.46883e+06
 berbera_rsw_eco1,bench_output_load_pct,100
 berbera_rsw_eco1,cell_area_um2,640788
 berbera_rsw_eco1,core_area_um2,2.49155e+06
