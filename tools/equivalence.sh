@@ -9,7 +9,8 @@ shift 3
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for sram in RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
+for sram in RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_4096x16_c3_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+    RM_IHPSG13_1P_64x64_c2_bm_bist; do
     lib=$platform/lib/${sram}_slow_1p08V_125C.lib
     [ -f "$lib" ] || lib=$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
     libs+=("$lib")
