@@ -379,8 +379,10 @@ netlist and power-aware netlist, SPEF at both corners, SDC of each mode and scan
 Not run or not checked
 ----------------------
 
-- The final netlist's equivalence with the RTL rests on sign-off's ``equiv`` and ``rtl`` checks;
-  ``make deep-equivalence`` (the equivalence tool on the final netlist) was not run.
+- ``make deep-equivalence`` proved run 62's final netlist, which run 65 rebuilt byte for byte,
+  equivalent to the release's RTL after a reset of all three reset inputs, with ``scan_en`` low
+  and the layout's gate copies allowed (4.4 minutes), in the working tree after run 65; it is not
+  part of the sign-off target.
 - The margins are thin: ``clk_sys`` insertion 2.935 ns against 3.0, and the runs differ by up to
   0.15 ns from placement alone, so a change of the RTL or the settings needs its clock figures
   checked before anything else.
