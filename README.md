@@ -76,8 +76,9 @@ tests, the differential runs of releases 1.3 to 1.5 against release 1.1's functi
 1.4's proofs, revision test and floorplan check, release 1.4's RTL against the drop count cases)
 and the comparison of the released netlists of releases 1.0 to 1.5; and release 1.6's early
 layout and sign-off, floorplan check, tests with its new cases, assertion faults and the
-differential run against release 1.5. It took 21 minutes in a fresh clone with an empty HOME at
-commit 9eb7af7, beside a sign-off run, and 24 minutes at 9609889, beside two.
+differential run against release 1.5. It took 16 minutes in a fresh clone with an empty HOME at
+commit 43baa5f, alone on the machine (21 at 9eb7af7 beside a sign-off run, 24 at 9609889 beside
+two).
 
 | Target | Release | What it does |
 |---|---|---|
