@@ -163,7 +163,8 @@ ran ``signoff/berbera_rsw_lp.toml``, run 34 with ``--only power`` and runs 35 to
 ``signoff/berbera_rsw_eco1.toml`` with ``--out build/signoff/eco1``, run 13 with ``--record`` and
 run 14 through ``make eco-signoff``. Runs 50 to 52 ran ``signoff/berbera_rsw_compact_eco1.toml``,
 run 50 with ``--only logic,layout,timing,decks`` and runs 51 and 52 through
-``make compact-eco-signoff``.
+``make compact-eco-signoff``. Run 66 ran each configuration's file with ``--only size`` and an
+``--out`` of its own, on the synthesis of each release's copy of the tree at commit 9051809.
 
 ===  ==============  =============================================================
 Run  Verdict         Checks that failed
@@ -206,6 +207,9 @@ Run  Verdict         Checks that failed
                      another run also hit some of their processes; the others passed, DRC
                      among them; two project checks failed as in run 62 (not counted)
 65   SIGNOFF PASS    none; release 1.6's thirteen project checks pass (fresh clone of 9609889)
+66   PARTIAL         none; the size check alone, in each of the seven configurations, with
+                     the locked limits' cells = 31000: 22,506 to 26,883 cells counted, at
+                     most 46,500 allowed (``excerpts/size_run66.txt``)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the

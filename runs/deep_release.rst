@@ -238,7 +238,7 @@ Power in the workload                  24.239 mW (goal at most 26.0 mW)
 Static drop                            0.075% on VDD, 0.087% on VSS (3% allowed)
 Die, core, cells                       5,014,149 um2, 4,915,616 um2, 662,557 um2 of
                                        cells (57.0% with the macros)
-Synthesized cells                      23,694 (62,000 allowed by the locked limits)
+Synthesized cells                      23,694 (46,500 allowed by the size check)
 Wire length                            3.469 m
 Timed endpoints, excepted endpoints    57,078, 28,736 under 23 exceptions
 Coverage, lines and branches           99.80%, 99.75%

@@ -140,7 +140,7 @@ measured its figures.
      - 65.10% at the floorplan, 69.6% routed
      - as 1.4, 69.6% routed
    * - Synthesized cells
-     - 31,000 instances planned, 62,000 in the locked limits
+     - 31,000 instances planned, at most 46,500 by the size check
      - 28,056
      - not recorded
      - 28,098
@@ -805,9 +805,6 @@ unless named.
 - The static drop rose from 0.07% to 0.17% with the decap cells in place, in two small spots,
   one beside a branch buffer of the ``clk_sys`` tree (``signoff_record.rst``). The cause was
   not traced.
-- The locked limits set the planned size to 62,000 cells, twice the requirements' 31,000
-  instances; the design has 28,056 synthesized cells and the grade 28,098, within both
-  (``signoff/pending`` lists it under a key of its own).
 
 Building and testing
 --------------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                   # twice the planned 31,000 instances
+cells = 31000                   # planned instances
 
 [limits]
 ir_drop_pct = 3

@@ -2,7 +2,7 @@
 # every port budget and uncertainty in absolute units, as for the 100 MHz block
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                   # twice the planned 31,000 instances
+cells = 31000                   # planned instances
 
 [limits]
 ir_drop_pct = 3

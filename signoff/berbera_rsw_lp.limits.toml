@@ -2,7 +2,7 @@
 # (a drop-in replacement); the power goal is the release's own, in its sign-off configuration
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                   # twice the planned 31,000 instances
+cells = 31000                   # planned instances
 
 [limits]
 ir_drop_pct = 3

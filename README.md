@@ -50,7 +50,7 @@ each was measured, are in `runs/releases.rst`, section Main figures of releases 
 | Static IR drop per rail | 3% | 0.107% (VDD), 0.057% (VSS) | as 1.4 | 0.075% (VDD), 0.087% (VSS) |
 | Die area | 1,975,000 to 2,035,000 um2 in 1.4 and 1.5, 4,915,000 to 5,095,000 um2 in 1.6 | **2,006,946 um2** | **2,006,946 um2** | **5,014,149 um2** |
 | Utilization | 64 to 66% in 1.4, 54 to 56% in 1.6, at the floorplan | 65.10%, 69.6% routed | as 1.4 | 54.98%, 57.0% routed |
-| Synthesized cells | 31,000 planned, 62,000 in the locked limits | 23,073, and 480 spares | 23,091, 8 spares used | 23,694, and 480 spares |
+| Synthesized cells | 31,000 planned, at most 46,500 by the size check | 23,073, and 480 spares | 23,091, 8 spares used | 23,694, and 480 spares |
 | Scan chains | 16, one domain each, <= 400 flops, <= 420 in 1.6 | 16, 147 to 393 flops | as 1.4 | 16, 147 to 403 flops |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 [1] | 29 of 30, 19 of 20 [1] | 29 of 30, 19 of 20 [1] |
 | Coverage, lines / branches | 90% | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% |
