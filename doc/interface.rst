@@ -72,7 +72,8 @@ In the names below p runs from 1 to 8. Every port is registered at the block bou
      - 1
      - ``clk_sys``
      -
-     - one-cycle pulse, an FCT came from the far end of link p
+     - an FCT came from the far end of link p this cycle, and it may be high in consecutive
+       cycles, one FCT a cycle
    * - ``rx{p}_state``
      - in
      - 3
@@ -163,9 +164,10 @@ The AXI4-Lite ports are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awrea
 ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``,
 ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``
 and ``s_axi_rready``. The module header lists the clocks, the resets, then each interface in the
-order of this table. Each transmit FIFO holds exactly ``TX_FIFO_DEPTH`` characters (16 by default),
-and its encoder loads the head entry straight from the FIFO. The depth must be 8, 16 or 32, and any
-other value stops elaboration.
+order of this table. Each transmit FIFO holds exactly ``TX_FIFO_DEPTH`` characters (16 by default).
+Its encoder takes each character straight from the FIFO one bit period before the character's first
+bit, so the FIFO and the encoder hold up to ``TX_FIFO_DEPTH`` + 1 characters. The depth must be 8,
+16 or 32, and any other value stops elaboration.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -210,9 +212,9 @@ figure of this document that differs between the grades, and the main cycle coun
    * - time-codes apart, at least
      - 1,300 ``clk_sys`` cycles, 13 us
      - 1,625 ``clk_sys`` cycles, 13 us
-   * - receiver characters, one every four ``clk_sys`` cycles on average at most
-     - 40 ns
-     - 32 ns
+   * - receiver characters without loss, at most 4 + n/2 in n ``clk_sys`` cycles
+     - 4 + n/2 in 10n ns
+     - 4 + n/2 in 8n ns
    * - ``tc_out_tick`` after ``tc_in_tick``, two ``clk_sys`` cycles
      - 20 ns
      - 16 ns
@@ -315,17 +317,17 @@ Receiver interface
 ~~~~~~~~~~~~~~~~~~
 
 A character is taken when ``rx{p}_valid`` is high and ``rx{p}_state`` is 5 (Run) in the same cycle.
-At most one character comes per cycle. Characters may come on consecutive cycles but average no
-more than one every four cycles. A run of up to eight characters on consecutive cycles is always
-taken when the input queue is empty at its start, and a longer run may lose characters. A character
+At most one character comes per cycle, and characters may come on consecutive cycles. No character
+is lost while every n consecutive cycles bring at most 4 + n/2 characters (n/2 rounded down), which
+a run of up to eight into an empty queue meets, and a longer run may lose characters. A character
 with ``rx{p}_valid`` in any other state is dropped and counted in ``PORT_DROPPED(p)``, and so is a
 character that arrives in Run while the EEP closing a dropped link's packet still waits for buffer
 room. Every character with ``rx{p}_valid`` while ``rx{p}_state`` is 4 or 5 uses one granted credit
-(``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end must send no
-more N-chars than the credit granted in FCTs. Releases 1.0 to 1.4 count a character lost to a
-longer run or to a full buffer nowhere. Releases 1.5 and 1.6 count it in ``PORT_DROPPED(p)``, once
-and at the same edge as a character received outside Run (Berbera-RSW specification, section
-Dropped characters in release 1.5).
+(``PORT_STATUS`` bits 21:16), down to zero, even when it is dropped. The front-end must send no more
+N-chars than the credit granted in FCTs. Releases 1.0 to 1.4 count a character lost to a longer run
+or to a full buffer nowhere. Releases 1.5 and 1.6 count it in ``PORT_DROPPED(p)``, once and at the
+same edge as a character received outside Run (Berbera-RSW specification, section Dropped characters
+in release 1.5).
 
 An ``rx{p}_fct`` pulse adds 8 to the transmit credit of port p while ``rx{p}_state`` is 4 or 5 in
 the same cycle, and the credit shows it two cycles later. An FCT that comes while the state is
@@ -491,10 +493,11 @@ state allows:
    * - 5 (Run)
      - time-codes, FCTs, N-chars and NULLs
 
-The first character after leaving ErrorReset, ErrorWait or Ready is a NULL, whose parity bit
-takes the previous character as empty. The bit period is the grade's start period until Run
-(10 ``clk_tx`` cycles, 10 Mbit/s, at 100 MHz), and ``PORT_CONTROL(p)`` bits 13:8 cycles in Run (0
-acts as 1, above the grade's top acts as the top, section Speed grades). A new
+D and S are low at most two ``clk_sys`` cycles and four ``clk_tx`` cycles after ``rx{p}_state``
+falls below Started. The first character after leaving ErrorReset, ErrorWait or Ready is a NULL,
+whose parity bit takes the previous character as empty. The bit period is the grade's start
+period until Run (10 ``clk_tx`` cycles, 10 Mbit/s, at 100 MHz), and ``PORT_CONTROL(p)`` bits 13:8
+cycles in Run (0 acts as 1, above the grade's top acts as the top, section Speed grades). A new
 divider, or the change of rate on entering or leaving Run, takes effect at the next bit, which
 may fall inside a character. Each FCT request of the slice (granted credit up by 8) gives exactly
 one FCT on the link while the link stays in Connecting or Run, unless a ``clk_tx`` reset clears or
@@ -507,14 +510,15 @@ Time-codes
 A ``tc_in_tick`` pulse with ``tc_in_time`` is a time-code. It is valid when bits 5:0 are one more
 than the time counter, modulo 64. The counter is 0 after reset. For a valid time-code,
 ``tc_out_tick`` pulses two cycles after ``tc_in_tick`` (at edge 2 counted from the tick's cycle),
-``tc_out_time`` takes the value with its flags and holds it, and the time-code is sent on every
-link whose ``rx{p}_state`` is 5 in the ``tc_in_tick`` cycle. An invalid time-code changes neither
-output and is counted in ``TC_ERRORS``. Every time-code, valid or not, sets the counter to its
-time, is recorded in ``TIME`` and loads slot word ``time`` into the permission matrix. A
-transmitter reads the value from its held ``clk_sys`` register (``time_code_held``) when it starts
-to send the time-code, so time-codes must come at least 13 us apart (1,300 ``clk_sys`` cycles at
-100 MHz, 1,625 at 125 MHz). With closer
-time-codes a link may send either of them, neither, or a value that mixes the two.
+``tc_out_time`` takes the value with its flags and holds it, and the time-code is sent on every link
+whose ``rx{p}_state`` is 5 in the ``tc_in_tick`` cycle. From one ``clk_sys`` cycle and four
+``clk_tx`` cycles after edge 2, the time-code is the next character that the encoder of such a link
+takes. An invalid time-code changes neither output and is counted in ``TC_ERRORS``. Every time-code,
+valid or not, sets the counter to its time, is recorded in ``TIME`` and loads slot word ``time``
+into the permission matrix. A transmitter reads the value from its held ``clk_sys`` register
+(``time_code_held``) when it starts to send the time-code, so time-codes must come at least 13 us
+apart (1,300 ``clk_sys`` cycles at 100 MHz, 1,625 at 125 MHz). With closer time-codes a link may
+send either of them, neither, or a value that mixes the two.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -537,9 +541,12 @@ AXI4-Lite
   slave is idle again if that is later. Its response (``s_axi_bvalid`` or ``s_axi_rvalid``) rises
   5 edges after it starts for a register, including ``SLOT_LOW`` writes, and 7 edges after it
   starts for ``ROUTE`` reads and writes, ``SLOT_LOW`` and ``SLOT_HIGH`` reads and ``SLOT_HIGH``
-  writes. Each ``clk_sys`` cycle that the datapath takes for itself (a lookup served, or a
-  time-code's slot read) delays a table access by one ``clk_sys`` cycle. The slave is idle again
-  4 edges after the response rises.
+  writes. A write with ``s_axi_wstrb`` = 0 is answered 5 edges after it starts, whatever its
+  address. Each ``clk_sys`` cycle that the datapath takes for itself (a lookup served, or a
+  time-code's slot read) delays a table access by one ``clk_sys`` cycle. A register write takes
+  effect at the fourth ``clk_sys`` edge after the access starts, and a read returns the registers as
+  they stand after the third. The slave is idle again 4 edges after the response rises, or sooner
+  when a ``clk_sys`` reset has cleared the access.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the ``clk_cfg``
   or the ``clk_sys`` logic is in reset, and rise within four ``clk_cfg`` cycles after the later of
   ``rst_cfg_n`` and ``rst_sys_n`` rises. ``rst_sys_n`` reaches them through its own synchronizer
@@ -553,7 +560,8 @@ Registers live on ``clk_sys`` and are reached through the AXI slave. Bits not li
 ignore writes. Counters saturate at their largest value. A write to a clearing register clears
 every field, and an event in the same cycle as the clearing write is counted after the clear, so
 the field then reads 1 (2 in ``PORT_DROPPED`` when a character and an FCT are dropped in that
-cycle).
+cycle). ``PORT_DROPPED(p)`` and the credit-error count (``PORT_ERRORS(p)`` bits 31:24) add an
+event at edge 3 counted from the cycle of its ``rx{p}_valid`` or ``rx{p}_fct``, in every release.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +818,8 @@ Where requests meet
    * - Time-code during a lookup
      - The lookup and the slot load use different SRAMs and both complete. While ``slot_enable``
        is 1, no pick register is loaded and no grant is given at edges 2 to 5 counted from the
-       ``tc_in_tick`` cycle, the new word is loaded at edge 5, and a pick after that uses it.
+       ``tc_in_tick`` cycle, the new word is loaded at edge 5, and a pick after that uses it. A
+       held pick is loaded at edge 6, or at edge 7 if it was due at edge 5.
    * - Slot load and an end marker
      - A connection that the new word no longer permits ends at edge 6, with an EEP if anything
        of the packet was written, unless its end marker is written at edge 6 or earlier, in which

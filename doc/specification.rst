@@ -260,8 +260,8 @@ is below Connecting is dropped and counted in ``PORT_DROPPED``.
 
 The FIFO holds exactly ``TX_FIFO_DEPTH`` characters (16, or 8 or 32). It is written on ``clk_sys``
 and read on ``clk_tx``, and its pointers cross in Gray code. An entry holds still from its write
-until the read pointer has passed it, and the encoder loads the head entry straight from the FIFO
-when a character starts, with no register between them. FCT requests cross as a Gray-coded count. A
+until the read pointer has passed it, and the encoder loads the head entry straight from the FIFO,
+with no register between them. FCT requests cross as a Gray-coded count. A
 time-code crosses as a toggle, and the transmitter reads its value from the held ``clk_sys``
 register (``time_code_held``) when it starts to send it. While the link is below Connecting, or
 either domain of the port is in reset, the FIFO and the FCT count are held empty as in reset. From
@@ -341,8 +341,9 @@ latency is the number of the edge at which ``tx_write`` first shows the packet's
 character at the FIFO write port of ``rsw_switch``. It is counted with the output idle, the pair
 permitted, credit and FIFO space available, a drained slice, and no contention. Contention here
 includes a lookup of another slice served at the routing table in the header's cycle 2, which
-drops the header's arrival lookup. Latencies and rates in this section are in ``clk_sys`` cycles
-and hold in both grades, and section Speed grades gives the main ones in ns.
+drops the header's arrival lookup, and a time-code that holds the header's pick or grant.
+Latencies and rates in this section are in ``clk_sys`` cycles and hold in both grades, and section
+Speed grades gives the main ones in ns.
 
 A header has two paths through the slice, which meet at the pick. The route path is the same on
 both write-slot phases. The character path depends on whether the header's cycle 1 is a write
@@ -510,7 +511,8 @@ cycle, and it is contention. An idle slice that loses the table takes 14 or 15 c
 way, and each further head lookup served ahead of it adds one.
 
 The output rate is one character every two ``clk_sys`` cycles on each output, set by the read
-slot. A core-level test measures the latency on both write-slot phases, on an odd and an even
+slot. In release 1.6 an output that resumes after waiting may leave three cycles once between two
+characters. A core-level test measures the latency on both write-slot phases, on an odd and an even
 port, and the rate at ``tx_write``.
 
 A time-code moves through the scheduler as follows, counted from the cycle of ``tc_in_tick``:
@@ -832,10 +834,11 @@ A reset of ``clk_sys`` alone (``rst_sys_n``):
   ErrorReset, D and S are held low
 * ignores receiver characters and FCTs and ``tc_in_tick`` while in reset, and keeps the AXI ready
   signals low
-* leaves an AXI access that the slave has already passed to ``clk_sys`` waiting. It is carried
-  out after the reset ends, against the reset values, and answered then. A ``SLOT_HIGH`` write
-  carried out in this way commits the reset staging register (zero) as its low half, so software
-  writes every slot word again after a ``clk_sys`` reset, before it sets ``slot_enable``
+* gives one response to an AXI access that is in progress when ``rst_sys_n`` falls, and carries
+  it out before the reset, after it against the reset values, or, for a write, both, which is
+  free. A ``SLOT_HIGH`` write carried out after the reset commits the reset staging register
+  (zero) as its low half, so software writes every slot word again after a ``clk_sys`` reset,
+  before it sets ``slot_enable``
 
 A reset of ``clk_tx`` alone (``rst_tx_n``):
 
@@ -850,12 +853,11 @@ A reset of ``clk_tx`` alone (``rst_tx_n``):
 * leaves the slices, buffers, route unit, scheduler and registers as they are, so buffered
   packets continue, and those whose group has no port in Run are discarded
 
-A reset of ``clk_cfg`` alone (``rst_cfg_n``) resets the AXI slave only. The request to
-``clk_sys`` uses a four-phase handshake, so an access that had already reached ``clk_sys`` is
-carried out whole and one that had not is dropped, and no access is half done. Its response is
-lost. After the reset the slave starts a new access only once the ``clk_sys`` side has finished
-the old one (a routing-table access may still be waiting for its SRAM cycle) and the handshake
-has returned to idle.
+A reset of ``clk_cfg`` alone (``rst_cfg_n``) resets the AXI slave only. An access in progress
+is carried out whole or not at all, which is free, and its response is lost. After the reset the
+slave starts a new access only once the ``clk_sys`` side has finished the old one (a
+routing-table access may still be waiting for its SRAM cycle) and the handshake has returned to
+idle.
 
 No port accepts a transfer while the logic behind it is in reset. Receiver characters and FCTs,
 time-codes and AXI transfers are refused as above, and the D and S outputs stay low. The AXI ready
