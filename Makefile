@@ -1,3 +1,4 @@
+include flow/fix1.mk
 include tools/tools.mk
 include tests/tests.mk
 include tests/netlist_sims.mk
@@ -6,6 +7,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR ?= build/flow
 export QT_QPA_PLATFORM := offscreen
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_ARGS ?=
 
 TOP := berbera_rsw
 TX_FIFO_DEPTH ?= 16
@@ -138,7 +141,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
 # CHECKS
 # The scan ports' bounds match paths only once the chains are stitched.
 early: $(FLOW_DIR)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out $(SIGNOFF_OUT)/early
 
 # Routed clock figures, one session for each mode and corner; FIGURES_DEF names another layout.
 FIGURES_DEF ?= $(FLOW_DIR)/final.def
@@ -156,12 +159,14 @@ clock-figures: $(FIGURES_DEF)
 PROJECT_CHECKS := clock_figures layout_check scan_flush clock_controllers four_state reset_ports core_latency
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed sign-off"; \
-	scripts/project_checks.sh $(PROJECT_CHECKS) || failed="$$failed project-checks"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	PROJECT_OUT=$(SIGNOFF_OUT)/project $(if $(PROJECT_DESIGN),DESIGN=$(PROJECT_DESIGN)) \
+		scripts/project_checks.sh $(PROJECT_CHECKS) || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 project-checks: $(FLOW_DIR)/final.gds
-	scripts/project_checks.sh $(PROJECT_CHECKS)
+	PROJECT_OUT=$${PROJECT_OUT:-$(SIGNOFF_OUT)/project} $(if $(PROJECT_DESIGN),DESIGN=$(PROJECT_DESIGN)) \
+		scripts/project_checks.sh $(PROJECT_CHECKS)
 
 equivalence: $(FLOW_DIR)/detail.odb
 	$(EQUIV_CHECK) $(FLOW_DIR) $(FLOW_DIR)/detail.v $(TX_FIFO_DEPTH) $(RTL)
@@ -180,7 +185,7 @@ check-layout: $(FLOW_DIR)/final.def
 # release 1.6's early layout, tests and differential run. The copies are made first, once.
 .PHONY: ci-function ci-functions ci-trees ci-function-lane ci-release-lane ci-deep-lane
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-functions: ci-function eco-ci grade-function lp-function compact-function compact-eco-function deep-function
 
@@ -223,10 +228,16 @@ ci-deep-lane:
 	$(MAKE) deep-differential || failed="$$failed deep-differential"; \
 	if [ -n "$$failed" ]; then echo "CI lane failed:$$failed"; exit 1; fi
 
+# The fixed releases' function checks and reset sweeps run in a make of their own with FIX1=1.
+.PHONY: ci-fix1-lane
+ci-fix1-lane:
+	@$(MAKE) --no-print-directory FIX1=1 fix1-lane
+
 ci:
 	@failed=""; \
 	$(MAKE) ci-trees || failed="$$failed trees"; \
-	$(MAKE) -k -j 3 --output-sync=target ci-function-lane ci-release-lane ci-deep-lane || failed="$$failed lanes"; \
+	$(MAKE) FIX1=1 fix1-trees || failed="$$failed fixed trees"; \
+	$(MAKE) -k -j 4 --output-sync=target ci-function-lane ci-release-lane ci-deep-lane ci-fix1-lane || failed="$$failed lanes"; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 

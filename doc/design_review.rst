@@ -625,3 +625,45 @@ run on the copy that ``make deep-tree`` makes, with release 1.5's patches and rt
        test_full_buffer_by_release.
      - closed: both cases pass on the RTL (``make deep-tests``, in CI) and the final netlist (run
        65's ``deep_netlist_cases``)
+
+Reset fix 1 (releases 1.1.1 to 1.6.1)
+-------------------------------------
+
+Rows F1 and F2 are two faults of a ``clk_sys`` reset alone, found in every release from 1.0 to
+1.6. The fix is rtl/sys_reset.patch on each release's copy (specification, section Reset fix 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 18 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - A reset during a table write can write another word. The registers at the pins of the
+       routing table (``table_enable``, ``table_write``, ``table_address``, ``access_data``) and
+       of the slot table (``slot_pin_enable``, ``slot_pin_write``, ``slot_pin_address``,
+       ``access_data``, the staging register) are cleared asynchronously, so their pins move
+       when ``rst_sys_n`` falls, inside the macro's setup and hold window of up to 0.97 and
+       1.38 ns, and a write then lands on an address that mixes the named one with zero.
+     - high
+     - The enables and write data clear synchronously, at the first edge in reset, and the
+       address registers have no reset and take the cleared lookup's address, so no pin of
+       either table changes between ``clk_sys`` edges.
+     - The reset sweep (tests/reset_tables) with its pin monitor on both macros, on each fixed
+       release's RTL (``make FIX1=1 fix1-reset-tables``) and, as a sign-off fault, on a copy
+       without the fix.
+     - open until the fixed releases are signed off
+   * - F2
+     - A read answered across the reset returns 0. The slave takes ``response_data`` when its
+       acknowledge synchronizer shows the acknowledge, and the reset clears ``response_data``
+       after the acknowledge has entered the synchronizer.
+     - high
+     - ``response_data`` has no reset (and its gate stays shut in reset in the gated releases),
+       so it keeps the data of the access that it answers.
+     - The same sweep's reads of ``ID``, a ``ROUTE`` word and ``PORT_CONTROL`` with the reset
+       falling at three points of every cycle of the read.
+     - open until the fixed releases are signed off

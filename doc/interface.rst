@@ -394,6 +394,31 @@ a buffer whose output waits. A packet is counted from its header to its end mark
      - 4096
      - 4,089 characters
      - 0x5253_5710
+   * - 1.1.1
+     - release 1.1 with reset fix 1
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.2.1
+     - release 1.2 with reset fix 1
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.3.1
+     - release 1.3 with reset fix 1
+     - 1024
+     - 1,017 characters
+     - 0x5253_5701
+   * - 1.5.1
+     - release 1.5 with reset fix 1
+     - 1024
+     - 1,017 characters
+     - 0x5253_5702
+   * - 1.6.1
+     - release 1.6 with reset fix 1
+     - 4096
+     - 4,089 characters
+     - 0x5253_5710
 
 Software and the payload should therefore keep packets for a release 1.6 port to 4,089
 characters, which a packet of up to 4,000 data characters meets with room to spare. A longer
@@ -575,7 +600,7 @@ event at edge 3 counted from the cycle of its ``rx{p}_valid`` or ``rx{p}_fct``, 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5253_5701, 0x5253_5702 in release 1.5, 0x5253_5710 in release 1.6
+     - 0x5253_5701, 0x5253_5702 in releases 1.5 and 1.5.1, 0x5253_5710 in releases 1.6 and 1.6.1
      - identification
    * - 0x004
      - ``CONTROL``

@@ -721,6 +721,16 @@ SLOT_LOW writes go to a staging register, and SLOT_HIGH writes both halves in on
 The SRAM contents are undefined after power-up and are not cleared by any reset. Software must
 write every routing-table word it uses and every slot word before setting ``slot_enable``.
 
+Every register that drives a pin of the routing table or the slot table changes only at a rising
+edge of ``clk_sys``, in reset too, because a pin that moved between edges would fall inside the
+macro's setup and hold window (up to 0.97 ns of setup and 1.38 ns of hold in the 256x16's
+slow-corner Liberty) and could write a word that no access names. The enable and write registers (``table_enable``,
+``table_write``, ``slot_pin_enable``, ``slot_pin_write``) and the write data (``access_data`` and
+the slot staging register) are cleared synchronously, at the first edge in reset. The address
+registers (``table_address``, ``slot_pin_address``) have no reset and take the address of the
+cleared lookup. This holds from releases 1.1.1, 1.2.1, 1.3.1, 1.5.1 and 1.6.1 on (section Reset
+fix 1). In releases 1.0 to 1.6 these registers are cleared asynchronously.
+
 Clocks and resets
 -----------------
 
@@ -825,7 +835,9 @@ A reset of ``clk_sys`` alone (``rst_sys_n``):
   request register, pick register, connection, owed EEP and timer, restarts the arbiters at
   input 1, and sets the time counter and permission matrix to zero
 * returns every register and the slot staging register to its reset value, while the routing
-  table and slot table keep their contents
+  table and slot table keep their contents. The registers at the tables' pins take their reset
+  values at the first ``clk_sys`` edge in reset (section Memories), so ``clk_sys`` must run while
+  ``rst_sys_n`` is low
 * holds ``link{p}_disable`` high for every port during the reset and for a few cycles after it
   (interface specification, Link controls), so the front-end drops every link to ErrorReset and
   both ends restart their credit at zero
@@ -836,9 +848,12 @@ A reset of ``clk_sys`` alone (``rst_sys_n``):
   signals low
 * gives one response to an AXI access that is in progress when ``rst_sys_n`` falls, and carries
   it out before the reset, after it against the reset values, or, for a write, both, which is
-  free. A ``SLOT_HIGH`` write carried out after the reset commits the reset staging register
-  (zero) as its low half, so software writes every slot word again after a ``clk_sys`` reset,
-  before it sets ``slot_enable``
+  free. A read returns its register's value either way, because the response register
+  (``response_data``) has no reset and keeps the data of the access that it answers. A
+  ``SLOT_HIGH`` write carried out after the reset commits the reset staging register (zero) as
+  its low half, so software writes every slot word again after a ``clk_sys`` reset, before it sets
+  ``slot_enable``. In releases 1.0 to 1.6 the response register is cleared by the reset, and a
+  read whose acknowledge is crossing to ``clk_cfg`` as the reset falls returns 0
 
 A reset of ``clk_tx`` alone (``rst_tx_n``):
 
@@ -1626,6 +1641,48 @@ chains may therefore hold up to 420 flops (``scan_chain_limit`` in flow/grade_de
 layout check takes the same limit. A load then takes up to 16.8 us at 25 MHz.
 
 The configuration's power goal is at most 26.0 mW in the sustained workload.
+
+Reset fix 1
+-----------
+
+Releases 1.1.1, 1.2.1, 1.3.1, 1.5.1 and 1.6.1 are releases 1.1, 1.2, 1.3, 1.5 and 1.6 with the
+registers at the tables' pins changed only at ``clk_sys`` edges and the response register held
+through a ``clk_sys`` reset (sections Memories and Clocks and resets). Each is built from its
+release's copy of the RTL with the patch rtl/sys_reset.patch and laid out anew by its release's
+flow, in the same outline, with the same pins and figures. Nothing else changes, and ``ID`` reads
+as in the release that each one fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 40 30
+
+   * - Release
+     - Fixes
+     - Block
+     - Sign-off configuration
+   * - 1.1.1
+     - 1.1
+     - 100 MHz block
+     - ``berbera_rsw_fix1``
+   * - 1.2.1
+     - 1.2
+     - 125 MHz grade
+     - ``berbera_rsw_125_fix1``
+   * - 1.3.1
+     - 1.3
+     - clock-gated block
+     - ``berbera_rsw_lp_fix1``
+   * - 1.5.1
+     - 1.5
+     - compact derivative with release 1.5's function
+     - ``berbera_rsw_compact_fix1``
+   * - 1.6.1
+     - 1.6
+     - deep-buffer derivative
+     - ``berbera_rsw_deep_fix1``
+
+Release 1.5.1 is laid out from the start by release 1.4's flow, with its own spare and revision
+cells, so it shares no base layers with releases 1.4 and 1.5.
 
 Floorplan and clocking
 ----------------------

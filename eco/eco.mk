@@ -129,7 +129,7 @@ eco-revert-fix:
 # The whole sign-off of the ECO: the command's checks, then the project's own. Both always run.
 eco-signoff: $(ECO_LAYOUT) eco-design
 	@failed=""; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco1 || failed="$$failed sign-off"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/eco1 || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory eco-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
 
@@ -154,7 +154,7 @@ runs/eco1.png: $(ECO_FLOW)/final.def eco/picture.tcl
 # The unit and reset tests of the patched copy, on its RTL
 eco-tests: eco-tree
 	@failed=""; \
-	$(MAKE) --no-print-directory -C $(ECO_SRC) tests || failed="$$failed tests"; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) FIX1= tests || failed="$$failed tests"; \
 	if [ -f $(ECO_SRC)/tests/credit/run.sh ]; then (cd $(ECO_SRC) && tests/credit/run.sh) || failed="$$failed credit"; \
 	else echo "no credit test in $(ECO_SRC)"; failed="$$failed credit"; fi; \
 	if [ -n "$$failed" ]; then echo "ECO tests failed:$$failed"; exit 1; fi
@@ -182,4 +182,4 @@ eco-reference-arrivals: $(ARRIVALS)
 
 # Function checks of the ECO configuration on the patched copy, for CI
 eco-ci: eco-design
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_eco1_function

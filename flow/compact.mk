@@ -18,15 +18,17 @@ COMPACT_STAGES := synth floorplan scan grid place detail stitch cts groute drout
 	compact-power-breakdown compact-views compact-views-compare compact-views-commit compact-pictures \
 	$(addprefix compact-,$(COMPACT_STAGES))
 
+COMPACT_PATCHES ?= $(ECO_PATCHES)
+
 compact-tree:
-	$(call eco_copy,$(COMPACT_SRC),$(ECO_PATCHES))
+	$(call eco_copy,$(COMPACT_SRC),$(COMPACT_PATCHES))
 
 $(addprefix compact-,$(COMPACT_STAGES)): compact-tree
 	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
 
 # The release's function checks, as CI runs them
 compact-function: compact-tree
-	signoff run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/compact_function
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/compact_function
 
 # The unit and core tests on the release's RTL, and release 1.1's credit test in the release's
 # copy, whose own design description names the 100 MHz package
@@ -128,12 +130,12 @@ COMPACT_PROJECT_CHECKS := clock_figures layout_check compact_floorplan scan_flus
 
 compact-signoff: compact-gds compact-views
 	@failed=""; \
-	signoff run $(COMPACT_CONFIG) -j $(THREADS) --out build/signoff/compact $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/compact $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory compact-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make compact-signoff failed:$$failed"; exit 1; fi
 
 compact-project-checks: compact-gds
-	PROJECT_OUT=build/signoff/compact_project $(COMPACT_MAKE) project-checks PROJECT_CHECKS="$(COMPACT_PROJECT_CHECKS)"
+	PROJECT_OUT=$(SIGNOFF_OUT)/compact_project $(COMPACT_MAKE) project-checks PROJECT_CHECKS="$(COMPACT_PROJECT_CHECKS)"
 
 # The reset test with release 1.1's cases, from the release's copy, on a netlist
 compact-reset-test:
@@ -143,7 +145,7 @@ compact-reset-test:
 # Sign-off's workload power of the release by unit, bank and clock level, against release 1.3's
 # categories from run 36's sign-off, which scripts/power_banks.py wrote to
 # runs/excerpts/release_1_3_power_categories.csv
-COMPACT_POWER := build/signoff/compact
+COMPACT_POWER := $(SIGNOFF_OUT)/compact
 compact-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(COMPACT_FLOW)/final.v --power $(COMPACT_POWER)/power/instances.tsv \
 		--activity $(COMPACT_POWER)/activity/activity.tcl --report $(COMPACT_POWER)/report.json --liberty $(POWER_LIBERTY) \

@@ -27,7 +27,7 @@ $(addprefix deep-,$(DEEP_STAGES)): deep-tree
 
 # The release's function checks, as CI runs them
 deep-function: deep-tree
-	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/deep_function
+	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/deep_function
 
 # Timing and clock figures of the release at one stage (REPORT_STAGE, the clock tree by default)
 deep-report:
@@ -72,16 +72,16 @@ DEEP_PROJECT_CHECKS := clock_figures layout_check deep_floorplan scan_flush cloc
 .PHONY: deep-signoff deep-project-checks deep-early
 deep-signoff: deep-gds deep-views
 	@failed=""; \
-	signoff run $(DEEP_CONFIG) -j $(THREADS) --out build/signoff/deep $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(DEEP_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/deep $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory deep-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make deep-signoff failed:$$failed"; exit 1; fi
 
 deep-project-checks: deep-gds
-	PROJECT_OUT=build/signoff/deep_project $(DEEP_MAKE) project-checks PROJECT_CHECKS="$(DEEP_PROJECT_CHECKS)"
+	PROJECT_OUT=$(SIGNOFF_OUT)/deep_project $(DEEP_MAKE) project-checks PROJECT_CHECKS="$(DEEP_PROJECT_CHECKS)"
 
 # The early sign-off on the stitched placement, as CI runs it
 deep-early: deep-stitch
-	signoff run $(DEEP_CONFIG) --early $(DEEP_FLOW)/scan_stitch.def --out build/signoff/deep_early
+	signoff run $(DEEP_CONFIG) --early $(DEEP_FLOW)/scan_stitch.def --out $(SIGNOFF_OUT)/deep_early
 
 # The reset test with release 1.1's cases, from the release's copy, on a netlist
 .PHONY: deep-reset-test
@@ -92,7 +92,7 @@ deep-reset-test:
 # POWER
 # Sign-off's workload power of the release by unit, bank and clock level, against release 1.4's
 # categories from its sign-off's power check, in runs/excerpts/release_1_4_power_categories.csv
-DEEP_POWER := build/signoff/deep
+DEEP_POWER := $(SIGNOFF_OUT)/deep
 .PHONY: deep-power-breakdown
 deep-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(DEEP_FLOW)/final.v --power $(DEEP_POWER)/power/instances.tsv \

@@ -26,7 +26,7 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-tree
 
 # The grade's function checks, as CI runs them
 grade-function: grade-tree
-	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/grade125_function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/grade125_function
 
 # The unit and core tests on the grade's RTL
 grade-tests: grade-tree
@@ -114,16 +114,15 @@ grade-equivalence-100: grade-tree eco-final
 # layout is the reference for the outline, rows, pins and macro places.
 GRADE_PROJECT_CHECKS := clock_figures layout_check release_floorplan scan_flush clock_controllers four_state \
 	grade_reset_ports core_latency
-SIGNOFF_ARGS ?=
 
 grade-signoff: grade-gds grade-views $(RELEASE_FLOW)/final.def
 	@failed=""; \
-	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/grade125 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/grade125 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory grade-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make grade-signoff failed:$$failed"; exit 1; fi
 
 grade-project-checks: grade-gds $(RELEASE_FLOW)/final.def
-	PROJECT_OUT=build/signoff/grade125_project $(GRADE_MAKE) project-checks PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
+	PROJECT_OUT=$(SIGNOFF_OUT)/grade125_project $(GRADE_MAKE) project-checks PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
 
 release-floorplan-check:
 	python3 scripts/compare_floorplan.py $(RELEASE_FLOW)/final.def $(FLOW_DIR)/final.def

@@ -24,7 +24,7 @@ $(addprefix lp-,$(LP_STAGES)): lp-tree
 
 # The release's function checks, as CI runs them
 lp-function: lp-tree
-	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/lp_function
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/lp_function
 
 # The unit and core tests on the release's RTL, and release 1.1's credit test in the release's
 # copy, whose own design description names the 100 MHz package
@@ -66,12 +66,14 @@ lp-report: lp-$(REPORT_STAGE)
 # release's, each mode and corner in a session of its own at sign-off's RC corners. The release's
 # means must stay within 0.15 ns of release 1.1's at the slow corner and 0.1 ns at the fast one.
 LP_ARRIVALS := $(LP_DIR)/arrivals
+LP_REFERENCE ?= eco-final
+LP_REFERENCE_FLOW ?= $(ECO_FLOW)
 # Release 1.1's layout is made by the ECO's own targets (lp-signoff builds it first), since the
 # release's settings would send its rules to the wrong RTL.
 lp-port-arrivals: lp-final
-	@test -f $(ECO_FLOW)/final.def || { echo "no final layout of release 1.1 in $(ECO_FLOW): make eco-final"; exit 1; }
+	@test -f $(LP_REFERENCE_FLOW)/final.def || { echo "no final layout of release 1.1 in $(LP_REFERENCE_FLOW)"; exit 1; }
 	@rm -rf $(LP_ARRIVALS) && mkdir -p $(LP_ARRIVALS)/release_1_1 $(LP_ARRIVALS)/release_1_3
-	@for layout in release_1_1:$(ECO_FLOW) release_1_3:$(LP_FLOW); do \
+	@for layout in release_1_1:$(LP_REFERENCE_FLOW) release_1_3:$(LP_FLOW); do \
 		for mode in func shift capture; do for corner in slow fast; do \
 			folder=$(LP_ARRIVALS)/$${layout%%:*}; \
 			FIGURES_DEF=$${layout#*:}/final.def FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_ROUTED=1 \
@@ -87,14 +89,14 @@ lp-port-arrivals: lp-final
 LP_PROJECT_CHECKS := clock_figures port_arrivals layout_check release_floorplan scan_flush clock_controllers \
 	four_state lp_reset_ports core_latency power_breakdown
 
-lp-signoff: lp-gds lp-views $(RELEASE_FLOW)/final.def eco-final
+lp-signoff: lp-gds lp-views $(RELEASE_FLOW)/final.def $(LP_REFERENCE)
 	@failed=""; \
-	signoff run $(LP_CONFIG) -j $(THREADS) --out build/signoff/lp $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lp $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory lp-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make lp-signoff failed:$$failed"; exit 1; fi
 
-lp-project-checks: lp-gds $(RELEASE_FLOW)/final.def eco-final
-	PROJECT_OUT=build/signoff/lp_project $(LP_MAKE) project-checks PROJECT_CHECKS="$(LP_PROJECT_CHECKS)"
+lp-project-checks: lp-gds $(RELEASE_FLOW)/final.def $(LP_REFERENCE)
+	PROJECT_OUT=$(SIGNOFF_OUT)/lp_project $(LP_MAKE) project-checks PROJECT_CHECKS="$(LP_PROJECT_CHECKS)"
 
 # The reset test with release 1.1's cases, from the release's copy, on a netlist
 lp-reset-test:
@@ -104,7 +106,7 @@ lp-reset-test:
 # Sign-off's workload power of the release by unit, bank and clock level, against release 1.1's
 # categories from run 14's sign-off, which scripts/power_banks.py wrote to
 # runs/excerpts/release_1_1_power_categories.csv
-LP_POWER := build/signoff/lp
+LP_POWER := $(SIGNOFF_OUT)/lp
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 lp-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(LP_FLOW)/final.v --power $(LP_POWER)/power/instances.tsv \

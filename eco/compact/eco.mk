@@ -27,7 +27,7 @@ compact-eco-synth: compact-eco-tree
 
 # The release's function checks, as CI runs them
 compact-eco-function: compact-eco-tree
-	signoff run $(COMPACT_ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/compact_eco1_function
+	signoff run $(COMPACT_ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/compact_eco1_function
 
 # PATCH
 # The smallest spare-gate patch of each register that differs, from release 1.4's final netlist
@@ -108,13 +108,13 @@ COMPACT_ECO_CHECK_ENV = SPARES_USED=$(abspath $(COMPACT_ECO_FLOW))/reports/eco_s
 
 compact-eco-signoff: compact-eco-gds compact-eco-views compact-eco-tree
 	@failed=""; \
-	signoff run $(COMPACT_ECO_CONFIG) -j $(THREADS) --out build/signoff/compact_eco1 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(COMPACT_ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/compact_eco1 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory compact-eco-project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make compact-eco-signoff failed:$$failed"; exit 1; fi
 
 compact-eco-project-checks: compact-eco-gds
 	@test "$(COMPACT_ECO_REVISION)" != none || { echo "no single EXPECTED_ID in $(COMPACT_ECO_DESIGN)"; exit 1; }
-	PROJECT_OUT=build/signoff/compact_eco1_project PROJECT_MAKE_OLD="$(COMPACT_ECO_LAYOUT)" \
+	PROJECT_OUT=$(SIGNOFF_OUT)/compact_eco1_project PROJECT_MAKE_OLD="$(COMPACT_ECO_LAYOUT)" \
 		$(COMPACT_ECO_CHECK_ENV) $(COMPACT_ECO_MAKE) $(addprefix -o ,$(COMPACT_ECO_LAYOUT)) project-checks \
 		PROJECT_CHECKS="$(COMPACT_ECO_PROJECT_CHECKS)"
 
@@ -126,7 +126,7 @@ compact-eco-floorplan-check: compact-floorplan-check
 # Sign-off's workload power of the ECO by unit, bank and clock level, against release 1.4's
 # categories from its sign-off's power check, which scripts/power_banks.py wrote to
 # runs/excerpts/release_1_4_power_categories.csv
-COMPACT_ECO_POWER := build/signoff/compact_eco1
+COMPACT_ECO_POWER := $(SIGNOFF_OUT)/compact_eco1
 compact-eco-power-breakdown:
 	python3 scripts/power_banks.py --after --netlist $(COMPACT_ECO_FLOW)/final.v --power $(COMPACT_ECO_POWER)/power/instances.tsv \
 		--activity $(COMPACT_ECO_POWER)/activity/activity.tcl --report $(COMPACT_ECO_POWER)/report.json --liberty $(POWER_LIBERTY) \

@@ -1,0 +1,41 @@
+include = ["signoff/berbera_rsw.limits.toml", "signoff/berbera_rsw.common.toml",
+           "signoff/berbera_rsw.power.toml"]
+design = "build/fix1/eco1/design.json"
+
+[vars]
+layout = "final"                       # -D layout=detail judges the placed database
+
+[files]
+synth = "build/fix1/flow/synth.v"
+def = "build/fix1/flow/$layout.def"
+gds = "build/fix1/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# FAULTS
+# Release 1.0's credit after a transmit reset put back into a copy of its own must fail release
+# 1.1's reset cases.
+[[fault]]
+name = "release_1_0_credit"
+build = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-design eco-revert-fix"
+command = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-reset-test"
+says = "RESET FAIL"
+
+# Release 1.1's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
+# the release's, must fail the reset sweep of the tables and of reads.
+[[fault]]
+name = "release_1_1_sys_reset"
+build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/eco1"
+command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/eco1_unfixed"
+says = "reset tables (rtl): FAIL"
