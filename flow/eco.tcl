@@ -129,6 +129,43 @@ if {[info exists routed_slew_margin]} {
     repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 }
 
+# ROUTED DIRECT READS
+# A release that sets routed_direct_reads takes out the buffer between a receive buffer's output
+# and its read register where each is the other's only load, antenna diodes aside. The skew cap
+# keeps some read registers' clocks too close to their buffer's for that buffer's delay.
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+if {[info exists routed_direct_reads]} {
+    set direct {}
+    foreach inst [$block getInsts] {
+        if {![string match $buffer_master [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set loads [signal_loads [$iterm getNet]]
+            if {[llength $loads] != 1} continue
+            set buffer [[lindex $loads 0] getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+            set ends [signal_loads [[$buffer findITerm X] getNet]]
+            if {[llength $ends] == 1 && [[[lindex $ends 0] getMTerm] getName] eq "D"} {
+                lappend direct [$buffer getName]
+            }
+        }
+    }
+    # remove_buffers with no name strips every buffer, the clock trees too.
+    if {[llength $direct]} {
+        remove_buffers {*}$direct
+    }
+    puts "routed direct reads: [llength $direct] buffers taken out"
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -31,6 +31,8 @@ GRADE_DIR := $(FIX1_DIR)/grade125
 override GRADE_DESIGN := $(GRADE_DIR)/design.json
 override GRADE_CONFIG := signoff/berbera_rsw_125_fix1.toml
 override GRADE_VIEWS_COMMITTED := views/berbera_rsw_125_fix1
+override GRADE_FLOW_GRADE := 125_fix1
+override GRADE_SETTINGS := flow/grade_125.tcl flow/grade_125_fix1.tcl
 
 # RELEASE 1.3.1
 # Release 1.1.1's layout stands for release 1.1's in the port arrival check.

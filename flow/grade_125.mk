@@ -8,8 +8,10 @@ GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_CONFIG := signoff/$(TOP)_125.toml
 GRADE_DESIGN := design_125.json
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
-GRADE_MAKE = FLOW_GRADE=125 DESIGN=$(GRADE_DESIGN) $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) RTL="$(GRADE_RTL)" \
-	SETTINGS="flow/settings.tcl flow/grade_125.tcl" SYNTH_SDC=constraints/grade_125/func.sdc \
+GRADE_FLOW_GRADE ?= 125
+GRADE_SETTINGS ?= flow/grade_125.tcl
+GRADE_MAKE = FLOW_GRADE=$(GRADE_FLOW_GRADE) DESIGN=$(GRADE_DESIGN) $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) \
+	RTL="$(GRADE_RTL)" SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)" SYNTH_SDC=constraints/grade_125/func.sdc \
 	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/grade_125/*.sdc)" SIM_SYS_PERIOD=8 VIEWS_DIR=$(GRADE_DIR)/views
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 GRADE_TESTS := core ecc elab reset
@@ -78,7 +80,7 @@ release-netlists: synth eco-synth grade-synth lp-synth compact-synth compact-eco
 # Timing and clock figures of the grade at one stage (REPORT_STAGE, the clock tree by default)
 REPORT_STAGE ?= cts
 grade-report: grade-$(REPORT_STAGE)
-	FLOW_DIR=$(GRADE_FLOW) FLOW_GRADE=125 REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
+	FLOW_DIR=$(GRADE_FLOW) FLOW_GRADE=$(GRADE_FLOW_GRADE) REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
 		$(PNR) -log $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
 	grep -v '^\[' $(GRADE_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
 	cat $(GRADE_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
