@@ -55,7 +55,7 @@ compact-differential: compact-tree
 
 # Timing and clock figures of the release at one stage (REPORT_STAGE, the clock tree by default)
 compact-report: compact-$(REPORT_STAGE)
-	FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=compact REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
+	FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=$(COMPACT_FLOW_GRADE) REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
 		$(PNR) -log $(COMPACT_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
 	grep -v '^\[' $(COMPACT_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(COMPACT_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
 	cat $(COMPACT_FLOW)/reports/$(REPORT_STAGE)_timing.rpt

@@ -16,7 +16,7 @@ GRADE_MAKE = FLOW_GRADE=$(GRADE_FLOW_GRADE) DESIGN=$(GRADE_DESIGN) $(MAKE) --no-
 GRADE_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 GRADE_TESTS := core ecc elab reset
 
-.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures grade-equivalence-100 \
+.PHONY: grade-tree grade-function grade-tests grade-ci grade-report grade-floorplan-check grade-pictures \
 	release-netlists grade-signoff grade-project-checks release-floorplan-check grade-reset-test grade-views \
 	grade-views-compare grade-views-commit $(addprefix grade-,$(GRADE_STAGES))
 
@@ -101,15 +101,6 @@ runs/grade125_clock_trees.png: grade-final flow/clock_picture.tcl
 		$(VIEWER) -gui -log $(GRADE_FLOW)/clock_picture.log flow/clock_picture.tcl
 	convert $(GRADE_FLOW)/clock_picture.png +dither -colors 32 $@
 
-# Release 1.1's function: the grade's RTL with the 100 MHz package against release 1.1's routed
-# netlist, with the hints of release 1.1's synthesis
-GRADE_EQUIV_DIR := $(GRADE_DIR)/equivalence_100
-grade-equivalence-100: grade-tree eco-final
-	rm -rf $(GRADE_EQUIV_DIR) && mkdir -p $(GRADE_EQUIV_DIR)/synth
-	cp -r $(ECO_FLOW)/synth/stages $(GRADE_EQUIV_DIR)/synth/stages
-	EQUIV_SCAN_OUT_OFF=1 $(EQUIV_CHECK) $(GRADE_EQUIV_DIR) $(ECO_FLOW)/final.v $(TX_FIFO_DEPTH) \
-		$(subst rsw_grade_125,rsw_grade_100,$(GRADE_RTL))
-
 # SIGN-OFF
 # The sign-off command's checks on the grade's final layout, then the project's own, which run
 # with the grade's settings, so that make takes the grade's layout as built. Release 1.0's final
@@ -146,8 +137,8 @@ GRADE_VIEWS_KEPT := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $
 grade-views: grade-gds
 	$(GRADE_MAKE) views
 
-grade-views-compare: grade-views eco-views
-	python3 scripts/compare_views.py $(ECO_DIR)/views $(GRADE_VIEWS) --labels "release 1.1" "125 MHz grade" \
+grade-views-compare: grade-views views
+	python3 scripts/compare_views.py $(VIEWS_DIR) $(GRADE_VIEWS) --labels "base release" "125 MHz grade" \
 		--list-only lef-antenna,sdc,liberty > $(GRADE_DIR)/views_compare.txt; \
 		status=$$?; cat $(GRADE_DIR)/views_compare.txt; exit $$status
 

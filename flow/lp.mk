@@ -65,11 +65,11 @@ lp-report: lp-$(REPORT_STAGE)
 # The mean clock arrival at the port registers, on release 1.1's final layout and on this
 # release's, each mode and corner in a session of its own at sign-off's RC corners. The release's
 # means must stay within 0.15 ns of release 1.1's at the slow corner and 0.1 ns at the fast one.
+# Release 1.1's ECO kept release 1.0's clock trees and placement, so release 1.0's final layout
+# stands for it here.
 LP_ARRIVALS := $(LP_DIR)/arrivals
-LP_REFERENCE ?= eco-final
-LP_REFERENCE_FLOW ?= $(ECO_FLOW)
-# Release 1.1's layout is made by the ECO's own targets (lp-signoff builds it first), since the
-# release's settings would send its rules to the wrong RTL.
+LP_REFERENCE ?= $(RELEASE_FLOW)/final.def
+LP_REFERENCE_FLOW ?= $(RELEASE_FLOW)
 lp-port-arrivals: lp-final
 	@test -f $(LP_REFERENCE_FLOW)/final.def || { echo "no final layout of release 1.1 in $(LP_REFERENCE_FLOW)"; exit 1; }
 	@rm -rf $(LP_ARRIVALS) && mkdir -p $(LP_ARRIVALS)/release_1_1 $(LP_ARRIVALS)/release_1_3
@@ -125,8 +125,8 @@ LP_VIEWS_COMMITTED := views/$(TOP)_lp
 lp-views: lp-gds
 	$(LP_MAKE) views
 
-lp-views-compare: lp-views eco-views
-	python3 scripts/compare_views.py $(ECO_DIR)/views $(LP_VIEWS) --labels "release 1.1" "release 1.3" \
+lp-views-compare: lp-views views
+	python3 scripts/compare_views.py $(VIEWS_DIR) $(LP_VIEWS) --labels "base release" "low-power release" \
 		--list-only lef-antenna,sdc,liberty > $(LP_DIR)/views_compare.txt; \
 		status=$$?; cat $(LP_DIR)/views_compare.txt; exit $$status
 
