@@ -9,8 +9,10 @@ COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_DESIGN := design_compact.json
 COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
-COMPACT_MAKE = FLOW_GRADE=compact DESIGN=$(COMPACT_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) \
-	RTL="$(COMPACT_RTL)" SETTINGS="flow/settings.tcl flow/grade_compact.tcl" SIM_SYS_PERIOD=10 VIEWS_DIR=$(COMPACT_DIR)/views
+COMPACT_FLOW_GRADE ?= compact
+COMPACT_SETTINGS ?= flow/grade_compact.tcl
+COMPACT_MAKE = FLOW_GRADE=$(COMPACT_FLOW_GRADE) DESIGN=$(COMPACT_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) \
+	RTL="$(COMPACT_RTL)" SETTINGS="flow/settings.tcl $(COMPACT_SETTINGS)" SIM_SYS_PERIOD=10 VIEWS_DIR=$(COMPACT_DIR)/views
 COMPACT_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
 
 .PHONY: compact-tree compact-function compact-tests compact-differential compact-report compact-budget \
@@ -102,7 +104,7 @@ compact-equivalence: compact-final
 # FLOORPLAN BUDGET
 # Core, die, unit areas, port columns and the two ways of paying for the height, from the
 # synthesized netlist and the planned spare cells
-COMPACT_SPARE_AREA = $(shell FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=compact tclsh scripts/spare_area.tcl)
+COMPACT_SPARE_AREA = $(shell FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=$(COMPACT_FLOW_GRADE) tclsh scripts/spare_area.tcl)
 compact-budget: compact-synth
 	python3 scripts/floorplan_budget.py $(COMPACT_FLOW)/synth.v --spare-area $(COMPACT_SPARE_AREA) \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -178,11 +180,11 @@ compact-views-commit: compact-views
 compact-pictures: runs/compact_units.png runs/compact_clock_trees.png
 runs/compact_units.png: compact-final flow/unit_picture.tcl
 	PICTURE_DEF=$(COMPACT_FLOW)/final.def PICTURE_PNG=$(COMPACT_FLOW)/unit_picture.png FLOW_DIR=$(COMPACT_FLOW) \
-		FLOW_GRADE=compact $(VIEWER) -gui -log $(COMPACT_FLOW)/unit_picture.log flow/unit_picture.tcl
+		FLOW_GRADE=$(COMPACT_FLOW_GRADE) $(VIEWER) -gui -log $(COMPACT_FLOW)/unit_picture.log flow/unit_picture.tcl
 	convert $(COMPACT_FLOW)/unit_picture.png +dither -colors 32 $@
 runs/compact_clock_trees.png: compact-final flow/clock_picture.tcl
 	PICTURE_DEF=$(COMPACT_FLOW)/final.def PICTURE_PNG=$(COMPACT_FLOW)/clock_picture.png FLOW_DIR=$(COMPACT_FLOW) \
-		FLOW_GRADE=compact $(VIEWER) -gui -log $(COMPACT_FLOW)/clock_picture.log flow/clock_picture.tcl
+		FLOW_GRADE=$(COMPACT_FLOW_GRADE) $(VIEWER) -gui -log $(COMPACT_FLOW)/clock_picture.log flow/clock_picture.tcl
 	convert $(COMPACT_FLOW)/clock_picture.png +dither -colors 32 $@
 
 # SPARE CELLS
@@ -193,7 +195,7 @@ SPARES_DB ?= $(COMPACT_FLOW)/final.odb
 .PHONY: compact-spares
 compact-spares:
 	@test -f $(SPARES_DB) || { echo "no layout $(SPARES_DB)"; exit 1; }
-	FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=compact SPARES_DB=$(SPARES_DB) FLOW_SCRIPT=scripts/check_spares.tcl \
+	FLOW_DIR=$(COMPACT_FLOW) FLOW_GRADE=$(COMPACT_FLOW_GRADE) SPARES_DB=$(SPARES_DB) FLOW_SCRIPT=scripts/check_spares.tcl \
 		$(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(if $(REVISION_VALUE),REVISION_VALUE=$(REVISION_VALUE)) \
 		$(PNR) -log $(basename $(SPARES_DB))_spares.log $(PNR_STAGE)
 
@@ -209,13 +211,14 @@ compact-revision-test:
 	REVISION_BUILD=$(REVISION_BUILD) $(if $(REVISION),REVISION=$(REVISION)) tests/revision/run.sh $(REVISION_NETLIST)
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.6, rebuilt by this tree's flow scripts, against those of
-# runs 12, 14, 30, 36, 48, 50 and 62 (sha256sum of each in runs/release_layouts.sha256). Release
-# 1.4's is the start of its first metal-only ECO, release 1.5, and release 1.6's of its own.
+# The final DEFs of releases 1.0, 1.2, 1.3, 1.4 and 1.6, rebuilt by this tree's flow scripts,
+# against those of runs 12, 30, 36, 48 and 62 (sha256sum of each in runs/release_layouts.sha256).
+# Releases 1.1 and 1.5 are ECOs whose layout targets the build no longer includes (eco/layout.mk,
+# eco/compact/layout.mk), and their lines are left out of the comparison.
 .PHONY: release-layouts
 release-layouts:
-	$(MAKE) --no-print-directory final eco-final grade-final lp-final compact-final compact-eco-final deep-final
-	sha256sum -c runs/release_layouts.sha256
+	$(MAKE) --no-print-directory final grade-final lp-final compact-final deep-final
+	grep -v -e ' build/eco1/' -e ' build/compact_eco1/' runs/release_layouts.sha256 | sha256sum -c
 
 # PORT CONTROL
 # Every field of each port's PORT_CONTROL on the release's RTL, read back and at the link pins

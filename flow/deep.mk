@@ -10,9 +10,11 @@ DEEP_PATCHES := $(COMPACT_ECO_PATCHES) rtl/deep.patch
 DEEP_CONFIG := signoff/$(TOP)_deep.toml
 DEEP_DESIGN := design_deep.json
 DEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DESIGN)"))["files"]))')
-DEEP_MAKE = FLOW_GRADE=deep DESIGN=$(DEEP_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(DEEP_FLOW) \
+DEEP_FLOW_GRADE ?= deep
+DEEP_SETTINGS ?= flow/grade_deep.tcl
+DEEP_MAKE = FLOW_GRADE=$(DEEP_FLOW_GRADE) DESIGN=$(DEEP_DESIGN) SCAN_SPARE_PREFIX=spare_ $(MAKE) --no-print-directory FLOW_DIR=$(DEEP_FLOW) \
 	SYNTH="$(SYNTH_CONSTRAINED)" \
-	RTL="$(DEEP_RTL)" SETTINGS="flow/settings.tcl flow/grade_deep.tcl" SYNTH_SDC=constraints/deep/func.sdc \
+	RTL="$(DEEP_RTL)" SETTINGS="flow/settings.tcl $(DEEP_SETTINGS)" SYNTH_SDC=constraints/deep/func.sdc \
 	CONSTRAINTS="$(CONSTRAINTS) $(wildcard constraints/deep/*.sdc)" SIM_SYS_PERIOD=10 VIEWS_DIR=$(DEEP_DIR)/views \
 	SCAN_CHAIN_LIMIT=420
 DEEP_STAGES := synth floorplan scan grid place detail stitch cts groute droute eco fill final gds picture
@@ -32,7 +34,7 @@ deep-function: deep-tree
 # Timing and clock figures of the release at one stage (REPORT_STAGE, the clock tree by default)
 deep-report:
 	@test -f $(DEEP_FLOW)/$(REPORT_STAGE).odb || { echo "no $(DEEP_FLOW)/$(REPORT_STAGE).odb"; exit 1; }
-	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=deep REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
+	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=$(DEEP_FLOW_GRADE) REPORT_STAGE=$(REPORT_STAGE) FLOW_SCRIPT=scripts/timing_report.tcl \
 		$(PNR) -log $(DEEP_FLOW)/$(REPORT_STAGE)_timing.log $(PNR_STAGE)
 	grep -v '^\[' $(DEEP_FLOW)/$(REPORT_STAGE)_timing.log | sed -n '/^worst setup/,$$p' > $(DEEP_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
 	cat $(DEEP_FLOW)/reports/$(REPORT_STAGE)_timing.rpt
@@ -40,7 +42,7 @@ deep-report:
 # FLOORPLAN BUDGET
 # Core, die, unit areas, port columns, the strip stack and the pin pitch, from the first
 # synthesized netlist and the planned spare cells, before the first layout run
-DEEP_SPARE_AREA = $(shell FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=deep tclsh scripts/spare_area.tcl)
+DEEP_SPARE_AREA = $(shell FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=$(DEEP_FLOW_GRADE) tclsh scripts/spare_area.tcl)
 DEEP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,4096x16_c3 256x16_c2 64x64_c2,$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_$(sram)_bm_bist.lef) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_bm_bist.lef))
@@ -106,7 +108,7 @@ deep-power-breakdown:
 .PHONY: deep-spares deep-revision-test
 deep-spares:
 	@test -f $(DEEP_FLOW)/final.odb || { echo "no layout $(DEEP_FLOW)/final.odb"; exit 1; }
-	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=deep SPARES_DB=$(DEEP_FLOW)/final.odb FLOW_SCRIPT=scripts/check_spares.tcl \
+	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=$(DEEP_FLOW_GRADE) SPARES_DB=$(DEEP_FLOW)/final.odb FLOW_SCRIPT=scripts/check_spares.tcl \
 		$(PNR) -log $(DEEP_FLOW)/final_spares.log $(PNR_STAGE)
 
 deep-revision-test:
@@ -138,11 +140,11 @@ deep-views-commit: deep-views
 deep-pictures: runs/deep_units.png runs/deep_clock_trees.png
 runs/deep_units.png: deep-final flow/unit_picture.tcl
 	PICTURE_DEF=$(DEEP_FLOW)/final.def PICTURE_PNG=$(DEEP_FLOW)/unit_picture.png FLOW_DIR=$(DEEP_FLOW) \
-		FLOW_GRADE=deep $(VIEWER) -gui -log $(DEEP_FLOW)/unit_picture.log flow/unit_picture.tcl
+		FLOW_GRADE=$(DEEP_FLOW_GRADE) $(VIEWER) -gui -log $(DEEP_FLOW)/unit_picture.log flow/unit_picture.tcl
 	convert $(DEEP_FLOW)/unit_picture.png +dither -colors 32 $@
 runs/deep_clock_trees.png: deep-final flow/clock_picture.tcl
 	PICTURE_DEF=$(DEEP_FLOW)/final.def PICTURE_PNG=$(DEEP_FLOW)/clock_picture.png FLOW_DIR=$(DEEP_FLOW) \
-		FLOW_GRADE=deep $(VIEWER) -gui -log $(DEEP_FLOW)/clock_picture.log flow/clock_picture.tcl
+		FLOW_GRADE=$(DEEP_FLOW_GRADE) $(VIEWER) -gui -log $(DEEP_FLOW)/clock_picture.log flow/clock_picture.tcl
 	convert $(DEEP_FLOW)/clock_picture.png +dither -colors 32 $@
 
 # EQUIVALENCE
@@ -162,7 +164,7 @@ EXCEPTIONS_DB ?= $(DEEP_FLOW)/final.odb
 .PHONY: deep-exceptions
 deep-exceptions:
 	@test -f $(EXCEPTIONS_DB) || { echo "no layout $(EXCEPTIONS_DB)"; exit 1; }
-	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=deep EXCEPTIONS_DB=$(EXCEPTIONS_DB) $(if $(EXCEPTIONS_SDC_DIR),EXCEPTIONS_SDC_DIR=$(EXCEPTIONS_SDC_DIR)) \
+	FLOW_DIR=$(DEEP_FLOW) FLOW_GRADE=$(DEEP_FLOW_GRADE) EXCEPTIONS_DB=$(EXCEPTIONS_DB) $(if $(EXCEPTIONS_SDC_DIR),EXCEPTIONS_SDC_DIR=$(EXCEPTIONS_SDC_DIR)) \
 		FLOW_SCRIPT=scripts/check_exceptions.tcl \
 		$(PNR) -log $(DEEP_DIR)/exceptions.log $(PNR_STAGE)
 	@grep -v '^\[' $(DEEP_DIR)/exceptions.log | grep -E 'FAULT|A_DOUT pins|func:|EXCEPTIONS'

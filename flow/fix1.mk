@@ -6,7 +6,8 @@
 # inherit the switch. This file comes first, so that the folders, patches, design descriptions,
 # sign-off files and committed views set here hold wherever the release makefiles derive theirs.
 # Release 1.1.1 is laid out by release 1.0's flow from release 1.1's copy, whose layout the other
-# releases take as their reference.
+# releases take as their reference. Every fixed release keeps its release's core (flow/grade_*fix1.tcl),
+# and so its outline, pins and macro places.
 FIX1 ?=
 FIX1_DIR := build/fix1
 FIX1_PATCH := rtl/sys_reset.patch
@@ -23,6 +24,8 @@ override SIGNOFF_CONFIG := signoff/berbera_rsw_fix1.toml
 override RELEASE_FLOW := $(FIX1_DIR)/flow
 ifeq ($(FLOW_DIR),$(FIX1_DIR)/flow)
 PROJECT_DESIGN := $(ECO_DIR)/design.json
+export FLOW_GRADE := fix1
+override SETTINGS := flow/settings.tcl flow/grade_fix1.tcl
 $(FLOW_DIR)/synth.stamp: eco-design
 endif
 
@@ -57,12 +60,16 @@ override COMPACT_PROJECT_CHECKS := clock_figures layout_check compact_floorplan 
 	compact_reset_ports core_latency compact_power_breakdown spare_cells revision_cells compact_eco_drop_count
 override REVISION := 0x02
 override REVISION_VALUE := 0x02
+override COMPACT_FLOW_GRADE := compact_fix1
+override COMPACT_SETTINGS := flow/grade_compact.tcl flow/grade_compact_fix1.tcl
 
 # RELEASE 1.6.1
 DEEP_DIR := $(FIX1_DIR)/deep
 override DEEP_DESIGN := $(DEEP_DIR)/design.json
 override DEEP_CONFIG := signoff/berbera_rsw_deep_fix1.toml
 override DEEP_VIEWS_COMMITTED := views/berbera_rsw_deep_fix1
+override DEEP_FLOW_GRADE := deep_fix1
+override DEEP_SETTINGS := flow/grade_deep.tcl flow/grade_deep_fix1.tcl
 
 # DESIGN DESCRIPTIONS
 # Each is the release's own with its copy's folder moved under build/fix1.
@@ -89,19 +96,14 @@ $(DEEP_DESIGN): design_deep.json FORCE
 	$(call fix1_design,build/deep,$@,$<)
 endif
 
-# FAULTS
-# A copy of a release's fixed copy (FIX1_COPY, a folder under build/fix1) with the fix taken out,
-# beside it, and the test of the tables' pins and of reads across the reset, which must fail on
-# it. The test runs from this tree on a copy's design description, at its grade's clk_sys period.
+# THE RESET SWEEP ON A COPY
+# The test of the tables' pins and of reads across the reset on a release's copy (FIX1_COPY, a
+# folder under build/fix1), from this tree on the copy's design description, at its grade's
+# clk_sys period. The faults of the fixed releases build a copy in build/fix1/faults without the
+# fix (signoff/faults/fix1_unfixed.patch), on which it must fail.
 FIX1_COPY ?=
 FIX1_TEST_PERIOD = $(if $(findstring grade125,$(FIX1_COPY)),8,10)
-.PHONY: fix1-revert reset-tables-test
-fix1-revert:
-	@test -f "$(FIX1_COPY)/design.json" || { echo "FIX1_COPY names no copy with a design description"; exit 1; }
-	rm -rf $(FIX1_COPY)_unfixed && mkdir -p $(FIX1_COPY)_unfixed && cp -r $(FIX1_COPY)/src $(FIX1_COPY)_unfixed/src
-	patch -s -R -p1 -d $(FIX1_COPY)_unfixed/src < $(FIX1_PATCH)
-	sed 's|$(FIX1_COPY)/src/|$(FIX1_COPY)_unfixed/src/|g' $(FIX1_COPY)/design.json > $(FIX1_COPY)_unfixed/design.json
-
+.PHONY: reset-tables-test
 reset-tables-test:
 	@test -f "$(FIX1_COPY)/design.json" || { echo "FIX1_COPY names no copy with a design description"; exit 1; }
 	SIM_SYS_PERIOD=$(FIX1_TEST_PERIOD) DESIGN=$(FIX1_COPY)/design.json SIM_BUILD=$(FIX1_COPY)/tb/reset_tables \

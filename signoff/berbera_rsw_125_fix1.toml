@@ -48,10 +48,11 @@ built = "build/fix1/grade125/views/*_scan_chains.txt"
 patch = "signoff/faults/grade_125_start_period.patch"
 build = "make FIX1=1 grade-tree"
 fails = "bench"
-# Release 1.2's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
-# the release's, must fail the reset sweep of the tables and of reads.
+# Release 1.2's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
+# built in a folder of its own without reset fix 1, must fail the reset sweep of the tables and
+# of reads, which passes on it with the fix.
 [[fault]]
 name = "release_1_2_sys_reset"
-build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/grade125"
-command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/grade125_unfixed"
+patch = "signoff/faults/fix1_unfixed.patch"
+command = "make FIX1=1 GRADE_DIR=build/fix1/faults/grade125 grade-tree reset-tables-test FIX1_COPY=build/fix1/faults/grade125"
 says = "reset tables (rtl): FAIL"

@@ -55,10 +55,11 @@ build = "make FIX1=1 compact-eco-revert-fix"
 command = "make FIX1=1 compact-eco-count-test"
 says = "DROP COUNT FAIL"
 
-# Release 1.5's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
-# the release's, must fail the reset sweep of the tables and of reads.
+# Release 1.5's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
+# built in a folder of its own without reset fix 1, must fail the reset sweep of the tables and
+# of reads, which passes on it with the fix.
 [[fault]]
 name = "release_1_5_sys_reset"
-build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/compact"
-command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/compact_unfixed"
+patch = "signoff/faults/fix1_unfixed.patch"
+command = "make FIX1=1 COMPACT_DIR=build/fix1/faults/compact compact-tree reset-tables-test FIX1_COPY=build/fix1/faults/compact"
 says = "reset tables (rtl): FAIL"

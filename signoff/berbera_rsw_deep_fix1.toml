@@ -54,10 +54,11 @@ committed = "views/berbera_rsw_deep_fix1/*_scan_chains.txt"
 built = "build/fix1/deep/views/*_scan_chains.txt"
 
 # FAULTS
-# Release 1.6's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
-# the release's, must fail the reset sweep of the tables and of reads.
+# Release 1.6's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
+# built in a folder of its own without reset fix 1, must fail the reset sweep of the tables and
+# of reads, which passes on it with the fix.
 [[fault]]
 name = "release_1_6_sys_reset"
-build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/deep"
-command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/deep_unfixed"
+patch = "signoff/faults/fix1_unfixed.patch"
+command = "make FIX1=1 DEEP_DIR=build/fix1/faults/deep deep-tree reset-tables-test FIX1_COPY=build/fix1/faults/deep"
 says = "reset tables (rtl): FAIL"

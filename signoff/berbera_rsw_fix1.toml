@@ -32,10 +32,11 @@ build = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-design eco-revert-fix"
 command = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-reset-test"
 says = "RESET FAIL"
 
-# Release 1.1's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
-# the release's, must fail the reset sweep of the tables and of reads.
+# Release 1.1's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
+# built in a folder of its own without reset fix 1, must fail the reset sweep of the tables and
+# of reads, which passes on it with the fix.
 [[fault]]
 name = "release_1_1_sys_reset"
-build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/eco1"
-command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/eco1_unfixed"
+patch = "signoff/faults/fix1_unfixed.patch"
+command = "make FIX1=1 ECO_DIR=build/fix1/faults/eco1 eco-design reset-tables-test FIX1_COPY=build/fix1/faults/eco1"
 says = "reset tables (rtl): FAIL"

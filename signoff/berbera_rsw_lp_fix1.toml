@@ -48,10 +48,11 @@ committed = "views/berbera_rsw_lp_fix1/*_scan_chains.txt"
 built = "build/fix1/lp/views/*_scan_chains.txt"
 
 # FAULTS
-# Release 1.3's clk_sys reset at the tables' pins and at the AXI response, in a copy beside
-# the release's, must fail the reset sweep of the tables and of reads.
+# Release 1.3's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
+# built in a folder of its own without reset fix 1, must fail the reset sweep of the tables and
+# of reads, which passes on it with the fix.
 [[fault]]
 name = "release_1_3_sys_reset"
-build = "make FIX1=1 fix1-revert FIX1_COPY=build/fix1/lp"
-command = "make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/lp_unfixed"
+patch = "signoff/faults/fix1_unfixed.patch"
+command = "make FIX1=1 LP_DIR=build/fix1/faults/lp lp-tree reset-tables-test FIX1_COPY=build/fix1/faults/lp"
 says = "reset tables (rtl): FAIL"
