@@ -14,6 +14,8 @@ FIX1_PATCH := rtl/sys_reset.patch
 
 ifeq ($(FIX1),1)
 override SIGNOFF_OUT := $(FIX1_DIR)/signoff
+override PROJECT_CHECKS := clock_figures layout_check fix1_floorplan scan_flush clock_controllers four_state \
+	reset_ports core_latency
 
 # RELEASE 1.1.1
 ECO_DIR := $(FIX1_DIR)/eco1
@@ -60,6 +62,7 @@ override COMPACT_PROJECT_CHECKS := clock_figures layout_check compact_floorplan 
 	compact_reset_ports core_latency compact_power_breakdown spare_cells revision_cells compact_eco_drop_count
 override REVISION := 0x02
 override REVISION_VALUE := 0x02
+override COMPACT_FIGURES := flow/compact_fix1_floorplan.json
 override COMPACT_FLOW_GRADE := compact_fix1
 override COMPACT_SETTINGS := flow/grade_compact.tcl flow/grade_compact_fix1.tcl
 
@@ -68,6 +71,7 @@ DEEP_DIR := $(FIX1_DIR)/deep
 override DEEP_DESIGN := $(DEEP_DIR)/design.json
 override DEEP_CONFIG := signoff/berbera_rsw_deep_fix1.toml
 override DEEP_VIEWS_COMMITTED := views/berbera_rsw_deep_fix1
+override DEEP_FIGURES := flow/deep_fix1_floorplan.json
 override DEEP_FLOW_GRADE := deep_fix1
 override DEEP_SETTINGS := flow/grade_deep.tcl flow/grade_deep_fix1.tcl
 
@@ -95,6 +99,19 @@ deep-tree: $(DEEP_DESIGN)
 $(DEEP_DESIGN): design_deep.json FORCE
 	$(call fix1_design,build/deep,$@,$<)
 endif
+
+# FLOORPLANS
+# Release 1.1.1's floorplan against release 1.0's outline, rows, pins and macro places, committed
+# in flow/release_floorplan.json, which fix1-floorplan-figures writes from release 1.0's floorplan
+# run. Releases 1.5.1 and 1.6.1 keep their own committed figures, whose starting utilization
+# follows the fixed netlist and whose outline, rows, pins and macros equal their releases'.
+.PHONY: fix1-floorplan-check fix1-floorplan-figures
+fix1-floorplan-check: $(FLOW_DIR)/floorplan.odb
+	python3 scripts/compare_floorplan.py --figures flow/release_floorplan.json $(FLOW_DIR)/floorplan.def
+
+fix1-floorplan-figures:
+	$(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow floorplan
+	python3 scripts/compare_floorplan.py --write flow/release_floorplan.json build/flow/floorplan.def
 
 # THE RESET SWEEP ON A COPY
 # The test of the tables' pins and of reads across the reset on a release's copy (FIX1_COPY, a
