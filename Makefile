@@ -156,7 +156,7 @@ clock-figures: $(FIGURES_DEF)
 
 # The whole sign-off: the command's checks, then the project's own on the final layout and
 # netlist. Both always run.
-PROJECT_CHECKS := clock_figures layout_check scan_flush clock_controllers four_state reset_ports core_latency
+PROJECT_CHECKS ?= clock_figures layout_check scan_flush clock_controllers four_state reset_ports core_latency
 signoff: $(FLOW_DIR)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \

@@ -14,7 +14,7 @@ FIX1_PATCH := rtl/sys_reset.patch
 
 ifeq ($(FIX1),1)
 override SIGNOFF_OUT := $(FIX1_DIR)/signoff
-override PROJECT_CHECKS := clock_figures layout_check fix1_floorplan scan_flush clock_controllers four_state \
+PROJECT_CHECKS := clock_figures layout_check fix1_floorplan scan_flush clock_controllers four_state \
 	reset_ports core_latency
 
 # RELEASE 1.1.1
