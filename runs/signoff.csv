@@ -55,6 +55,20 @@ berbera_rsw_compact_eco1,setup_slack_ns,0.593957
 berbera_rsw_compact_eco1,synth_cells,23091
 berbera_rsw_compact_eco1,timed_endpoints,56073
 berbera_rsw_compact_eco1,wire_length_um,2.7061e+06
+berbera_rsw_compact_fix1,bench_output_load_pct,100
+berbera_rsw_compact_fix1,cell_area_um2,634822
+berbera_rsw_compact_fix1,core_area_um2,1.94478e+06
+berbera_rsw_compact_fix1,die_area_um2,2.00695e+06
+berbera_rsw_compact_fix1,excepted_endpoints,27044
+berbera_rsw_compact_fix1,exceptions,20
+berbera_rsw_compact_fix1,hold_slack_ns,0.076646
+berbera_rsw_compact_fix1,max_delays_ns,55
+berbera_rsw_compact_fix1,period_ns,10
+berbera_rsw_compact_fix1,power_mw,22.1109
+berbera_rsw_compact_fix1,setup_slack_ns,1.18782
+berbera_rsw_compact_fix1,synth_cells,23166
+berbera_rsw_compact_fix1,timed_endpoints,55617
+berbera_rsw_compact_fix1,wire_length_um,2.59769e+06
 berbera_rsw_deep,bench_output_load_pct,100
 berbera_rsw_deep,cell_area_um2,662557
 berbera_rsw_deep,core_area_um2,4.91562e+06
@@ -98,3 +112,17 @@ berbera_rsw_lp,setup_slack_ns,1.47503
 berbera_rsw_lp,synth_cells,23075
 berbera_rsw_lp,timed_endpoints,56121
 berbera_rsw_lp,wire_length_um,1.9644e+06
+berbera_rsw_lp_fix1,bench_output_load_pct,100
+berbera_rsw_lp_fix1,cell_area_um2,628980
+berbera_rsw_lp_fix1,core_area_um2,2.49155e+06
+berbera_rsw_lp_fix1,die_area_um2,2.56183e+06
+berbera_rsw_lp_fix1,excepted_endpoints,27276
+berbera_rsw_lp_fix1,exceptions,20
+berbera_rsw_lp_fix1,hold_slack_ns,0.108549
+berbera_rsw_lp_fix1,max_delays_ns,55
+berbera_rsw_lp_fix1,period_ns,10
+berbera_rsw_lp_fix1,power_mw,22.1988
+berbera_rsw_lp_fix1,setup_slack_ns,1.47818
+berbera_rsw_lp_fix1,synth_cells,23192
+berbera_rsw_lp_fix1,timed_endpoints,55800
+berbera_rsw_lp_fix1,wire_length_um,1.99801e+06
