@@ -24,12 +24,12 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # FAULTS
-# Release 1.0's credit after a transmit reset put back into a copy of its own must fail release
+# Release 1.0's credit after a transmit reset put back into release 1.1.1's copy must fail release
 # 1.1's reset cases.
 [[fault]]
 name = "release_1_0_credit"
-build = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-design eco-revert-fix"
-command = "make FIX1=1 ECO_DIR=build/fix1/eco1_credit eco-reset-test"
+build = "make FIX1=1 eco-revert-fix"
+command = "make FIX1=1 eco-reset-test"
 says = "RESET FAIL"
 
 # Release 1.1's clk_sys reset at the tables' pins and at the AXI response: the release's copy,
