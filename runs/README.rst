@@ -83,6 +83,9 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 63   sign-off [11]       0.612      0        0.073   696 edges, free tracks       0     not recorded
 64   stopped [11]        n/a        n/a      n/a     n/a                          n/a   n/a
 65   sign-off PASS [11]  0.915 [3]  0        0.073   696 edges, free tracks       0     2,802,041
+70   GDS [12]            0.062      0        0.074   not recorded                 0     not recorded
+71   sign-off [12]       n/a        n/a      n/a     n/a                          n/a   n/a
+73   sign-off [12]       1.188 [3]  0        0.077   not recorded                 0     not recorded
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -142,6 +145,12 @@ SRAM output's load below its pin. Run 61 is ``make deep-signoff`` on a fresh clo
 63 ``make deep-signoff`` on a fresh clone of 6e2b870, and run 64 a fresh clone stopped in its
 flow. Run 65, the sign-off of release 1.6, is ``make deep-signoff SIGNOFF_ARGS=--record`` on a
 fresh clone of commit 9609889, which rebuilt run 62's final DEF byte for byte.
+
+[12] reset fix 1, releases 1.1.1 to 1.6.1, each in ``build/fix1`` (``fix1_release.rst``, which
+gives each release's figures). Runs 67 and 68 built the five layouts before their cores were
+pinned, and run 69 was their sign-off at commit 226e84d, which failed in every release. Run 70's
+row gives the worst over the five layouts (1.2.1's setup, 1.6.1's hold); run 73's gives release
+1.5.1's sign-off. Run 72 repeated single checks of run 71.
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -210,6 +219,13 @@ Run  Verdict         Checks that failed
 66   PARTIAL         none; the size check alone, in each of the seven configurations, with
                      the locked limits' cells = 31000: 22,506 to 26,883 cells counted, at
                      most 46,500 allowed (``excerpts/size_run66.txt``)
+69   SIGNOFF FAIL    every fixed release (out of memory, faults, floorplan; see
+                     ``fix1_release.rst``)
+71   SIGNOFF FAIL    1.3.1 and 1.5.1: routing (a time-out under load); 1.1.1, 1.2.1 and 1.6.1
+                     killed for want of memory before their verdict
+72   PARTIAL         routing alone passed in 1.3.1 and 1.5.1
+73   SIGNOFF PASS    1.3.1 and 1.5.1 (32 checks each; 1.3.1's port arrival project check
+                     fails); 1.1.1 SIGNOFF FAIL on faults alone (working tree at b62cff4)
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -261,6 +277,7 @@ Records
 * ``deep_release.rst``: release 1.6, the deep-buffer derivative with 4096x16 buffers read in two
   cycles, its budget (``deep_budget.txt``), first clock tree and closure, runs 53 to 61
 * ``lp_mutants.rst``: the mutants that survived the testbench on release 1.3's RTL
+* ``fix1_release.rst``: reset fix 1, the reset sweep and releases 1.1.1 to 1.6.1, runs 67 to 73
 * ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
   125 MHz grade's trial as it stood before release 1.2, and the open items in full
 

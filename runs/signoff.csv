@@ -98,6 +98,20 @@ berbera_rsw_eco1,setup_slack_ns,1.85193
 berbera_rsw_eco1,synth_cells,27999
 berbera_rsw_eco1,timed_endpoints,54702
 berbera_rsw_eco1,wire_length_um,2.07856e+06
+berbera_rsw_fix1,bench_output_load_pct,100
+berbera_rsw_fix1,cell_area_um2,645181
+berbera_rsw_fix1,core_area_um2,2.49155e+06
+berbera_rsw_fix1,die_area_um2,2.56183e+06
+berbera_rsw_fix1,excepted_endpoints,25348
+berbera_rsw_fix1,exceptions,20
+berbera_rsw_fix1,hold_slack_ns,0.087059
+berbera_rsw_fix1,max_delays_ns,55
+berbera_rsw_fix1,period_ns,10
+berbera_rsw_fix1,power_mw,37.0573
+berbera_rsw_fix1,setup_slack_ns,1.79446
+berbera_rsw_fix1,synth_cells,28166
+berbera_rsw_fix1,timed_endpoints,54324
+berbera_rsw_fix1,wire_length_um,2.09224e+06
 berbera_rsw_lp,bench_output_load_pct,100
 berbera_rsw_lp,cell_area_um2,628358
 berbera_rsw_lp,core_area_um2,2.49155e+06
