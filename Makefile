@@ -182,7 +182,9 @@ check-layout: $(FLOW_DIR)/final.def
 # Every step runs, so one failure does not hide the others. Three lanes run side by side: the
 # sign-off command's function checks of the seven releases, three at a time, each on its own copy
 # of the tree and in its own folder; release 1.0's flow and the earlier releases' tests; and
-# release 1.6's early layout, tests and differential run. The copies are made first, once.
+# release 1.6's early layout, tests and differential run. The copies are made first, once. The
+# fixed releases' lane runs after them, so that fewer sign-off runs copy the project at once, and
+# a failure prints the failed sign-off items with their faults' logs.
 .PHONY: ci-function ci-functions ci-trees ci-function-lane ci-release-lane ci-deep-lane
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -237,8 +239,9 @@ ci:
 	@failed=""; \
 	$(MAKE) ci-trees || failed="$$failed trees"; \
 	$(MAKE) FIX1=1 fix1-trees || failed="$$failed fixed trees"; \
-	$(MAKE) -k -j 4 --output-sync=target ci-function-lane ci-release-lane ci-deep-lane ci-fix1-lane || failed="$$failed lanes"; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	$(MAKE) -k -j 3 --output-sync=target ci-function-lane ci-release-lane ci-deep-lane || failed="$$failed lanes"; \
+	$(MAKE) ci-fix1-lane || failed="$$failed fixed-releases"; \
+	if [ -n "$$failed" ]; then python3 scripts/signoff_failures.py build; echo "CI failed:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
 FORCE:
