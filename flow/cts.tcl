@@ -390,6 +390,29 @@ proc mean_late {tree scene} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# RELEASE ARRIVAL
+# A release that sets sys_root_delay (ns, at the slow corner) keeps a released layout's clock
+# arrival, to which a chip's trees were matched: the clk_sys tree is delayed at the controller's
+# output, ahead of the tree's first buffer, by buffers until its mean arrival has risen by that
+# much less half a buffer. It acts in every mode, and clk_cfg follows through its balance below.
+if {[info exists sys_root_delay]} {
+    set start [mean_late clk_sys func_slow]
+    set occ_box [[$block findInst u_occ_sys.u_clock_mux.u_cell] getBBox]
+    set added 0
+    while {[mean_late clk_sys func_slow] - $start < $sys_root_delay - 0.025} {
+        insert_buffer -net [$sys_root getName] -buffer_cell $clock_delay_buffer \
+            -buffer_name clk_sys_delay -net_name clk_sys_delayed \
+            -location [list [expr {[$occ_box xMax] / double($dbu) + 2.0}] [expr {[$occ_box yMin] / double($dbu)}]]
+        incr added
+        if {$added > 10} {
+            error [format "clk_sys rose only %.3f ns after 10 buffers" [expr {[mean_late clk_sys func_slow] - $start}]]
+        }
+    }
+    puts [format "clk_sys root delayed by %d buffers, mean arrival %.3f ns at the slow corner, %+.3f ns" \
+        $added [mean_late clk_sys func_slow] [expr {[mean_late clk_sys func_slow] - $start}]]
+    detailed_placement
+}
+
 set target [mean_late clk_sys func_slow]
 set mux_box [[$block findInst u_cfg_clock_mux.u_cell] getBBox]
 set added 0

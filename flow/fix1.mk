@@ -6,16 +6,16 @@
 # inherit the switch. This file comes first, so that the folders, patches, design descriptions,
 # sign-off files and committed views set here hold wherever the release makefiles derive theirs.
 # Release 1.1.1 is laid out by release 1.0's flow from release 1.1's copy, whose layout the other
-# releases take as their reference. Every fixed release keeps its release's core (flow/grade_*fix1.tcl),
-# and so its outline, pins and macro places.
+# releases take as their floorplan reference. Every fixed release keeps its release's core
+# (flow/grade_*fix1.tcl), and so its outline, pins and macro places.
 FIX1 ?=
 FIX1_DIR := build/fix1
 FIX1_PATCH := rtl/sys_reset.patch
 
 ifeq ($(FIX1),1)
 override SIGNOFF_OUT := $(FIX1_DIR)/signoff
-PROJECT_CHECKS := clock_figures layout_check fix1_floorplan scan_flush clock_controllers four_state \
-	reset_ports core_latency
+PROJECT_CHECKS := clock_figures layout_check fix1_floorplan fix1_port_arrivals scan_flush clock_controllers \
+	four_state reset_ports core_latency
 
 # RELEASE 1.1.1
 ECO_DIR := $(FIX1_DIR)/eco1
@@ -40,13 +40,14 @@ override GRADE_FLOW_GRADE := 125_fix1
 override GRADE_SETTINGS := flow/grade_125.tcl flow/grade_125_fix1.tcl
 
 # RELEASE 1.3.1
-# Release 1.1.1's layout stands for release 1.1's in the port arrival check.
+# The port arrival check compares with release 1.1, against which the chip's timing was closed,
+# as release 1.3's does: release 1.0's final layout, from this tree's flow, stands for it.
 LP_DIR := $(FIX1_DIR)/lp
 override LP_DESIGN := $(LP_DIR)/design.json
 override LP_CONFIG := signoff/berbera_rsw_lp_fix1.toml
 override LP_VIEWS_COMMITTED := views/berbera_rsw_lp_fix1
-override LP_REFERENCE := $(FIX1_DIR)/flow/final.def
-override LP_REFERENCE_FLOW := $(FIX1_DIR)/flow
+override LP_REFERENCE := build/flow/final.def
+override LP_REFERENCE_FLOW := build/flow
 
 # RELEASE 1.5.1
 # Release 1.5's function laid out anew by release 1.4's flow, so the compact targets take the
@@ -98,7 +99,33 @@ $(COMPACT_DESIGN): design_compact_eco1.json FORCE
 deep-tree: $(DEEP_DESIGN)
 $(DEEP_DESIGN): design_deep.json FORCE
 	$(call fix1_design,build/deep,$@,$<)
+
+# Release 1.0's final layout, for the port arrival check of release 1.3.1
+ifneq ($(FLOW_DIR),build/flow)
+build/flow/final.def: FORCE
+	$(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow final
 endif
+endif
+
+# PORT ARRIVALS OF RELEASE 1.1.1
+# Release 1.1.1 takes the place of release 1.1 in a chip whose timing was closed against release
+# 1.1, with new clock trees. The mean clock arrival at its port registers stays within 0.15 ns of
+# release 1.1's (release 1.0's final layout) at the slow corner and 0.1 ns at the fast one, as
+# release 1.3's does, each mode and corner in a session of its own at sign-off's RC corners
+# (release 1.3's settings, as in release 1.3's check).
+FIX1_ARRIVALS := $(FIX1_DIR)/arrivals
+.PHONY: fix1-port-arrivals
+fix1-port-arrivals: build/flow/final.def
+	@test -f $(FIX1_DIR)/flow/final.def || { echo "no final layout of release 1.1.1 in $(FIX1_DIR)/flow"; exit 1; }
+	@rm -rf $(FIX1_ARRIVALS) && mkdir -p $(FIX1_ARRIVALS)/release_1_1 $(FIX1_ARRIVALS)/release_1_1_1
+	@for layout in release_1_1:build/flow release_1_1_1:$(FIX1_DIR)/flow; do \
+		for mode in func shift capture; do for corner in slow fast; do \
+			folder=$(FIX1_ARRIVALS)/$${layout%%:*}; \
+			FIGURES_DEF=$${layout#*:}/final.def FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_ROUTED=1 \
+				FLOW_GRADE=lp FLOW_DIR=$$folder $(TIMER) -log $$folder/clock_figures_$${mode}_$$corner.log \
+				scripts/clock_figures.tcl > /dev/null; \
+		done; done; done; \
+		python3 scripts/compare_arrivals.py $(FIX1_ARRIVALS)/release_1_1 $(FIX1_ARRIVALS)/release_1_1_1 --slow 0.15 --fast 0.10
 
 # FLOORPLANS
 # Release 1.1.1's floorplan against release 1.0's outline, rows, pins and macro places, committed

@@ -32,6 +32,7 @@ run_check() {
         power_breakdown)     make "${make_args[@]}" lp-power-breakdown ;;
         release_floorplan)   make "${make_args[@]}" release-floorplan-check ;;
         fix1_floorplan)      make "${make_args[@]}" fix1-floorplan-check ;;
+        fix1_port_arrivals)  make "${make_args[@]}" fix1-port-arrivals ;;
         core_latency)        make "${make_args[@]}" core-test ;;
         compact_floorplan)   make "${make_args[@]}" compact-floorplan-check ;;
         compact_reset_ports) make "${make_args[@]}" compact-reset-test RESET_DESIGN="$flow/final.v" ;;
