@@ -100,10 +100,11 @@ deep-tree: $(DEEP_DESIGN)
 $(DEEP_DESIGN): design_deep.json FORCE
 	$(call fix1_design,build/deep,$@,$<)
 
-# Release 1.0's final layout, for the port arrival check of release 1.3.1
+# Release 1.0's final layout, for the port arrival checks of releases 1.1.1 and 1.3.1, without
+# release 1.1.1's settings, which FLOW_GRADE would otherwise carry into it
 ifneq ($(FLOW_DIR),build/flow)
 build/flow/final.def: FORCE
-	$(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow final
+	env -u FLOW_GRADE $(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow final
 endif
 endif
 
@@ -137,7 +138,7 @@ fix1-floorplan-check: $(FLOW_DIR)/floorplan.odb
 	python3 scripts/compare_floorplan.py --figures flow/release_floorplan.json $(FLOW_DIR)/floorplan.def
 
 fix1-floorplan-figures:
-	$(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow floorplan
+	env -u FLOW_GRADE $(MAKE) --no-print-directory FIX1= FLOW_DIR=build/flow floorplan
 	python3 scripts/compare_floorplan.py --write flow/release_floorplan.json build/flow/floorplan.def
 
 # THE RESET SWEEP ON A COPY
