@@ -27,6 +27,20 @@ berbera_rsw_125,setup_slack_ns,0.089271
 berbera_rsw_125,synth_cells,28098
 berbera_rsw_125,timed_endpoints,54774
 berbera_rsw_125,wire_length_um,2.69893e+06
+berbera_rsw_125_fix1,bench_output_load_pct,100
+berbera_rsw_125_fix1,cell_area_um2,660048
+berbera_rsw_125_fix1,core_area_um2,2.49155e+06
+berbera_rsw_125_fix1,die_area_um2,2.56183e+06
+berbera_rsw_125_fix1,excepted_endpoints,25380
+berbera_rsw_125_fix1,exceptions,20
+berbera_rsw_125_fix1,hold_slack_ns,0.108558
+berbera_rsw_125_fix1,max_delays_ns,52
+berbera_rsw_125_fix1,period_ns,8
+berbera_rsw_125_fix1,power_mw,47.2555
+berbera_rsw_125_fix1,setup_slack_ns,0.062064
+berbera_rsw_125_fix1,synth_cells,28152
+berbera_rsw_125_fix1,timed_endpoints,54396
+berbera_rsw_125_fix1,wire_length_um,2.82224e+06
 berbera_rsw_compact,bench_output_load_pct,100
 berbera_rsw_compact,cell_area_um2,636671
 berbera_rsw_compact,core_area_um2,1.94478e+06
@@ -84,6 +98,21 @@ berbera_rsw_deep,setup_slack_ns,0.915045
 berbera_rsw_deep,synth_cells,23694
 berbera_rsw_deep,timed_endpoints,57078
 berbera_rsw_deep,wire_length_um,3.46883e+06
+berbera_rsw_deep_fix1,bench_output_load_pct,100
+berbera_rsw_deep_fix1,cell_area_um2,664125
+berbera_rsw_deep_fix1,core_area_um2,4.91562e+06
+berbera_rsw_deep_fix1,die_area_um2,5.01415e+06
+berbera_rsw_deep_fix1,excepted_endpoints,28236
+berbera_rsw_deep_fix1,exceptions,23
+berbera_rsw_deep_fix1,hold_slack_ns,0.073128
+berbera_rsw_deep_fix1,max_delays_ns,55
+berbera_rsw_deep_fix1,multicycles,3
+berbera_rsw_deep_fix1,period_ns,10
+berbera_rsw_deep_fix1,power_mw,24.7993
+berbera_rsw_deep_fix1,setup_slack_ns,1.9343
+berbera_rsw_deep_fix1,synth_cells,23788
+berbera_rsw_deep_fix1,timed_endpoints,56493
+berbera_rsw_deep_fix1,wire_length_um,3.24977e+06
 berbera_rsw_eco1,bench_output_load_pct,100
 berbera_rsw_eco1,cell_area_um2,640788
 berbera_rsw_eco1,core_area_um2,2.49155e+06
@@ -99,19 +128,19 @@ berbera_rsw_eco1,synth_cells,27999
 berbera_rsw_eco1,timed_endpoints,54702
 berbera_rsw_eco1,wire_length_um,2.07856e+06
 berbera_rsw_fix1,bench_output_load_pct,100
-berbera_rsw_fix1,cell_area_um2,645181
+berbera_rsw_fix1,cell_area_um2,646102
 berbera_rsw_fix1,core_area_um2,2.49155e+06
 berbera_rsw_fix1,die_area_um2,2.56183e+06
 berbera_rsw_fix1,excepted_endpoints,25348
 berbera_rsw_fix1,exceptions,20
-berbera_rsw_fix1,hold_slack_ns,0.087059
+berbera_rsw_fix1,hold_slack_ns,0.105529
 berbera_rsw_fix1,max_delays_ns,55
 berbera_rsw_fix1,period_ns,10
-berbera_rsw_fix1,power_mw,37.0573
-berbera_rsw_fix1,setup_slack_ns,1.79446
+berbera_rsw_fix1,power_mw,37.073
+berbera_rsw_fix1,setup_slack_ns,1.79304
 berbera_rsw_fix1,synth_cells,28166
 berbera_rsw_fix1,timed_endpoints,54324
-berbera_rsw_fix1,wire_length_um,2.09224e+06
+berbera_rsw_fix1,wire_length_um,2.09509e+06
 berbera_rsw_lp,bench_output_load_pct,100
 berbera_rsw_lp,cell_area_um2,628358
 berbera_rsw_lp,core_area_um2,2.49155e+06
