@@ -54,5 +54,7 @@ fails = "bench"
 [[fault]]
 name = "release_1_2_sys_reset"
 patch = "signoff/faults/fix1_unfixed.patch"
-command = "make FIX1=1 GRADE_DIR=build/fix1/faults/grade125 grade-tree reset-tables-test FIX1_COPY=build/fix1/faults/grade125"
+# Two makes, one after the other: under a parallel make (CI's) the sweep could start before
+# the copy was written.
+command = "make FIX1=1 GRADE_DIR=build/fix1/faults/grade125 grade-tree && make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/faults/grade125"
 says = "reset tables (rtl): FAIL"

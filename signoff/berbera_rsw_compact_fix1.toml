@@ -61,5 +61,7 @@ says = "DROP COUNT FAIL"
 [[fault]]
 name = "release_1_5_sys_reset"
 patch = "signoff/faults/fix1_unfixed.patch"
-command = "make FIX1=1 COMPACT_DIR=build/fix1/faults/compact compact-tree reset-tables-test FIX1_COPY=build/fix1/faults/compact"
+# Two makes, one after the other: under a parallel make (CI's) the sweep could start before
+# the copy was written.
+command = "make FIX1=1 COMPACT_DIR=build/fix1/faults/compact compact-tree && make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/faults/compact"
 says = "reset tables (rtl): FAIL"

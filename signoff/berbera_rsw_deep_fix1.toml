@@ -60,5 +60,7 @@ built = "build/fix1/deep/views/*_scan_chains.txt"
 [[fault]]
 name = "release_1_6_sys_reset"
 patch = "signoff/faults/fix1_unfixed.patch"
-command = "make FIX1=1 DEEP_DIR=build/fix1/faults/deep deep-tree reset-tables-test FIX1_COPY=build/fix1/faults/deep"
+# Two makes, one after the other: under a parallel make (CI's) the sweep could start before
+# the copy was written.
+command = "make FIX1=1 DEEP_DIR=build/fix1/faults/deep deep-tree && make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/faults/deep"
 says = "reset tables (rtl): FAIL"

@@ -38,5 +38,7 @@ says = "RESET FAIL"
 [[fault]]
 name = "release_1_1_sys_reset"
 patch = "signoff/faults/fix1_unfixed.patch"
-command = "make FIX1=1 ECO_DIR=build/fix1/faults/eco1 eco-design reset-tables-test FIX1_COPY=build/fix1/faults/eco1"
+# Two makes, one after the other: under a parallel make (CI's) the sweep could start before
+# the copy was written.
+command = "make FIX1=1 ECO_DIR=build/fix1/faults/eco1 eco-design && make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/faults/eco1"
 says = "reset tables (rtl): FAIL"

@@ -54,5 +54,7 @@ built = "build/fix1/lp/views/*_scan_chains.txt"
 [[fault]]
 name = "release_1_3_sys_reset"
 patch = "signoff/faults/fix1_unfixed.patch"
-command = "make FIX1=1 LP_DIR=build/fix1/faults/lp lp-tree reset-tables-test FIX1_COPY=build/fix1/faults/lp"
+# Two makes, one after the other: under a parallel make (CI's) the sweep could start before
+# the copy was written.
+command = "make FIX1=1 LP_DIR=build/fix1/faults/lp lp-tree && make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/faults/lp"
 says = "reset tables (rtl): FAIL"
