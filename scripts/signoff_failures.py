@@ -48,7 +48,8 @@ def main(folders):
         for root, dirs, files in os.walk(folder):
             # a fault's own sign-off run below faults/ is meant to fail
             dirs[:] = [d for d in dirs if d != "faults"]
-            if "report.json" not in files:
+            # sign-off reports only: other tools write report.json files of their own
+            if "report.json" not in files or "signoff" not in root.split(os.sep):
                 continue
             path = os.path.join(root, "report.json")
             try:
@@ -60,7 +61,7 @@ def main(folders):
                 status = 1
                 continue
             failed = {name: check for name, check in checks.items()
-                      if check.get("status") not in ("pass", "na")}
+                      if check.get("status") not in ("pass", "n/a")}
             if not failed:
                 continue
             print(f"== {root}: {report.get('verdict', 'no verdict')}")
