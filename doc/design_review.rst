@@ -656,7 +656,8 @@ Rows F1 and F2 are two faults of a ``clk_sys`` reset alone, found in every relea
      - The reset sweep (tests/reset_tables) with its pin monitor on both macros, on each fixed
        release's RTL (``make FIX1=1 fix1-reset-tables``) and, as a sign-off fault, on a copy
        without the fix.
-     - closed in release 1.5.1 (SIGNOFF PASS, run 73); open in 1.1.1, 1.2.1, 1.3.1 and 1.6.1
+     - closed in releases 1.1.1 and 1.3.1 (SIGNOFF PASS, run 78), 1.2.1 (run 75), 1.5.1 (run 73)
+       and 1.6.1 (run 77)
    * - F2
      - A read answered across the reset returns 0. The slave takes ``response_data`` when its
        acknowledge synchronizer shows the acknowledge, and the reset clears ``response_data``
@@ -666,4 +667,5 @@ Rows F1 and F2 are two faults of a ``clk_sys`` reset alone, found in every relea
        so it keeps the data of the access that it answers.
      - The same sweep's reads of ``ID``, a ``ROUTE`` word and ``PORT_CONTROL`` with the reset
        falling at three points of every cycle of the read.
-     - closed in release 1.5.1 (SIGNOFF PASS, run 73); open in 1.1.1, 1.2.1, 1.3.1 and 1.6.1
+     - closed in releases 1.1.1 and 1.3.1 (SIGNOFF PASS, run 78), 1.2.1 (run 75), 1.5.1 (run 73)
+       and 1.6.1 (run 77)

@@ -904,6 +904,68 @@ Spare cells. 480 spare cells in 30 groups, as in release 1.4, none used. The lay
 65 (its final database, DEF and GDS, rebuilt from the committed files by
 ``make deep-gds``) is the start of the derivative's first metal-only ECO.
 
+Reset fix 1: releases 1.1.1 to 1.6.1
+------------------------------------
+
+Releases 1.1.1, 1.2.1, 1.3.1, 1.5.1 and 1.6.1 take the places of releases 1.1, 1.2, 1.3, 1.5
+and 1.6 (Berbera-RSW specification, section Reset fix 1). Each is a new layout of its release's
+RTL with the fix, so every mask changes. The pins, their places, the outline, the macro places and
+the supply straps are its release's (the floorplan checks: release 1.1.1 against release 1.0's
+figures, 1.2.1 and 1.3.1 against release 1.1.1's layout, 1.5.1 and 1.6.1 against their releases'
+figures), and ``ID`` reads as in its release. ``make FIX1=1 views``, ``grade-views``,
+``lp-views``, ``compact-views`` and ``deep-views`` write the hand-off sets under ``build/fix1``;
+the LEF, Liberty, SDC and scan order files of releases 1.2.1 to 1.6.1 are committed under
+``views/berbera_rsw_125_fix1``, ``_lp_fix1``, ``_compact_fix1`` and ``_deep_fix1``.
+
+Against its release's committed views (``scripts/compare_views.py``,
+``runs/excerpts/fix1_views_compare.txt``), each of releases 1.2.1 to 1.6.1 keeps the LEF line for
+line but for the pins' antenna figures (between 674 figures on 126 pins and 1,760 on 248), each
+mode's SDC line for line but for the registers that the port budgets take as the mean clock
+arrival, and every one of the 632 arcs of the timing models, of which 594 to 632 moved by more
+than 0.5 ps at the slow corner. The scan order files are new, since the chains are stitched by
+placement. Release 1.1.1's views were not compared with release 1.1's, which are not committed.
+
+Clock arrivals. The mean clock arrival at the port registers in func, at sign-off's RC corners,
+slow / fast, in ns. The releases' figures are those of their sections above; release 1.1's were
+measured again on release 1.0's layout in run 74 and release 1.2's section gives none. The
+fixed releases' come from the clock figures of their final layouts (runs 74 to 76):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - ``clk_sys`` (162 registers)
+     - ``clk_tx`` (16 registers)
+     - ``clk_cfg`` (96 registers)
+   * - 1.1 / 1.1.1
+     - 2.055 / 0.853, 2.061 / 0.875
+     - 2.333 / 0.976, 2.226 / 0.941
+     - 2.092 / 0.900, 1.994 / 0.856
+   * - 1.2.1
+     - 2.172 / 0.912
+     - 2.325 / 0.978
+     - 2.223 / 0.957
+   * - 1.3 / 1.3.1
+     - 1.956 / 0.833, 2.103 / 0.902
+     - 2.352 / 0.990, 2.403 / 1.004
+     - 2.012 / 0.866, 2.197 / 0.944
+   * - 1.5 / 1.5.1
+     - 2.162 / 0.908, 2.081 / 0.865
+     - 2.013 / 0.843, 2.032 / 0.848
+     - 2.166 / 0.927, 2.082 / 0.904
+   * - 1.6 / 1.6.1
+     - 2.648 / 1.120, 2.571 / 1.101
+     - 2.182 / 0.970, 2.197 / 0.985
+     - 2.660 / 1.139, 2.701 / 1.162
+
+Releases 1.1.1 and 1.3.1 keep every mean, in every mode, within 0.15 ns (slow) and 0.1 ns (fast)
+of release 1.1's, the project checks ``fix1_port_arrivals`` and ``port_arrivals``; release
+1.1.1's ``clk_sys`` tree is delayed by 0.20 ns at its controller's output for this, since its new
+tree came out earlier. Releases 1.5.1 and 1.6.1 keep theirs within 0.09 ns of their releases'
+at the slow corner and 0.05 ns at the fast one, in func. Against release 1.3 itself, release
+1.3.1's ``clk_sys`` and ``clk_cfg`` means are 0.15 and 0.19 ns later at the slow corner.
+
 Not checked by sign-off
 -----------------------
 

@@ -1649,8 +1649,10 @@ Releases 1.1.1, 1.2.1, 1.3.1, 1.5.1 and 1.6.1 are releases 1.1, 1.2, 1.3, 1.5 an
 registers at the tables' pins changed only at ``clk_sys`` edges and the response register held
 through a ``clk_sys`` reset (sections Memories and Clocks and resets). Each is built from its
 release's copy of the RTL with the patch rtl/sys_reset.patch and laid out anew by its release's
-flow, in the same outline, with the same pins and figures. Nothing else changes, and ``ID`` reads
-as in the release that each one fixes.
+flow, in the same outline, with the same pins and figures. Release 1.1.1's ``clk_sys`` tree is
+delayed by 0.20 ns at its controller's output, so that its port registers' clock arrival stays
+within 0.15 ns (slow corner) and 0.1 ns (fast corner) of release 1.1's, as release 1.3.1's does.
+Nothing else changes, and ``ID`` reads as in the release that each one fixes.
 
 .. list-table::
    :header-rows: 1

@@ -86,6 +86,8 @@ Run  Stage reached       WNS        TNS      Hold    Overflow                   
 70   GDS [12]            0.062      0        0.074   not recorded                 0     not recorded
 71   sign-off [12]       n/a        n/a      n/a     n/a                          n/a   n/a
 73   sign-off [12]       1.188 [3]  0        0.077   not recorded                 0     not recorded
+74   GDS [12]            0.062      0        0.074   not recorded                 0     not recorded
+76   GDS [12]            1.794      0        0.110   not recorded                 0     not recorded
 ===  ==================  =========  =======  ======  ===========================  ====  ==============
 
 [1] func at the slow corner with ideal clocks, before the other modes were timed.
@@ -150,7 +152,10 @@ fresh clone of commit 9609889, which rebuilt run 62's final DEF byte for byte.
 gives each release's figures). Runs 67 and 68 built the five layouts before their cores were
 pinned, and run 69 was their sign-off at commit 226e84d, which failed in every release. Run 70's
 row gives the worst over the five layouts (1.2.1's setup, 1.6.1's hold); run 73's gives release
-1.5.1's sign-off. Run 72 repeated single checks of run 71.
+1.5.1's sign-off. Run 72 repeated single checks of run 71. Run 74 rebuilt the five layouts at
+commit 07850a0 (the row gives the worst over them, 1.2.1's setup and 1.6.1's hold, as run 70's),
+and run 76 release 1.1.1's with its ``clk_sys`` root delay; runs 75, 77 and 78 are sign-offs,
+run 79 the faults checks alone and run 80 CI in a fresh clone (passed).
 
 The negative setup slack of runs 2 to 6 is one path in the shift and capture modes, from
 ``rst_sys_n`` to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` (see
@@ -226,6 +231,17 @@ Run  Verdict         Checks that failed
 72   PARTIAL         routing alone passed in 1.3.1 and 1.5.1
 73   SIGNOFF PASS    1.3.1 and 1.5.1 (32 checks each; 1.3.1's port arrival project check
                      fails); 1.1.1 SIGNOFF FAIL on faults alone (working tree at b62cff4)
+75   SIGNOFF PASS    1.1.1 (run 74's layout, since replaced) and 1.2.1, 31 checks each and
+                     their project checks; 1.6.1 SIGNOFF FAIL on mutants alone, whose build
+                     was stopped by hand (see ``fix1_release.rst``)
+76   SIGNOFF PASS    1.1.1 with its ``clk_sys`` root delay, in a second checkout (``lock``
+                     not applicable there); its new arrival check failed on a faulty
+                     reference layout, mended at 6dc94f4
+77   SIGNOFF PASS    1.6.1, the sign-off command alone on run 74's layout (32 checks)
+78   SIGNOFF PASS    1.1.1 (31 checks, nine project checks) and 1.3.1 (32 checks, ten project
+                     checks), working tree at 0aab47b
+79   PARTIAL         none; bench and faults alone of the five fixed releases under a
+                     parallel make, after the faults' commands were split at 9250ba4
 ===  ==============  =============================================================
 
 Run 8 passed 27 checks, DRC and LVS among them. Its main sign-off figures are these (the
@@ -277,7 +293,7 @@ Records
 * ``deep_release.rst``: release 1.6, the deep-buffer derivative with 4096x16 buffers read in two
   cycles, its budget (``deep_budget.txt``), first clock tree and closure, runs 53 to 61
 * ``lp_mutants.rst``: the mutants that survived the testbench on release 1.3's RTL
-* ``fix1_release.rst``: reset fix 1, the reset sweep and releases 1.1.1 to 1.6.1, runs 67 to 73
+* ``fix1_release.rst``: reset fix 1, the reset sweep and releases 1.1.1 to 1.6.1, runs 67 to 80
 * ``releases.rst``: the figures, clock tables and make targets of releases 1.0 to 1.2, the
   125 MHz grade's trial as it stood before release 1.2, and the open items in full
 

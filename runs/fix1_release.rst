@@ -159,7 +159,107 @@ Release  Run 73
          checks pass
 =======  ==========================================================================================
 
-Releases 1.2.1 and 1.6.1 have had no sign-off run since run 71.
+Runs 74 to 80
+-------------
+
+Run 74 built the five fixed releases to GDS again (``make FIX1=1 gds grade-gds lp-gds
+compact-gds deep-gds``, two makes side by side at eight threads each, about five minutes a
+release) and release 1.0's final layout (``make final``), at commit 07850a0. It then measured
+the mean clock arrival at the port registers at sign-off's RC corners:
+
+- Release 1.3.1 against release 1.1 (release 1.0's layout), as the requirement on release 1.3
+  states (``make FIX1=1 lp-project-checks LP_PROJECT_CHECKS=port_arrivals``, after commit
+  4128355's change of reference): every mean within its limit, the largest change +0.108 ns
+  (``clk_cfg``, shift and capture, slow corner) against 0.15
+  (``excerpts/fix1_arrivals_run74.txt``).
+- Release 1.1.1 against release 1.1 (``make FIX1=1 fix1-port-arrivals``): nine misses, every
+  tree earlier than release 1.1's, ``clk_sys`` by 0.17 to 0.21 ns and ``clk_cfg`` by 0.30 to
+  0.31 ns at the slow corner, against 0.15. Release 1.1.1's tree had come out faster than
+  release 1.0's from the same flow. A chip closed against release 1.1 would see those moves, so
+  commit 4128355 delays release 1.1.1's ``clk_sys`` tree at its controller's output by 0.20 ns
+  (``sys_root_delay`` in ``flow/grade_fix1.tcl``), which ``clk_cfg`` follows, and makes the
+  comparison a project check of release 1.1.1, ``fix1_port_arrivals``, which fails on this
+  layout.
+
+Run 75 signed off three releases at commit 829f0f0's tree, two side by side with six threads
+each (``make FIX1=1 signoff``, ``grade-signoff`` and ``deep-signoff``, the last two with
+``SIGNOFF_ARGS=--record``):
+
+=======  ==========================================================================================
+Release  Run 75
+=======  ==========================================================================================
+1.1.1    SIGNOFF PASS, 31 checks passed, faults among them; setup +1.794 ns, hold +0.087 ns,
+         37.057 mW, 28,166 cells; eight project checks pass. This is run 74's layout, which run 76
+         replaces.
+1.2.1    SIGNOFF PASS, 31 checks passed, ``rebuilt`` among them (views equal to the committed ones);
+         setup +0.062 ns, hold +0.109 ns, 47.256 mW, 28,152 cells, 14 figures recorded. Its
+         project checks were stopped by hand while a changed clock tree script made them rebuild
+         the layout; the layout was then rebuilt with the script as it had been, equal byte for
+         byte to run 74's, and its eight project checks passed.
+1.6.1    SIGNOFF FAIL, 30 checks passed, failed: mutants, whose first build was stopped by the
+         same hand stop, meant for the other run (an error, not a surviving mutant); 15 figures
+         recorded; its thirteen project checks pass
+=======  ==========================================================================================
+
+Run 76 is release 1.1.1 laid out with the delay, from the files of commit 4128355 in a second
+checkout, so that the other releases' running sign-offs kept their stages: the tree stage added
+two buffers (+0.197 ns at the slow corner before routing) and ``clk_cfg`` eleven, and the flow's
+final setup is +1.794 ns and hold +0.110 ns, as before. Every port register mean now lies within
+its limit of release 1.1's, the largest change -0.143 ns (``clk_tx``, shift, slow)
+(``excerpts/fix1_arrivals_run76.txt``). Its sign-off, ``make FIX1=1 signoff
+SIGNOFF_ARGS=--record`` in the same checkout, gave SIGNOFF PASS with 29 checks passed and
+``lock`` not applicable, since that checkout had no locked limits beside it to compare; setup
++1.793 ns, hold +0.106 ns, 37.073 mW, 14 figures recorded. Eight of its nine project checks
+passed; ``fix1_port_arrivals`` missed nine times, because the rule that built release 1.0's
+reference layout there had carried release 1.1.1's settings, the root delay among them, into it
+(release 1.1's ``clk_sys`` mean came out 2.252 ns in place of 2.055). Commit 6dc94f4 mends the
+rule; release 1.0's final DEF built by it is equal byte for byte to run 74's, and release
+1.1.1's final DEF rebuilt in the working tree at commit 4128355 is equal byte for byte to run
+76's, as are releases 1.3.1's and 1.5.1's to run 74's after the clock tree script's change.
+
+Run 77 is the sign-off command alone on release 1.6.1's run 74 layout (``signoff run
+signoff/berbera_rsw_deep_fix1.toml``), whose thirteen project checks had passed in run 75:
+SIGNOFF PASS, 32 checks passed, the record check among them (run 75's rows); setup +1.934 ns,
+hold +0.073 ns, 24.799 mW against the goal of 26.0, 23,788 cells; the mutants' survivors are
+3 and 108, as in release 1.6.
+
+Run 78 is ``make FIX1=1 signoff`` and ``make FIX1=1 lp-signoff``, without ``--record``, two side
+by side with six threads each in the working tree at commit 0aab47b, on run 76's layout of
+release 1.1.1 and run 74's of release 1.3.1 (both rebuilt there byte for byte):
+
+=======  ==========================================================================================
+Release  Run 78
+=======  ==========================================================================================
+1.1.1    SIGNOFF PASS, 31 checks passed, ``lock``, ``faults`` and ``record`` among them; setup
+         +1.793 ns, hold +0.106 ns, 37.073 mW, 28,166 cells; nine project checks pass,
+         ``fix1_port_arrivals`` among them (``excerpts/fix1_arrivals_run76.txt``)
+1.3.1    SIGNOFF PASS, 32 checks passed; setup +1.478 ns, hold +0.109 ns, 22.199 mW, 23,192
+         cells; ten project checks pass, ``port_arrivals`` against release 1.1 among them
+=======  ==========================================================================================
+
+With run 73's sign-off of release 1.5.1 (SIGNOFF PASS, twelve project checks, at commit
+b62cff4; its flow's files have not changed since but for the clock tree script's new step, which
+it does not set, and run 74 and the working tree at 0aab47b built equal final DEFs, not compared
+with run 73's), every fixed release now has SIGNOFF PASS and its project checks passing: 1.1.1 and 1.3.1 in run 78, 1.2.1 in run 75,
+1.5.1 in run 73 and 1.6.1 in runs 77 and 75. The lines are in
+``excerpts/fix1_signoff_run75_78.txt``, and the views of releases 1.2.1 to 1.6.1 against their
+releases' in ``excerpts/fix1_views_compare.txt``.
+
+CI at commit 0aab47b, in a fresh clone with an empty HOME, failed only in the fixed releases'
+lane: the faults check of all five failed, each clean run of the reset-sweep fault failing (four
+with no verdict from the simulator, release 1.1.1's with no design description yet), as the new
+failure report of CI printed. The sign-off command runs a fault's command under CI's parallel
+make, so the copy's tree target and the sweep, named in one make call, ran side by side and the
+sweep read a copy still being written; by hand, with ``MAKEFLAGS=-j3`` and no copy built, the
+release 1.2.1 and 1.1.1 commands fail the same way. This was also the failure of CI at
+07850a0 and of the clean runs "with no verdict under load" at 3026a49. Commit 9250ba4 makes each
+command two make calls joined by ``&&``. Run 79 is ``signoff run --only bench,faults`` of each
+of the five fixed configurations with ``MAKEFLAGS=-j3``: every fault caught and every clean run
+passing. The sign-offs of runs 73 to 78 ran the one-call commands, outside any parallel make,
+and their faults checks passed.
+
+Run 80 is CI (``.ci/run``) in a fresh clone of commit 9250ba4 with an empty HOME, alone on the
+machine: CI passed in 26 minutes, all four lanes.
 
 Weaknesses
 ----------
@@ -174,4 +274,10 @@ Weaknesses
 - ``ID`` is unchanged, so software cannot tell a fixed release from the one it fixes.
 - Release 1.5.1 is a new layout from release 1.4's flow, not a metal change, so it shares no base
   layers with releases 1.4 and 1.5.
-- Release 1.3.1's port arrivals are judged against release 1.1.1's layout, not release 1.1's.
+- Release 1.3.1 keeps release 1.1's port arrivals, as required, but its ``clk_sys`` and
+  ``clk_cfg`` means lie 0.15 and 0.19 ns later than release 1.3's own at the slow corner, so a
+  chip closed against release 1.3 rather than 1.1 sees that move.
+- Release 1.2.1's port arrivals are not compared with release 1.2's, whose figures were never
+  taken; its ``clk_tx`` insertion is 2.362 ns against release 1.2's 2.175 at the slow corner.
+- Release 1.1.1's ``clk_tx`` mean in shift lies 0.143 ns before release 1.1's at the slow corner,
+  within 0.007 ns of the limit.

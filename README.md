@@ -18,8 +18,9 @@ packet of up to 4,089 characters is taken from its link; `ID` reads 0x5253_5710.
 Releases 1.1.1, 1.2.1, 1.3.1, 1.5.1 and 1.6.1 are releases 1.1, 1.2, 1.3, 1.5 and 1.6 with reset
 fix 1: a reset of `clk_sys` alone no longer moves a table SRAM's pins between clock edges, and a
 read answered across it returns its register's value. Each is laid out anew by its release's
-flow in its release's outline, with the same pins and macro places and the same `ID`. Releases
-1.3.1 and 1.5.1 have SIGNOFF PASS; the other three are not signed off (section Closed and open).
+flow in its release's outline, with the same pins and macro places and the same `ID`, and
+releases 1.1.1 and 1.3.1 keep release 1.1's clock arrival at the port registers. All five have
+SIGNOFF PASS (section Closed and open).
 
 ![Floorplan by unit](runs/floorplan.png)
 
@@ -63,16 +64,17 @@ each was measured, are in `runs/releases.rst`, section Main figures of releases 
 | Cells added / removed / moved by the ECO | 0 / 0 / 0 in 1.5 | - | 0 / 0 / 0 | - |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The fixed releases' figures, from run 70's layouts (commit bc63f4f) and the sign-off runs 71 to
-73 (`runs/fix1_release.rst`, which gives each run's checks):
+The fixed releases' figures, from the layouts of runs 74 (commit 07850a0) and 76 (release 1.1.1,
+commit 4128355) and the sign-off runs 73 to 78 (`runs/fix1_release.rst`, which gives each run's
+checks; `doc/integration.rst`, section Reset fix 1, gives their clock arrivals and views):
 
 | Release | Core (um) | Setup / hold, flow (ns) | Setup / hold, sign-off (ns) | Power (mW) | Synthesized cells | Sign-off |
 |---|---|---|---|---|---|---|
-| 1.1.1 | 1932.96 x 1288.98 | +1.793 / +0.110 | +1.795 / +0.087 | 37.057 | 28,166 | SIGNOFF FAIL (faults: one fault's command named an unbuilt copy), run 73 |
-| 1.2.1 | 1932.96 x 1288.98 | +0.062 / +0.109 | not recorded | not recorded | not recorded | not signed off: run 71 killed for want of memory |
-| 1.3.1 | 1932.96 x 1288.98 | +1.466 / +0.109 | +1.478 / +0.109 | 22.199 | 23,192 | **SIGNOFF PASS**, run 73; project check port_arrivals fails (15 misses) |
+| 1.1.1 | 1932.96 x 1288.98 | +1.794 / +0.110 | +1.793 / +0.106 | 37.073 | 28,166 | **SIGNOFF PASS**, run 78, nine project checks pass |
+| 1.2.1 | 1932.96 x 1288.98 | +0.062 / +0.109 | +0.062 / +0.109 | 47.256 | 28,152 | **SIGNOFF PASS**, run 75, eight project checks pass |
+| 1.3.1 | 1932.96 x 1288.98 | +1.466 / +0.109 | +1.478 / +0.109 | 22.199 | 23,192 | **SIGNOFF PASS**, run 78, ten project checks pass |
 | 1.5.1 | 1709.28 x 1137.78 | +1.166 / +0.077 | +1.188 / +0.077 | 22.111 | 23,166 | **SIGNOFF PASS**, run 73, twelve project checks pass |
-| 1.6.1 | 2714.88 x 1810.62 | +1.861 / +0.074 | not recorded | not recorded | not recorded | not signed off: run 71 killed for want of memory |
+| 1.6.1 | 2714.88 x 1810.62 | +1.861 / +0.074 | +1.934 / +0.073 | 24.799 | 23,788 | **SIGNOFF PASS**, run 77; thirteen project checks pass (run 75) |
 
 Clock figures are over every sink, gated flops and SRAM clock pins included, at sign-off's RC
 corners. [1] The survivors of releases 1.3 to 1.5 are mutants 3 and 107, and release 1.6's
@@ -84,9 +86,10 @@ Sign-off does not judge metal density.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It makes the releases' copies of the tree
-and then runs four lanes side by side; the fourth, with `FIX1=1`, runs the reset sweep
-(`tests/reset_tables`) on the five fixed releases' copies and their sign-off function checks,
-faults included. The other three: the sign-off command's function checks of the seven
+and then runs three lanes side by side, and after them a fourth, with `FIX1=1`, which runs the
+reset sweep (`tests/reset_tables`) on the five fixed releases' copies and their sign-off function
+checks, faults included; a failed CI ends with the failed sign-off items and their faults' logs
+(`scripts/signoff_failures.py`). The three: the sign-off command's function checks of the seven
 releases, three at a time; release 1.0's flow through detailed placement with equivalence, the
 early sign-off, the floorplan check, scan stitching and the netlist simulations, then the tests
 of releases 1.1 to 1.5 (core, SEC-DED, elaboration, reset, credit, port-control and drop count
@@ -94,12 +97,10 @@ tests, the differential runs of releases 1.3 to 1.5 against release 1.1's functi
 1.4's proofs, revision test and floorplan check, release 1.4's RTL against the drop count cases)
 and the comparison of the released netlists of releases 1.0 to 1.5; and release 1.6's early
 layout and sign-off, floorplan check, tests with its new cases, assertion faults and the
-differential run against release 1.5. It took 16 minutes in a fresh clone with an empty HOME at
-commit 43baa5f, alone on the machine. At commit 3026a49, beside five sign-off runs, it failed in
-80 minutes: the fourth lane's faults check failed in all five fixed releases (a clean run of the
-reset sweep gave no verdict under that load, and release 1.1.1's credit fault named a copy that
-CI never built, mended at the next commit); the other three lanes passed. The faults check of
-release 1.3.1 passed in the same clone when run alone. CI has not been run since.
+differential run against release 1.5. It passed in 26 minutes in a fresh clone of commit 9250ba4
+with an empty HOME, alone on the machine (run 80); the earlier CI failures of the fourth lane
+came from the reset-sweep faults' commands racing under CI's parallel make, mended at that
+commit (`runs/fix1_release.rst`).
 
 | Target | Release | What it does |
 |---|---|---|
@@ -107,6 +108,7 @@ release 1.3.1 passed in the same clone when run alone. CI has not been run since
 | `make signoff`, `make grade-signoff`, `make lp-signoff`, `make compact-signoff` | 1.0, 1.2, 1.3, 1.4 | build each release to GDS and its views from a clean checkout, run its sign-off and then its project checks (`scripts/project_checks.sh`) |
 | `make FIX1=1 signoff`, `grade-signoff`, `lp-signoff`, `compact-signoff`, `deep-signoff` | 1.1.1, 1.2.1, 1.3.1, 1.5.1, 1.6.1 | the same for the fixed releases, in `build/fix1` (`flow/fix1.mk`); every other target of a release builds its fixed release with `FIX1=1` |
 | `make FIX1=1 fix1-reset-tables`, `make FIX1=1 reset-tables-test FIX1_COPY=build/fix1/<copy>` | fixed releases | the reset sweep of the tables' pins and of reads on each fixed copy |
+| `make FIX1=1 fix1-port-arrivals`, `make FIX1=1 lp-port-arrivals` | 1.1.1, 1.3.1 | the port registers' mean clock arrival against release 1.1's (release 1.0's final layout, which they build) |
 | `make deep-signoff` | 1.6 | builds the derivative from its synthesis to GDS and its hand-off views, runs the sign-off with `signoff/berbera_rsw_deep.toml` and then thirteen project checks |
 | `make deep-tests`, `make deep-netlist-tests`, `make deep-differential`, `make deep-assertion-faults` | 1.6 | the derivative's tests on its RTL, on a netlist, against release 1.5, and the faulty copies on which its assertions fire |
 | `make release-netlists` | 1.0 to 1.5 | rebuilds their synthesis from their commits and compares it byte for byte |
@@ -143,10 +145,14 @@ at 9609889; the later commits changed the timing model's script and records only
 
 Closed:
 
-- Release 1.5.1 (reset fix 1 on release 1.5): SIGNOFF PASS and its twelve project checks, run 73,
-  `make FIX1=1 compact-signoff` in the working tree at commit b62cff4; the reset sweep fails on
-  release 1.5's copy and passes on 1.5.1's (`runs/fix1_release.rst`). Views in
-  `views/berbera_rsw_compact_fix1/`.
+- Reset fix 1 in all five fixed releases, each with SIGNOFF PASS and all its project checks:
+  1.1.1 and 1.3.1 in run 78 (`make FIX1=1 signoff`, `lp-signoff`, working tree at commit
+  0aab47b), 1.2.1 in run 75 (`grade-signoff`, working tree at 829f0f0, project checks again on
+  the same layout rebuilt byte for byte), 1.5.1 in run 73 (`compact-signoff`, b62cff4) and
+  1.6.1 in run 77 (the sign-off command alone at 0aab47b on run 74's layout, whose thirteen
+  project checks passed in run 75). The reset sweep fails on each release's copy and passes on
+  each fixed copy. Releases 1.1.1 and 1.3.1 keep release 1.1's port clock arrivals within 0.15 ns
+  (slow) and 0.1 ns (fast) (`runs/fix1_release.rst`). Views in `views/*_fix1/`.
 - The locked limits give 31,000 planned cells, 46,500 allowed by the size check, which every
   configuration passes (run 66, 22,506 to 26,883 cells).
 
@@ -166,15 +172,16 @@ Closed:
 Open, each given in full in `runs/releases.rst`, section Open items and weaknesses, and in the
 records of releases 1.3 to 1.6 and of reset fix 1 (`runs/fix1_release.rst`):
 
-- Reset fix 1 is signed off in release 1.5.1 only. Release 1.3.1 has SIGNOFF PASS, but its port
-  arrival check misses against release 1.1.1's layout (15 misses, up to +0.176 ns of the `clk_cfg`
-  mean at the fast corner against 0.10), so it is not a drop-in for 1.1.1 by that check. Release
-  1.1.1 failed only the faults check in run 73, on a fault whose command named a copy that the
-  clean run never built; the mended fault passed by hand, but no whole sign-off has run since.
-  Releases 1.2.1 and 1.6.1 were killed for want of memory in run 71 with five sign-offs and CI on
-  the machine, before their sign-off ended. CI has not passed since 3026a49.
+- The fixed releases' sign-offs ran at different commits (above), in the working tree and none
+  on a fresh clone; their faults' commands changed after them (commit 9250ba4), and run 79 ran
+  those checks alone with the new commands. CI passed at 9250ba4 (run 80).
 - The fix leaves the pin registers' D inputs fed by logic that the reset clears asynchronously;
   that path is not timed against the macros, and the reset sweep runs in zero delay.
+- Release 1.3.1's `clk_sys` and `clk_cfg` means lie 0.15 and 0.19 ns later than release 1.3's own
+  (within release 1.1's limits, which bind it); release 1.2.1's port arrivals are not compared
+  with release 1.2's, whose figures were never taken; release 1.1.1's `clk_tx` mean in shift is
+  0.143 ns before release 1.1's against 0.15. `ID` does not tell a fixed release from its
+  release.
 
 - Release 1.6's margins are thin: `clk_sys` insertion 2.935 ns against 3.0 and skew 0.542 ns
   against 0.6, and the crossbar's take back to the input keeps +0.61 ns in the flow's timing
