@@ -218,7 +218,7 @@ rule; release 1.0's final DEF built by it is equal byte for byte to run 74's, an
 76's, as are releases 1.3.1's and 1.5.1's to run 74's after the clock tree script's change.
 
 Run 77 is the sign-off command alone on release 1.6.1's run 74 layout (``signoff run
-signoff/berbera_rsw_deep_fix1.toml``), whose thirteen project checks had passed in run 75:
+signoff/berbera_rsw_deep_fix1.toml``, working tree at 829f0f0), whose thirteen project checks had passed in run 75:
 SIGNOFF PASS, 32 checks passed, the record check among them (run 75's rows); setup +1.934 ns,
 hold +0.073 ns, 24.799 mW against the goal of 26.0, 23,788 cells; the mutants' survivors are
 3 and 108, as in release 1.6.

@@ -149,7 +149,7 @@ Closed:
   1.1.1 and 1.3.1 in run 78 (`make FIX1=1 signoff`, `lp-signoff`, working tree at commit
   0aab47b), 1.2.1 in run 75 (`grade-signoff`, working tree at 829f0f0, project checks again on
   the same layout rebuilt byte for byte), 1.5.1 in run 73 (`compact-signoff`, b62cff4) and
-  1.6.1 in run 77 (the sign-off command alone at 0aab47b on run 74's layout, whose thirteen
+  1.6.1 in run 77 (the sign-off command alone, working tree at 829f0f0, on run 74's layout, whose thirteen
   project checks passed in run 75). The reset sweep fails on each release's copy and passes on
   each fixed copy. Releases 1.1.1 and 1.3.1 keep release 1.1's port clock arrivals within 0.15 ns
   (slow) and 0.1 ns (fast) (`runs/fix1_release.rst`). Views in `views/*_fix1/`.
