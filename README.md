@@ -145,14 +145,14 @@ at 9609889; the later commits changed the timing model's script and records only
 
 Closed:
 
-- Reset fix 1 in all five fixed releases, each with SIGNOFF PASS and all its project checks:
-  1.1.1 and 1.3.1 in run 78 (`make FIX1=1 signoff`, `lp-signoff`, working tree at commit
-  0aab47b), 1.2.1 in run 75 (`grade-signoff`, working tree at 829f0f0, project checks again on
-  the same layout rebuilt byte for byte), 1.5.1 in run 73 (`compact-signoff`, b62cff4) and
-  1.6.1 in run 77 (the sign-off command alone, working tree at 829f0f0, on run 74's layout, whose thirteen
-  project checks passed in run 75). The reset sweep fails on each release's copy and passes on
-  each fixed copy. Releases 1.1.1 and 1.3.1 keep release 1.1's port clock arrivals within 0.15 ns
-  (slow) and 0.1 ns (fast) (`runs/fix1_release.rst`). Views in `views/*_fix1/`.
+- Reset fix 1 in all five fixed releases, each with SIGNOFF PASS and all its project checks: 1.1.1
+  and 1.3.1 in run 78 (`make FIX1=1 signoff`, `lp-signoff`, working tree at commit 0aab47b), 1.2.1
+  in run 75 (`grade-signoff`, working tree at 829f0f0, project checks again on the same layout
+  rebuilt byte for byte), 1.5.1 in run 73 (`compact-signoff`, b62cff4) and 1.6.1 in run 77 (the
+  sign-off command alone, working tree at 829f0f0, on run 74's layout, whose thirteen project
+  checks passed in run 75). The reset sweep fails on each release's copy and passes on each fixed
+  copy. Releases 1.1.1 and 1.3.1 keep release 1.1's port clock arrivals within 0.15 ns (slow) and
+  0.1 ns (fast) (`runs/fix1_release.rst`). Views in `views/*_fix1/`.
 - The locked limits give 31,000 planned cells, 46,500 allowed by the size check, which every
   configuration passes (run 66, 22,506 to 26,883 cells).
 
